@@ -1,0 +1,209 @@
+.. ===========================================================================
+.. design_review.rst  Review findings on the Iller-GPD plan
+.. ===========================================================================
+
+=======================
+Iller-GPD design review
+=======================
+
+The plan of Iller-GPD was reviewed before design work by reviewers who had no
+part in it and were given only the requirements and the plan. They worked
+concrete cases through it and reported the faults that they could show, each
+with its failing case. The plan was fixed, and the fixed plan was reviewed a
+second time. The fixes are part of the Iller-GPD specification and the
+Iller-GPD interface.
+
+Severity is high for a fault that loses or misorders data, or stops the
+replay, in normal operation or after one error. It is medium for lost
+throughput, a fault confined to shift mode, or an unusual sequence of events.
+The last column of each table names the runs that cover the finding. Their
+results are kept in the project's run records, and this table claims none of
+them.
+
+1 First review
+==============
+
+The findings of the first review are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - All lanes stream at 0.862 words per core cycle. A pop that waits for
+       the next head word sees it two or three cycles later, so pops are
+       capped at 0.33 to 0.5 words per cycle. The deskew buffer fills in 60
+       to 90 cycles and the elastic buffer then overflows, because the link
+       has no backpressure.
+     - high
+     - The deskew control pops all lanes together in every cycle against
+       each lane's registered occupancy, less the pops in flight. Alignment
+       asks every lane to drop words until a marker is at its head.
+     - ``+test=workload``, ``+test=skew_ppm``
+   * - R2
+     - Local batch 0 of die 0 is late. Die 1 sends batches 1, 5 and so on to
+       29, then 33 with flit credit to spare. Entry 33 mod 32 = 1 still holds
+       batch 1, so one of the two is lost. A batch of 0 primitives uses no
+       flit credit at all, and a window of 32 beyond the next batch lets
+       batch ``N+32`` alias batch ``N``.
+     - high
+     - Each replayed batch returns one batch credit with its flit count on
+       ``crd_*``. Each source owns the eight entries whose index modulo 4 is
+       its die number. The window runs from ``N`` to ``N+31``, and the local
+       writer waits for its own entry.
+     - ``+test=late_local``, protocol models (``make model``)
+   * - R3
+     - The replay reads a complete local batch while the link writer streams
+       at 0.862 flits per cycle. Both walk the banks in turn and the replay
+       yields. Once they are on adjacent banks every link gap costs the replay
+       a cycle, and a batch of 256 flits takes about 297 cycles.
+     - medium
+     - The replay was first given priority, with a skid in the link writer.
+       That fix was replaced after case 1 of the second review. The link
+       writer now goes first, and the replay may wait while a write holds its
+       bank, as the requirements allow. Such cycles are not replay gaps.
+     - ``+test=replay_stream``, ``+test=workload`` (``FIGURE
+       replay_gap_cycles``, goal 0)
+   * - R4
+     - A bit error turns the sequence number of batch 5 into 21. Entry 5
+       never completes and the replay stops, and the real batch 21 finds its
+       entry taken. An error in the source field writes another peer's ring.
+       A lock loss of 1 us loses whole batches with their headers, and their
+       flit credits never return.
+     - high
+     - Headers carry their own check code and are accepted only by the rule
+       of interface 3.2. Skipped numbers become lost batches, replayed as one
+       word flagged by ``rep_lost``. Headers carry the source's running count
+       of flits sent. Software can mark the next number lost.
+     - ``+test=link_errors`` (header error, lost trailer, lock loss),
+       ``+test=mark_lost``
+   * - R5
+     - ``apb_rst_n`` is pulsed alone on die 2 during replay. The core copy of
+       the die number returns to 0, so the local writer fills ring 0 with die
+       2's batches, and the lane enables fall and gate all lanes in mid-batch.
+     - high
+     - The die number and the enables are held in core and lane registers
+       that only their own domain's reset clears, loaded from APB by request
+       and acknowledgement.
+     - ``+test=apb_reset``
+   * - R6
+     - Lane 3 is disabled with both elastic pointers at 29, and ``core_rst_n``
+       is pulsed alone. The lane half keeps 29 behind its closed gate, so the
+       core side counts 29 entries in a 16-entry buffer and pushes stale
+       words. A stopped lane clock does the same, and a power-on reset with
+       the lanes disabled leaves them unknown.
+     - high
+     - The lane gate is held open while the lane half is in reset. The core
+       half of each elastic buffer stays in reset until a synchronized
+       acknowledgement shows that the lane half has been reset.
+     - ``+test=core_reset``, ``+test=lane_reset``, four-state reset
+       simulation
+   * - R7
+     - At a depth of 16 the tolerated skew is 12 words. The pop round trip
+       adds 3.6 words on an early lane and one idle block 2 words on a late
+       lane, so 17.6 entries are needed against 16.
+     - high
+     - The depth is at least 24, and the cell count chooses it between 24
+       and 48.
+     - ``+test=skew_ppm``
+   * - R8
+     - In shift mode the APB flip-flops of lane 0 get ``scan_clk`` through
+       the APB mux at the west edge, and its core flip-flops through the core
+       mux at mid-south and the whole core tree, about 200 ps later at the
+       fast corner. A chain step from an APB to a core flip-flop misses hold
+       by more than 150 ps. Each partition passes alone, so only flat timing
+       shows it.
+     - medium
+     - A chain that holds both domains takes all core flip-flops first, then
+       one lockup latch, then all APB flip-flops.
+     - flat timing of shift mode at the fast corner (not yet run), scan
+       shift simulation
+
+2 Second review
+===============
+
+The second review worked six further cases through the fixed plan. They are
+given in the following table. Case 6 is still open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - With the replay first, the consumer takes a word every second cycle
+       while the replay reads a local batch. After one meeting on a bank the
+       link writer wants each bank just as the replay takes it, so it writes
+       at 0.5 flits per cycle against the link's 0.862. The skid fills, the
+       pops stop and the deskew buffers overflow within about 40 cycles.
+     - high
+     - The bank order is link writer, then replay, then local writer
+       (interface 3.1). The link writer never waits, and the skid and the
+       stop of the pops are gone. The requirements let the replay wait while
+       a write holds its bank.
+     - ``+test=replay_stream``, ``+test=workload``
+   * - 2
+     - A lock loss swallows a header with its payload, so its flit credits
+       can come back only with the source's next header. A peer that has
+       spent all 256 flit credits cannot send that header, and it stops for
+       good.
+     - high
+     - A source that is short of credit sends a credit sync flit (type
+       0xC5). It carries the running flits sent count and uses no credit.
+     - ``+test=link_errors`` (lock loss), protocol models
+   * - 3
+     - The plan accepts a header only when its number is four above its
+       source's last. After one lost header the next is eight above and is
+       refused, and so is every later header of that source, although the
+       plan enters skipped numbers as lost.
+     - high
+     - A header is accepted when its number lies after its source's last
+       and within the window, and the skipped numbers are entered as lost
+       (interface 3.2).
+     - ``+test=link_errors`` (header error), protocol models
+   * - 4
+     - A ``MARK_LOST`` request handled beside the link writer can meet the
+       header of the same batch in the same cycle. The entry is then set lost
+       and open together, and the source's last number is written from two
+       places.
+     - medium
+     - The link writer takes the request between two flits (interface 3.3),
+       so one unit keeps each peer's last number. The protocol model found
+       that a batch marked lost before its source sent it returns a batch
+       credit too many. The source now takes that credit as notice to skip
+       the number.
+     - ``+test=mark_lost``, protocol models
+   * - 5
+     - After a link loss the deskew buffer of lane 2 overflows and drops
+       marker ``m``, while the other lanes hold ``m`` at their heads. Lane 2
+       stops at marker ``m+1``, the lanes are released together, and every
+       flit is formed from words of two marker intervals with nothing to show
+       it.
+     - high
+     - Markers carry the lane number and a marker count. The top checks that
+       all lanes pop the same marker, and restarts the search when not all
+       lanes report a marker within ``ALIGN_TIMEOUT`` after the first. Marker
+       spacing is 64 to 16,384 blocks.
+     - ``+test=skew_ppm``, ``+test=lane_reset``, ``+test=link_errors``
+       (lock loss)
+   * - 6
+     - A core reset alone restarts the block at sequence 0 with full credits
+       assumed, while the peers keep running from their own numbers and
+       credit counts. Their headers lie outside the window and are
+       discarded, and their outstanding credits are never returned.
+     - medium
+     - Open. Rejoining running peers needs a restart of the link layer and
+       of the peers, which lies outside this block. The protocol model shows
+       that the restart must drain the link and restart every source's
+       numbers, flit count and credits. The specification states the state
+       after the reset.
+     - ``+test=core_reset`` (state after the reset only)
