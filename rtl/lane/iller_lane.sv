@@ -3,7 +3,7 @@
 // ===========================================================================
 
 module iller_lane #(
-  parameter int DESKEW_DEPTH = 32
+  parameter int DESKEW_DEPTH = 48
 ) (
   input  logic        lane_rclk,
   input  logic        lane_rst_n,

@@ -7,7 +7,7 @@
 // buffers, or the backlog left by a restart overflows at the closest marker
 // spacing and alignment never settles. DESKEW_DEPTH + 8 cycles meets both.
 module gpd_deskew #(
-  parameter int ALIGN_TIMEOUT = 40
+  parameter int ALIGN_TIMEOUT = 56
 ) (
   input  logic         clk,
   input  logic         rst_n,
