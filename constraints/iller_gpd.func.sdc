@@ -1,0 +1,191 @@
+# ===========================================================================
+# iller_gpd.func.sdc  Functional mode constraints of the top
+# ===========================================================================
+
+source /opt/signoff/sdc.tcl
+
+# ===========================================================================
+# Clocks
+# ===========================================================================
+
+create_clock -name core_clk -period 888.9 [get_ports core_clk]
+create_clock -name apb_clk  -period 10000 [get_ports apb_clk]
+for {set lane 0} {$lane < 8} {incr lane} {
+  create_clock -name lane_rclk_$lane -period 999.7 [get_ports "lane_rclk\[$lane\]"]
+}
+
+# Setup 3 % of each period, hold 8 ps
+set_clock_uncertainty -setup 26.7  [get_clocks core_clk]
+set_clock_uncertainty -setup 30.0  [get_clocks lane_rclk_*]
+set_clock_uncertainty -setup 300.0 [get_clocks apb_clk]
+set_clock_uncertainty -hold  8.0   [all_clocks]
+
+# ===========================================================================
+# Mode
+# ===========================================================================
+
+# The clock muxes pass core_clk and apb_clk
+set_case_analysis 0 [get_ports scan_mode]
+
+# Every scan flip-flop takes its D input
+set_case_analysis 0 [get_ports scan_en]
+
+# ===========================================================================
+# Derates, drivers and loads
+# ===========================================================================
+
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late  1.05 -cell_delay -net_delay
+
+# The SRAM has a typical view only, so it gets twice the usual derate
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5.0 [all_outputs]
+
+# ===========================================================================
+# Lane inputs
+# ===========================================================================
+
+# The PHY launches on the recovered clock beside the pins, so the window is
+# counted from the clock at the pin and not from the registers.
+for {set lane 0} {$lane < 8} {incr lane} {
+  set lane_bits [list]
+  for {set bit [expr {32 * $lane}]} {$bit < 32 * ($lane + 1)} {incr bit} {
+    lappend lane_bits "lane_rxd\[$bit\]"
+  }
+  set_input_delay -clock lane_rclk_$lane -max 350 [get_ports $lane_bits]
+  set_input_delay -clock lane_rclk_$lane -min 40  [get_ports $lane_bits]
+}
+
+# ===========================================================================
+# Core ports
+# ===========================================================================
+
+set core_outside [at_mean_arrival core_clk]
+
+# Local flit port
+set_input_delay  {*}$core_outside -max 400 [get_ports {loc_valid loc_data[*]}]
+set_input_delay  {*}$core_outside -min 0   [get_ports {loc_valid loc_data[*]}]
+set_output_delay {*}$core_outside -max 400 [get_ports loc_ready]
+set_output_delay {*}$core_outside -min 0   [get_ports loc_ready]
+
+# Replay port
+set_input_delay  {*}$core_outside -max 445 [get_ports rep_ready]
+set_input_delay  {*}$core_outside -min 0   [get_ports rep_ready]
+set_output_delay {*}$core_outside -max 445 [get_ports {rep_valid rep_data[*] rep_last rep_lost}]
+set_output_delay {*}$core_outside -min 0   [get_ports {rep_valid rep_data[*] rep_last rep_lost}]
+
+# Credit port
+set_output_delay {*}$core_outside -max 445 [get_ports {crd_valid crd_src[*] crd_batch crd_flits[*]}]
+set_output_delay {*}$core_outside -min 0   [get_ports {crd_valid crd_src[*] crd_batch crd_flits[*]}]
+
+# ===========================================================================
+# APB ports
+# ===========================================================================
+
+set apb_outside [at_mean_arrival apb_clk]
+set apb_inputs  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr apb_irq}]
+
+set_input_delay  {*}$apb_outside -max 4000 $apb_inputs
+set_input_delay  {*}$apb_outside -min 0    $apb_inputs
+set_output_delay {*}$apb_outside -max 4000 $apb_outputs
+set_output_delay {*}$apb_outside -min 0    $apb_outputs
+
+# ===========================================================================
+# Scan ports
+# ===========================================================================
+
+# The chains carry no data in this mode, so each end is timed against the
+# domain that the chain starts or ends in. A partition's chain 0 holds its
+# lane flip-flops, and every other chain runs from core to APB flip-flops.
+for {set chain 0} {$chain < 18} {incr chain} {
+  if {$chain < 16 && $chain % 2 == 0} {
+    set chain_start lane_rclk_[expr {$chain / 2}]
+    set chain_end   lane_rclk_[expr {$chain / 2}]
+  } else {
+    set chain_start core_clk
+    set chain_end   apb_clk
+  }
+  set_input_delay  -clock $chain_start 0 [get_ports "scan_in\[$chain\]"]
+  set_output_delay -clock $chain_end   0 [get_ports "scan_out\[$chain\]"]
+}
+
+# The scan clock reaches only deselected mux inputs in this mode
+set_input_delay -clock core_clk 0 [get_ports scan_clk]
+
+# ===========================================================================
+# Resets
+# ===========================================================================
+
+# Reset inputs are asserted asynchronously and released through the
+# synchronizers of their own domain. Each keeps a port delay on its own
+# clock, is bounded to one period of that clock and leaves its hold to the
+# synchronizer.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_max_delay 888.9 -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]
+
+# APB reset, released into apb_clk, with the budget of the APB inputs
+set_input_delay {*}$apb_outside -max 4000 [get_ports apb_rst_n]
+set_input_delay {*}$apb_outside -min 0    [get_ports apb_rst_n]
+set_max_delay 10000 -from [get_ports apb_rst_n]
+set_false_path -hold -from [get_ports apb_rst_n]
+
+# Lane resets, released inside each partition on its recovered clock
+for {set lane 0} {$lane < 8} {incr lane} {
+  set_input_delay -clock lane_rclk_$lane 0 [get_ports "lane_rst_n\[$lane\]"]
+}
+set_max_delay 999.7 -from [get_ports lane_rst_n*]
+set_false_path -hold -from [get_ports lane_rst_n*]
+
+# ===========================================================================
+# Crossings between core and APB
+# ===========================================================================
+
+# First synchronizer stages of one domain, reset synchronizers aside. The
+# scan swap feeds each flop's SI from its D net, so the bound applies to
+# the flop as a whole.
+proc first_stages {clock} {
+  set stages {}
+  foreach flop [all_registers -clock [get_clocks $clock] -cells] {
+    set name [get_full_name $flop]
+    if {[string match {*.stage1_reg*} $name] && ![string match {*.u_sync.stage1_reg*} $name]} {
+      lappend stages $flop
+    }
+  }
+  return $stages
+}
+
+# Gray-coded counters change one bit per step, so a bound of 450 ps from
+# the launching flip-flop keeps the bits in order at the first stage.
+set gray_sources [get_cells {*.gray_count_reg*}]
+set gray_stages  [get_cells {*.u_sync.stage1_reg*}]
+set_max_delay 450 -ignore_clock_latency -from $gray_sources -to $gray_stages
+set_false_path -hold -from $gray_sources -to $gray_stages
+
+# Request, acknowledgement and level signals into the core domain. Each is a
+# single bit into a two-flop synchronizer, bounded to one core period.
+set core_stages [first_stages core_clk]
+set_max_delay 888.9 -ignore_clock_latency -from [get_clocks apb_clk] -to $core_stages
+set_false_path -hold -from [get_clocks apb_clk] -to $core_stages
+
+# Request, acknowledgement and level signals into the APB domain
+set apb_stages [first_stages apb_clk]
+set_max_delay 888.9 -ignore_clock_latency -from [get_clocks core_clk] -to $apb_stages
+set_false_path -hold -from [get_clocks core_clk] -to $apb_stages
+
+# Words handed over by request and acknowledgement stay unchanged from a
+# cycle before the request until after the acknowledgement, two
+# synchronizer delays at least, so one core period bounds them. The
+# control and mark words go to the core.
+set core_words [get_cells {*.transfer_data_reg*}]
+set_max_delay 888.9 -ignore_clock_latency -from $core_words -to [get_clocks core_clk]
+set_false_path -hold -from $core_words -to [get_clocks core_clk]
+
+# The latency snapshot and the outcome of a mark go to the APB domain
+set apb_words [get_cells {*.held_reg* *.mark_refused_core_reg}]
+set_max_delay 888.9 -ignore_clock_latency -from $apb_words -to [get_clocks apb_clk]
+set_false_path -hold -from $apb_words -to [get_clocks apb_clk]

@@ -1,0 +1,82 @@
+# ===========================================================================
+# setup.tcl  Settings of the iller_gpd top
+# ===========================================================================
+
+set design               iller_gpd
+set flow_sdc             [file join $project_dir constraints iller_gpd.func.sdc]
+set mode_sdcs            [list func  [file join $project_dir constraints iller_gpd.func.sdc] \
+                               shift [file join $project_dir constraints iller_gpd.shift.sdc]]
+
+# ---------------------------------------------------------------------------
+# Outline
+# ---------------------------------------------------------------------------
+
+# Utilization counts the partitions, the SRAMs and the top's own cells.
+# The aspect sets the width, and with it the channels between partitions.
+set core_utilization     0.52
+set core_aspect          3.0
+set core_margin          2.16
+set lane_channel_min     2.16
+set lane_channel_max     10.0
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+
+set sram_pin_channel     8.64
+set sram_middle_gap      43.2
+set macro_halo           1.08
+set macro_orientations   {R0 MY}
+
+# ---------------------------------------------------------------------------
+# Cross-die fabric
+# ---------------------------------------------------------------------------
+
+# A third of the M7 tracks, in stripes of fabric_blocked tracks every
+# fabric_period tracks over the whole outline
+set fabric_layer         M7
+set fabric_period        150
+set fabric_blocked       50
+
+# ---------------------------------------------------------------------------
+# Layers and ports
+# ---------------------------------------------------------------------------
+
+set signal_layers        M2-M7
+set clock_layers         M4-M7
+set supply_pin_layer     M9
+set pin_layer_vertical   M5
+set pin_layer_horizontal M4
+set south_pin_window     120.0
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+set tap_distance         25
+set place_density        0.70
+
+# ---------------------------------------------------------------------------
+# Views
+# ---------------------------------------------------------------------------
+
+# The partition's own views exist once it is routed. Until then the top
+# uses views written from the partition's latest database, whose timing is
+# an estimate.
+set lane_views           [file join $project_dir build iller_lane views]
+set lane_lef             [file join $lane_views iller_lane.lef]
+set lane_lib_name        [file join $lane_views iller_lane_%s.lib]
+if {![file exists $lane_lef]} {
+  set lane_lef       [file join $build_dir lane_abstract.lef]
+  set lane_lib_name  [file join $build_dir lane_abstract_%s.lib]
+}
+lappend extra_lefs   [file join $lef_dir fakeram_256x64.lef] $lane_lef
+
+foreach {corner suffix} {slow ss fast ff typical tt} {
+  lappend extra_libs($corner) [file join $lib_dir fakeram_256x64.lib]
+  foreach name [list [format $lane_lib_name $suffix] [format $lane_lib_name $corner]] {
+    if {[file exists $name]} {
+      lappend extra_libs($corner) $name
+    }
+  }
+}
