@@ -604,9 +604,9 @@ APB reset alone
    APB access in progress is lost, and a ``CONTROL`` or ``MARK_LOST`` request
    in progress is either completed by the core or lost. No core or lane
    configuration changes. The core copy of ``CONTROL`` and the lane copies of
-   ``LANE_CONTROL`` keep their values, although ``CONTROL`` and
-   ``LANE_CONTROL`` read their reset values over APB until they are written
-   again. ``LANE_STATUS`` bit 1 shows the enable that a lane applies. The
+   ``LANE_CONTROL`` keep their values. ``CONTROL`` reads back the die number
+   that the core applies, so it keeps its value, while ``LANE_CONTROL`` reads
+   its reset value over APB until it is written again. ``LANE_STATUS`` bit 1 shows the enable that a lane applies. The
    event counters read 0, and traffic and replay are unchanged.
 
 Lane reset alone

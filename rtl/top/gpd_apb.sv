@@ -113,9 +113,11 @@ module gpd_apb (
     .count             (header_errors)
   );
 
+  // N lives in the core and only a core reset clears it, so an APB reset
+  // alone resets just the APB half, which then takes up N again.
   iller_gray_counter #(.WIDTH(16)) u_next_sequence (
     .source_clk        (core_clk),
-    .source_rst_n      (counter_core_rst_n),
+    .source_rst_n      (core_rst_n),
     .increment         (batch_replayed_event),
     .destination_clk   (apb_clk),
     .destination_rst_n (counter_apb_rst_n),
@@ -315,6 +317,11 @@ module gpd_apb (
 
   logic       lane_busy;
   logic [2:0] lane_index;
+  logic       transfer_start;
+
+  // A setup phase that fell in the reset's last cycles is missed, so an
+  // access phase with no transfer under way starts one too.
+  assign transfer_start = setup_phase || (access_phase && !apb_pready && !lane_busy);
 
   always_ff @(posedge apb_clk) begin
     if (!apb_rst_n) begin
@@ -330,7 +337,7 @@ module gpd_apb (
     end else begin
       reg_sel <= '0;
 
-      if (setup_phase && lane_mapped) begin
+      if (transfer_start && lane_mapped) begin
         reg_sel[lane] <= 1'b1;
         reg_write     <= apb_pwrite;
         reg_addr      <= word;
@@ -338,7 +345,7 @@ module gpd_apb (
         lane_busy     <= 1'b1;
         lane_index    <= lane;
         apb_pready    <= 1'b0;
-      end else if (setup_phase) begin
+      end else if (transfer_start) begin
         apb_pready  <= 1'b1;
         apb_pslverr <= !global_mapped;
         apb_prdata  <= (global_mapped && !apb_pwrite) ? global_data : 32'd0;

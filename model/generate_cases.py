@@ -1,0 +1,398 @@
+#!/usr/bin/env python3
+# ===========================================================================
+# generate_cases.py  Testbench scenarios and expected replay
+# ===========================================================================
+
+import argparse
+import pathlib
+import sys
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+import iller_gpd_model as model
+
+# ---------------------------------------------------------------------------
+# Record layout
+# ---------------------------------------------------------------------------
+# Every line of a case file is one 288-bit record, control in bits 287:256
+# and a flit or its description in bits 255:0.
+
+RECORD_UNIT          = 1
+RECORD_FLIT          = 2
+RECORD_PAYLOAD       = 3
+RECORD_SEGMENT       = 14
+RECORD_END           = 15
+
+EXPECT_COMPLETE      = 1
+EXPECT_BAD           = 2
+EXPECT_LOST          = 3
+EXPECT_MARKED        = 4
+
+FAULT_BAD_SYNC       = 0
+FAULT_LANE_RESET     = 1
+FAULT_LANE_DISABLE   = 2
+FAULT_RESET_REQUEST  = 3
+FAULT_MARKER_COUNT   = 4
+FAULT_MARKER_MISSING = 5
+
+NO_OFFSET            = 0xFFFF
+RELOCK_SLOTS         = 1000    # idle blocks after a link fault, to relock and realign
+
+
+def record(control, data=0):
+    return f"{control:08x}{data:064x}"
+
+
+def pack(*fields):
+    value = 0
+    for low, width, item in fields:
+        assert 0 <= item < (1 << width), (low, width, item)
+        value |= item << low
+    return value
+
+
+# ---------------------------------------------------------------------------
+# Scenario description
+# ---------------------------------------------------------------------------
+
+class Segment:
+    """Batches from sequence 0 after a core reset, with their link and local timing."""
+
+    def __init__(self, die, sizes, faults=None, link_pause=None, link_gate=None,
+                 local_delay=None, local_gate=None, marks=(), fault_lane=2):
+        self.die = die
+        self.batches = []
+        faults = faults or {}
+        for sequence, primitives in enumerate(sizes):
+            fault, offset, *lane = faults.get(sequence, (None, 0))
+            seed = (die << 28) ^ (sequence * 0x3B9) ^ (primitives << 8) ^ 0x5A5
+            batch = model.Batch(sequence, primitives, seed & 0xFFFFFFFF, fault, offset)
+            batch.fault_lane = lane[0] if lane else fault_lane
+            self.batches.append(batch)
+        self.link_pause = link_pause or {}
+        self.link_gate = link_gate or {}
+        self.local_delay = local_delay or {}
+        self.local_gate = local_gate or {}
+        self.marks = set(marks)
+        self.fault_lane = fault_lane
+
+
+class Unit:
+    def __init__(self, source, batch=None):
+        self.source = source
+        self.batch = batch
+        self.items = []
+        self.length = 0
+        self.batch_credit = 0
+        self.flit_credits = 0
+        self.gate = 0
+        self.pause_before = 0
+        self.pause_after = 0
+        self.fault = None
+        self.fault_offset = NO_OFFSET
+        self.fault_flits = 0
+        self.trailer_offset = NO_OFFSET
+
+    def add_flit(self, value):
+        self.items.append(("flit", value))
+        self.length += 1
+
+    def add_payload(self, batch):
+        if batch.payload_count:
+            self.items.append(("payload", batch))
+            self.length += batch.payload_count
+
+    def records(self, local=False):
+        control = pack((0, 4, RECORD_UNIT), (4, 2, self.source), (6, 1, self.batch_credit),
+                       (7, 9, self.flit_credits), (16, 4, self.gate),
+                       (20, 1, self.fault is not None), (21, 3, self.fault or 0),
+                       (24, 3, self.fault_lane if self.fault is not None else 0),
+                       (27, 1, self.batch is not None))
+        sequence = self.batch.sequence if self.batch is not None else 0
+        data = pack((0, 16, self.pause_before), (16, 16, self.fault_offset), (32, 16, self.fault_flits),
+                    (48, 16, sequence), (64, 16, self.trailer_offset), (80, 16, self.pause_after))
+        lines = [record(control, data)]
+        for item in self.items:
+            if item[0] == "flit":
+                lines.append(record(RECORD_FLIT, item[1]))
+            else:
+                batch = item[1]
+                lines.append(record(RECORD_PAYLOAD, pack((0, 32, batch.seed), (32, 16, 0),
+                                                         (48, 16, batch.payload_count),
+                                                         (64, 17, batch.primitives))))
+        return lines
+
+    def flits(self):
+        for item in self.items:
+            if item[0] == "flit":
+                yield item[1]
+            else:
+                yield from item[1].payload()
+
+
+# ---------------------------------------------------------------------------
+# Link and local streams
+# ---------------------------------------------------------------------------
+
+def link_units(segment):
+    sent = [0] * 4
+    units = []
+    for batch in segment.batches:
+        if batch.source == segment.die:
+            continue
+        batch.flits_sent = sent[batch.source]
+        unit = Unit(batch.source, batch)
+        unit.batch_credit = 1
+        unit.flit_credits = batch.payload_count
+        header = batch.header()
+        if batch.fault == "header":
+            header ^= 1 << 84
+        unit.add_flit(header)
+        unit.add_payload(batch)
+        trailer = batch.trailer()
+        if batch.fault == "crc":
+            trailer ^= 1 << 40
+        if batch.fault != "no_trailer":
+            unit.trailer_offset = unit.length
+            unit.add_flit(trailer)
+        sent[batch.source] += batch.payload_count
+        if unit.length % 2:
+            unit.add_flit(model.sync_flit(batch.source, sent[batch.source]))
+        unit.gate = segment.link_gate.get(batch.sequence, 0)
+        unit.pause_before = segment.link_pause.get(batch.sequence, 0)
+        if batch.fault in ("lock_loss", "lane_reset", "lane_disable", "reset_request", "lost_whole"):
+            unit.fault = {"lock_loss": FAULT_BAD_SYNC, "lost_whole": FAULT_BAD_SYNC,
+                          "lane_reset": FAULT_LANE_RESET, "lane_disable": FAULT_LANE_DISABLE,
+                          "reset_request": FAULT_RESET_REQUEST}[batch.fault]
+            unit.fault_lane = batch.fault_lane
+            unit.fault_offset = 0 if batch.fault == "lost_whole" else batch.fault_offset & ~1
+            unit.fault_flits = unit.length - unit.fault_offset
+            unit.pause_after = RELOCK_SLOTS
+        if batch.fault in ("marker_count", "marker_missing"):
+            # The faulty markers follow the unit, one spacing for a wrong
+            # count and three for missing markers, so the search times out
+            unit.fault = FAULT_MARKER_COUNT if batch.fault == "marker_count" else FAULT_MARKER_MISSING
+            unit.fault_lane = batch.fault_lane
+            unit.fault_offset = unit.length
+            unit.fault_flits = 128 if batch.fault == "marker_count" else 3 * 128
+            unit.pause_after = RELOCK_SLOTS
+        units.append(unit)
+
+        # A copy of the batch that the link repeats, sent without credit
+        if batch.fault == "duplicate":
+            copy = Unit(batch.source)
+            copy.items = list(unit.items)
+            copy.length = unit.length
+            units.append(copy)
+
+    # Closing credit sync of every peer, two flits so that blocks stay whole
+    for source in range(4):
+        if source == segment.die:
+            continue
+        unit = Unit(source)
+        unit.add_flit(model.sync_flit(source, sent[source]))
+        unit.add_flit(model.sync_flit(source, sent[source]))
+        units.append(unit)
+    return units, sent
+
+
+def local_units(segment):
+    sent = 0
+    units = []
+    for batch in segment.batches:
+        if batch.source != segment.die:
+            continue
+        batch.flits_sent = sent
+        unit = Unit(batch.source, batch)
+        header = batch.header()
+        if batch.fault == "header":
+            header ^= 1 << 84
+        unit.add_flit(header)
+        unit.add_payload(batch)
+        unit.gate = segment.local_gate.get(batch.sequence, 0)
+        unit.pause_before = segment.local_delay.get(batch.sequence, 0)
+        sent += batch.payload_count
+        units.append(unit)
+    return units
+
+
+# ---------------------------------------------------------------------------
+# Expected outcome
+# ---------------------------------------------------------------------------
+
+def expected(segment, links, locals_, sent):
+    receiver = model.Receiver(segment.die)
+    cut = set()
+    marks = sorted(segment.marks)
+    for unit in links:
+        # Software marks a number lost before its source sends again
+        for sequence in list(marks):
+            if unit.batch is not None and unit.source == sequence % 4 and unit.batch.sequence > sequence:
+                assert receiver.mark_lost(sequence)
+                marks.remove(sequence)
+        flits = list(unit.flits())
+        stop = len(flits)
+        if unit.fault is not None:
+            stop = unit.fault_offset
+        for flit in flits[:stop]:
+            receiver.link_flit(flit)
+        if unit.fault is not None:
+            if receiver.open is not None:
+                cut.add(receiver.open)
+            receiver.link_loss()
+    for sequence in marks:
+        assert receiver.mark_lost(sequence)
+    for unit in locals_:
+        receiver.local_batch(list(unit.flits()))
+
+    words, credits = receiver.replay()
+    assert len(credits) + len([b for b in segment.batches if b.source == segment.die]) == len(segment.batches), \
+        "segment does not replay to its end"
+    for source in range(4):
+        if source != segment.die:
+            assert receiver.stored[source] == sent[source], (source, receiver.stored[source], sent[source])
+
+    lines = []
+    batches_returned = [0] * 4
+    for batch in segment.batches:
+        entry = receiver.entries[batch.sequence]
+        kind = {"complete": EXPECT_COMPLETE, "bad": EXPECT_BAD, "lost": EXPECT_LOST}[entry["state"]]
+        if batch.sequence in segment.marks:
+            kind = EXPECT_MARKED
+        peer = batch.source != segment.die
+        stored = len(entry.get("flits", [])) if entry["state"] != "lost" else 0
+        if batch.sequence in cut:
+            # The cut lands a few flits either side of the fault point, so only
+            # the whole batch bounds the flits returned.
+            stored = batch.payload_count
+        batches_returned[batch.source] += peer
+        control = pack((0, 4, kind), (4, 2, batch.source), (6, 1, peer),
+                       (7, 1, batch.sequence in cut), (8, 9, stored))
+        data = pack((0, 32, batch.seed), (32, 16, batch.sequence), (48, 17, entry["primitives"]))
+        lines.append(record(control, data))
+
+    totals = 0
+    for source in range(4):
+        if source != segment.die:
+            totals |= pack((32 * source, 16, batches_returned[source]), (32 * source + 16, 16, sent[source]))
+    totals |= pack((128, 16, receiver.crc_errors), (144, 16, receiver.lost_batches),
+                   (160, 16, receiver.header_errors), (176, 16, receiver.link_losses),
+                   (192, 16, len(segment.batches)), (208, 16, len(words)))
+    lines.append(record(RECORD_SEGMENT, totals))
+    return lines
+
+
+def write_case(folder, name, segments):
+    link_lines, local_lines, expect_lines = [], [], []
+    for segment in segments:
+        links, sent = link_units(segment)
+        locals_ = local_units(segment)
+        for unit in links:
+            link_lines += unit.records()
+        for unit in locals_:
+            local_lines += unit.records()
+        link_lines.append(record(RECORD_SEGMENT))
+        local_lines.append(record(RECORD_SEGMENT))
+        expect_lines += expected(segment, links, locals_, sent)
+    for lines in (link_lines, local_lines, expect_lines):
+        lines.append(record(RECORD_END))
+    for suffix, lines in (("link", link_lines), ("local", local_lines), ("expect", expect_lines)):
+        (folder / f"{name}_{suffix}.hex").write_text("\n".join(lines) + "\n")
+
+
+# ---------------------------------------------------------------------------
+# Cases
+# ---------------------------------------------------------------------------
+
+FULL = 65536
+
+
+def small(sequence, spread=7):
+    return 1 + ((sequence * 2654435761) >> 7) % (256 * spread)
+
+
+def cases():
+    found = {}
+
+    # Sparse batches for latency, then full line rate
+    sizes = [small(sequence, 3) for sequence in range(8)]
+    sizes += [FULL if sequence % 16 == 0 else 8 * 256 + small(sequence, 40) for sequence in range(8, 80)]
+    sizes[9] = 0
+    pauses = {sequence: 150 for sequence in range(8)}
+    found["workload"] = [Segment(1, sizes, link_pause=pauses)]
+
+    # Skewed lanes at the tolerated limit, full line rate
+    sizes = [FULL if sequence % 8 == 0 else 16 * 256 + small(sequence, 32) for sequence in range(40)]
+    later = [FULL if sequence % 8 == 4 else 16 * 256 + small(sequence + 7, 32) for sequence in range(24)]
+    found["skew_ppm"] = [Segment(2, sizes), Segment(2, later)]
+
+    # Local batch 0 late while the peers use all their credit
+    sizes = [small(sequence, 1) for sequence in range(48)]
+    sizes[5] = 0
+    sizes[17] = 0
+    faults = {8: ("header", 0), 12: ("header", 0), 24: ("header", 0)}
+    found["late_local"] = [Segment(0, sizes, faults=faults, local_gate={0: 1})]
+
+    # Long local batches replayed while the link streams
+    sizes = [FULL if sequence % 4 == 3 else 20000 + small(sequence, 40) for sequence in range(16)]
+    found["replay_stream"] = [Segment(3, sizes)]
+
+    # Header error, CRC error, missing and lost trailers, lock loss, whole batch lost
+    sizes = [small(sequence, 3) for sequence in range(52)]
+    for sequence in (6, 13, 21):
+        sizes[sequence] = 128 * 256
+
+    # Two payload flits, so the flit at the trailer position is the filler sync flit
+    sizes[10] = 2 * 256
+    faults = {3: ("crc", 0), 5: ("header", 0), 6: ("lock_loss", 64, 2), 9: ("duplicate", 0),
+              10: ("no_trailer", 0), 13: ("lock_loss", 129, 0), 14: ("header", 0), 16: ("header", 0),
+              17: ("lost_whole", 0, 7), 18: ("header", 0), 20: ("header", 0), 21: ("lane_reset", 80, 5),
+              22: ("marker_count", 0, 3), 23: ("marker_missing", 0, 6),
+              28: ("header", 0), 30: ("header", 0), 32: ("header", 0), 33: ("header", 0),
+              35: ("header", 0), 36: ("header", 0), 40: ("header", 0), 41: ("header", 0)}
+    pauses = {17: 80}
+    found["link_errors"] = [Segment(0, sizes, faults=faults, link_pause=pauses)]
+
+    # APB reset alone under traffic
+    sizes = [small(sequence, 12) for sequence in range(24)]
+    found["apb_reset"] = [Segment(2, sizes)]
+
+    # Core reset alone, with a lane disabled and with a lane clock stopped
+    first = [small(sequence, 10) for sequence in range(20)]
+    later = [small(sequence + 50, 4) for sequence in range(8)]
+    found["core_reset"] = [Segment(0, first), Segment(0, later), Segment(0, later), Segment(0, later)]
+
+    # Lane reset, lane disable and reset request in mid-batch
+    sizes = [small(sequence, 3) for sequence in range(20)]
+    for sequence in (2, 9, 14):
+        sizes[sequence] = 200 * 256
+    faults = {2: ("lane_reset", 40, 4), 9: ("lane_disable", 20, 1), 14: ("reset_request", 20, 6)}
+    found["lane_reset"] = [Segment(3, sizes, faults=faults)]
+
+    # PRBS mode between two bursts of traffic
+    sizes = [small(sequence, 4) for sequence in range(16)]
+    found["prbs"] = [Segment(0, sizes, link_gate={8: 2}, local_gate={8: 2})]
+
+    # Every reset together, then core and lane resets released in turn
+    first = [small(sequence, 8) for sequence in range(16)]
+    later = [small(sequence + 20, 8) for sequence in range(12)]
+    found["reset_mix"] = [Segment(1, first), Segment(1, later), Segment(1, later)]
+
+    # Software marks a silent source's batch lost
+    sizes = [small(sequence, 3) for sequence in range(24)]
+    faults = {7: ("header", 0), 11: ("header", 0)}
+    found["mark_lost"] = [Segment(2, sizes, faults=faults, link_gate={15: 3}, marks=(11,))]
+    return found
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench case files.")
+    parser.add_argument("--out", default=str(pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"))
+    arguments = parser.parse_args()
+    folder = pathlib.Path(arguments.out)
+    folder.mkdir(parents=True, exist_ok=True)
+    for name, segments in cases().items():
+        write_case(folder, name, segments)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,2088 @@
+// ===========================================================================
+// iller_gpd_tb.sv  Self-checking testbench of the Iller-GPD top level
+// ===========================================================================
+
+`timescale 1ns/1ps
+
+module iller_gpd_tb;
+
+  // ===========================================================================
+  // Constants
+  // ===========================================================================
+  localparam int RECORDS        = 2048;
+  localparam int RING           = 512;
+  localparam int MARKER_PERIOD  = 128;
+  localparam int NEVER          = 32'h7FFF_FFFF;
+  localparam int TRAILERS       = 256;
+  localparam int SEQUENCES      = 256;
+
+  // Three quarters of DESKEW_DEPTH, so it must follow the depth of the RTL
+  localparam int TOLERATED_SKEW = 36;
+
+  localparam logic [3:0] RECORD_UNIT    = 4'd1;
+  localparam logic [3:0] RECORD_FLIT    = 4'd2;
+  localparam logic [3:0] RECORD_PAYLOAD = 4'd3;
+  localparam logic [3:0] RECORD_SEGMENT = 4'd14;
+  localparam logic [3:0] RECORD_END     = 4'd15;
+
+  localparam logic [3:0] EXPECT_COMPLETE = 4'd1;
+  localparam logic [3:0] EXPECT_BAD      = 4'd2;
+  localparam logic [3:0] EXPECT_LOST     = 4'd3;
+  localparam logic [3:0] EXPECT_MARKED   = 4'd4;
+
+  localparam logic [2:0] FAULT_BAD_SYNC       = 3'd0;
+  localparam logic [2:0] FAULT_LANE_RESET     = 3'd1;
+  localparam logic [2:0] FAULT_LANE_DISABLE   = 3'd2;
+  localparam logic [2:0] FAULT_RESET_REQUEST  = 3'd3;
+  localparam logic [2:0] FAULT_MARKER_COUNT   = 3'd4;
+  localparam logic [2:0] FAULT_MARKER_MISSING = 3'd5;
+
+  localparam logic [1:0] SLOT_IDLE   = 2'd1;
+  localparam logic [1:0] SLOT_MARKER = 2'd2;
+  localparam logic [1:0] SLOT_DATA   = 2'd3;
+
+  // Register map
+  localparam logic [11:0] REG_ID            = 12'h000;
+  localparam logic [11:0] REG_CONTROL       = 12'h004;
+  localparam logic [11:0] REG_STATUS        = 12'h008;
+  localparam logic [11:0] REG_IRQ_STATUS    = 12'h00C;
+  localparam logic [11:0] REG_IRQ_ENABLE    = 12'h010;
+  localparam logic [11:0] REG_CRC_ERRORS    = 12'h014;
+  localparam logic [11:0] REG_LOST_BATCHES  = 12'h018;
+  localparam logic [11:0] REG_LINK_LOSSES   = 12'h01C;
+  localparam logic [11:0] REG_HEADER_ERRORS = 12'h020;
+  localparam logic [11:0] REG_NEXT_SEQUENCE = 12'h024;
+  localparam logic [11:0] REG_MARK_LOST     = 12'h028;
+  localparam logic [11:0] REG_LATENCY       = 12'h02C;
+
+  localparam logic [3:0] LANE_CONTROL     = 4'h0;
+  localparam logic [3:0] LANE_STATUS      = 4'h1;
+  localparam logic [3:0] LANE_PRBS_WORDS  = 4'h2;
+  localparam logic [3:0] LANE_PRBS_BITS   = 4'h3;
+  localparam logic [3:0] LANE_BAD_BLOCKS  = 4'h4;
+
+  localparam logic [31:0] DESIGN_ID = 32'h16D0_0001;
+
+  // ===========================================================================
+  // Ports of the design
+  // ===========================================================================
+  logic [7:0]   lane_rclk;
+  logic [7:0]   lane_rst_n;
+  logic [255:0] lane_rxd;
+  logic         core_clk;
+  logic         core_rst_n;
+  logic         loc_valid;
+  logic         loc_ready;
+  logic [255:0] loc_data;
+  logic         rep_valid;
+  logic         rep_ready;
+  logic [255:0] rep_data;
+  logic         rep_last;
+  logic         rep_lost;
+  logic         crd_valid;
+  logic [1:0]   crd_src;
+  logic         crd_batch;
+  logic [8:0]   crd_flits;
+  logic         apb_clk;
+  logic         apb_rst_n;
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [11:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         apb_irq;
+  logic         scan_clk;
+  logic         scan_mode;
+  logic         scan_en;
+  logic [17:0]  scan_in;
+  logic [17:0]  scan_out;
+
+  iller_gpd dut (
+    .lane_rclk   (lane_rclk),
+    .lane_rst_n  (lane_rst_n),
+    .lane_rxd    (lane_rxd),
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .loc_valid   (loc_valid),
+    .loc_ready   (loc_ready),
+    .loc_data    (loc_data),
+    .rep_valid   (rep_valid),
+    .rep_ready   (rep_ready),
+    .rep_data    (rep_data),
+    .rep_last    (rep_last),
+    .rep_lost    (rep_lost),
+    .crd_valid   (crd_valid),
+    .crd_src     (crd_src),
+    .crd_batch   (crd_batch),
+    .crd_flits   (crd_flits),
+    .apb_clk     (apb_clk),
+    .apb_rst_n   (apb_rst_n),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .apb_irq     (apb_irq),
+    .scan_clk    (scan_clk),
+    .scan_mode   (scan_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // ===========================================================================
+  // Run settings
+  // ===========================================================================
+  string test_name;
+  real   core_period_ns;
+  int    die;
+  int    lane_ppm [8];
+  int    lane_skew [8];
+  int    ready_percent;
+  int    local_gap_percent;
+  real   pacer_ns;
+  real   time_limit_ns;
+
+  logic [287:0] link_records [RECORDS];
+  logic [287:0] local_records [RECORDS];
+  logic [287:0] expect_records [RECORDS];
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
+      core_period_ns = 0.8889;
+    end
+    die               = 0;
+    ready_percent     = 100;
+    local_gap_percent = 0;
+    time_limit_ns     = 40000.0;
+    for (int lane = 0; lane < 8; lane++) begin
+      lane_ppm[lane]  = (lane * 37) % 120 - 60;
+      lane_skew[lane] = lane % 3;
+    end
+    case (test_name)
+      "workload":      begin die = 1; end
+      "skew_ppm":      begin
+        die = 2;
+        for (int lane = 0; lane < 8; lane++) begin
+          lane_ppm[lane]  = -300;
+          lane_skew[lane] = 0;
+        end
+        lane_ppm[6]  = 300;
+        lane_skew[6] = TOLERATED_SKEW;
+        lane_ppm[1]  = 150;
+      end
+      "late_local":    begin die = 0; ready_percent = -1; end
+      "replay_stream": begin die = 3; ready_percent = -1; local_gap_percent = 20; end
+      "link_errors":   begin die = 0; ready_percent = 90; end
+      "apb_reset":     begin die = 2; ready_percent = 90; end
+      "core_reset":    begin die = 0; ready_percent = 90; end
+      "lane_reset":    begin die = 3; ready_percent = 90; end
+      "prbs":          begin die = 0; end
+      "mark_lost":     begin die = 2; ready_percent = 90; end
+      "reset_mix":     begin die = 1; ready_percent = 80; end
+      default: begin
+        $display("BENCH FAIL unknown test %s", test_name);
+        $finish;
+      end
+    endcase
+    pacer_ns = 1.0001;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (1.0 - lane_ppm[lane] * 1.0e-6 + 0.0001 > pacer_ns) begin
+        pacer_ns = 1.0 - lane_ppm[lane] * 1.0e-6 + 0.0001;
+      end
+    end
+    $readmemh($sformatf("tests/cases/%s_link.hex", test_name), link_records);
+    $readmemh($sformatf("tests/cases/%s_local.hex", test_name), local_records);
+    $readmemh($sformatf("tests/cases/%s_expect.hex", test_name), expect_records);
+  end
+
+  // ===========================================================================
+  // Failure and watchdog
+  // ===========================================================================
+  logic failed = 1'b0;
+
+  function automatic void fail(input string message);
+    if (!failed) begin
+      $display("BENCH FAIL %s: %s at %0t", test_name, message, $time);
+    end
+    failed = 1'b1;
+    $finish;
+  endfunction
+
+  initial begin
+    #1;
+    #(time_limit_ns);
+    fail("watchdog expired");
+  end
+
+  // ===========================================================================
+  // Clocks
+  // ===========================================================================
+  real core_high_ns;
+  int  core_cycle;
+
+  initial begin
+    core_clk = 1'b0;
+    #0.2;
+    core_high_ns = $floor(core_period_ns * 500.0) / 1000.0;
+    forever begin
+      core_clk = 1'b1;
+      #(core_high_ns);
+      core_clk = 1'b0;
+      #(core_period_ns - core_high_ns);
+    end
+  end
+
+  initial begin
+    apb_clk = 1'b0;
+    #0.7;
+    forever begin
+      apb_clk = 1'b1;
+      #5.0;
+      apb_clk = 1'b0;
+      #5.0;
+    end
+  end
+
+  initial begin
+    core_cycle = 0;
+  end
+
+  always @(negedge core_clk) begin
+    core_cycle <= core_cycle + 1;
+  end
+
+  initial begin
+    scan_clk  = 1'b0;
+    scan_mode = 1'b0;
+    scan_en   = 1'b0;
+    scan_in   = '0;
+  end
+
+  // ===========================================================================
+  // Payload generator, shared with the reference model
+  // ===========================================================================
+  function automatic logic [31:0] payload_word(input logic [31:0] seed, input int flit, input int lane);
+    logic [31:0] value;
+    value = seed * 32'h9E37_79B1 + 32'(flit) * 32'h85EB_CA77 + 32'(lane) * 32'hC2B2_AE3D + 32'h27D4_EB2F;
+    value = value ^ (value >> 15);
+    value = value * 32'h2C1B_3C6D;
+    value = value ^ (value >> 12);
+    value = value * 32'h297A_2D39;
+    value = value ^ (value >> 15);
+    return value;
+  endfunction
+
+  function automatic logic [255:0] payload_flit(input logic [31:0] seed, input int flit, input int primitives);
+    logic [255:0] value;
+    int           valid;
+    for (int lane = 0; lane < 8; lane++) begin
+      value[32*lane +: 32] = payload_word(seed, flit, lane);
+    end
+    valid = primitives - 256 * flit;
+    for (int index = 0; index < 256; index++) begin
+      if (index >= valid) begin
+        value[index] = 1'b0;
+      end
+    end
+    return value;
+  endfunction
+
+  function automatic int flit_count(input int primitives);
+    return (primitives + 255) / 256;
+  endfunction
+
+  // ===========================================================================
+  // Record fields
+  // ===========================================================================
+  // A case record is 288 bits, control in 287:256 and data in 255:0, as
+  // model/generate_cases.py writes them. The fields used here are:
+  //
+  //   unit     259:256 kind     261:260 source   262 batch credit
+  //            271:263 flits    275:272 gate     276 fault      279:277 fault kind
+  //            282:280 lane     283 has trailer
+  //            15:0 pause before, 31:16 fault offset, 63:48 sequence,
+  //            79:64 trailer offset, 95:80 pause after
+  //   payload  31:0 seed, 63:48 flits, 80:64 primitives
+  //   expect   261:260 source   262 peer   263 cut short   272:264 flits
+  //            31:0 seed, 47:32 sequence, 64:48 primitives
+  //   segment  32k+15:32k batches and 32k+31:32k+16 flits of source k,
+  //            143:128 CRC errors, 159:144 lost, 175:160 header errors,
+  //            191:176 link losses, 207:192 batches
+  function automatic logic [3:0] record_kind(input logic [287:0] entry);
+    return entry[259:256];
+  endfunction
+
+  function automatic int record_field(input logic [287:0] entry, input int low, input int width);
+    logic [31:0] value;
+    value = 32'(entry >> low);
+    if (width < 32) begin
+      value = value & ((32'd1 << width) - 1);
+    end
+    return int'(value);
+  endfunction
+
+  // ===========================================================================
+  // Lanes
+  // ===========================================================================
+  logic        lane_run [8];
+  logic        lane_prbs [8];
+  int          prbs_requests [8];
+  int          prbs_spacing [8];
+  int          resync_requests [8];
+  int          unknown_block_requests [8];
+  int          reset_requests [8];
+  int          corrupt_from [8];
+  int          corrupt_until [8];
+  int          reset_slot [8];
+  int          marker_fault_from [8];
+  int          marker_fault_until [8];
+  logic        marker_fault_drop [8];
+  int          next_slot [8];
+  int          delivered_slot [8];
+  int          bad_headers_sent [8];
+  int          idles_sent [8];
+  logic [1:0]  lane_slot_kind [8];
+  logic [63:0] lane_slot_payload [8];
+  int          released_slots;
+
+  logic [1:0]   slot_kind [RING];
+  logic [255:0] slot_first [RING];
+  logic [255:0] slot_second [RING];
+  logic [15:0]  slot_marker [RING];
+
+  initial begin
+    released_slots = 0;
+    for (int lane = 0; lane < 8; lane++) begin
+      lane_run[lane]         = 1'b1;
+      lane_prbs[lane]        = 1'b0;
+      prbs_requests[lane]    = 0;
+      prbs_spacing[lane]     = 64;
+      resync_requests[lane]  = 0;
+      unknown_block_requests[lane] = 0;
+      reset_requests[lane]   = 0;
+      corrupt_from[lane]     = NEVER;
+      corrupt_until[lane]    = NEVER;
+      reset_slot[lane]       = -1;
+      marker_fault_from[lane]  = NEVER;
+      marker_fault_until[lane] = NEVER;
+      marker_fault_drop[lane]  = 1'b0;
+    end
+  end
+
+  for (genvar lane = 0; lane < 8; lane++) begin : lanes
+    logic [8:0] index;
+
+    assign index = 9'(next_slot[lane] % RING);
+
+    always_comb begin
+      lane_slot_kind[lane] = slot_kind[index];
+      case (slot_kind[index])
+        SLOT_DATA:   lane_slot_payload[lane] = {slot_second[index][32*lane +: 32], slot_first[index][32*lane +: 32]};
+        SLOT_MARKER: lane_slot_payload[lane] = {32'd0, slot_marker[index], 5'd0, 3'(lane), 8'h4B};
+        default:     lane_slot_payload[lane] = 64'h1E;
+      endcase
+    end
+
+    iller_gpd_tb_lane u_lane (
+      .lane_index          (3'(lane)),
+      .ppm                 (lane_ppm[lane]),
+      .skew_words          (lane_skew[lane]),
+      .clock_run           (lane_run[lane]),
+      .prbs_mode           (lane_prbs[lane]),
+      .prbs_error_requests (prbs_requests[lane]),
+      .prbs_error_spacing  (prbs_spacing[lane]),
+      .resync_requests     (resync_requests[lane]),
+      .unknown_block_requests (unknown_block_requests[lane]),
+      .reset_requests      (reset_requests[lane]),
+      .released_slots      (released_slots),
+      .slot_kind           (lane_slot_kind[lane]),
+      .slot_payload        (lane_slot_payload[lane]),
+      .corrupt_from        (corrupt_from[lane]),
+      .corrupt_until       (corrupt_until[lane]),
+      .reset_slot          (reset_slot[lane]),
+      .marker_fault_from   (marker_fault_from[lane]),
+      .marker_fault_until  (marker_fault_until[lane]),
+      .marker_fault_drop   (marker_fault_drop[lane]),
+      .next_slot           (next_slot[lane]),
+      .delivered_slot      (delivered_slot[lane]),
+      .bad_headers_sent    (bad_headers_sent[lane]),
+      .idles_sent          (idles_sent[lane]),
+      .lane_clk            (lane_rclk[lane]),
+      .lane_rst_n          (lane_rst_n[lane]),
+      .lane_word           (lane_rxd[32*lane +: 32])
+    );
+  end
+
+  // ===========================================================================
+  // Link source
+  // ===========================================================================
+  // One block slot is released for all lanes every 66 bits of a pacing lane
+  // slightly slower than the slowest real lane. Faster lanes then send an
+  // idle block whenever they run ahead, which is the clock compensation.
+  logic         link_go;
+  logic         link_segment_done;
+  int           busy_slots;
+  int           data_slots;
+  int           link_pointer;
+  int           link_unit_left;
+  int           link_unit_offset;
+  logic [287:0] link_unit;
+  int           link_payload_index;
+  int           link_pause_left;
+  int           link_paused_unit;
+  int           link_segment_end;
+  int           unit_pointer [4][128];
+  int           unit_count [4];
+  int           unit_next [4];
+  int           batch_credit [4];
+  int           flit_credit [4];
+  logic         gate_open [16];
+  int           fault_notices;
+  int           fault_notice_lane;
+  logic         fault_active;
+  int           trailer_sequence [TRAILERS];
+  int           trailer_slot [TRAILERS];
+  int           trailer_head;
+  int           trailer_tail;
+
+  function automatic logic [255:0] next_link_flit();
+    logic [287:0] entry;
+    logic [255:0] flit;
+    entry = link_records[link_pointer];
+    if (record_kind(entry) == RECORD_PAYLOAD) begin
+      flit = payload_flit(entry[31:0], link_payload_index, record_field(entry, 64, 17));
+      link_payload_index++;
+      if (link_payload_index == record_field(entry, 48, 16)) begin
+        link_payload_index = 0;
+        link_pointer++;
+      end
+    end else begin
+      flit = entry[255:0];
+      link_pointer++;
+    end
+    return flit;
+  endfunction
+
+  function automatic int unit_length(input int pointer);
+    int length;
+    length = 0;
+    while (record_kind(link_records[pointer]) == RECORD_FLIT || record_kind(link_records[pointer]) == RECORD_PAYLOAD) begin
+      if (record_kind(link_records[pointer]) == RECORD_FLIT) begin
+        length++;
+      end else begin
+        length += record_field(link_records[pointer], 48, 16);
+      end
+      pointer++;
+    end
+    return length;
+  endfunction
+
+  // Units of each peer in order, so that a peer short of credit holds back
+  // only its own batches, as on a link shared by three dies
+  function automatic void queue_link_units();
+    int source;
+    for (int peer = 0; peer < 4; peer++) begin
+      unit_count[peer] = 0;
+      unit_next[peer]  = 0;
+    end
+    link_segment_end = link_pointer;
+    while (record_kind(link_records[link_segment_end]) != RECORD_SEGMENT) begin
+      if (record_kind(link_records[link_segment_end]) == RECORD_UNIT) begin
+        source = record_field(link_records[link_segment_end], 260, 2);
+        unit_pointer[source][unit_count[source]] = link_segment_end;
+        unit_count[source]++;
+      end
+      link_segment_end++;
+    end
+  endfunction
+
+  // Start the earliest unit whose gate, pause and credits allow
+  function automatic logic start_link_unit();
+    logic [287:0] entry;
+    int           chosen;
+    int           pointer;
+    int           source;
+    if (link_pause_left > 0) begin
+      link_pause_left--;
+      return 1'b0;
+    end
+    chosen = -1;
+    for (int peer = 0; peer < 4; peer++) begin
+      if (unit_next[peer] < unit_count[peer]) begin
+        pointer = unit_pointer[peer][unit_next[peer]];
+        entry   = link_records[pointer];
+        if ((record_field(entry, 272, 4) == 0 || gate_open[record_field(entry, 272, 4)]) &&
+            batch_credit[peer] >= record_field(entry, 262, 1) &&
+            flit_credit[peer] >= record_field(entry, 263, 9) &&
+            (chosen < 0 || pointer < chosen)) begin
+          chosen = pointer;
+        end
+      end
+    end
+    if (unit_next[0] >= unit_count[0] && unit_next[1] >= unit_count[1] &&
+        unit_next[2] >= unit_count[2] && unit_next[3] >= unit_count[3]) begin
+      link_segment_done = 1'b1;
+    end
+    if (chosen < 0) begin
+      return 1'b0;
+    end
+    entry = link_records[chosen];
+    if (link_paused_unit != chosen) begin
+      link_paused_unit = chosen;
+      link_pause_left  = record_field(entry, 0, 16);
+      if (link_pause_left > 0) begin
+        link_pause_left--;
+        return 1'b0;
+      end
+    end
+    source = record_field(entry, 260, 2);
+    batch_credit[source] -= record_field(entry, 262, 1);
+    flit_credit[source]  -= record_field(entry, 263, 9);
+    unit_next[source]++;
+    link_unit        = entry;
+    link_pointer     = chosen + 1;
+    link_unit_left   = unit_length(link_pointer);
+    link_unit_offset = 0;
+    return 1'b1;
+  endfunction
+
+  // Fault and trailer bookkeeping of one flit sent in a slot
+  function automatic void note_link_flit(input int slot);
+    int lane;
+    if (link_unit[276] && link_unit_offset == record_field(link_unit, 16, 16)) begin
+      lane         = record_field(link_unit, 280, 3);
+      fault_active = 1'b1;
+      case (link_unit[279:277])
+        FAULT_BAD_SYNC: begin
+          corrupt_from[lane]  = slot;
+          corrupt_until[lane] = NEVER;
+        end
+        FAULT_LANE_RESET: begin
+          reset_slot[lane] = slot;
+        end
+        default: begin
+          fault_notice_lane = lane;
+          fault_notices++;
+        end
+      endcase
+    end
+    if (link_unit[283] && link_unit_offset == record_field(link_unit, 64, 16)) begin
+      trailer_sequence[trailer_tail % TRAILERS] = record_field(link_unit, 48, 16);
+      trailer_slot[trailer_tail % TRAILERS]     = slot;
+      trailer_tail++;
+    end
+    link_unit_offset++;
+    link_unit_left--;
+    if (link_unit_left == 0) begin
+      link_pause_left = record_field(link_unit, 80, 16);
+      if (fault_active && link_unit[279:277] == FAULT_BAD_SYNC) begin
+        lane                = record_field(link_unit, 280, 3);
+        corrupt_until[lane] = slot + 65;
+      end
+
+      // Marker faults start after the unit, so they cut no batch
+      if (link_unit[276] && link_unit[279:277] >= FAULT_MARKER_COUNT) begin
+        lane                     = record_field(link_unit, 280, 3);
+        marker_fault_from[lane]  = slot + 1;
+        marker_fault_until[lane] = slot + 1 + record_field(link_unit, 32, 16);
+        marker_fault_drop[lane]  = (link_unit[279:277] == FAULT_MARKER_MISSING);
+      end
+      fault_active = 1'b0;
+    end
+  endfunction
+
+  function automatic void release_slot(input int slot);
+    int           index;
+    logic [255:0] first;
+    logic [255:0] second;
+    index = slot % RING;
+    if (slot % MARKER_PERIOD == 0) begin
+      slot_kind[index]   = SLOT_MARKER;
+      slot_marker[index] = 16'(slot / MARKER_PERIOD);
+    end else if (link_go && !link_segment_done && (link_unit_left > 0 || start_link_unit())) begin
+      first  = next_link_flit();
+      note_link_flit(slot);
+      second = next_link_flit();
+      note_link_flit(slot);
+      slot_kind[index]   = SLOT_DATA;
+      slot_first[index]  = first;
+      slot_second[index] = second;
+    end else begin
+      slot_kind[index] = SLOT_IDLE;
+    end
+  endfunction
+
+  initial begin
+    realtime start_ns;
+    link_go            = 1'b0;
+    link_segment_done  = 1'b0;
+    link_pointer       = 0;
+    link_unit_left     = 0;
+    link_unit_offset   = 0;
+    link_unit          = '0;
+    link_payload_index = 0;
+    link_pause_left    = 0;
+    link_paused_unit   = -1;
+    link_segment_end   = 0;
+    for (int peer = 0; peer < 4; peer++) begin
+      unit_count[peer] = 0;
+      unit_next[peer]  = 0;
+    end
+    fault_notices      = 0;
+    fault_notice_lane  = 0;
+    fault_active       = 1'b0;
+    trailer_head       = 0;
+    trailer_tail       = 0;
+    busy_slots         = 0;
+    data_slots         = 0;
+    for (int gate = 0; gate < 16; gate++) begin
+      gate_open[gate] = 1'b0;
+    end
+    for (int source = 0; source < 4; source++) begin
+      batch_credit[source] = 8;
+      flit_credit[source]  = 256;
+    end
+    #1;
+    start_ns = $realtime;
+    forever begin
+      release_slot(released_slots);
+      if (link_go && !link_segment_done) begin
+        busy_slots++;
+        data_slots += (slot_kind[released_slots % RING] == SLOT_DATA);
+      end
+      released_slots = released_slots + 1;
+      #(start_ns + released_slots * 2.0625 * pacer_ns - $realtime);
+    end
+  end
+
+  // ===========================================================================
+  // Local source
+  // ===========================================================================
+  logic         local_go;
+  logic         local_segment_done;
+  int           local_pointer;
+  int           local_unit_left;
+  int           local_payload_index;
+  int           local_delay;
+  logic         local_delay_taken;
+  int           local_sequence;
+  int           local_done_cycle [SEQUENCES];
+  logic         local_done [SEQUENCES];
+  logic         local_abort;
+
+  function automatic logic [255:0] next_local_flit();
+    logic [287:0] entry;
+    logic [255:0] flit;
+    entry = local_records[local_pointer];
+    if (record_kind(entry) == RECORD_PAYLOAD) begin
+      flit = payload_flit(entry[31:0], local_payload_index, record_field(entry, 64, 17));
+      local_payload_index++;
+      if (local_payload_index == record_field(entry, 48, 16)) begin
+        local_payload_index = 0;
+        local_pointer++;
+      end
+    end else begin
+      flit = entry[255:0];
+      local_pointer++;
+    end
+    return flit;
+  endfunction
+
+  function automatic int local_unit_length(input int pointer);
+    int length;
+    length = 0;
+    while (record_kind(local_records[pointer]) == RECORD_FLIT || record_kind(local_records[pointer]) == RECORD_PAYLOAD) begin
+      if (record_kind(local_records[pointer]) == RECORD_FLIT) begin
+        length++;
+      end else begin
+        length += record_field(local_records[pointer], 48, 16);
+      end
+      pointer++;
+    end
+    return length;
+  endfunction
+
+  initial begin
+    logic [287:0] entry;
+    int           gate;
+    logic         transferred;
+    local_go            = 1'b0;
+    local_segment_done  = 1'b0;
+    local_pointer       = 0;
+    local_unit_left     = 0;
+    local_payload_index = 0;
+    local_delay         = 0;
+    local_delay_taken   = 1'b0;
+    local_sequence      = 0;
+    local_abort         = 1'b0;
+    loc_valid           = 1'b0;
+    loc_data            = '0;
+    for (int number = 0; number < SEQUENCES; number++) begin
+      local_done[number] = 1'b0;
+    end
+    forever begin
+      @(posedge core_clk);
+      transferred = loc_valid && loc_ready;
+      @(negedge core_clk);
+
+      // Flit taken at the last rising edge
+      if (transferred) begin
+        loc_valid = 1'b0;
+        local_unit_left--;
+        if (local_unit_left == 0) begin
+          local_done[local_sequence % SEQUENCES]       = 1'b1;
+          local_done_cycle[local_sequence % SEQUENCES] = core_cycle;
+        end
+      end
+
+      // Core reset drops the flit on offer
+      if (local_abort) begin
+        loc_valid       = 1'b0;
+        local_unit_left = 0;
+        local_abort     = 1'b0;
+      end
+
+      // Next unit once its gate and delay allow
+      if (!loc_valid && local_go && !local_segment_done && local_unit_left == 0) begin
+        entry = local_records[local_pointer];
+        gate  = record_field(entry, 272, 4);
+        if (record_kind(entry) != RECORD_UNIT) begin
+          local_segment_done = 1'b1;
+        end else if (gate == 0 || gate_open[gate]) begin
+          if (!local_delay_taken) begin
+            local_delay_taken = 1'b1;
+            local_delay       = record_field(entry, 0, 16);
+          end
+          if (local_delay > 0) begin
+            local_delay--;
+          end else begin
+            local_delay_taken = 1'b0;
+            local_sequence    = record_field(entry, 48, 16);
+            local_pointer++;
+            local_unit_left   = local_unit_length(local_pointer);
+          end
+        end
+      end
+
+      // Next flit on offer
+      if (!loc_valid && local_unit_left > 0 && $urandom_range(99) >= local_gap_percent) begin
+        loc_data  = next_local_flit();
+        loc_valid = 1'b1;
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Replay scoreboard
+  // ===========================================================================
+  logic         checks_on;
+  int           expect_pointer;
+  int           expect_word;
+  int           segment_first;
+  int           words_delivered;
+  int           batches_delivered;
+  logic         held_valid;
+  logic [257:0] held_word;
+  logic         first_word_seen [SEQUENCES];
+  int           first_word_cycle [SEQUENCES];
+  int           last_word_cycle;
+
+  function automatic int expect_sequence();
+    return record_field(expect_records[expect_pointer], 32, 16);
+  endfunction
+
+  function automatic int expect_words(input logic [287:0] entry);
+    if (record_kind(entry) == EXPECT_LOST || record_kind(entry) == EXPECT_MARKED) begin
+      return 1;
+    end
+    return flit_count(record_field(entry, 48, 17));
+  endfunction
+
+  function automatic logic expect_pending();
+    logic [3:0] kind;
+    kind = record_kind(expect_records[expect_pointer]);
+    return kind >= EXPECT_COMPLETE && kind <= EXPECT_MARKED;
+  endfunction
+
+  // Batches of no primitives are replayed without a word
+  function automatic void skip_empty_batches();
+    while (expect_pending() && expect_words(expect_records[expect_pointer]) == 0) begin
+      batches_delivered++;
+      expect_pointer++;
+    end
+  endfunction
+
+  function automatic void check_word();
+    logic [287:0] entry;
+    logic [255:0] data;
+    logic         last;
+    logic         lost;
+    int           words;
+    int           number;
+    entry = expect_records[expect_pointer];
+    if (!expect_pending()) begin
+      fail($sformatf("replay word beyond the expected batches (data %h)", rep_data[63:0]));
+    end
+    number = expect_sequence();
+    words    = expect_words(entry);
+    last     = (expect_word == words - 1);
+    lost     = 1'b0;
+    case (record_kind(entry))
+      EXPECT_COMPLETE: data = payload_flit(entry[31:0], expect_word, record_field(entry, 48, 17));
+      EXPECT_BAD:      data = '1;
+      default: begin
+        data = '1;
+        lost = 1'b1;
+      end
+    endcase
+    if (rep_data !== data) begin
+      fail($sformatf("batch %0d word %0d: rep_data %h..., expected %h...", number, expect_word, rep_data[255:192], data[255:192]));
+    end
+    if (rep_last !== last || rep_lost !== lost) begin
+      fail($sformatf("batch %0d word %0d: rep_last %b rep_lost %b, expected %b %b", number, expect_word, rep_last, rep_lost, last, lost));
+    end
+    words_delivered++;
+    last_word_cycle = core_cycle;
+    expect_word++;
+    if (last) begin
+      expect_word = 0;
+      batches_delivered++;
+      expect_pointer++;
+      skip_empty_batches();
+    end
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (checks_on && core_rst_n) begin
+      if (held_valid && (rep_valid !== 1'b1 || {rep_last, rep_lost, rep_data} !== held_word)) begin
+        fail("rep_valid fell or the replay word changed before it was taken");
+      end
+      if (rep_valid === 1'b1 && expect_pending() && expect_word == 0 && !first_word_seen[expect_sequence() % SEQUENCES]) begin
+        first_word_seen[expect_sequence() % SEQUENCES]  = 1'b1;
+        first_word_cycle[expect_sequence() % SEQUENCES] = core_cycle;
+      end
+      if (rep_valid === 1'b1 && rep_ready) begin
+        check_word();
+      end
+      held_valid = (rep_valid === 1'b1) && !rep_ready;
+      held_word  = {rep_last, rep_lost, rep_data};
+    end else begin
+      held_valid = 1'b0;
+    end
+  end
+
+  // ===========================================================================
+  // Replay sink
+  // ===========================================================================
+  // A negative ready_percent gives runs of 1 to 16 cycles high and low
+  initial begin
+    int run_left;
+    rep_ready = 1'b0;
+    run_left  = 0;
+    forever begin
+      @(negedge core_clk);
+      if (ready_percent >= 0) begin
+        rep_ready = ($urandom_range(99) < ready_percent);
+      end else if (run_left == 0) begin
+        rep_ready = !rep_ready;
+        run_left  = $urandom_range(16, 1);
+      end
+      run_left = (run_left > 0) ? run_left - 1 : 0;
+    end
+  end
+
+  // ===========================================================================
+  // Reset rules of the core ports
+  // ===========================================================================
+  int cycles_in_reset;
+  int cycles_after_reset;
+
+  initial begin
+    cycles_in_reset    = 0;
+    cycles_after_reset = 0;
+  end
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      cycles_in_reset++;
+      cycles_after_reset = 0;
+      if (checks_on && cycles_in_reset >= 3 && (rep_valid !== 1'b0 || loc_ready !== 1'b0 || crd_valid !== 1'b0)) begin
+        fail("rep_valid, loc_ready or crd_valid high during a core reset");
+      end
+    end else if (cycles_in_reset > 0) begin
+      cycles_after_reset++;
+      if (checks_on && cycles_after_reset <= 2 && (rep_valid !== 1'b0 || loc_ready !== 1'b0)) begin
+        fail("rep_valid or loc_ready high in the first cycle after a core reset");
+      end
+      if (cycles_after_reset > 2) begin
+        cycles_in_reset = 0;
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Credit monitor
+  // ===========================================================================
+  int credit_record [4][64];
+  int credit_count [4];
+  int credit_next [4];
+  int returned_batches [4];
+  int returned_flits [4];
+  int flit_pulses;
+
+  // Words still to be taken before batch record pointer, which the output
+  // buffer of the design may already hold
+  function automatic int words_ahead(input int pointer);
+    int words;
+    words = -expect_word;
+    for (int index = expect_pointer; index < pointer; index++) begin
+      words += expect_words(expect_records[index]);
+    end
+    return words;
+  endfunction
+
+  always @(posedge core_clk) begin
+    int source;
+    int pointer;
+    int stored;
+    if (checks_on && core_rst_n && crd_valid === 1'b1) begin
+      source = int'(crd_src);
+      if (source == die) begin
+        fail("credit returned for the local die");
+      end
+      if (crd_flits > 9'd256) begin
+        fail($sformatf("crd_flits %0d above 256", crd_flits));
+      end
+      if (crd_batch) begin
+        if (credit_next[source] >= credit_count[source]) begin
+          fail($sformatf("batch credit of source %0d with no batch outstanding", source));
+        end
+        pointer = credit_record[source][credit_next[source]];
+        stored  = record_field(expect_records[pointer], 264, 9);
+        if (words_ahead(pointer) > 8) begin
+          fail($sformatf("credit of batch %0d returned before the replay reached it", record_field(expect_records[pointer], 32, 16)));
+        end
+        if (expect_records[pointer][263] ? (crd_flits > 9'(stored)) : (crd_flits != 9'(stored))) begin
+          fail($sformatf("batch %0d returned %0d flit credits, expected %0d", record_field(expect_records[pointer], 32, 16), crd_flits, stored));
+        end
+        credit_next[source]++;
+        returned_batches[source]++;
+        batch_credit[source]++;
+      end else begin
+        flit_pulses++;
+      end
+      returned_flits[source] += int'(crd_flits);
+      flit_credit[source]    += int'(crd_flits);
+      if (batch_credit[source] > 8 || flit_credit[source] > 256) begin
+        fail($sformatf("source %0d holds %0d batch and %0d flit credits, above 8 and 256", source, batch_credit[source], flit_credit[source]));
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Trailer arrival at the lane pins
+  // ===========================================================================
+  int   trailer_cycle [SEQUENCES];
+  logic trailer_in [SEQUENCES];
+  logic uncontended [SEQUENCES];
+  int   last_delivered;
+  int   last_data_cycle;
+
+  int skew_slots;
+
+  always @(posedge core_clk) begin
+    int delivered;
+    int latest;
+    int number;
+    delivered = delivered_slot[0];
+    latest    = delivered_slot[0];
+    for (int lane = 1; lane < 8; lane++) begin
+      if (delivered_slot[lane] < delivered) begin
+        delivered = delivered_slot[lane];
+      end
+      if (delivered_slot[lane] > latest) begin
+        latest = delivered_slot[lane];
+      end
+    end
+    if (link_go && delivered >= 0 && latest - delivered > skew_slots) begin
+      skew_slots = latest - delivered;
+    end
+    while (trailer_head < trailer_tail && trailer_slot[trailer_head % TRAILERS] <= delivered) begin
+      number = trailer_sequence[trailer_head % TRAILERS] % SEQUENCES;
+      trailer_cycle[number] = core_cycle;
+      trailer_in[number]    = 1'b1;
+      uncontended[number]   = expect_pending() && expect_sequence() % SEQUENCES == number && expect_word == 0 && rep_valid !== 1'b1;
+      trailer_head++;
+    end
+    if (delivered > last_delivered) begin
+      for (int slot = last_delivered + 1; slot <= delivered; slot++) begin
+        if (slot_kind[slot % RING] == SLOT_DATA) begin
+          last_data_cycle = core_cycle;
+        end
+      end
+      last_delivered = delivered;
+    end
+  end
+
+  // ===========================================================================
+  // Replay gaps
+  // ===========================================================================
+  // A gap is a cycle in which rep_valid is low while rep_ready is high, the
+  // next batch in order is complete and no link write can hold a bank. From
+  // the pins, a peer batch is complete once its trailer has been at the lane
+  // pins for the largest pin-to-pin latency measured without contention, a
+  // local batch 11 cycles after its last flit was taken, and no write can be
+  // pending when no data block has reached the lane pins for that latency
+  // plus the 12 cycles from a write to its effect on rep_valid.
+  logic gap_on;
+  int   pin_latency;
+  int   gap_cycles;
+  int   streaming_gap_cycles;
+
+  function automatic logic next_batch_complete();
+    int number;
+    if (!expect_pending()) begin
+      return 1'b0;
+    end
+    if (expect_word > 0) begin
+      return 1'b1;
+    end
+    number = expect_sequence() % SEQUENCES;
+    if (record_field(expect_records[expect_pointer], 260, 2) == die) begin
+      return local_done[number] && core_cycle - local_done_cycle[number] >= 11;
+    end
+    return trailer_in[number] && core_cycle - trailer_cycle[number] >= pin_latency;
+  endfunction
+
+  int gap_judged_cycles;
+
+  always @(posedge core_clk) begin
+    if (gap_on && core_rst_n && rep_ready && next_batch_complete()) begin
+      if (core_cycle - last_data_cycle >= pin_latency + 12) begin
+        gap_judged_cycles++;
+        if (rep_valid === 1'b0) begin
+          gap_cycles++;
+        end
+      end
+      if (rep_valid === 1'b0) begin
+        streaming_gap_cycles++;
+      end
+    end
+  end
+
+  // ===========================================================================
+  // APB driver
+  // ===========================================================================
+  initial begin
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite  = 1'b0;
+    apb_paddr   = '0;
+    apb_pwdata  = '0;
+  end
+
+  // Called on a falling edge of apb_clk
+  task automatic apb_access(input logic write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output logic error);
+    int waits;
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = write;
+    apb_paddr   = address;
+    apb_pwdata  = data;
+    @(negedge apb_clk);
+    apb_penable = 1'b1;
+    waits       = 0;
+    forever begin
+      @(posedge apb_clk);
+      if (apb_pready === 1'b1) begin
+        break;
+      end
+      waits++;
+      if (waits > 64) begin
+        fail($sformatf("APB access to %h never completed", address));
+      end
+    end
+    read_data = apb_prdata;
+    error     = apb_pslverr;
+    @(negedge apb_clk);
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite  = 1'b0;
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] value);
+    logic error;
+    @(negedge apb_clk);
+    apb_access(1'b0, address, 32'd0, value, error);
+    if (error !== 1'b0) begin
+      fail($sformatf("APB read of %h ended with pslverr", address));
+    end
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] value);
+    logic [31:0] unused;
+    logic        error;
+    @(negedge apb_clk);
+    apb_access(1'b1, address, value, unused, error);
+    if (error !== 1'b0) begin
+      fail($sformatf("APB write of %h ended with pslverr", address));
+    end
+  endtask
+
+  function automatic logic [11:0] lane_address(input int lane, input logic [3:0] word);
+    return 12'h400 + 12'(lane * 64) + {6'd0, word, 2'd0};
+  endfunction
+
+  task automatic lane_read(input int lane, input logic [3:0] word, output logic [31:0] value);
+    reg_read(lane_address(lane, word), value);
+  endtask
+
+  task automatic lane_write(input int lane, input logic [3:0] word, input logic [31:0] value);
+    reg_write(lane_address(lane, word), value);
+  endtask
+
+  // ===========================================================================
+  // Test steps
+  // ===========================================================================
+  int          crc_base;
+  int          lost_base;
+  int          header_base;
+  int          link_base;
+  int          extra_link_losses;
+
+  task automatic wait_ns(input real delay);
+    #(delay);
+  endtask
+
+  // All resets together, each at its minimum length
+  task automatic power_up();
+    checks_on  = 1'b0;
+    core_rst_n = 1'b0;
+    apb_rst_n  = 1'b0;
+    fork
+      begin
+        repeat (32) @(negedge core_clk);
+        core_rst_n = 1'b1;
+      end
+      begin
+        repeat (8) @(negedge apb_clk);
+        apb_rst_n = 1'b1;
+      end
+    join
+    checks_on = 1'b1;
+    repeat (4) @(negedge apb_clk);
+  endtask
+
+  task automatic core_reset();
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    repeat (32) @(negedge core_clk);
+    core_rst_n = 1'b1;
+  endtask
+
+  // Core reset in mid-traffic, with the peers and the local source restarted
+  task automatic core_reset_in_traffic();
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    abandon_segment();
+    repeat (4) @(negedge core_clk);
+
+    // The next local header waits on loc_data through the reset
+    local_go = 1'b1;
+    repeat (28) @(negedge core_clk);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic poll_status(input int bit_index, input logic value, input real timeout_ns, input string what);
+    logic [31:0] status;
+    realtime     deadline;
+    deadline = $realtime + timeout_ns;
+    forever begin
+      reg_read(REG_STATUS, status);
+      if (status[bit_index] == value) begin
+        break;
+      end
+      if ($realtime > deadline) begin
+        fail($sformatf("%s: STATUS %h after %0.0f ns", what, status, timeout_ns));
+      end
+      wait_ns(50.0);
+    end
+  endtask
+
+  task automatic configure(input logic [31:0] irq_enable);
+    logic [31:0] value;
+    reg_read(REG_ID, value);
+    if (value !== DESIGN_ID) begin
+      fail($sformatf("ID reads %h", value));
+    end
+    reg_write(REG_CONTROL, 32'(die));
+    poll_status(1, 1'b0, 2000.0, "CONTROL update never applied");
+    reg_read(REG_CONTROL, value);
+    if (value[1:0] !== 2'(die)) begin
+      fail($sformatf("CONTROL reads %h after writing die %0d", value, die));
+    end
+    reg_write(REG_IRQ_ENABLE, irq_enable);
+  endtask
+
+  task automatic read_counters(output int crc, output int lost, output int header, output int link);
+    logic [31:0] value;
+    reg_read(REG_CRC_ERRORS, value);
+    crc = int'(value[15:0]);
+    reg_read(REG_LOST_BATCHES, value);
+    lost = int'(value[15:0]);
+    reg_read(REG_HEADER_ERRORS, value);
+    header = int'(value[15:0]);
+    reg_read(REG_LINK_LOSSES, value);
+    link = int'(value[15:0]);
+  endtask
+
+  // Expectations of the segment that starts at the expect pointer
+  task automatic begin_segment();
+    int source;
+    segment_first     = expect_pointer;
+    extra_link_losses = 0;
+    flit_pulses       = 0;
+    for (int index = 0; index < SEQUENCES; index++) begin
+      first_word_seen[index] = 1'b0;
+      trailer_in[index]      = 1'b0;
+      uncontended[index]     = 1'b0;
+      local_done[index]      = 1'b0;
+    end
+    for (int peer = 0; peer < 4; peer++) begin
+      credit_count[peer]     = 0;
+      credit_next[peer]      = 0;
+      returned_batches[peer] = 0;
+      returned_flits[peer]   = 0;
+      batch_credit[peer]     = 8;
+      flit_credit[peer]      = 256;
+    end
+    for (int pointer = expect_pointer; expect_records[pointer][259:256] >= EXPECT_COMPLETE && expect_records[pointer][259:256] <= EXPECT_MARKED; pointer++) begin
+      source = record_field(expect_records[pointer], 260, 2);
+      if (expect_records[pointer][262]) begin
+        credit_record[source][credit_count[source]] = pointer;
+        credit_count[source]++;
+      end
+    end
+    skip_empty_batches();
+    read_counters(crc_base, lost_base, header_base, link_base);
+    busy_slots         = 0;
+    data_slots         = 0;
+    queue_link_units();
+    link_segment_done  = 1'b0;
+    local_segment_done = 1'b0;
+    link_go            = 1'b1;
+    local_go           = 1'b1;
+  endtask
+
+  task automatic check_count(input string name, input int now, input int base, input int expected, input logic at_least);
+    int change;
+    change = (now - base) & 32'h0000_FFFF;
+    if (at_least && (change < expected || (expected == 0 && change != 0))) begin
+      fail($sformatf("%s rose by %0d, expected at least %0d", name, change, expected));
+    end
+    if (!at_least && change != expected) begin
+      fail($sformatf("%s rose by %0d, expected %0d", name, change, expected));
+    end
+  endtask
+
+  // Wait for the whole segment to replay and every credit to return
+  task automatic finish_segment(input real timeout_ns);
+    logic [287:0] totals;
+    logic [31:0]  value;
+    realtime      deadline;
+    int           crc;
+    int           lost;
+    int           header;
+    int           link;
+    int           expected_link;
+    deadline = $realtime + timeout_ns;
+    forever begin
+      wait_ns(20.0);
+      if (!expect_pending() && link_segment_done && local_segment_done && link_unit_left == 0) begin
+        break;
+      end
+      if ($realtime > deadline) begin
+        fail($sformatf("segment not replayed in %0.0f ns: waiting for batch %0d word %0d", timeout_ns,
+                       expect_pending() ? expect_sequence() : -1, expect_word));
+      end
+    end
+    deadline = $realtime + 2000.0;
+    forever begin
+      logic full;
+      full = 1'b1;
+      for (int source = 0; source < 4; source++) begin
+        if (source != die && (batch_credit[source] != 8 || flit_credit[source] != 256)) begin
+          full = 1'b0;
+        end
+      end
+      if (full) begin
+        break;
+      end
+      if ($realtime > deadline) begin
+        fail($sformatf("credits not all returned: batches %0d %0d %0d %0d, flits %0d %0d %0d %0d",
+                       batch_credit[0], batch_credit[1], batch_credit[2], batch_credit[3],
+                       flit_credit[0], flit_credit[1], flit_credit[2], flit_credit[3]));
+      end
+      wait_ns(20.0);
+    end
+
+    // Credit totals and counters of the model
+    totals = expect_records[expect_pointer];
+    if (record_kind(totals) != RECORD_SEGMENT) begin
+      fail("expect file out of step");
+    end
+    for (int source = 0; source < 4; source++) begin
+      if (source != die && (returned_batches[source] != record_field(totals, 32 * source, 16) ||
+                            returned_flits[source] != record_field(totals, 32 * source + 16, 16))) begin
+        fail($sformatf("source %0d returned %0d batches and %0d flits, expected %0d and %0d", source,
+                       returned_batches[source], returned_flits[source],
+                       record_field(totals, 32 * source, 16), record_field(totals, 32 * source + 16, 16)));
+      end
+    end
+    wait_ns(100.0);
+    read_counters(crc, lost, header, link);
+    expected_link = record_field(totals, 176, 16) + extra_link_losses;
+    check_count("CRC_ERRORS", crc, crc_base, record_field(totals, 128, 16), 1'b0);
+    check_count("LOST_BATCHES", lost, lost_base, record_field(totals, 144, 16), 1'b0);
+    check_count("HEADER_ERRORS", header, header_base, record_field(totals, 160, 16), 1'b0);
+    check_count("LINK_LOSSES", link, link_base, expected_link, 1'b1);
+    if (record_field(totals, 144, 16) == 0 && record_field(totals, 176, 16) == 0 && flit_pulses != 0) begin
+      fail($sformatf("%0d flit credit pulses without a lost flit", flit_pulses));
+    end
+    reg_read(REG_NEXT_SEQUENCE, value);
+    if (int'(value[15:0]) != record_field(totals, 192, 16)) begin
+      fail($sformatf("NEXT_SEQUENCE %0d after %0d batches", value[15:0], record_field(totals, 192, 16)));
+    end
+    $display("segment of %0d batches replayed: link data in %0d of %0d blocks, counters crc %0d lost %0d header %0d link %0d",
+             record_field(totals, 192, 16), data_slots, busy_slots,
+             crc - crc_base, lost - lost_base, header - header_base, link - link_base);
+
+    // Next segment
+    expect_pointer++;
+    link_go      = 1'b0;
+    local_go     = 1'b0;
+    link_pointer = link_segment_end + 1;
+    local_pointer++;
+  endtask
+
+  // Peers and local source restart after a core reset
+  task automatic abandon_segment();
+    link_go        = 1'b0;
+    local_go       = 1'b0;
+    local_abort    = 1'b1;
+    link_unit_left = 0;
+    link_pause_left  = 0;
+    link_paused_unit = -1;
+    link_payload_index  = 0;
+    local_payload_index = 0;
+    local_unit_left     = 0;
+    local_delay_taken   = 1'b0;
+    link_pointer = link_segment_end + 1;
+    for (int peer = 0; peer < 4; peer++) begin
+      unit_count[peer] = 0;
+    end
+    while (record_kind(local_records[local_pointer]) != RECORD_SEGMENT) begin
+      local_pointer++;
+    end
+    local_pointer++;
+    while (record_kind(expect_records[expect_pointer]) != RECORD_SEGMENT) begin
+      expect_pointer++;
+    end
+    expect_pointer++;
+    expect_word   = 0;
+    segment_first = expect_pointer;
+    trailer_head  = trailer_tail;
+    fault_active  = 1'b0;
+    for (int lane = 0; lane < 8; lane++) begin
+      corrupt_from[lane] = NEVER;
+      reset_slot[lane]   = -1;
+    end
+  endtask
+
+  task automatic wait_batches(input int count, input real timeout_ns);
+    realtime deadline;
+    deadline = $realtime + timeout_ns;
+    while (expect_pointer - segment_first < count) begin
+      if ($realtime > deadline) begin
+        fail($sformatf("replay stopped at batch %0d", expect_pending() ? expect_sequence() : -1));
+      end
+      wait_ns(20.0);
+    end
+  endtask
+
+  // Every lane enabled, locked and quiet after clean traffic
+  task automatic check_lanes(input logic clean);
+    logic [31:0] value;
+    for (int lane = 0; lane < 8; lane++) begin
+      lane_read(lane, LANE_STATUS, value);
+      if (value[4:0] !== 5'b00011 || (clean && value[5] !== 1'b0)) begin
+        fail($sformatf("lane %0d LANE_STATUS %h", lane, value));
+      end
+      lane_read(lane, LANE_CONTROL, value);
+      if (value !== 32'h1) begin
+        fail($sformatf("lane %0d LANE_CONTROL %h", lane, value));
+      end
+      lane_read(lane, LANE_BAD_BLOCKS, value);
+      if (clean && value !== 32'h0) begin
+        fail($sformatf("lane %0d BAD_BLOCKS %0d without a bad block sent", lane, value));
+      end
+    end
+  endtask
+
+  // ===========================================================================
+  // Runs
+  // ===========================================================================
+  task automatic run_workload();
+    logic [31:0] value;
+    int          latency;
+    int          lane_path;
+    int          lane_path_low;
+    int          lane_path_high;
+    int          measured;
+    int          first_cycle;
+    int          first_words;
+
+    power_up();
+    configure(32'hF);
+    poll_status(0, 1'b1, 10000.0, "link never aligned");
+    begin_segment();
+
+    // Sparse batches without contention
+    lane_path_low  = 1000;
+    lane_path_high = 0;
+    measured       = 0;
+    pin_latency    = 0;
+    for (int number = 0; number < 8; number++) begin
+      wait_batches(number + 1, 5000.0);
+      if (number % 4 != die && uncontended[number] && first_word_seen[number]) begin
+        wait_ns(60.0);
+        reg_read(REG_LATENCY, value);
+        latency   = int'(value[7:0]);
+        lane_path = first_word_cycle[number] - trailer_cycle[number] - latency;
+        $display("batch %0d: pin to pin %0d cycles, LATENCY last %0d largest %0d", number,
+                 first_word_cycle[number] - trailer_cycle[number], latency, value[15:8]);
+        if (latency < 3 || latency > 11 || lane_path < 1 || lane_path > 60) begin
+          fail($sformatf("batch %0d: LATENCY %0d against %0d cycles pin to pin", number, latency,
+                         first_word_cycle[number] - trailer_cycle[number]));
+        end
+        lane_path_low  = (lane_path < lane_path_low) ? lane_path : lane_path_low;
+        lane_path_high = (lane_path > lane_path_high) ? lane_path : lane_path_high;
+        if (first_word_cycle[number] - trailer_cycle[number] > pin_latency) begin
+          pin_latency = first_word_cycle[number] - trailer_cycle[number];
+        end
+        measured++;
+      end
+    end
+    if (measured < 4) begin
+      fail($sformatf("only %0d batches measured without contention", measured));
+    end
+    if (lane_path_high - lane_path_low > 8) begin
+      fail($sformatf("lane path from %0d to %0d cycles", lane_path_low, lane_path_high));
+    end
+
+    // Full line rate
+    first_cycle = core_cycle;
+    first_words = words_delivered;
+    gap_on      = 1'b1;
+    busy_slots  = 0;
+    data_slots  = 0;
+    finish_segment(40000.0);
+    gap_on = 1'b0;
+    check_lanes(1'b1);
+    reg_read(REG_LATENCY, value);
+    $display("sustained phase: %0d replay words in %0d cycles", words_delivered - first_words, last_word_cycle - first_cycle);
+    $display("replay bubbles with the next batch complete while the link streams: %0d cycles", streaming_gap_cycles);
+    $display("cycles judged for replay gaps, with the link quiet: %0d", gap_judged_cycles);
+    if (gap_judged_cycles < 100) begin
+      fail($sformatf("only %0d cycles judged for replay gaps", gap_judged_cycles));
+    end
+    $display("FIGURE replay_latency_cycles %0d", value[15:8]);
+    $display("FIGURE replay_gap_cycles %0d", gap_cycles);
+  endtask
+
+  task automatic run_skew_ppm();
+    int idles_before;
+    power_up();
+    configure(32'hF);
+    poll_status(0, 1'b1, 10000.0, "link never aligned");
+    begin_segment();
+    idles_before = idles_sent[6];
+    finish_segment(15000.0);
+    check_lanes(1'b1);
+    check_skew(6, idles_before);
+
+    // Lane 1 late instead, after a core reset
+    lane_skew[6] = 0;
+    lane_ppm[6]  = -300;
+    lane_skew[1] = TOLERATED_SKEW;
+    lane_ppm[1]  = 300;
+    core_reset();
+    configure(32'hF);
+    poll_status(0, 1'b1, 10000.0, "link never aligned with lane 1 late");
+    skew_slots = 0;
+    begin_segment();
+    idles_before = idles_sent[1];
+    finish_segment(15000.0);
+    check_lanes(1'b1);
+    check_skew(1, idles_before);
+  endtask
+
+  // Slots are counted at block ends, so a skew of S words shows as S/2 slots
+  task automatic check_skew(input int late_lane, input int idles_before);
+    $display("largest lane skew at the pins: %0d blocks, %0d idle blocks on late lane %0d", skew_slots,
+             idles_sent[late_lane] - idles_before, late_lane);
+    if (skew_slots < TOLERATED_SKEW / 2) begin
+      fail($sformatf("lane skew of %0d blocks is short of the tolerated %0d words", skew_slots, TOLERATED_SKEW));
+    end
+    if (idles_sent[late_lane] == idles_before) begin
+      fail("no idle block on the late lane");
+    end
+  endtask
+
+  task automatic run_late_local();
+    logic [31:0] value;
+    realtime     deadline;
+    power_up();
+    configure(32'hF);
+    poll_status(0, 1'b1, 10000.0, "link never aligned");
+    begin_segment();
+
+    // Peers run out of batch credit while local batch 0 is held back
+    deadline = $realtime + 20000.0;
+    while (batch_credit[1] > 0 || batch_credit[2] > 0 || batch_credit[3] > 0) begin
+      if ($realtime > deadline) begin
+        fail("peers never used their batch credit");
+      end
+      wait_ns(20.0);
+    end
+    wait_ns(500.0);
+    if (words_delivered != 0 || rep_valid === 1'b1) begin
+      fail("replay started before batch 0");
+    end
+    reg_read(REG_NEXT_SEQUENCE, value);
+    if (value[15:0] != 16'd0) begin
+      fail($sformatf("NEXT_SEQUENCE %0d before batch 0", value[15:0]));
+    end
+    gate_open[1] = 1'b1;
+    finish_segment(40000.0);
+  endtask
+
+  task automatic run_replay_stream();
+    power_up();
+    configure(32'hF);
+    poll_status(0, 1'b1, 10000.0, "link never aligned");
+    begin_segment();
+    finish_segment(40000.0);
+  endtask
+
+  task automatic run_link_errors();
+    logic [31:0] value;
+    logic [31:0] bad_blocks [8];
+    int          crc;
+    int          lost;
+    int          header;
+    int          link;
+    power_up();
+    configure(32'h0);
+    poll_status(0, 1'b1, 10000.0, "link never aligned");
+    begin_segment();
+    finish_segment(40000.0);
+
+    // Interrupts
+    reg_read(REG_IRQ_STATUS, value);
+    if (value[3:0] !== 4'hF) begin
+      fail($sformatf("IRQ_STATUS %h after every kind of error", value));
+    end
+    if (apb_irq !== 1'b0) begin
+      fail("apb_irq high with every enable off");
+    end
+    reg_write(REG_IRQ_ENABLE, 32'h1);
+    wait_ns(30.0);
+    if (apb_irq !== 1'b1) begin
+      fail("apb_irq low with a CRC error enabled");
+    end
+    reg_write(REG_IRQ_STATUS, 32'h1);
+    wait_ns(30.0);
+    reg_read(REG_IRQ_STATUS, value);
+    if (value[3:0] !== 4'hE || apb_irq !== 1'b0) begin
+      fail($sformatf("IRQ_STATUS %h and apb_irq %b after clearing bit 0", value, apb_irq));
+    end
+    reg_write(REG_IRQ_STATUS, 32'hE);
+    reg_read(REG_IRQ_STATUS, value);
+    if (value[3:0] !== 4'h0) begin
+      fail($sformatf("IRQ_STATUS %h after clearing every bit", value));
+    end
+
+    // Sixteen bad sync headers at least before each lock loss
+    for (int lane = 0; lane < 8; lane++) begin
+      lane_read(lane, LANE_BAD_BLOCKS, bad_blocks[lane]);
+      if (bad_headers_sent[lane] > 0 ? bad_blocks[lane][15:0] < 16'd16 : bad_blocks[lane][15:0] != 16'd0) begin
+        fail($sformatf("BAD_BLOCKS of lane %0d reads %0d after %0d bad sync headers", lane, bad_blocks[lane][15:0], bad_headers_sent[lane]));
+      end
+    end
+
+    // Unknown control blocks on an idle link are counted and dropped
+    read_counters(crc, lost, header, link);
+    for (int lane = 0; lane < 8; lane++) begin
+      unknown_block_requests[lane] = lane + 1;
+    end
+    wait_ns(300.0);
+    for (int lane = 0; lane < 8; lane++) begin
+      lane_read(lane, LANE_BAD_BLOCKS, value);
+      if (value[15:0] - bad_blocks[lane][15:0] != 16'(lane + 1)) begin
+        fail($sformatf("BAD_BLOCKS of lane %0d rose by %0d for %0d unknown control blocks", lane,
+                       value[15:0] - bad_blocks[lane][15:0], lane + 1));
+      end
+    end
+    read_counters(crc_base, lost_base, header_base, link_base);
+    if (link_base != link || header_base != header) begin
+      fail("unknown control blocks caused a link loss or a header error");
+    end
+  endtask
+
+  task automatic run_apb_reset();
+    logic [31:0] value;
+    logic        error;
+    power_up();
+    configure(32'hF);
+    poll_status(0, 1'b1, 10000.0, "link never aligned");
+    begin_segment();
+    wait_batches(6, 10000.0);
+
+    // APB reset alone, then an access in its first cycle
+    @(negedge apb_clk);
+    apb_rst_n = 1'b0;
+    repeat (8) @(negedge apb_clk);
+    apb_rst_n = 1'b1;
+    apb_access(1'b0, REG_ID, 32'd0, value, error);
+    if (value !== DESIGN_ID || error !== 1'b0) begin
+      fail($sformatf("ID reads %h, pslverr %b, in the first cycle after an APB reset", value, error));
+    end
+    if (apb_irq !== 1'b0) begin
+      fail("apb_irq high after an APB reset");
+    end
+    reg_read(REG_CONTROL, value);
+    if (value !== 32'(die)) begin
+      fail($sformatf("CONTROL reads %h after an APB reset", value));
+    end
+    for (int lane = 0; lane < 8; lane++) begin
+      lane_read(lane, LANE_CONTROL, value);
+      if (value !== 32'd1) begin
+        fail($sformatf("LANE_CONTROL of lane %0d reads %h after an APB reset", lane, value));
+      end
+    end
+    check_lanes(1'b1);
+    read_counters(crc_base, lost_base, header_base, link_base);
+
+    // APB reset in each step of a CONTROL update into the core
+    for (int step = 0; step < 8; step++) begin
+      reg_write(REG_CONTROL, 32'(die));
+      repeat (step / 2) @(negedge apb_clk);
+      if (step % 2 != 0) begin
+        @(posedge apb_clk);
+      end
+      apb_rst_n = 1'b0;
+      repeat (8) @(negedge apb_clk);
+      apb_rst_n = 1'b1;
+      poll_status(1, 1'b0, 1000.0, "CONTROL update pending after an APB reset");
+    end
+    reg_write(REG_CONTROL, 32'(die));
+    poll_status(1, 1'b0, 2000.0, "CONTROL update never applied");
+    reg_write(REG_IRQ_ENABLE, 32'hF);
+    read_counters(crc_base, lost_base, header_base, link_base);
+
+    // Unmapped and read-only addresses
+    @(negedge apb_clk);
+    apb_access(1'b0, 12'h030, 32'd0, value, error);
+    if (error !== 1'b1 || value !== 32'd0) begin
+      fail($sformatf("read of unmapped 0x030 gave %h, pslverr %b", value, error));
+    end
+    @(negedge apb_clk);
+    apb_access(1'b1, 12'h3F0, 32'hFFFF_FFFF, value, error);
+    if (error !== 1'b1) begin
+      fail("write of unmapped 0x3F0 without pslverr");
+    end
+    reg_write(REG_ID, 32'h0);
+    reg_read(REG_ID, value);
+    if (value !== DESIGN_ID) begin
+      fail($sformatf("ID reads %h after a write", value));
+    end
+    finish_segment(40000.0);
+  endtask
+
+  task automatic run_core_reset();
+    logic [31:0] value;
+    int          crc;
+    int          lost;
+    int          header;
+    int          link;
+    power_up();
+    configure(32'hF);
+    poll_status(0, 1'b1, 10000.0, "link never aligned");
+    begin_segment();
+    wait_batches(8, 10000.0);
+
+    // Core reset alone in mid-traffic, just after a CONTROL update starts
+    reg_write(REG_CONTROL, 32'(die));
+    core_reset_in_traffic();
+    poll_status(1, 1'b0, 1000.0, "CONTROL update pending after a core reset");
+    read_counters(crc, lost, header, link);
+    if (crc != 0 || lost != 0 || header != 0) begin
+      fail($sformatf("counters %0d %0d %0d after a core reset", crc, lost, header));
+    end
+    reg_read(REG_NEXT_SEQUENCE, value);
+    if (value[15:0] !== 16'd0) begin
+      fail($sformatf("NEXT_SEQUENCE %0d after a core reset", value[15:0]));
+    end
+    configure(32'hF);
+    poll_status(0, 1'b1, 10000.0, "link never aligned after a core reset");
+    begin_segment();
+    finish_segment(20000.0);
+
+    // Core reset with lanes 0 to 3 disabled
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_write(lane, LANE_CONTROL, 32'h0);
+    end
+    poll_status(0, 1'b0, 2000.0, "link up with lanes disabled");
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_read(lane, LANE_STATUS, value);
+      if (value[1] !== 1'b0 || value[2] !== 1'b0) begin
+        fail($sformatf("LANE_STATUS of disabled lane %0d reads %h", lane, value));
+      end
+    end
+    core_reset();
+    wait_ns(300.0);
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_write(lane, LANE_CONTROL, 32'h1);
+    end
+    configure(32'hF);
+    poll_status(0, 1'b1, 10000.0, "link never aligned after enabling the lanes");
+    begin_segment();
+    finish_segment(20000.0);
+
+    // Core reset with the clocks of lanes 4 to 7 stopped
+    for (int lane = 4; lane < 8; lane++) begin
+      lane_run[lane] = 1'b0;
+    end
+    wait_ns(100.0);
+    core_reset();
+    wait_ns(300.0);
+    for (int lane = 4; lane < 8; lane++) begin
+      lane_run[lane] = 1'b1;
+      resync_requests[lane]++;
+    end
+    configure(32'hF);
+    poll_status(0, 1'b1, 10000.0, "link never aligned after restarting the lane clocks");
+    begin_segment();
+    finish_segment(20000.0);
+    check_lanes(1'b1);
+  endtask
+
+  task automatic run_lane_reset();
+    logic [31:0] value;
+    logic        error;
+    realtime     deadline;
+    power_up();
+    configure(32'hF);
+    poll_status(0, 1'b1, 10000.0, "link never aligned");
+    begin_segment();
+
+    // Reset of lane 4 from the PHY, then a register access as it ends
+    @(negedge lane_rst_n[4]);
+    @(posedge lane_rst_n[4]);
+    @(negedge apb_clk);
+    apb_access(1'b0, lane_address(4, LANE_STATUS), 32'd0, value, error);
+    if (error !== 1'b0) begin
+      fail("LANE_STATUS read after a lane reset ended with pslverr");
+    end
+
+    // Lane disabled in mid-batch and enabled again
+    deadline = $realtime + 20000.0;
+    while (fault_notices < 1) begin
+      if ($realtime > deadline) begin
+        fail("lane disable point never reached");
+      end
+      wait_ns(10.0);
+    end
+    lane_write(fault_notice_lane, LANE_CONTROL, 32'h0);
+    poll_status(0, 1'b0, 2000.0, "link up with a lane disabled");
+    lane_read(fault_notice_lane, LANE_STATUS, value);
+    if (value[1] !== 1'b0) begin
+      fail($sformatf("LANE_STATUS of disabled lane %0d reads %h", fault_notice_lane, value));
+    end
+    lane_write(fault_notice_lane, LANE_CONTROL, 32'h1);
+
+    // Lane reset by request in mid-batch
+    while (fault_notices < 2) begin
+      if ($realtime > deadline) begin
+        fail("lane reset request point never reached");
+      end
+      wait_ns(10.0);
+    end
+    lane_write(fault_notice_lane, LANE_CONTROL, 32'h5);
+    lane_read(fault_notice_lane, LANE_CONTROL, value);
+    if (value !== 32'h1) begin
+      fail($sformatf("LANE_CONTROL reads %h after a reset request", value));
+    end
+    finish_segment(40000.0);
+    check_lanes(1'b0);
+  endtask
+
+  task automatic run_prbs();
+    logic [31:0] value;
+    logic [31:0] words [8];
+    logic [31:0] bits [8];
+    realtime     deadline;
+    power_up();
+    configure(32'hF);
+    poll_status(0, 1'b1, 10000.0, "link never aligned");
+    begin_segment();
+    wait_batches(8, 10000.0);
+
+    // PRBS31 on every lane
+    for (int lane = 0; lane < 8; lane++) begin
+      lane_write(lane, LANE_CONTROL, 32'h3);
+      lane_prbs[lane] = 1'b1;
+    end
+    wait_ns(300.0);
+    for (int lane = 0; lane < 8; lane++) begin
+      lane_read(lane, LANE_CONTROL, value);
+      if (value !== 32'h3) begin
+        fail($sformatf("lane %0d LANE_CONTROL reads %h after writing 3", lane, value));
+      end
+      lane_read(lane, LANE_STATUS, value);
+      if (value[3:1] !== 3'b101) begin
+        fail($sformatf("no PRBS lock on lane %0d, LANE_STATUS %h", lane, value));
+      end
+      lane_read(lane, LANE_PRBS_WORDS, words[lane]);
+      lane_read(lane, LANE_PRBS_BITS, bits[lane]);
+      prbs_requests[lane] += lane + 1;
+    end
+    wait_ns(900.0);
+
+    // Each bit error is seen three times by the self-synchronizing checker,
+    // in two words because the error sits at bit 8
+    for (int lane = 0; lane < 8; lane++) begin
+      lane_read(lane, LANE_PRBS_WORDS, value);
+      if (value[15:0] - words[lane][15:0] != 16'(2 * (lane + 1))) begin
+        fail($sformatf("lane %0d PRBS_ERROR_WORDS rose by %0d for %0d errors", lane, value[15:0] - words[lane][15:0], lane + 1));
+      end
+      lane_read(lane, LANE_PRBS_BITS, value);
+      if (value[15:0] - bits[lane][15:0] != 16'(3 * (lane + 1))) begin
+        fail($sformatf("lane %0d PRBS_ERROR_BITS rose by %0d for %0d errors", lane, value[15:0] - bits[lane][15:0], lane + 1));
+      end
+      lane_read(lane, LANE_STATUS, value);
+      if (value[3] !== 1'b1) begin
+        fail($sformatf("PRBS lock of lane %0d not regained, LANE_STATUS %h", lane, value));
+      end
+    end
+
+    // Errors every 24 words keep PRBS lock off, since it needs 32 clean words
+    for (int lane = 0; lane < 8; lane++) begin
+      lane_read(lane, LANE_PRBS_WORDS, words[lane]);
+      lane_read(lane, LANE_PRBS_BITS, bits[lane]);
+    end
+    for (int lane = 0; lane < 8; lane++) begin
+      prbs_spacing[lane]  = 24;
+      prbs_requests[lane] += 40;
+    end
+    wait_ns(80.0);
+    for (int lane = 0; lane < 8; lane++) begin
+      lane_read(lane, LANE_STATUS, value);
+      if (value[3] !== 1'b0) begin
+        fail($sformatf("PRBS lock on lane %0d with an error every 24 words, LANE_STATUS %h", lane, value));
+      end
+    end
+    wait_ns(700.0);
+    for (int lane = 0; lane < 8; lane++) begin
+      lane_read(lane, LANE_PRBS_WORDS, value);
+      if (value[15:0] - words[lane][15:0] != 16'd80) begin
+        fail($sformatf("lane %0d PRBS_ERROR_WORDS rose by %0d for 40 errors", lane, value[15:0] - words[lane][15:0]));
+      end
+      lane_read(lane, LANE_PRBS_BITS, value);
+      if (value[15:0] - bits[lane][15:0] != 16'd120) begin
+        fail($sformatf("lane %0d PRBS_ERROR_BITS rose by %0d for 40 errors", lane, value[15:0] - bits[lane][15:0]));
+      end
+      lane_read(lane, LANE_STATUS, value);
+      if (value[3] !== 1'b1) begin
+        fail($sformatf("PRBS lock of lane %0d not regained, LANE_STATUS %h", lane, value));
+      end
+    end
+
+    // Back to traffic
+    for (int lane = 0; lane < 8; lane++) begin
+      lane_write(lane, LANE_CONTROL, 32'h1);
+      lane_prbs[lane] = 1'b0;
+    end
+    poll_status(0, 1'b1, 10000.0, "link never aligned after PRBS mode");
+    extra_link_losses = 1;
+    gate_open[2] = 1'b1;
+    finish_segment(40000.0);
+    check_lanes(1'b0);
+  endtask
+
+  task automatic mark_lost(input int number, input logic refused);
+    logic [31:0] value;
+    reg_write(REG_MARK_LOST, 32'(number));
+    poll_status(2, 1'b0, 2000.0, "mark request never taken");
+    reg_read(REG_STATUS, value);
+    if (value[3] !== refused) begin
+      fail($sformatf("mark of batch %0d: STATUS %h", number, value));
+    end
+  endtask
+
+  task automatic run_mark_lost();
+    logic [31:0] value;
+    int          crc;
+    int          lost;
+    int          refused_lost;
+    int          header;
+    int          link;
+    power_up();
+    configure(32'hF);
+    poll_status(0, 1'b1, 10000.0, "link never aligned");
+    begin_segment();
+
+    // The replay waits for batch 7, the first of two whose headers were lost
+    wait_batches(7, 10000.0);
+    wait_ns(500.0);
+    if (expect_sequence() != 7 || rep_valid === 1'b1) begin
+      fail("replay did not stop at batch 7");
+    end
+    reg_read(REG_NEXT_SEQUENCE, value);
+    if (value[15:0] !== 16'd7) begin
+      fail($sformatf("NEXT_SEQUENCE %0d while batch 7 is missing", value[15:0]));
+    end
+    read_counters(crc, lost, header, link);
+
+    // Refused: the local die, a number taken, the first two past the window
+    mark_lost(14, 1'b1);
+    mark_lost(3, 1'b1);
+    mark_lost(7 + 32, 1'b1);
+    mark_lost(7 + 36, 1'b1);
+    read_counters(crc, refused_lost, header, link);
+    if (refused_lost != lost) begin
+      fail("a refused mark changed LOST_BATCHES");
+    end
+
+    // Accepted, which enters batches 7 and 11 lost
+    mark_lost(11, 1'b0);
+    wait_batches(12, 2000.0);
+    gate_open[3] = 1'b1;
+    finish_segment(40000.0);
+  endtask
+
+  task automatic run_reset_mix();
+    power_up();
+    configure(32'hF);
+    poll_status(0, 1'b1, 10000.0, "link never aligned");
+    begin_segment();
+    wait_batches(6, 10000.0);
+
+    // Every reset together in mid-traffic, each at its minimum length
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    apb_rst_n  = 1'b0;
+    for (int lane = 0; lane < 8; lane++) begin
+      reset_requests[lane]++;
+    end
+    abandon_segment();
+    fork
+      begin
+        repeat (32) @(negedge core_clk);
+        core_rst_n = 1'b1;
+      end
+      begin
+        repeat (8) @(negedge apb_clk);
+        apb_rst_n = 1'b1;
+      end
+    join
+    repeat (4) @(negedge apb_clk);
+    configure(32'hF);
+    poll_status(0, 1'b1, 10000.0, "link never aligned after every reset");
+    begin_segment();
+    finish_segment(20000.0);
+
+    // Lane 2 leaves reset from 12 ns before to 12 ns after the core
+    for (int offset = -12; offset <= 12; offset += 4) begin
+      @(negedge core_clk);
+      core_rst_n = 1'b0;
+      fork
+        begin
+          repeat (32) @(negedge core_clk);
+          core_rst_n = 1'b1;
+        end
+        begin
+          wait_ns(32 * core_period_ns - 16.0 + offset);
+          reset_requests[2]++;
+        end
+      join
+      wait_ns(40.0);
+    end
+    configure(32'hF);
+    poll_status(0, 1'b1, 10000.0, "link never aligned after the reset sequence");
+    begin_segment();
+    finish_segment(20000.0);
+  endtask
+
+  // ===========================================================================
+  // Run selection
+  // ===========================================================================
+  initial begin
+    checks_on            = 1'b0;
+    core_rst_n           = 1'b0;
+    apb_rst_n            = 1'b0;
+    expect_pointer       = 0;
+    expect_word          = 0;
+    segment_first        = 0;
+    words_delivered      = 0;
+    batches_delivered    = 0;
+    held_valid           = 1'b0;
+    held_word            = '0;
+    last_word_cycle      = 0;
+    last_delivered       = -1;
+    last_data_cycle      = 0;
+    gap_on               = 1'b0;
+    pin_latency          = 1000;
+    gap_cycles           = 0;
+    streaming_gap_cycles = 0;
+    gap_judged_cycles    = 0;
+    flit_pulses          = 0;
+    skew_slots           = 0;
+    for (int peer = 0; peer < 4; peer++) begin
+      credit_count[peer] = 0;
+      credit_next[peer]  = 0;
+    end
+    #1;
+    case (test_name)
+      "workload":      run_workload();
+      "skew_ppm":      run_skew_ppm();
+      "late_local":    run_late_local();
+      "replay_stream": run_replay_stream();
+      "link_errors":   run_link_errors();
+      "apb_reset":     run_apb_reset();
+      "core_reset":    run_core_reset();
+      "lane_reset":    run_lane_reset();
+      "prbs":          run_prbs();
+      "mark_lost":     run_mark_lost();
+      "reset_mix":     run_reset_mix();
+      default:         fail("unknown test");
+    endcase
+    if (!failed) begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
