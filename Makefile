@@ -49,16 +49,22 @@ define stage_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
-# Tool output goes to a log, whose end is shown when the tool fails
+# Tool output goes to a log, whose end is shown when the tool fails. The
+# log is named after the result, or after the third argument if given.
 define run_logged
 	@mkdir -p $(@D)/logs
 	@echo "$(1): $(@F)"
-	@$(TIME) -o $(@D)/logs/$(basename $(@F)).time env $(2) > $(@D)/logs/$(basename $(@F)).log 2>&1 \
-	  || { tail -30 $(@D)/logs/$(basename $(@F)).log; exit 1; }
+	@$(TIME) -o $(@D)/logs/$(or $(3),$(basename $(@F))).time env $(2) > $(@D)/logs/$(or $(3),$(basename $(@F))).log 2>&1 \
+	  || { tail -30 $(@D)/logs/$(or $(3),$(basename $(@F))).log; exit 1; }
 endef
 
-FLOW_SCRIPTS  = $(wildcard flow/common/*) $(wildcard flow/$*/*) $(wildcard constraints/$*.*.sdc)
-OPENROAD_RUN  = LEVEL=$* BUILD_DIR=$(@D) THREADS=$(THREADS) $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit
+# Scripts that a stage reads: the session setup, the level's settings and
+# constraints, and the stage's own files given as the argument
+stage_scripts = flow/common/setup.tcl flow/common/platform.tcl $(wildcard flow/$*/setup.tcl constraints/$*.*.sdc) $(wildcard $(1))
+
+# A level may set its own thread count as NAME_THREADS
+LEVEL_THREADS = $(or $($*_THREADS),$(THREADS))
+OPENROAD_RUN  = LEVEL=$* BUILD_DIR=$(BUILD)/$* THREADS=$(LEVEL_THREADS) $(OPENROAD) -threads $(LEVEL_THREADS) -no_init -no_splash -exit
 
 # ---------------------------------------------------------------------------
 # Synthesis
@@ -77,7 +83,7 @@ $(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.hash
 # ---------------------------------------------------------------------------
 
 $(BUILD)/%/2_floorplan.hash: $(BUILD)/%/1_synth.v FORCE
-	$(call stage_hash,$< $(FLOW_SCRIPTS),$(THREADS),$(OPENROAD) -version)
+	$(call stage_hash,$< $(call stage_scripts,flow/common/floorplan.tcl flow/common/scan_swap.tcl flow/$*/floorplan.tcl flow/$*/pin_order.txt),$(LEVEL_THREADS),$(OPENROAD) -version)
 
 $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/2_floorplan.hash
 	$(call run_logged,openroad,NETLIST=$(@D)/1_synth.v RESULT=$@ $(OPENROAD_RUN) flow/common/floorplan.tcl)
@@ -87,7 +93,7 @@ $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/2_floorplan.hash
 # ---------------------------------------------------------------------------
 
 $(BUILD)/%/3_1_gpl.hash: $(BUILD)/%/2_floorplan.odb FORCE
-	$(call stage_hash,$< $(FLOW_SCRIPTS),$(THREADS),$(OPENROAD) -version)
+	$(call stage_hash,$< $(call stage_scripts,flow/common/global_place.tcl),$(LEVEL_THREADS),$(OPENROAD) -version)
 
 $(BUILD)/%/3_1_gpl.odb: $(BUILD)/%/3_1_gpl.hash
 	$(call run_logged,openroad,INPUT=$(@D)/2_floorplan.odb RESULT=$@ $(OPENROAD_RUN) flow/common/global_place.tcl)
@@ -104,11 +110,103 @@ $(BUILD)/%/3_1_gpl_checks.txt: $(BUILD)/%/3_1_gpl.odb
 	done; \
 	[ $$status -eq 0 ] && cat $(foreach mode,$($*_MODES),$(@D)/reports/3_1_gpl_checks.$(mode).txt) > $@
 
-$(BUILD)/%/3_place.hash: $(BUILD)/%/3_1_gpl.odb FORCE
-	$(call stage_hash,$< $(FLOW_SCRIPTS),$(THREADS),$(OPENROAD) -version)
+# Scan chains are stitched by location once the cells have places
+$(BUILD)/%/3_2_scan.hash: $(BUILD)/%/3_1_gpl.odb FORCE
+	$(call stage_hash,$< $(call stage_scripts,flow/common/scan_stitch.tcl),$(LEVEL_THREADS),$(OPENROAD) -version)
+
+$(BUILD)/%/3_2_scan.odb: $(BUILD)/%/3_2_scan.hash
+	$(call run_logged,openroad,INPUT=$(@D)/3_1_gpl.odb RESULT=$@ $(OPENROAD_RUN) flow/common/scan_stitch.tcl)
+
+$(BUILD)/%/3_place.hash: $(BUILD)/%/3_2_scan.odb FORCE
+	$(call stage_hash,$< $(call stage_scripts,flow/common/place.tcl flow/common/report_timing.tcl),$(LEVEL_THREADS),$(OPENROAD) -version)
 
 $(BUILD)/%/3_place.odb: $(BUILD)/%/3_place.hash
-	$(call run_logged,openroad,INPUT=$(@D)/3_1_gpl.odb RESULT=$@ $(OPENROAD_RUN) flow/common/place.tcl)
+	$(call run_logged,openroad,INPUT=$(@D)/3_2_scan.odb RESULT=$@ $(OPENROAD_RUN) flow/common/place.tcl)
+
+# ---------------------------------------------------------------------------
+# Clock trees
+# ---------------------------------------------------------------------------
+
+$(BUILD)/%/4_1_cts.hash: $(BUILD)/%/3_place.odb FORCE
+	$(call stage_hash,$< $(call stage_scripts,flow/common/cts.tcl flow/common/report_timing.tcl flow/$*/clock.tcl),$(LEVEL_THREADS),$(OPENROAD) -version)
+
+$(BUILD)/%/4_1_cts.odb: $(BUILD)/%/4_1_cts.hash
+	$(call run_logged,openroad,INPUT=$(@D)/3_place.odb RESULT=$@ $(OPENROAD_RUN) flow/common/cts.tcl)
+
+# Hold of the level's second mode, which needs its own constraints
+$(BUILD)/%/4_cts.hash: $(BUILD)/%/4_1_cts.odb FORCE
+	$(call stage_hash,$< $(call stage_scripts,flow/common/mode_hold.tcl flow/common/report_timing.tcl),$(LEVEL_THREADS),$(OPENROAD) -version)
+
+$(BUILD)/%/4_cts.odb: $(BUILD)/%/4_cts.hash
+	$(call run_logged,openroad,INPUT=$(@D)/4_1_cts.odb RESULT=$@ $(OPENROAD_RUN) flow/common/mode_hold.tcl)
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+$(BUILD)/%/5_1_grt.hash: $(BUILD)/%/4_cts.odb FORCE
+	$(call stage_hash,$< $(call stage_scripts,flow/common/global_route.tcl flow/common/report_timing.tcl),$(LEVEL_THREADS),$(OPENROAD) -version)
+
+$(BUILD)/%/5_1_grt.odb: $(BUILD)/%/5_1_grt.hash
+	$(call run_logged,openroad,INPUT=$(@D)/4_cts.odb RESULT=$@ $(OPENROAD_RUN) flow/common/global_route.tcl)
+
+$(BUILD)/%/5_route.hash: $(BUILD)/%/5_1_grt.odb FORCE
+	$(call stage_hash,$< $(call stage_scripts,flow/common/detailed_route.tcl),$(LEVEL_THREADS),$(OPENROAD) -version)
+
+$(BUILD)/%/5_route.odb: $(BUILD)/%/5_route.hash
+	$(call run_logged,openroad,INPUT=$(@D)/5_1_grt.odb RESULT=$@ $(OPENROAD_RUN) flow/common/detailed_route.tcl)
+
+# ---------------------------------------------------------------------------
+# Final database and GDS
+# ---------------------------------------------------------------------------
+
+# Fill, then the database, DEF, netlist and SPEF beside it
+$(BUILD)/%/6_final.hash: $(BUILD)/%/5_route.odb FORCE
+	$(call stage_hash,$< $(call stage_scripts,flow/common/final.tcl flow/common/report_timing.tcl),$(LEVEL_THREADS),$(OPENROAD) -version)
+
+$(BUILD)/%/6_final.odb: $(BUILD)/%/6_final.hash
+	$(call run_logged,openroad,INPUT=$(@D)/5_route.odb RESULT=$@ $(OPENROAD_RUN) flow/common/final.tcl)
+
+$(BUILD)/%/6_final.gds.hash: $(BUILD)/%/6_final.odb FORCE
+	$(call stage_hash,$< $(@D)/6_final.def $(call stage_scripts,flow/common/gds.tcl flow/common/stream_gds.py),,klayout -v)
+
+$(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.gds.hash
+	$(call run_logged,klayout,RESULT=$@ $(OPENROAD_RUN) flow/common/gds.tcl,6_final_gds)
+
+# Insertion and skew of each clock, one session a corner
+$(BUILD)/%/6_clock_figures.hash: $(BUILD)/%/6_final.odb FORCE
+	$(call stage_hash,$< $(@D)/6_final.spef $(call stage_scripts,flow/common/clock_figures.tcl),,$(OPENROAD) -version)
+
+$(BUILD)/%/6_clock_figures.txt: $(BUILD)/%/6_clock_figures.hash
+	@for corner in slow fast; do \
+	  echo "openroad: clock figures, $$corner"; \
+	  CORNER=$$corner RESULT=$(@D)/reports/6_clock_figures.$$corner.txt $(OPENROAD_RUN) flow/common/clock_figures.tcl \
+	    > $(@D)/logs/6_clock_figures.$$corner.log 2>&1 || { tail -30 $(@D)/logs/6_clock_figures.$$corner.log; exit 1; }; \
+	done
+	@cat $(@D)/reports/6_clock_figures.slow.txt $(@D)/reports/6_clock_figures.fast.txt > $@
+	@cat $@
+
+# ---------------------------------------------------------------------------
+# Views for the level above
+# ---------------------------------------------------------------------------
+
+# Each timing view is written in a session of its own corner. The manifest
+# lists every view with its checksum.
+$(BUILD)/%/views.hash: $(BUILD)/%/6_final.odb FORCE
+	$(call stage_hash,$< $(@D)/6_final.spef $(@D)/6_final.v $(call stage_scripts,flow/common/timing_view.tcl flow/common/abstract_view.tcl flow/$*/pin_order.txt),,$(OPENROAD) -version)
+
+$(BUILD)/%/views/manifest.txt: $(BUILD)/%/views.hash
+	@mkdir -p $(@D) $(@D)/../logs
+	@for corner in slow typical fast; do \
+	  echo "openroad: timing view, $$corner"; \
+	  CORNER=$$corner $(OPENROAD_RUN) flow/common/timing_view.tcl \
+	    > $(@D)/../logs/views.$$corner.log 2>&1 || { tail -30 $(@D)/../logs/views.$$corner.log; exit 1; }; \
+	done
+	@echo "openroad: abstract, netlist, constraints and pins"
+	@$(OPENROAD_RUN) flow/common/abstract_view.tcl \
+	  > $(@D)/../logs/views.abstract.log 2>&1 || { tail -30 $(@D)/../logs/views.abstract.log; exit 1; }
+	@cd $(@D) && sha256sum $$(ls | grep -v '^manifest.txt$$') > manifest.txt
+	@cat $@
 
 # ===========================================================================
 # Lane partition
@@ -116,22 +214,23 @@ $(BUILD)/%/3_place.odb: $(BUILD)/%/3_place.hash
 
 LANE := $(BUILD)/iller_lane
 
-.PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-early
+iller_lane_THREADS ?= 8
+
+.PHONY: lane lane-synth lane-floorplan lane-gpl lane-scan lane-place lane-cts lane-route lane-gds lane-views lane-clocks lane-early
+lane:           lane-gds lane-views lane-clocks
 lane-synth:     $(LANE)/1_synth.v
 lane-floorplan: $(LANE)/2_floorplan.odb
 lane-gpl:       $(LANE)/3_1_gpl_checks.txt
+lane-scan:      $(LANE)/3_2_scan.odb
 lane-place:     $(LANE)/3_place.odb
+lane-cts:       $(LANE)/4_cts.odb
+lane-route:     $(LANE)/6_final.odb
+lane-gds:       $(LANE)/6_final.gds
+lane-views:     $(LANE)/views/manifest.txt
+lane-clocks:    $(LANE)/6_clock_figures.txt
 
 lane-early: $(LANE)/3_place.odb
 	$(SIGNOFF) run signoff/iller_lane.toml --early $< --out $(LANE)/early
-
-# ===========================================================================
-# Continuous integration
-# ===========================================================================
-
-ci: lane-gpl
-	$(SIGNOFF) run signoff/iller_lane.toml --only lock,design,bench --out $(LANE)/ci
-	$(SIGNOFF) run signoff/iller_lane.toml --early $(LANE)/3_1_gpl.odb --out $(LANE)/ci-early
 
 FORCE:
 
@@ -188,3 +287,4 @@ top-check:
 	    $(OPENROAD) -no_init -no_splash -exit flow/check/floorplan_check.tcl || status=1; \
 	done; \
 	exit $$status
+include checks.mk

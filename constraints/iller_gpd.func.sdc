@@ -109,12 +109,15 @@ for {set chain 0} {$chain < 18} {incr chain} {
     set chain_start core_clk
     set chain_end   apb_clk
   }
-  set_input_delay  -clock $chain_start 0 [get_ports "scan_in\[$chain\]"]
-  set_output_delay -clock $chain_end   0 [get_ports "scan_out\[$chain\]"]
+  set_input_delay  -clock $chain_start -max 100.0 [get_ports "scan_in\[$chain\]"]
+  set_input_delay  -clock $chain_start -min 0.0   [get_ports "scan_in\[$chain\]"]
+  set_output_delay -clock $chain_end   -max 100.0 [get_ports "scan_out\[$chain\]"]
+  set_output_delay -clock $chain_end   -min 0.0   [get_ports "scan_out\[$chain\]"]
 }
 
 # The scan clock reaches only deselected mux inputs in this mode
-set_input_delay -clock core_clk 0 [get_ports scan_clk]
+set_input_delay -clock core_clk -max 100.0 [get_ports scan_clk]
+set_input_delay -clock core_clk -min 0.0   [get_ports scan_clk]
 
 # ===========================================================================
 # Resets

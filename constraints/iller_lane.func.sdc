@@ -87,6 +87,19 @@ set_output_delay {*}$apb_outside -max 6667.0 $apb_outputs
 set_output_delay {*}$apb_outside -min 0.0    $apb_outputs
 
 # ===========================================================================
+# Scan outputs
+# ===========================================================================
+
+# Each carries the last flip-flop of its chain, a lane one on chain 0 and an
+# APB one on chain 1. The tester reads them in shift mode only, so here they
+# need only settle within the cycle of that clock, less the top's wire.
+set lane_outside [at_mean_arrival lane_rclk]
+set_output_delay {*}$lane_outside -max 100.0 [get_ports {scan_out[0]}]
+set_output_delay {*}$lane_outside -min 0.0   [get_ports {scan_out[0]}]
+set_output_delay {*}$apb_outside  -max 100.0 [get_ports {scan_out[1]}]
+set_output_delay {*}$apb_outside  -min 0.0   [get_ports {scan_out[1]}]
+
+# ===========================================================================
 # Gray-coded crossings
 # ===========================================================================
 
@@ -177,3 +190,9 @@ set_false_path -hold -from [get_clocks lane_rclk] -to [get_cells u_clock.u_lane_
 set_max_delay 800.0 -ignore_clock_latency -from [get_clocks {core_clk apb_clk}] -to [get_pins {u_clock.u_core_lane_reset.stage*_reg/RESETN u_clock.u_apb_lane_reset.stage*_reg/RESETN}]
 # Core and APB resets: removal settled by the synchronizers
 set_false_path -hold -from [get_clocks {core_clk apb_clk}] -to [get_pins {u_clock.u_core_lane_reset.stage*_reg/RESETN u_clock.u_apb_lane_reset.stage*_reg/RESETN}]
+
+# Scan lockup latch of chain 1, core to APB: it feeds only the scan input of
+# the first APB flip-flop, which this mode never selects
+set_max_delay 800.0 -ignore_clock_latency -from [get_cells scan_lockup_1] -to [get_clocks apb_clk]
+# Scan lockup latch: shift data only, held by scan_en in this mode
+set_false_path -hold -from [get_cells scan_lockup_1] -to [get_clocks apb_clk]

@@ -56,3 +56,26 @@ set_input_delay -clock scan_clk 0.0 [get_ports lane_rst_n]
 set_max_delay 800.0 -ignore_clock_latency -from [get_ports lane_rst_n]
 # lane_rst_n: removal at the synchronizer is settled by its two stages
 set_false_path -hold -from [get_ports lane_rst_n]
+
+# ===========================================================================
+# Functional crossings into the lane clock
+# ===========================================================================
+
+# Here one clock reaches every flip-flop, but the lane flip-flops see it
+# through the lane clock mux and their own tree, well after the core and APB
+# ones. The data inputs below take crossings of the functional mode, and in
+# this mode every flip-flop takes its scan input instead, so they have no
+# hold check. Setup is still checked against the scan clock.
+
+# Elastic buffer read pointer, core to lane: data input unused while shifting
+set_false_path -hold -from [get_cells u_elastic.read_gray_reg*] -to [get_pins u_elastic.u_read_pointer_sync.stage1_reg*/D]
+
+# Control update request, APB to lane: data input unused while shifting
+set_false_path -hold -from [get_cells u_registers.update_request_reg] -to [get_pins u_registers.u_request_sync.stage1_reg/D]
+
+# Control payload, APB to lane: data inputs unused while shifting
+set_false_path -hold -from [get_cells u_registers.update_payload_reg*] -to [get_pins {u_registers.lane_enable_reg/D u_registers.prbs_mode_reg/D u_registers.lane_reset_request_reg/D}]
+
+# Core and APB resets into the lane reset synchronizers, whose outputs this
+# mode holds inactive: removal is not checked
+set_false_path -hold -from [get_cells {u_clock.core_domain_rst_n_reg u_clock.apb_domain_rst_n_reg}] -to [get_pins {u_clock.u_core_lane_reset.stage*_reg/RESETN u_clock.u_apb_lane_reset.stage*_reg/RESETN}]

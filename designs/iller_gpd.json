@@ -41,7 +41,42 @@
       "target_ns": 0.8889
     },
     {
-      "port": "lane_rclk",
+      "port": "lane_rclk[0]",
+      "period_ns": 0.9997,
+      "target_ns": 0.9997
+    },
+    {
+      "port": "lane_rclk[1]",
+      "period_ns": 0.9997,
+      "target_ns": 0.9997
+    },
+    {
+      "port": "lane_rclk[2]",
+      "period_ns": 0.9997,
+      "target_ns": 0.9997
+    },
+    {
+      "port": "lane_rclk[3]",
+      "period_ns": 0.9997,
+      "target_ns": 0.9997
+    },
+    {
+      "port": "lane_rclk[4]",
+      "period_ns": 0.9997,
+      "target_ns": 0.9997
+    },
+    {
+      "port": "lane_rclk[5]",
+      "period_ns": 0.9997,
+      "target_ns": 0.9997
+    },
+    {
+      "port": "lane_rclk[6]",
+      "period_ns": 0.9997,
+      "target_ns": 0.9997
+    },
+    {
+      "port": "lane_rclk[7]",
       "period_ns": 0.9997,
       "target_ns": 0.9997
     },

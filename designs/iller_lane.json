@@ -19,14 +19,14 @@
   "inc": [],
   "clocks": [
     {
-      "port": "lane_rclk",
-      "period_ns": 0.9997,
-      "target_ns": 0.9997
-    },
-    {
       "port": "core_clk",
       "period_ns": 0.8889,
       "target_ns": 0.8889
+    },
+    {
+      "port": "lane_rclk",
+      "period_ns": 0.9997,
+      "target_ns": 0.9997
     },
     {
       "port": "apb_clk",

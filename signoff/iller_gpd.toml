@@ -33,3 +33,19 @@ name = "iller_lane"
 lef  = "build/iller_lane/views/iller_lane.lef"
 gds  = "build/iller_lane/6_final.gds"
 lib  = { slow = "build/iller_lane/views/iller_lane_ss.lib", typical = "build/iller_lane/views/iller_lane_tt.lib", fast = "build/iller_lane/views/iller_lane_ff.lib" }
+
+# ---------------------------------------------------------------------------
+# Ports
+# ---------------------------------------------------------------------------
+
+# Scan ports in functional mode: scan_mode and scan_en hold them out of
+# every path the function uses, so they get a nominal 100 ps, as in the lane.
+[[timing.port]]
+name     = ["scan_in*", "scan_clk"]
+modes    = ["func"]
+input_ns = [0.0, 0.1]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 0.1]

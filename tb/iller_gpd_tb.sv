@@ -430,6 +430,7 @@ module iller_gpd_tb;
   // slightly slower than the slowest real lane. Faster lanes then send an
   // idle block whenever they run ahead, which is the clock compensation.
   logic         link_go;
+  logic         link_filler;
   logic         link_segment_done;
   int           busy_slots;
   int           data_slots;
@@ -617,6 +618,10 @@ module iller_gpd_tb;
       slot_kind[index]   = SLOT_DATA;
       slot_first[index]  = first;
       slot_second[index] = second;
+    end else if (link_filler) begin
+      slot_kind[index]   = SLOT_DATA;
+      slot_first[index]  = '0;
+      slot_second[index] = '0;
     end else begin
       slot_kind[index] = SLOT_IDLE;
     end
@@ -625,6 +630,7 @@ module iller_gpd_tb;
   initial begin
     realtime start_ns;
     link_go            = 1'b0;
+    link_filler        = 1'b0;
     link_segment_done  = 1'b0;
     link_pointer       = 0;
     link_unit_left     = 0;
@@ -1536,6 +1542,122 @@ module iller_gpd_tb;
     finish_segment(15000.0);
     check_lanes(1'b1);
     check_skew(1, idles_before);
+    check_overflow(3);
+  endtask
+
+  // Seven lanes fall back beyond the deskew depth, so the early lane fills
+  task automatic check_overflow(input int early_lane);
+    logic [31:0] value;
+    logic [31:0] control;
+    int          crc;
+    int          lost;
+    int          header;
+    int          link;
+    realtime     deadline;
+    read_counters(crc, lost, header, link);
+    link_base = link;
+
+    // Zero flits keep data words flowing on every lane
+    link_filler = 1'b1;
+    for (int lane = 0; lane < 8; lane++) begin
+      lane_skew[lane] = (lane == early_lane) ? 0 : TOLERATED_SKEW + 24;
+    end
+
+    // Sticky overflow on the early lane
+    deadline = $realtime + 10000.0;
+    forever begin
+      lane_read(early_lane, LANE_STATUS, value);
+      if (value[5] === 1'b1) begin
+        break;
+      end
+      if ($realtime > deadline) begin
+        fail($sformatf("lane %0d LANE_STATUS %h, no deskew overflow", early_lane, value));
+      end
+    end
+
+    // The late lanes take at most the tolerated skew once the filler stops
+    link_filler = 1'b0;
+    for (int lane = 0; lane < 8; lane++) begin
+      lane_skew[lane] = (lane == early_lane) ? 0 : TOLERATED_SKEW;
+    end
+    for (int lane = 0; lane < 8; lane++) begin
+      lane_read(lane, LANE_STATUS, value);
+      if (lane != early_lane && value[5] !== 1'b0) begin
+        fail($sformatf("lane %0d LANE_STATUS %h, overflow on a late lane", lane, value));
+      end
+    end
+    read_counters(crc, lost, header, link);
+    check_count("LINK_LOSSES", link, link_base, 1, 1'b1);
+
+    // Realignment
+    poll_status(0, 1'b1, 10000.0, "link never realigned after the overflow");
+    lane_read(early_lane, LANE_STATUS, value);
+    if (value[5] !== 1'b1) begin
+      fail($sformatf("lane %0d LANE_STATUS %h, overflow not sticky", early_lane, value));
+    end
+
+    // A core reset clears the overflow
+    core_reset();
+    configure(32'hF);
+    poll_status(0, 1'b1, 10000.0, "link never aligned after the overflow and a core reset");
+    for (int lane = 0; lane < 8; lane++) begin
+      lane_read(lane, LANE_STATUS, value);
+      if (value[5:0] !== 6'b000011) begin
+        fail($sformatf("lane %0d LANE_STATUS %h after a core reset", lane, value));
+      end
+    end
+
+    // Rewriting the enable must not reset the lane
+    read_counters(crc, lost, header, link);
+    link_base = link;
+    lane_write(5, LANE_CONTROL, 32'h1);
+    deadline = $realtime + 2000.0;
+    forever begin
+      lane_read(5, LANE_STATUS, value);
+      if (value[2] === 1'b0) begin
+        break;
+      end
+      if ($realtime > deadline) begin
+        fail($sformatf("lane 5 LANE_STATUS %h, LANE_CONTROL update never applied", value));
+      end
+    end
+    wait_ns(1000.0);
+    lane_read(5, LANE_STATUS, value);
+    if (value[5:0] !== 6'b000011) begin
+      fail($sformatf("lane 5 LANE_STATUS %h after rewriting LANE_CONTROL", value));
+    end
+    read_counters(crc, lost, header, link);
+    check_count("LINK_LOSSES", link, link_base, 0, 1'b0);
+    poll_status(0, 1'b1, 100.0, "link lost after rewriting LANE_CONTROL");
+
+    // Back-to-back writes, the second possibly ignored while pending
+    lane_write(6, LANE_CONTROL, 32'h0);
+    lane_write(6, LANE_CONTROL, 32'h1);
+    deadline = $realtime + 2000.0;
+    forever begin
+      lane_read(6, LANE_STATUS, value);
+      if (value[2] === 1'b0) begin
+        break;
+      end
+      if ($realtime > deadline) begin
+        fail($sformatf("lane 6 LANE_STATUS %h, LANE_CONTROL update never applied", value));
+      end
+    end
+    lane_read(6, LANE_CONTROL, control);
+    wait_ns(200.0);
+    lane_read(6, LANE_STATUS, value);
+    if (value[1] !== control[0]) begin
+      fail($sformatf("lane 6 LANE_STATUS %h against LANE_CONTROL %h", value, control));
+    end
+    if (control[0] !== 1'b1) begin
+      lane_write(6, LANE_CONTROL, 32'h1);
+      wait_ns(200.0);
+      lane_read(6, LANE_STATUS, value);
+      if (value[2:1] !== 2'b01) begin
+        fail($sformatf("lane 6 LANE_STATUS %h after enabling it again", value));
+      end
+    end
+    poll_status(0, 1'b1, 10000.0, "link never realigned after lane 6 was enabled again");
   endtask
 
   // Slots are counted at block ends, so a skew of S words shows as S/2 slots
@@ -1701,6 +1823,30 @@ module iller_gpd_tb;
     poll_status(1, 1'b0, 2000.0, "CONTROL update never applied");
     reg_write(REG_IRQ_ENABLE, 32'hF);
     read_counters(crc_base, lost_base, header_base, link_base);
+
+    // APB reset in each step of a lane register read, which is abandoned
+    for (int step = 0; step < 12; step++) begin
+      @(negedge apb_clk);
+      apb_psel    = 1'b1;
+      apb_pwrite  = 1'b0;
+      apb_paddr   = lane_address(step % 8, LANE_CONTROL);
+      @(negedge apb_clk);
+      apb_penable = 1'b1;
+      repeat (step) @(negedge apb_clk);
+      apb_rst_n   = 1'b0;
+      apb_psel    = 1'b0;
+      apb_penable = 1'b0;
+      repeat (8) @(negedge apb_clk);
+      apb_rst_n = 1'b1;
+      lane_read(step % 8, LANE_CONTROL, value);
+      if (value !== 32'h1) begin
+        fail($sformatf("lane %0d LANE_CONTROL %h after an APB reset in step %0d of a read", step % 8, value, step));
+      end
+      lane_read(step % 8, LANE_STATUS, value);
+      if (value[4:0] !== 5'b00011) begin
+        fail($sformatf("lane %0d LANE_STATUS %h after an APB reset in step %0d of a read", step % 8, value, step));
+      end
+    end
 
     // Unmapped and read-only addresses
     @(negedge apb_clk);

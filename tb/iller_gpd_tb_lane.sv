@@ -40,7 +40,7 @@ module iller_gpd_tb_lane (
   localparam logic [1:0] SLOT_MARKER = 2'd2;
   localparam logic [1:0] SLOT_DATA   = 2'd3;
   localparam int         RESET_CYCLES = 16;
-  localparam int         MAX_SKEW     = 48;
+  localparam int         MAX_SKEW     = 64;
 
   // ===========================================================================
   // Recovered clock

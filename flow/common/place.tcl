@@ -11,7 +11,18 @@ estimate_parasitics -placement
 # Repair
 # ---------------------------------------------------------------------------
 
+# Every mode holds scan_en by case analysis, so the resizer would leave its
+# net on a single driver. The case is lifted while the design is repaired,
+# so that the net gets a buffer tree, and then set back as the functional
+# constraints have it.
+set scan_enable [get_ports -quiet scan_en]
+if {[llength $scan_enable]} {
+  unset_case_analysis $scan_enable
+}
 repair_design
+if {[llength $scan_enable]} {
+  set_case_analysis 0 $scan_enable
+}
 global_connect
 
 # ---------------------------------------------------------------------------

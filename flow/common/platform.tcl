@@ -22,9 +22,14 @@ set vt_file_names {L LVT R RVT SL SLVT}
 
 set tech_lef      [file join $lef_dir asap7_tech_1x_201209.lef]
 set cell_lefs     {}
+set cell_gds      {}
 foreach flavor $vt_flavors {
   lappend cell_lefs [file join $lef_dir asap7sc7p5t_28_${flavor}_1x_220121a.lef]
+  lappend cell_gds  [file join $platform_dir gds asap7sc7p5t_28_${flavor}_220121a.gds]
 }
+
+set klayout_tech  [file join $platform_dir KLayout asap7.lyt]
+set rcx_rules     [file join $platform_dir rcx_patterns.rules]
 
 # ---------------------------------------------------------------------------
 # Liberty by corner
@@ -63,6 +68,21 @@ set tap_cell        TAPCELL_ASAP7_75t_$vt_primary
 set tie_high        {TIEHIx1_ASAP7_75t_L H}
 set tie_low         {TIELOx1_ASAP7_75t_L L}
 set buffer_cell     {BUFx2_ASAP7_75t_L A Y}
+
+# Negative-level latch, open while its clock is low
+set lockup_latch    {DLLx1_ASAP7_75t_L D CLK Q}
+
+# Clock tree buffers, largest last
+set clock_buffers   {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
+# Fill goes in after routing. The decap cells carry M1 shapes that can
+# break spacing to the routed wires, so only the plain fillers are used,
+# in every flavour, since a gap takes the implant of its neighbours.
+set fill_cells      {}
+foreach flavor $vt_flavors {
+  lappend fill_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
+set physical_cells  {TAPCELL_* FILLER*}
 
 # The fractional sizes crowd the pins. DFFHQx4 is barred because it has no
 # scan twin, so every flop maps to DFFHQN. Synthesis also leaves out scan

@@ -1,5 +1,5 @@
 # ===========================================================================
-# scan_swap.tcl  Plain flip-flops to SDFH scan flip-flops
+# scan_swap.tcl  Scan flip-flops and lockup latches
 # ===========================================================================
 
 set block [ord::get_db_block]
@@ -53,4 +53,35 @@ foreach inst [$block getInsts] {
 puts "Scan swap: $swapped flip-flops to SDFH, $plain plain flip-flops left"
 if {$plain > 0} {
   error "scan swap left $plain plain flip-flops"
+}
+
+# ---------------------------------------------------------------------------
+# Lockup latches
+# ---------------------------------------------------------------------------
+
+# A chain that holds two clock domains passes from the first to the second
+# through a latch on the first domain's clock. Until the chains are stitched
+# after placement, the latch reads its chain's scan input, so that it is
+# placed and timed with a driver.
+lassign $lockup_latch latch_master latch_data latch_clock
+dict for {chain domains} $scan_chains {
+  if {[llength $domains] < 2} continue
+  if {[llength $domains] > 2} {
+    error "chain $chain has [llength $domains] clock domains, one lockup latch serves two"
+  }
+  set clock_port [$block findBTerm [lindex $domains 0]]
+  set input_port [$block findBTerm "scan_in\[$chain\]"]
+  if {$clock_port eq "NULL" || $input_port eq "NULL"} {
+    error "chain $chain needs ports [lindex $domains 0] and scan_in\[$chain\]"
+  }
+  set input_net [$input_port getNet]
+  if {$input_net eq "NULL"} {
+    set input_net [odb::dbNet_create $block [$input_port getName]]
+    $input_port connect $input_net
+  }
+
+  set latch [odb::dbInst_create $block [$db findMaster $latch_master] scan_lockup_$chain]
+  [$latch findITerm $latch_clock] connect [$clock_port getNet]
+  [$latch findITerm $latch_data]  connect $input_net
+  puts "Scan swap: lockup latch scan_lockup_$chain on [lindex $domains 0]"
 }

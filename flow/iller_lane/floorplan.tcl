@@ -153,23 +153,4 @@ pdngen
 
 set view_dir [file join $build_dir views]
 file mkdir $view_dir
-set handle [open [file join $view_dir $design.pins] w]
-puts $handle [format "%-16s %-6s %-6s %10s %10s" pin edge layer x_um y_um]
-foreach bterm [$block getBTerms] {
-  set supply [expr {[[$bterm getNet] getSigType] in {POWER GROUND}}]
-  foreach pin [$bterm getBPins] {
-    foreach box [$pin getBoxes] {
-      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-      if {$supply} {
-        set edge strap
-      } elseif {$y > $die_height / 2} {
-        set edge north
-      } else {
-        set edge south
-      }
-      puts $handle [format "%-16s %-6s %-6s %10.3f %10.3f" [$bterm getName] $edge [[$box getTechLayer] getName] $x $y]
-    }
-  }
-}
-close $handle
+write_pin_view [file join $view_dir $design.pins]

@@ -39,6 +39,39 @@ set tap_distance     25
 set place_density    0.70
 
 # ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+# Chain 0 takes the lane clock's flip-flops. Chain 1 takes the core ones,
+# then a lockup latch, then the APB ones, because in the top's shift mode
+# the core flip-flops see scan_clk after the whole core tree.
+set scan_chains {
+  0 {lane_rclk}
+  1 {core_clk apb_clk}
+}
+
+# ---------------------------------------------------------------------------
+# Clock tree and repair
+# ---------------------------------------------------------------------------
+
+# Hold keeps a margin, because flat timing at the top sees the partition's
+# paths against slightly different clock arrivals.
+set setup_margin     10.0
+set hold_margin      10.0
+
+# Shift mode gets a hold repair of its own, since the lane flip-flops see
+# scan_clk well after the core and APB ones. Its constraints hold scan_mode
+# at 1, where OpenSTA passes no edge through the clock gate, so the repair
+# lifts that case. lane_rclk stays at 0, which keeps the mux on scan_clk.
+set hold_mode        shift
+set hold_mode_free   {scan_mode}
+
+# Insertion from the partition pin and skew (ps)
+set clock_limits {
+  lane_rclk {350.0 80.0}
+}
+
+# ---------------------------------------------------------------------------
 # Reports
 # ---------------------------------------------------------------------------
 

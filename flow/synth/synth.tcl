@@ -27,6 +27,17 @@ foreach module $::env(SYNTH_BLACKBOXES) {
   lappend slang_args --blackboxed-module $module
 }
 read_slang {*}$slang_args {*}$::env(RTL_FILES)
+
+# Black boxes keep their parameter values on the instance, which OpenROAD's
+# reader and a hardened block's view can't take, and all are the defaults
+foreach {module parameters} {
+  iller_lane     {DESKEW_DEPTH}
+  fakeram_256x64 {BITS WORD_DEPTH ADDR_WIDTH corrupt_mem_on_X_p}
+} {
+  foreach parameter $parameters {
+    setparam -unset $parameter t:$module
+  }
+}
 setattr -unset init
 hierarchy -check -top $design
 

@@ -5,7 +5,7 @@
 module gpd_credit (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic [1:0]  die_number,
+  input  logic [1:0]  die_number_next,
 
   input  logic        sent_valid,
   input  logic [1:0]  sent_source,
@@ -13,7 +13,8 @@ module gpd_credit (
   input  logic        store_valid,
   input  logic [1:0]  store_source,
 
-  input  logic        free_valid,
+  input  logic        release_valid,
+  input  logic [1:0]  release_source,
   input  logic [1:0]  free_source,
   input  logic [8:0]  free_stored,
 
@@ -32,41 +33,61 @@ module gpd_credit (
   // owed to the source. It is applied two cycles after the field, on top
   // of the flits of the field's own batch stored meanwhile. A newer field
   // of the same source one cycle behind replaces it.
+  //
+  // Every operand of the count and of the difference is a flip-flop. A
+  // stored flit is counted one cycle late and taken off the difference
+  // meanwhile, the difference is formed for every source and chosen
+  // afterwards, and the amount to apply is registered for each source.
   logic [15:0] flits [4];
   logic [8:0]  owed  [4];
-  logic        sent_pending;
-  logic [1:0]  sent_pending_source;
+  logic [3:0]  stored_hit;
   logic [15:0] sent_pending_count;
-  logic        ahead_valid;
-  logic [1:0]  ahead_source;
-  logic [15:0] sent_less_one;
-  logic [7:0]  ahead_less_one;
-  logic        ahead_small;
-  logic        ahead_later;
+  logic [3:0]  pending_hit;
+  logic [3:0]  sent_hit;
+  logic [15:0] difference [4];
+  logic [3:0]  difference_small;
+  logic [3:0]  ahead_later;
+  logic [8:0]  ahead_flits [4];
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      sent_pending <= 1'b0;
-      ahead_valid  <= 1'b0;
-    end else begin
-      sent_pending <= sent_valid;
-      ahead_valid  <= sent_pending;
+  assign sent_hit = sent_valid ? 4'(1) << sent_source : 4'd0;
+
+  // Small means 1 to 256 flits
+  always_comb begin
+    for (int source = 0; source < 4; source++) begin
+      difference[source]       = sent_pending_count + ~flits[source] + 16'(!stored_hit[source]);
+      difference_small[source] = (difference[source][15:9] == 7'd0)
+                              && (difference[source][8] ? (difference[source][7:0] == 8'd0)
+                                                        : (difference[source][7:0] != 8'd0));
     end
   end
 
   always_ff @(posedge clk) begin
-    sent_pending_source <= sent_source;
-    sent_pending_count  <= sent_count;
-    ahead_source        <= sent_pending_source;
-    ahead_less_one      <= sent_less_one[7:0];
-    ahead_small         <= (sent_less_one[15:8] == 8'd0);
+    sent_pending_count <= sent_count;
   end
 
-  assign sent_less_one = sent_pending_count + ~flits[sent_pending_source];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stored_hit  <= 4'd0;
+      pending_hit <= 4'd0;
+      ahead_later <= 4'd0;
+    end else begin
+      stored_hit  <= store_valid ? 4'(1) << store_source : 4'd0;
+      pending_hit <= sent_hit;
+      ahead_later <= pending_hit & difference_small & ~sent_hit;
+    end
+  end
 
-  assign ahead_later = ahead_valid
-                    && ahead_small
-                    && !(sent_pending && sent_pending_source == ahead_source);
+  always_ff @(posedge clk) begin
+    for (int source = 0; source < 4; source++) begin
+      if (!rst_n) begin
+        ahead_flits[source] <= 9'd0;
+      end else if (pending_hit[source] && difference_small[source] && !sent_hit[source]) begin
+        ahead_flits[source] <= difference[source][8:0];
+      end else begin
+        ahead_flits[source] <= 9'd0;
+      end
+    end
+  end
 
   // =========================================================================
   // Pulse choice
@@ -84,10 +105,9 @@ module gpd_credit (
   logic       any_owed;
   logic [1:0] first_owed;
 
-  assign replay_due = free_valid && (free_source != die_number);
   assign owed_pulse = choice_due
                    && !replay_due
-                   && !(ahead_later && ahead_source == choice_source);
+                   && !ahead_later[choice_source];
 
   always_comb begin
     any_owed   = 1'b0;
@@ -100,10 +120,14 @@ module gpd_credit (
     end
   end
 
+  // A replay credit is decided one cycle ahead, from the release and the
+  // die number that the next cycle holds.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      replay_due <= 1'b0;
       choice_due <= 1'b0;
     end else begin
+      replay_due <= release_valid && (release_source != die_number_next);
       choice_due <= any_owed && !owed_pulse;
     end
   end
@@ -119,12 +143,9 @@ module gpd_credit (
         flits[source] <= 16'd0;
         owed[source]  <= 9'd0;
       end else begin
-        flits[source] <= flits[source]
-                       + ((ahead_later && ahead_source == 2'(source)) ? 16'(ahead_less_one) : 16'd0)
-                       + 16'(ahead_later && ahead_source == 2'(source))
-                       + 16'(store_valid && store_source == 2'(source));
-        if (ahead_later && ahead_source == 2'(source)) begin
-          owed[source] <= owed[source] + 9'(ahead_less_one) + 9'd1;
+        flits[source] <= flits[source] + 16'(ahead_flits[source]) + 16'(stored_hit[source]);
+        if (ahead_later[source]) begin
+          owed[source] <= owed[source] + ahead_flits[source];
         end else if (owed_pulse && choice_source == 2'(source)) begin
           owed[source] <= owed[source] - choice_flits;
         end

@@ -46,12 +46,10 @@ module gpd_deskew #(
   logic [7:0]   bus_valid;
   logic [7:0]   bus_aligned;
   logic [7:0]   bus_locked;
-  logic [47:0]  bus_count;
 
   always_ff @(posedge clk) begin
     bus_data   <= lane_data;
     bus_marker <= lane_marker;
-    bus_count  <= lane_count;
   end
 
   always_ff @(posedge clk) begin
@@ -223,17 +221,27 @@ module gpd_deskew #(
 
   // Pops in flight are those issued in the last three cycles, which the
   // registered count cannot show yet. Bit 3 marks the set due on the bus.
+  // Each lane's count is compared a cycle ahead, against the pops in
+  // flight with and without a pop in the current cycle, so the pop loop
+  // only selects by the last pop and ANDs the lanes.
   logic [3:0]       pop_history;
-  logic [1:0]       pops_in_flight;
+  logic [1:0]       pops_behind;
+  logic [LANES-1:0] ready_after_pop;
+  logic [LANES-1:0] ready_without_pop;
   logic [LANES-1:0] lane_ready;
   logic             pop_enable;
   logic             pop_now;
 
-  assign pops_in_flight = 2'(pop_history[0]) + 2'(pop_history[1]) + 2'(pop_history[2]);
+  assign pops_behind = 2'(pop_history[0]) + 2'(pop_history[1]);
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_ready
-    assign lane_ready[lane] = (bus_count[6*lane +: 6] > 6'(pops_in_flight));
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      ready_after_pop[lane]   <= (lane_count[6*lane +: 6] > 6'(pops_behind) + 6'd1);
+      ready_without_pop[lane] <= (lane_count[6*lane +: 6] > 6'(pops_behind));
+    end
   end
+
+  assign lane_ready = pop_history[0] ? ready_after_pop : ready_without_pop;
 
   assign pop_enable = ((state == VERIFY) && wait_done && !verify_fault)
                     || ((state == RUNNING) && !link_fault);

@@ -154,9 +154,9 @@ module gpd_link_writer (
   // The window and last-number checks of a header are made in its flit
   // cycle and registered with it, and decided in the stage cycle.
   logic [15:0] last_sequence [4];
-  logic [15:0] flit_last;
+  logic [2:0]  flit_last_slot;
   logic [15:0] flit_window_offset;
-  logic [15:0] flit_last_offset;
+  logic [2:0]  flit_skipped;
   logic        stage_valid;
   logic        stage_stray;
   logic        stage_header;
@@ -181,9 +181,21 @@ module gpd_link_writer (
   // other, so at a header every earlier flit of its source is counted.
   logic [8:0] ring_used [4];
 
-  assign flit_last          = last_sequence[flit_source];
+  // The offset from the last number is formed for every source and chosen
+  // afterwards, so the source field stays off the adder.
+  logic [15:0] source_last_offset [4];
+  logic [3:0]  source_after_last;
+
+  always_comb begin
+    for (int source = 0; source < 4; source++) begin
+      source_last_offset[source] = flit_sequence + ~last_sequence[source];
+      source_after_last[source]  = (source_last_offset[source] < 16'd32);
+    end
+  end
+
+  assign flit_last_slot     = last_sequence[flit_source][4:2];
   assign flit_window_offset = flit_sequence - next_sequence;
-  assign flit_last_offset   = flit_sequence + ~flit_last;
+  assign flit_skipped       = source_last_offset[flit_source][4:2];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -202,14 +214,14 @@ module gpd_link_writer (
     stage_peer       <= source_good;
     stage_fields     <= source_good && (flit_sequence[1:0] == flit_source);
     stage_in_window  <= (flit_window_offset < 16'd32);
-    stage_after_last <= (flit_last_offset < 16'd32);
+    stage_after_last <= source_after_last[flit_source];
     stage_room       <= ({1'b0, ring_used[flit_source]} + {1'b0, flit_words}) <= 10'd256;
     stage_source     <= flit_source;
     stage_sequence   <= flit_sequence;
     stage_words      <= flit_words;
     stage_sent       <= flit_data[79:64];
-    stage_first      <= flit_last[4:2] + 3'd1;
-    stage_skipped    <= flit_last_offset[4:2];
+    stage_first      <= flit_last_slot + 3'd1;
+    stage_skipped    <= flit_skipped;
   end
 
   assign header_accept = stage_valid && stage_header && stage_check && stage_fields
@@ -233,31 +245,41 @@ module gpd_link_writer (
   // Marks
   // =========================================================================
 
-  // A mark is checked one cycle ahead, against the last number that a
-  // header accepted in the same cycle leaves. It is applied between two
-  // headers, and waits while a header of its source is in the flit
-  // register or is accepted, or while an accepted header enters lost
-  // numbers.
+  // A mark is checked against the last number that a header accepted in
+  // the same cycle leaves, one byte of each offset per cycle, so the
+  // check is two cycles old when it is used. The mark therefore waits two
+  // cycles after its request and one cycle after a header of its source
+  // is accepted. It is applied between two headers, and waits while a
+  // header of its source is in the flit register or is accepted, or while
+  // an accepted header enters lost numbers.
   logic        mark_pending;
   logic [15:0] mark_sequence;
   logic [1:0]  mark_source;
-  logic [15:0] mark_last;
-  logic [15:0] mark_window_offset;
-  logic [15:0] mark_last_offset;
+  logic        mark_from_stage;
+  logic [15:2] mark_last;
+  logic [6:0]  mark_last_low;
+  logic [7:0]  mark_last_high;
+  logic [7:0]  mark_last_upper;
+  logic        mark_window_carry;
+  logic        mark_window_near;
+  logic [7:0]  mark_window_high;
+  logic [7:0]  mark_window_upper;
+  logic [2:0]  mark_last_slot;
+  logic        mark_ready;
   logic        mark_checked;
+  logic        mark_stale;
   logic        mark_good;
   logic [2:0]  mark_first;
   logic [3:0]  mark_count;
   logic        mark_apply;
   logic        mark_accept;
 
-  assign mark_source        = mark_sequence[1:0];
-  assign mark_last          = (header_accept && stage_source == mark_source) ? stage_sequence
-                                                                             : last_sequence[mark_source];
-  assign mark_window_offset = mark_sequence - next_sequence;
-  assign mark_last_offset   = mark_sequence + ~mark_last;
+  assign mark_source     = mark_sequence[1:0];
+  assign mark_from_stage = header_accept && (stage_source == mark_source);
+  assign mark_last       = mark_from_stage ? stage_sequence[15:2] : last_sequence[mark_source][15:2];
 
   assign mark_apply  = mark_checked
+                    && !mark_stale
                     && !(header_frame && flit_source == mark_source)
                     && !(header_accept && (stage_source == mark_source || stage_skipped != 3'd0));
   assign mark_accept = mark_apply && mark_good;
@@ -280,18 +302,41 @@ module gpd_link_writer (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      mark_ready   <= 1'b0;
       mark_checked <= 1'b0;
+      mark_stale   <= 1'b0;
     end else begin
-      mark_checked <= mark_pending && !mark_apply;
+      mark_ready   <= mark_pending && !mark_apply;
+      mark_checked <= mark_ready && !mark_apply;
+      mark_stale   <= mark_from_stage;
     end
   end
 
+  // Low bytes of mark - last - 1 and mark - N, with their carries. The
+  // low two bits of a number are its source, the same in the mark and in
+  // the last number, so mark - last - 1 ends in 2'b11 and those bits
+  // carry nothing.
+  always_ff @(posedge clk) begin
+    mark_last_low     <= {1'b0, mark_sequence[7:2]} + {1'b0, ~mark_last[7:2]};
+    mark_last_high    <= mark_last[15:8];
+    mark_window_carry <= (mark_sequence[7:0] >= next_sequence[7:0]);
+    mark_window_near  <= ((mark_sequence[7:0] - next_sequence[7:0]) < 8'd32);
+    mark_window_high  <= next_sequence[15:8];
+    mark_last_slot    <= mark_last[4:2];
+  end
+
+  // High bytes, and both offsets below 32
+  assign mark_last_upper   = mark_sequence[15:8] + ~mark_last_high + 8'(mark_last_low[6]);
+  assign mark_window_upper = mark_sequence[15:8] + ~mark_window_high + 8'(mark_window_carry);
+
   always_ff @(posedge clk) begin
     mark_good  <= (mark_source != die_number)
-               && (mark_window_offset < 16'd32)
-               && (mark_last_offset < 16'd32);
-    mark_first <= mark_last[4:2] + 3'd1;
-    mark_count <= {1'b0, mark_last_offset[4:2]} + 4'd1;
+               && (mark_window_upper == 8'd0)
+               && mark_window_near
+               && (mark_last_upper == 8'd0)
+               && (mark_last_low[5:3] == 3'd0);
+    mark_first <= mark_last_slot + 3'd1;
+    mark_count <= {1'b0, mark_last_low[2:0]} + 4'd1;
   end
 
   always_ff @(posedge clk) begin
@@ -347,22 +392,20 @@ module gpd_link_writer (
   // =========================================================================
 
   logic       batch_open;
+  logic       batch_open_next;
   logic [1:0] batch_source;
   logic [4:0] batch_index;
   logic [8:0] batch_words;
   logic [8:0] batch_stored;
   logic       trailer_seen;
   logic       trailer_good;
-  logic       loss_seen;
   logic       close_now;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       trailer_seen <= 1'b0;
-      loss_seen    <= 1'b0;
     end else begin
       trailer_seen <= trailer_now;
-      loss_seen    <= link_loss_event;
     end
   end
 
@@ -377,16 +420,18 @@ module gpd_link_writer (
     end
   end
 
-  // A batch closes on its trailer, or as bad when a loss cuts it short
-  assign close_now = batch_open && (trailer_seen || loss_seen);
+  // A batch closes on its trailer, or as bad when a loss cuts it short.
+  // The close is registered from the next state of the open batch, so the
+  // table and sequencer updates start at a flip-flop.
+  assign batch_open_next = header_accept || (batch_open && !close_now);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       batch_open <= 1'b0;
-    end else if (header_accept) begin
-      batch_open <= 1'b1;
-    end else if (close_now) begin
-      batch_open <= 1'b0;
+      close_now  <= 1'b0;
+    end else begin
+      batch_open <= batch_open_next;
+      close_now  <= batch_open_next && (trailer_now || link_loss_event);
     end
   end
 

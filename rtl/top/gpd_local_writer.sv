@@ -48,40 +48,44 @@ module gpd_local_writer (
   // Input buffer
   // =========================================================================
 
-  // Two entries let loc_ready come from a flip-flop at full rate
-  logic [255:0] buffer [2];
-  logic         write_slot;
-  logic         read_slot;
+  // Two entries let loc_ready come from a flip-flop at full rate. The older
+  // flit is always in head, so the header checks start at a flip-flop.
+  logic [255:0] head;
+  logic [255:0] spare;
   logic [1:0]   buffer_count;
   logic [1:0]   buffer_count_next;
   logic         push;
   logic         pop;
   logic         head_valid;
-  logic [255:0] head;
 
   assign push       = loc_valid && loc_ready;
   assign head_valid = (buffer_count != 2'd0);
-  assign head       = buffer[read_slot];
 
   assign buffer_count_next = buffer_count + 2'(push) - 2'(pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_slot   <= 1'b0;
-      read_slot    <= 1'b0;
       buffer_count <= 2'd0;
       loc_ready    <= 1'b0;
     end else begin
-      write_slot   <= write_slot ^ push;
-      read_slot    <= read_slot ^ pop;
       buffer_count <= buffer_count_next;
       loc_ready    <= (buffer_count_next != 2'd2);
     end
   end
 
+  // An entry that holds no flit takes loc_data whether it is valid or not,
+  // so loc_valid steers only the count.
   always_ff @(posedge clk) begin
-    if (push) begin
-      buffer[write_slot] <= loc_data;
+    if (buffer_count == 2'd2 && pop) begin
+      head <= spare;
+    end else if (buffer_count == 2'd0 || pop) begin
+      head <= loc_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (buffer_count == 2'd1 && !pop) begin
+      spare <= loc_data;
     end
   end
 
@@ -284,11 +288,23 @@ module gpd_local_writer (
   // Table updates and events
   // =========================================================================
 
-  assign close_valid     = (accept && stage_words == 9'd0) || last_payload;
-  assign close_index     = accept ? stage_sequence[4:0] : batch_index;
-  assign close_empty     = accept;
-  assign close_last_word = 8'(batch_words - 9'd1);
-  assign close_stored    = accept ? 9'd0 : batch_words;
+  // The close is registered, because the grant of the last write comes
+  // from the bank arbitration late in the cycle. A local batch is complete
+  // one cycle after its last write.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      close_valid <= 1'b0;
+    end else begin
+      close_valid <= (accept && stage_words == 9'd0) || last_payload;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    close_index     <= accept ? stage_sequence[4:0] : batch_index;
+    close_empty     <= accept;
+    close_last_word <= 8'(batch_words - 9'd1);
+    close_stored    <= accept ? 9'd0 : batch_words;
+  end
 
   // The flits discarded after a refused header are not counted
   logic stray;

@@ -60,10 +60,11 @@ module gpd_sequencer (
 );
 
   // At most five words are issued and not yet taken, which the buffer and
-  // the output register hold if rep_ready stays low. A full-rate stream
+  // the two output slots hold if rep_ready stays low. A full-rate stream
   // keeps four outstanding, and the fifth covers the read decision not
   // seeing this cycle's rep_ready.
-  localparam int BUFFER_DEPTH = 4;
+  localparam int OUTSTANDING  = 5;
+  localparam int BUFFER_DEPTH = OUTSTANDING - 2;
 
   // =========================================================================
   // Entries of the next two batches
@@ -73,6 +74,7 @@ module gpd_sequencer (
   // up to date with the table writes of this cycle, so a batch whose
   // trailer closes in cycle 3 is seen as ready in cycle 4.
   logic [15:0] replay_number;
+  logic [15:0] replay_following;
   logic [4:0]  current_index;
   logic [4:0]  next_index;
   logic [4:0]  after_index;
@@ -189,22 +191,24 @@ module gpd_sequencer (
   assign final_word = current_lost || (word == current_last);
   assign deliver    = current_ready
                    && !current_empty
-                   && (occupancy <= 3'(BUFFER_DEPTH))
+                   && (occupancy < 3'(OUTSTANDING))
                    && (current_ones || !bank_busy);
   assign advance    = current_ready && (current_empty || (deliver && final_word));
   assign taken      = rep_valid && rep_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      replay_number <= 16'd0;
-      current_index <= 5'd0;
-      next_index    <= 5'd1;
-      after_index   <= 5'd2;
+      replay_number    <= 16'd0;
+      replay_following <= 16'd1;
+      current_index    <= 5'd0;
+      next_index       <= 5'd1;
+      after_index      <= 5'd2;
     end else if (advance) begin
-      replay_number <= replay_number + 16'd1;
-      current_index <= next_index;
-      next_index    <= after_index;
-      after_index   <= after_index + 5'd1;
+      replay_number    <= replay_following;
+      replay_following <= replay_following + 16'd1;
+      current_index    <= next_index;
+      next_index       <= after_index;
+      after_index      <= after_index + 5'd1;
     end
   end
 
@@ -250,7 +254,7 @@ module gpd_sequencer (
       slot <= 8'd0;
     end else if (advance) begin
       word <= 8'd0;
-      slot <= read_pointer[2'(replay_number + 16'd1)];
+      slot <= read_pointer[replay_following[1:0]];
     end else if (deliver) begin
       word <= word + 8'd1;
       slot <= slot + 8'd1;
@@ -294,31 +298,70 @@ module gpd_sequencer (
   end
 
   // =========================================================================
-  // Output buffer and output register
+  // Output buffer and output slots
   // =========================================================================
 
   // Every word read is registered in the buffer in cycle 7, which serves as
-  // the bank read register, and moves to the output register in cycle 8.
+  // the bank read register, and moves to an output slot in cycle 8.
   logic [255:0] buffer_data [BUFFER_DEPTH];
   logic         buffer_last [BUFFER_DEPTH];
   logic         buffer_lost [BUFFER_DEPTH];
   logic [1:0]   buffer_write;
   logic [1:0]   buffer_read;
-  logic [2:0]   buffer_count;
+  logic [1:0]   buffer_count;
+  logic         buffer_filled;
+  logic         buffer_pop;
+
+  // rep_ready arrives late in the cycle, so it reaches only a few
+  // flip-flops. Two slots take turns on the port, the shown one and the
+  // one behind it, and a word taken only moves the port to the other
+  // slot. An empty slot loads from the buffer, which needs no rep_ready,
+  // so the port shows the same words in the same cycles as a single
+  // output register would. The shown slot is kept one-hot, so each port
+  // bit is one AND-OR gate.
+  logic [255:0] slot_data [2];
+  logic         slot_last [2];
+  logic         slot_lost [2];
+  logic [1:0]   slot_full;
+  logic [1:0]   slot_load;
+  logic [1:0]   shown;
+  logic         shown_full;
+  logic         behind_full;
   logic         output_load;
 
-  assign output_load = (!rep_valid || rep_ready) && (buffer_count != 3'd0);
+  assign buffer_filled = (buffer_count != 2'd0);
+  assign shown_full    = |(slot_full & shown);
+  assign behind_full   = |(slot_full & ~shown);
+
+  always_comb begin
+    for (int index = 0; index < 2; index++) begin
+      if (shown[index]) begin
+        slot_load[index] = buffer_filled && !shown_full;
+      end else begin
+        slot_load[index] = buffer_filled && shown_full && !behind_full;
+      end
+    end
+  end
+
+  assign buffer_pop = |slot_load;
+
+  // A new word is on the port in the next cycle
+  assign output_load = shown_full ? (rep_ready && (behind_full || buffer_filled)) : buffer_filled;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       buffer_write <= 2'd0;
       buffer_read  <= 2'd0;
-      buffer_count <= 3'd0;
+      buffer_count <= 2'd0;
       occupancy    <= 3'd0;
     end else begin
-      buffer_write <= buffer_write + 2'(array_valid);
-      buffer_read  <= buffer_read + 2'(output_load);
-      buffer_count <= buffer_count + 3'(array_valid) - 3'(output_load);
+      if (array_valid) begin
+        buffer_write <= (buffer_write == 2'(BUFFER_DEPTH - 1)) ? 2'd0 : buffer_write + 2'd1;
+      end
+      if (buffer_pop) begin
+        buffer_read <= (buffer_read == 2'(BUFFER_DEPTH - 1)) ? 2'd0 : buffer_read + 2'd1;
+      end
+      buffer_count <= buffer_count + 2'(array_valid) - 2'(buffer_pop);
       occupancy    <= occupancy + 3'(deliver) - 3'(taken);
     end
   end
@@ -333,40 +376,44 @@ module gpd_sequencer (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rep_valid <= 1'b0;
-    end else if (!rep_valid || rep_ready) begin
-      rep_valid <= output_load;
+      slot_full <= 2'b00;
+      shown     <= 2'b01;
+    end else begin
+      slot_full <= (slot_full & ~(shown & {2{taken}})) | slot_load;
+      if (taken) begin
+        shown <= {shown[0], shown[1]};
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      rep_last <= 1'b0;
-      rep_lost <= 1'b0;
-    end else if (output_load) begin
-      rep_last <= buffer_last[buffer_read];
-      rep_lost <= buffer_lost[buffer_read];
+    for (int index = 0; index < 2; index++) begin
+      if (slot_load[index]) begin
+        slot_data[index] <= buffer_data[buffer_read];
+        slot_last[index] <= buffer_last[buffer_read];
+        slot_lost[index] <= buffer_lost[buffer_read];
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (output_load) begin
-      rep_data <= buffer_data[buffer_read];
-    end
-  end
+  assign rep_valid = shown_full;
+  assign rep_data  = (slot_data[0] & {256{shown[0]}}) | (slot_data[1] & {256{shown[1]}});
+  assign rep_last  = (slot_last[0] && shown[0]) || (slot_last[1] && shown[1]);
+  assign rep_lost  = (slot_lost[0] && shown[0]) || (slot_lost[1] && shown[1]);
 
   // =========================================================================
   // Release, credits and ring space
   // =========================================================================
 
-  // The stored count is read from the released entry one cycle later,
-  // which the next batch of the same source, four numbers on, never needs
-  // sooner.
+  // The stored count of the released entry is read in the release cycle
+  // and registered with the credit. The entry is not written again before
+  // the window has moved past it.
   logic       release_pending;
   logic [1:0] release_source;
 
   assign release_valid = advance;
   assign release_index = current_index;
+  assign stored_index  = current_index;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -377,20 +424,19 @@ module gpd_sequencer (
   end
 
   always_ff @(posedge clk) begin
-    stored_index   <= current_index;
     release_source <= replay_number[1:0];
+    free_stored    <= stored;
   end
 
   assign free_valid  = release_pending;
   assign free_source = release_source;
-  assign free_stored = stored;
 
   always_ff @(posedge clk) begin
     for (int source = 0; source < 4; source++) begin
       if (!rst_n) begin
         read_pointer[source] <= 8'd0;
       end else if (release_pending && release_source == 2'(source)) begin
-        read_pointer[source] <= read_pointer[source] + stored[7:0];
+        read_pointer[source] <= read_pointer[source] + free_stored[7:0];
       end
     end
   end
@@ -413,6 +459,7 @@ module gpd_sequencer (
   // waiting. The trailer is in the flit register in cycle 2 and closes the
   // entry in cycle 3, so the count starts at 4 in the next cycle.
   logic       measuring;
+  logic       measure_done;
   logic [7:0] latency_count;
   logic [7:0] latency_now;
   logic       measure_start;
@@ -427,19 +474,35 @@ module gpd_sequencer (
     if (!rst_n) begin
       measuring     <= 1'b0;
       latency_count <= 8'd0;
-      latency_last  <= 8'd0;
-      latency_max   <= 8'd0;
     end else if (measure_start) begin
       measuring     <= 1'b1;
       latency_count <= 8'd4;
     end else if (measuring && output_load) begin
       measuring     <= 1'b0;
-      latency_last  <= latency_now;
-      latency_max   <= (latency_now > latency_max) ? latency_now : latency_max;
     end else if (measuring && advance && current_empty) begin
       measuring     <= 1'b0;
     end else if (measuring) begin
       latency_count <= latency_now;
+    end
+  end
+
+  // The result is recorded one cycle after the first word loads, so that
+  // rep_ready steers only the end of the count. The count holds meanwhile.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      measure_done <= 1'b0;
+    end else begin
+      measure_done <= !measure_start && measuring && output_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      latency_last <= 8'd0;
+      latency_max  <= 8'd0;
+    end else if (measure_done) begin
+      latency_last <= latency_now;
+      latency_max  <= (latency_now > latency_max) ? latency_now : latency_max;
     end
   end
 

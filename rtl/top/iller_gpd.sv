@@ -328,6 +328,7 @@ module iller_gpd (
   logic [255:0] flit_data;
   logic         link_up;
   logic         link_loss_event;
+  logic [1:0]   control_die_number;
   logic [1:0]   die_number;
   logic         mark_lost_request;
   logic [15:0]  mark_lost_sequence;
@@ -377,7 +378,7 @@ module iller_gpd (
     .reg_ack              (reg_ack),
     .core_clk             (core_clock),
     .core_rst_n           (core_reset_n),
-    .die_number           (die_number),
+    .die_number           (control_die_number),
     .mark_lost_request    (mark_lost_request),
     .mark_lost_sequence   (mark_lost_sequence),
     .mark_lost_done       (mark_lost_done),
@@ -391,6 +392,17 @@ module iller_gpd (
     .latency_last         (latency_last),
     .latency_max          (latency_max)
   );
+
+  // The die number is registered once more beside its users, because the
+  // APB block sits at the west edge. A CONTROL write reaches the core by
+  // request and acknowledgement, so software cannot see the extra cycle.
+  always_ff @(posedge core_clock) begin
+    if (!core_reset_n) begin
+      die_number <= 2'd0;
+    end else begin
+      die_number <= control_die_number;
+    end
+  end
 
   // =========================================================================
   // Batch check and writers
@@ -639,21 +651,22 @@ module iller_gpd (
   );
 
   gpd_credit u_credit (
-    .clk          (core_clock),
-    .rst_n        (core_reset_n),
-    .die_number   (die_number),
-    .sent_valid   (sent_valid),
-    .sent_source  (sent_source),
-    .sent_count   (sent_count),
-    .store_valid  (store_valid),
-    .store_source (store_source),
-    .free_valid   (free_valid),
-    .free_source  (free_source),
-    .free_stored  (free_stored),
-    .crd_valid    (crd_valid),
-    .crd_src      (crd_src),
-    .crd_batch    (crd_batch),
-    .crd_flits    (crd_flits)
+    .clk             (core_clock),
+    .rst_n           (core_reset_n),
+    .die_number_next (control_die_number),
+    .sent_valid      (sent_valid),
+    .sent_source     (sent_source),
+    .sent_count      (sent_count),
+    .store_valid     (store_valid),
+    .store_source    (store_source),
+    .release_valid   (release_valid),
+    .release_source  (release_index[1:0]),
+    .free_source     (free_source),
+    .free_stored     (free_stored),
+    .crd_valid       (crd_valid),
+    .crd_src         (crd_src),
+    .crd_batch       (crd_batch),
+    .crd_flits       (crd_flits)
   );
 
   // =========================================================================
