@@ -1,0 +1,92 @@
+# ===========================================================================
+# checks.mk  Project checks: CI, protocol models and sign-off
+# ===========================================================================
+
+CI_DIR     := $(BUILD)/ci
+CI_THREADS ?= 8
+
+# Each step records PASS or FAIL in its own file, so one failure does not
+# hide the others, and the summary line counts them.
+define ci_step
+	@mkdir -p $(CI_DIR)
+	@echo "ci: $(1)"
+	@if $(2) > $(CI_DIR)/$(1).log 2>&1; then echo PASS > $(CI_DIR)/$(1).result; \
+	  else echo FAIL > $(CI_DIR)/$(1).result; tail -25 $(CI_DIR)/$(1).log; fi
+	@echo "ci: $(1) $$(cat $(CI_DIR)/$(1).result)"
+endef
+
+.PHONY: ci ci-clean ci-lock ci-function ci-cases ci-lane-gpl ci-early ci-floorplan ci-summary
+
+ci: ci-clean ci-lock ci-function ci-cases ci-lane-gpl ci-early ci-floorplan
+	@$(MAKE) --no-print-directory ci-summary
+
+ci-clean:
+	@rm -rf $(CI_DIR)
+
+ci-lock:
+	$(call ci_step,lock,$(SIGNOFF) lock)
+
+# Testbench on RTL and mutants, both levels
+ci-function:
+	$(call ci_step,function_iller_gpd,$(SIGNOFF) run signoff/iller_gpd.toml --only lock,design,bench,mutants -j $(CI_THREADS) --out $(CI_DIR)/iller_gpd)
+	$(call ci_step,function_iller_lane,$(SIGNOFF) run signoff/iller_lane.toml --only lock,design,bench,mutants -j $(CI_THREADS) --out $(CI_DIR)/iller_lane)
+
+# Committed test cases equal the reference model's output
+ci-cases:
+	$(call ci_step,cases,rm -rf $(CI_DIR)/cases && python3 model/generate_cases.py --out $(CI_DIR)/cases && diff -r $(CI_DIR)/cases tests/cases)
+
+# Lane partition through global placement
+ci-lane-gpl:
+	$(call ci_step,lane_gpl,$(MAKE) --no-print-directory lane-gpl lane-scan THREADS=$(CI_THREADS))
+
+# Constraints and taps of every level
+ci-early:
+	$(call ci_step,early_iller_lane,$(SIGNOFF) run signoff/iller_lane.toml --early $(BUILD)/iller_lane/3_2_scan.odb --out $(CI_DIR)/early_iller_lane)
+	$(call ci_step,early_iller_gpd,$(MAKE) --no-print-directory top-synth && $(SIGNOFF) run signoff/iller_gpd.toml --early $(BUILD)/iller_gpd/1_synth.v --out $(CI_DIR)/early_iller_gpd)
+
+# Floorplan and scan targets on the placed lane, and the check seen failing
+ci-floorplan:
+	$(call ci_step,floorplan_iller_lane,$(MAKE) --no-print-directory lane-floorplan-check)
+	$(call ci_step,floorplan_check_fails,$(MAKE) --no-print-directory floorplan-check-selftest)
+
+ci-summary:
+	@passed=$$(grep -l PASS $(CI_DIR)/*.result | wc -l); failed=$$(grep -l FAIL $(CI_DIR)/*.result | wc -l); \
+	  echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+# ===========================================================================
+# Protocol models (outside CI, needs the rumur package)
+# ===========================================================================
+
+.PHONY: model
+model:
+	@command -v rumur >/dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
+	$(MAKE) -C models
+
+# ===========================================================================
+# Floorplan and scan target check
+# ===========================================================================
+
+.PHONY: lane-floorplan-check floorplan-check-selftest
+
+lane-floorplan-check: $(BUILD)/iller_lane/3_1_gpl_checks.txt
+	CHECK_LEVEL=iller_lane CHECK_DB=$(BUILD)/iller_lane/3_1_gpl.odb \
+	  $(OPENROAD) -no_init -no_splash -exit flow/check/floorplan_check.tcl
+
+# The check must fail on a lane database whose clock pin is on the wrong edge
+floorplan-check-selftest: $(BUILD)/iller_lane/3_1_gpl_checks.txt
+	@mkdir -p $(CI_DIR)
+	INPUT=$(BUILD)/iller_lane/3_1_gpl.odb RESULT=$(CI_DIR)/bad_lane.odb \
+	  $(OPENROAD) -no_init -no_splash -exit tests/cases/floorplan_bad_lane.tcl
+	@if CHECK_LEVEL=iller_lane CHECK_DB=$(CI_DIR)/bad_lane.odb \
+	    $(OPENROAD) -no_init -no_splash -exit flow/check/floorplan_check.tcl > $(CI_DIR)/bad_lane.txt 2>&1; then \
+	  echo "floorplan check passed a bad database"; exit 1; fi
+	@grep -q "^FAIL pin_sides" $(CI_DIR)/bad_lane.txt || { cat $(CI_DIR)/bad_lane.txt; exit 1; }
+	@echo "floorplan check fails the bad database on pin_sides, as it must"
+
+# ===========================================================================
+# Testbench cases from the reference model
+# ===========================================================================
+
+.PHONY: cases
+cases:
+	python3 model/generate_cases.py --out tests/cases
