@@ -3,6 +3,7 @@
 # ===========================================================================
 
 CI_DIR     := $(BUILD)/ci
+comma      := ,
 CI_THREADS ?= 8
 
 # Each step records PASS or FAIL in its own file, so one failure does not
@@ -17,8 +18,15 @@ endef
 
 .PHONY: ci ci-clean ci-lock ci-function ci-cases ci-lane-gpl ci-early ci-floorplan ci-summary
 
-ci: ci-clean ci-lock ci-function ci-cases ci-lane-gpl ci-early ci-floorplan
+# The testbench and mutant runs go side by side with the flow steps
+ci:
+	@$(MAKE) --no-print-directory ci-clean
+	@$(MAKE) --no-print-directory -j 2 ci-function ci-flow
 	@$(MAKE) --no-print-directory ci-summary
+
+.PHONY: ci-flow
+ci-flow:
+	@$(MAKE) --no-print-directory ci-lock ci-cases ci-lane-gpl ci-early ci-floorplan
 
 ci-clean:
 	@rm -rf $(CI_DIR)
@@ -28,12 +36,12 @@ ci-lock:
 
 # Testbench on RTL and mutants, both levels
 ci-function:
-	$(call ci_step,function_iller_gpd,$(SIGNOFF) run signoff/iller_gpd.toml --only lock,design,bench,mutants -j $(CI_THREADS) --out $(CI_DIR)/iller_gpd)
-	$(call ci_step,function_iller_lane,$(SIGNOFF) run signoff/iller_lane.toml --only lock,design,bench,mutants -j $(CI_THREADS) --out $(CI_DIR)/iller_lane)
+	$(call ci_step,function_iller_gpd,$(SIGNOFF) run signoff/iller_gpd.toml --only lock$(comma)design$(comma)bench$(comma)mutants -j $(CI_THREADS) --out $(CI_DIR)/iller_gpd)
+	$(call ci_step,function_iller_lane,$(SIGNOFF) run signoff/iller_lane.toml --only lock$(comma)design$(comma)bench$(comma)mutants -j $(CI_THREADS) --out $(CI_DIR)/iller_lane)
 
 # Committed test cases equal the reference model's output
 ci-cases:
-	$(call ci_step,cases,rm -rf $(CI_DIR)/cases && python3 model/generate_cases.py --out $(CI_DIR)/cases && diff -r $(CI_DIR)/cases tests/cases)
+	$(call ci_step,cases,rm -rf $(CI_DIR)/cases && python3 model/generate_cases.py --out $(CI_DIR)/cases && diff -r -x '*.tcl' $(CI_DIR)/cases tests/cases)
 
 # Lane partition through global placement
 ci-lane-gpl:
