@@ -138,7 +138,9 @@ and sets the sticky overflow bit of ``LANE_STATUS``.
 
 ``DESKEW_DEPTH`` is the sizing parameter of the lane. The accepted range is 24
 to 48 (section 8.3), and the value is chosen at the first synthesis to bring
-the lane nearest 20,000 cells. Throughput does not depend on it.
+the lane nearest 20,000 cells. At the first synthesis the lane had 10,099,
+11,282 and 13,738 cells at depths 24, 32 and 48, so the depth is 48 and the
+lane stays below its planned size. Throughput does not depend on it.
 
 2.5 Registers and clock unit
 ----------------------------
@@ -203,12 +205,15 @@ within ``ALIGN_TIMEOUT`` core cycles, the control pulses ``dsk_pop`` for one
 cycle while ``dsk_align`` is high, so every lane with a marker at its head
 drops it, and the search starts again.
 
-``ALIGN_TIMEOUT`` is 64 core cycles. A late lane's marker arrives at most 28
-cycles after the first at the tolerated skew of 24 words and 0.862 words per
-cycle, and the pop round trip adds about four. The timeout stays below the 148
-core cycles of the shortest marker spacing of 64 blocks. Lanes that hold a
-marker while a search times out may overflow, which sets their sticky
-overflow bit but loses nothing that the next search needs.
+``ALIGN_TIMEOUT`` is ``DESKEW_DEPTH`` + 8 core cycles, 56 at the chosen
+depth of 48. It must outlast the tolerated skew plus the pop round trip. A
+late lane's marker arrives at most 42 cycles after the first at the
+tolerated skew of 36 words and 0.862 words per cycle, and the round trip
+adds about four. It must also end before the lanes that hold a marker fill
+their buffers, or the backlog left by a restart overflows at the closest
+marker spacing and alignment never settles. Lanes that hold a marker while
+a search times out may still overflow, which sets their sticky overflow bit
+but loses nothing that the next search needs.
 
 Every popped set is checked. The marker flags of all eight entries must be
 equal. A marker set must have type 0x4B in bits 7:0 of every word, lane number
@@ -779,7 +784,7 @@ Depth         Skew tolerated   Entries needed         Margin    Result
 
 The design therefore needs a depth of at least 24, and the cell count chooses
 the depth between 24 and 48. ``dsk_count`` has 6 bits, enough for 48. At a
-depth of 32 the tolerated skew of 24 words is about 25 ns. Lanes up to ±300
+depth of 48 the tolerated skew of 36 words is about 37 ns. Lanes up to ±300
 ppm apart stay within it, because the transmitter's idle blocks keep the same
 number of data words between markers on every lane.
 

@@ -1,0 +1,25 @@
+.. ===========================================================================
+.. runs.rst  Table of implementation runs
+.. ===========================================================================
+
+==================
+Iller-GPD runs
+==================
+
+Every run that decided something is listed below with the stage it reached
+and its figures at that stage. Slack is at the slow corner for setup and the
+fast corner for hold, with 5 % OCV and the specification's uncertainty;
+before the clock tree, clocks are ideal. Each run has a record of the same
+name in this folder.
+
+=================  ========  ===========  =========  ========  =========  ========  ===========  ===========
+Run                Level     Stage        WNS (ps)   TNS (ns)  Hold (ps)  Overflow  DRC markers  Cell area
+=================  ========  ===========  =========  ========  =========  ========  ===========  ===========
+lane-place-1       lane      placement    +121.7     0         +0.83      n/a       n/a          1,751 um2
+top-place-1        top       placement    -203.9     -300.5    +12.8      n/a       n/a          41,435 um2
+top-place-2        top       placement    +3.2       0         +5.5       n/a       n/a          47,108 um2
+lane-route-1       lane      GDS          +31.1      0         +9.4       0         0            2,266 um2
+=================  ========  ===========  =========  ========  =========  ========  ===========  ===========
+
+The cell area of the top includes its partitions and SRAMs. The lane's
+figures after routing come from sign-off's own extraction (run lane-route-1).
