@@ -254,7 +254,6 @@ dict for {chain domains} $scan_chains {
   }
 
   # Each element reads the output of the one before
-  set length 0
   set index 0
   foreach element $elements {
     lassign $element inst input output
@@ -283,9 +282,8 @@ dict for {chain domains} $scan_chains {
     }
   }
 
-  # A net that still holds other ports keeps the scan port's name only if
-  # it is renamed, because the netlist writer would take that name for the
-  # port
+  # The net that held the port low may still hold other ports. It is
+  # renamed, because the netlist writer would read its name as the port.
   set named [$block findNet [$output_port getName]]
   if {$named ne "NULL"} {
     $named rename "[$output_port getName]_tie"
@@ -309,8 +307,8 @@ global_connect
 # Check and report
 # ---------------------------------------------------------------------------
 
-# Each chain is walked from its input port back through the scan inputs.
-# Every scan flip-flop must be met exactly once.
+# Each chain is walked from its input port along the scan inputs. Every
+# scan flip-flop must be met exactly once.
 set seen {}
 set order_lines {}
 set summary_lines {}
