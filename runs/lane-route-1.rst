@@ -34,11 +34,16 @@ Sign-off's own extraction gave these figures::
     PASS  lvs    7 of 7 items passed
 
 Setup, hold, clocks, electrical rules, routing, DRC, LVS, equivalence and
-the RTL comparison passed. The run failed on these items, which stand in
-signoff/pending: sixteen constant ``reg_rdata`` outputs, two synchronizer
-groups whose clear needs a gated_by entry, and the scan outputs' budget in
-functional mode. The bench, coverage, gate simulation, power and IR-drop
-checks could not build the bench in that run, because the lane's
-configuration lacked the SRAM macro that the top-level bench instantiates.
-That entry was added afterwards, and the bench passes at the lane level;
-power, IR drop and gate simulation have not been run again.
+the RTL comparison passed. That run failed on sixteen constant ``reg_rdata``
+outputs, two synchronizer groups whose clear needed a gated_by entry, and
+the scan outputs' budget in functional mode, and its bench could not build
+because the lane's configuration lacked the SRAM macro that the top-level
+bench instantiates. All four were fixed in the flow and configuration, and
+a second full run passed them, with these figures::
+
+    setup_slack_ns=0.029581 hold_slack_ns=0.008187
+    power_mw=8.25 ir_drop_pct=0.343
+
+That second run still fails gate simulation in 11 of 22 runs, on the order
+of the lane-half and APB resets from a random start (signoff/pending), and
+has no record row yet.

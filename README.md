@@ -40,7 +40,7 @@ in `runs/`; bench figures come from `signoff run --only bench`.
 | SLVT share | 28 % of cells | 1.9 % (lane, depth 32) | lane-place-1 |
 | Starting utilization | lane 58 %, top 52 % | lane 57.7 %, top 52.2 % | lane-place-1, top-place-1 |
 | Channels between partitions | 10 um | 9.88 um | top-place-1 |
-| Static IR drop | 1.0 % lane, 1.5 % top | not measured | |
+| Static IR drop | 1.0 % lane, 1.5 % top | lane 0.34 % at 8.25 mW; top not measured | lane-route-1 |
 | Replay latency | 11 cycles | 8 cycles | bench, workload |
 | Replay gap cycles | 0 | 0 | bench, workload |
 | Lane size | about 20,000 cells | 13,738 at depth 48, the largest accepted | lane-place-1 |
