@@ -47,7 +47,13 @@ in `runs/`; bench figures come from `signoff run --only bench`.
 | Top size of its own | about 16,000 cells | 29,734 | top-place-1 |
 
 Open items with their figures are in `signoff/pending`. The top level is
-not routed, so none of its layout, power or deck checks has run.
+not routed, so none of its layout, power or deck checks has run. Two more
+items are open without a pending row, because CI cannot show them: with the
+lane's Liberty view present, the top's early check finds the partitions'
+`lane_rclk` pins unclocked in shift mode, and no directed test yet covers
+the protocol models' rule that the acceptance window starts at the oldest
+batch whose entry is not yet freed (the sequencer frees an entry one cycle
+after it advances).
 
 ## Layout of the repository
 
