@@ -58,7 +58,7 @@ ci-floorplan:
 	$(call ci_step,floorplan_check_fails,$(MAKE) --no-print-directory floorplan-check-selftest)
 
 ci-summary:
-	@passed=$$(grep -l PASS $(CI_DIR)/*.result | wc -l); failed=$$(grep -l FAIL $(CI_DIR)/*.result | wc -l); \
+	@passed=$$(cat $(CI_DIR)/*.result | { grep -c PASS || true; }); failed=$$(cat $(CI_DIR)/*.result | { grep -c FAIL || true; }); \
 	  echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
 
 # ===========================================================================
