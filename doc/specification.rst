@@ -149,7 +149,9 @@ lane stays below its planned size. Throughput does not depend on it.
 clock. ``LANE_CONTROL`` is held in the APB domain, and its enable and PRBS
 mode bits are copied into the lane domain by request and acknowledgement.
 Only the lane domain's own reset clears that copy. The lane reset request
-travels on the same handshake. The counters of ``LANE_STATUS`` and the PRBS
+travels on the same handshake. The lane half of the handshake is held in
+reset while the APB domain is in reset, so a request left over from before an
+APB reset is never applied, whatever order the resets end in. The counters of ``LANE_STATUS`` and the PRBS
 counters cross into the APB domain through ``iller_gray_counter``, and the
 status bits cross as levels through ``iller_sync``. ``dsk_locked`` is the lane
 status "enabled, out of reset and in block lock", synchronized to the core

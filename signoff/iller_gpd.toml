@@ -2,7 +2,7 @@
 # iller_gpd.toml  Sign-off configuration of the top level
 # ===========================================================================
 
-include = "signoff/iller_gpd.limits.toml"
+include = ["signoff/iller_gpd.limits.toml", "signoff/iller_gpd.coverage.toml"]
 design  = "designs/iller_gpd.json"
 patience = 4
 

@@ -2,7 +2,7 @@
 # iller_lane.toml  Sign-off configuration of the lane partition
 # ===========================================================================
 
-include = "signoff/iller_lane.limits.toml"
+include = ["signoff/iller_lane.limits.toml", "signoff/iller_lane.coverage.toml"]
 design  = "designs/iller_lane.json"
 
 [files]

@@ -40,6 +40,7 @@ module iller_lane #(
   logic        lane_gated_clk;
   logic        lane_port_rst_n;
   logic        lane_half_rst_n;
+  logic        control_rst_n;
   logic        lane_write_rst_n;
   logic        datapath_rst_n;
   logic        counter_rst_n;
@@ -100,6 +101,7 @@ module iller_lane #(
     .lane_write_rst_n   (lane_write_rst_n),
     .datapath_rst_n     (datapath_rst_n),
     .counter_rst_n      (counter_rst_n),
+    .control_rst_n      (control_rst_n),
     .core_domain_rst_n  (core_domain_rst_n),
     .core_half_rst_n    (core_half_rst_n),
     .apb_domain_rst_n   (apb_domain_rst_n)
@@ -206,6 +208,7 @@ module iller_lane #(
     .lane_port_rst_n    (lane_port_rst_n),
     .lane_half_rst_n    (lane_half_rst_n),
     .counter_rst_n      (counter_rst_n),
+    .control_rst_n      (control_rst_n),
     .block_lock         (block_lock),
     .prbs_lock          (prbs_lock),
     .elastic_overflow   (elastic_overflow),

@@ -20,6 +20,7 @@ module lane_clock (
   output logic lane_write_rst_n,
   output logic datapath_rst_n,
   output logic counter_rst_n,
+  output logic control_rst_n,
   output logic core_half_rst_n,
   // Also enter the lane clock through reset synchronizers
   // verilator lint_off SYNCASYNCNET
@@ -142,6 +143,7 @@ module lane_clock (
 
   assign datapath_rst_n = lane_half_rst_n & lane_enable;
   assign counter_rst_n  = lane_half_rst_n & apb_lane_rst_n;
+  assign control_rst_n  = lane_port_rst_n & apb_lane_rst_n;
 
   // -------------------------------------------------------------------------
   // Core half reset

@@ -18,6 +18,7 @@ module lane_registers (
   input  logic        lane_port_rst_n,
   input  logic        lane_half_rst_n,
   input  logic        counter_rst_n,
+  input  logic        control_rst_n,
   input  logic        block_lock,
   input  logic        prbs_lock,
   input  logic        elastic_overflow,
@@ -150,28 +151,36 @@ module lane_registers (
   // Lane control, lane side
   // -------------------------------------------------------------------------
 
+  // The lane ignores requests while the APB domain is in reset, so a
+  // request left over from before that reset is never applied.
   iller_sync u_request_sync (
     .clk      (lane_clk),
-    .rst_n    (lane_port_rst_n),
+    .rst_n    (control_rst_n),
     .data_in  (update_request),
     .data_out (update_request_lane)
   );
 
   always_ff @(posedge lane_clk) begin
-    if (!lane_port_rst_n) begin
-      lane_enable             <= 1'b1;
-      prbs_mode               <= 1'b0;
-      lane_reset_request      <= 1'b0;
+    if (!control_rst_n) begin
       update_acknowledge_lane <= 1'b0;
+    end else if (update_request_lane) begin
+      update_acknowledge_lane <= 1'b1;
+    end else begin
+      update_acknowledge_lane <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    if (!lane_port_rst_n) begin
+      lane_enable        <= 1'b1;
+      prbs_mode          <= 1'b0;
+      lane_reset_request <= 1'b0;
     end else begin
       lane_reset_request <= 1'b0;
       if (update_request_lane & !update_acknowledge_lane) begin
-        lane_enable             <= update_payload[0];
-        prbs_mode               <= update_payload[1];
-        lane_reset_request      <= update_payload[2];
-        update_acknowledge_lane <= 1'b1;
-      end else if (!update_request_lane) begin
-        update_acknowledge_lane <= 1'b0;
+        lane_enable        <= update_payload[0];
+        prbs_mode          <= update_payload[1];
+        lane_reset_request <= update_payload[2];
       end
     end
   end

@@ -36,33 +36,49 @@ module gpd_credit (
   //
   // Every operand of the count and of the difference is a flip-flop. A
   // stored flit is counted one cycle late and taken off the difference
-  // meanwhile, the difference is formed for every source and chosen
-  // afterwards, and the amount to apply is registered for each source.
+  // meanwhile, and the difference is formed and registered for each
+  // source.
   logic [15:0] flits [4];
   logic [8:0]  owed  [4];
   logic [3:0]  stored_hit;
   logic [15:0] sent_pending_count;
+  logic [7:0]  sent_pending_less_one;
+  logic [7:0]  sent_pending_less_two;
   logic [3:0]  pending_hit;
   logic [3:0]  sent_hit;
-  logic [15:0] difference [4];
+  logic [8:0]  difference_low [4];
+  logic [3:0]  high_zero;
+  logic [3:0]  high_one;
   logic [3:0]  difference_small;
   logic [3:0]  ahead_later;
   logic [8:0]  ahead_flits [4];
 
   assign sent_hit = sent_valid ? 4'(1) << sent_source : 4'd0;
 
-  // Small means 1 to 256 flits
+  // Small means a difference of 1 to 256 flits. The low byte is subtracted
+  // with its borrow, and the high byte is compared against the field's
+  // high byte less 0, 1 and 2, prepared with the field, instead of being
+  // subtracted after the borrow.
   always_comb begin
     for (int source = 0; source < 4; source++) begin
-      difference[source]       = sent_pending_count + ~flits[source] + 16'(!stored_hit[source]);
-      difference_small[source] = (difference[source][15:9] == 7'd0)
-                              && (difference[source][8] ? (difference[source][7:0] == 8'd0)
-                                                        : (difference[source][7:0] != 8'd0));
+      difference_low[source] = {1'b0, sent_pending_count[7:0]} - {1'b0, flits[source][7:0]}
+                             - 9'(stored_hit[source]);
+      if (difference_low[source][8]) begin
+        high_zero[source] = (sent_pending_less_one == flits[source][15:8]);
+        high_one[source]  = (sent_pending_less_two == flits[source][15:8]);
+      end else begin
+        high_zero[source] = (sent_pending_count[15:8] == flits[source][15:8]);
+        high_one[source]  = (sent_pending_less_one == flits[source][15:8]);
+      end
+      difference_small[source] = (high_zero[source] && (difference_low[source][7:0] != 8'd0))
+                              || (high_one[source] && (difference_low[source][7:0] == 8'd0));
     end
   end
 
   always_ff @(posedge clk) begin
-    sent_pending_count <= sent_count;
+    sent_pending_count    <= sent_count;
+    sent_pending_less_one <= sent_count[15:8] - 8'd1;
+    sent_pending_less_two <= sent_count[15:8] - 8'd2;
   end
 
   always_ff @(posedge clk) begin
@@ -82,7 +98,7 @@ module gpd_credit (
       if (!rst_n) begin
         ahead_flits[source] <= 9'd0;
       end else if (pending_hit[source] && difference_small[source] && !sent_hit[source]) begin
-        ahead_flits[source] <= difference[source][8:0];
+        ahead_flits[source] <= {high_one[source], difference_low[source][7:0]};
       end else begin
         ahead_flits[source] <= 9'd0;
       end

@@ -93,6 +93,11 @@ module gpd_local_writer (
   // Header decode
   // =========================================================================
 
+  // A header is staged on its type and fields, and its check code is
+  // registered with it. A bad check code found in the next cycle drops the
+  // stage and counts as the discard that it would have been, and the head
+  // is examined in that cycle as it would have been, so only the error
+  // event comes a cycle later.
   mode_t       mode;
   logic        check_ok;
   logic [16:0] head_primitives;
@@ -100,6 +105,9 @@ module gpd_local_writer (
   logic        head_header;
   logic        head_examine;
   logic        stage_valid;
+  logic        stage_check;
+  logic        stage_bad;
+  logic        counting;
   logic [15:0] stage_sequence;
   logic [8:0]  stage_words;
   logic        stage_counted;
@@ -113,12 +121,13 @@ module gpd_local_writer (
   assign head_words      = head_primitives[16:8] + 9'(|head_primitives[7:0]);
 
   assign head_header = (head[7:0] == HEADER_TYPE)
-                    && check_ok
                     && !(head_primitives[16] && (|head_primitives[15:0]))
                     && (head[9:8] == die_number)
                     && (head[17:16] == die_number);
 
-  assign head_examine = head_valid && (mode != PAYLOAD) && !stage_valid;
+  assign stage_bad    = stage_valid && !stage_check;
+  assign head_examine = head_valid && (mode != PAYLOAD) && (!stage_valid || stage_bad);
+  assign counting     = (mode == HEADER) && !stage_bad;
 
   // =========================================================================
   // Acceptance
@@ -129,7 +138,10 @@ module gpd_local_writer (
   logic [15:0] last_sequence;
   logic [15:0] stage_last;
   logic [15:0] window_offset;
-  logic [15:0] last_offset;
+  logic [7:0]  sequence_low;
+  logic        last_carry;
+  logic        last_near;
+  logic [7:0]  last_high;
   logic [8:0]  ring_used;
   logic        in_window;
   logic        after_last;
@@ -143,17 +155,27 @@ module gpd_local_writer (
   // Until the first local header the last number is the die number less 4
   assign stage_last    = started ? last_sequence : {14'h3FFF, die_number};
   assign window_offset = stage_sequence - next_sequence;
-  assign last_offset   = stage_sequence + ~stage_last;
+
+  // The offset from the last number is formed a byte per cycle, the low
+  // byte from the number as it is staged and the high byte in the next
+  // cycle. Both numbers stay fixed while a header waits.
+  assign sequence_low  = head_examine ? head[23:16] : stage_sequence[7:0];
+  assign last_high     = stage_sequence[15:8] + ~stage_last[15:8] + 8'(last_carry);
+
+  always_ff @(posedge clk) begin
+    last_carry <= (sequence_low > stage_last[7:0]);
+    last_near  <= (8'(sequence_low + ~stage_last[7:0]) < 8'd32);
+    skipped    <= 3'((sequence_low + ~stage_last[7:0]) >> 2);
+  end
 
   // The checks are registered, so a header is decided one cycle after it
   // is staged at the earliest. They only become true later while it waits,
   // because N and the free ring space only grow.
   always_ff @(posedge clk) begin
     in_window  <= (window_offset < 16'd32);
-    after_last <= (last_offset < 16'd32);
+    after_last <= (last_high == 8'd0) && last_near;
     room       <= ({1'b0, ring_used} + {1'b0, stage_words}) <= 10'd256;
     lost_start <= stage_last[4:2] + 3'd1;
-    skipped    <= last_offset[4:2];
   end
 
   // A header beyond the window waits, because its entry still holds the
@@ -168,7 +190,7 @@ module gpd_local_writer (
     end else if (head_examine && head_header) begin
       stage_valid   <= 1'b1;
       stage_checked <= 1'b0;
-    end else if (accept || reject) begin
+    end else if (accept || reject || stage_bad) begin
       stage_valid   <= 1'b0;
       stage_checked <= 1'b0;
     end else begin
@@ -180,7 +202,8 @@ module gpd_local_writer (
     if (head_examine) begin
       stage_sequence <= head[31:16];
       stage_words    <= head_words;
-      stage_counted  <= (mode == HEADER);
+      stage_check    <= check_ok;
+      stage_counted  <= counting;
     end
   end
 
@@ -242,7 +265,7 @@ module gpd_local_writer (
       mode <= HEADER;
     end else if (accept) begin
       mode <= PAYLOAD;
-    end else if (reject) begin
+    end else if (reject || stage_bad) begin
       mode <= DISCARD;
     end else if (head_examine && !head_header) begin
       mode <= DISCARD;
@@ -309,13 +332,13 @@ module gpd_local_writer (
   // The flits discarded after a refused header are not counted
   logic stray;
 
-  assign stray = head_examine && !head_header && (mode == HEADER);
+  assign stray = head_examine && !head_header && counting;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       header_error_event <= 1'b0;
     end else begin
-      header_error_event <= stray || (reject && stage_counted);
+      header_error_event <= stray || ((reject || stage_bad) && stage_counted);
     end
   end
 

@@ -74,6 +74,7 @@ module gpd_sequencer (
   // up to date with the table writes of this cycle, so a batch whose
   // trailer closes in cycle 3 is seen as ready in cycle 4.
   logic [15:0] replay_number;
+  logic [15:0] replay_flips;
   logic [15:0] replay_following;
   logic [4:0]  current_index;
   logic [4:0]  next_index;
@@ -196,19 +197,23 @@ module gpd_sequencer (
   assign advance    = current_ready && (current_empty || (deliver && final_word));
   assign taken      = rep_valid && rep_ready;
 
+  // The bits that the next advance flips in the replay number are kept in
+  // a register, so advance, which settles late, only gates them.
+  assign replay_following = replay_number + 16'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      replay_number    <= 16'd0;
-      replay_following <= 16'd1;
-      current_index    <= 5'd0;
-      next_index       <= 5'd1;
-      after_index      <= 5'd2;
+      replay_number <= 16'd0;
+      replay_flips  <= 16'd1;
+      current_index <= 5'd0;
+      next_index    <= 5'd1;
+      after_index   <= 5'd2;
     end else if (advance) begin
-      replay_number    <= replay_following;
-      replay_following <= replay_following + 16'd1;
-      current_index    <= next_index;
-      next_index       <= after_index;
-      after_index      <= after_index + 5'd1;
+      replay_number <= replay_number ^ replay_flips;
+      replay_flips  <= replay_following ^ (replay_following + 16'd1);
+      current_index <= next_index;
+      next_index    <= after_index;
+      after_index   <= after_index + 5'd1;
     end
   end
 
@@ -386,12 +391,24 @@ module gpd_sequencer (
     end
   end
 
+  // The flags are reset too, so that no control output of the port is
+  // unknown after reset.
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < 2; index++) begin
+      if (!rst_n) begin
+        slot_last[index] <= 1'b0;
+        slot_lost[index] <= 1'b0;
+      end else if (slot_load[index]) begin
+        slot_last[index] <= buffer_last[buffer_read];
+        slot_lost[index] <= buffer_lost[buffer_read];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int index = 0; index < 2; index++) begin
       if (slot_load[index]) begin
         slot_data[index] <= buffer_data[buffer_read];
-        slot_last[index] <= buffer_last[buffer_read];
-        slot_lost[index] <= buffer_lost[buffer_read];
       end
     end
   end
