@@ -174,20 +174,21 @@ module iller_lane #(
   );
 
   lane_deskew #(.DEPTH(DESKEW_DEPTH)) u_deskew (
-    .core_clk    (core_clk),
-    .core_rst_n  (core_domain_rst_n),
-    .push_valid  (pop_valid),
-    .push_entry  (pop_entry),
-    .lane_locked (lane_locked),
-    .dsk_pop     (dsk_pop),
-    .dsk_align   (dsk_align),
-    .dsk_data    (dsk_data),
-    .dsk_marker  (dsk_marker),
-    .dsk_valid   (dsk_valid),
-    .dsk_count   (dsk_count),
-    .dsk_aligned (dsk_aligned),
-    .dsk_locked  (dsk_locked),
-    .overflow    (deskew_overflow)
+    .core_clk        (core_clk),
+    .core_rst_n      (core_domain_rst_n),
+    .core_half_rst_n (core_half_rst_n),
+    .push_valid      (pop_valid),
+    .push_entry      (pop_entry),
+    .lane_locked     (lane_locked),
+    .dsk_pop         (dsk_pop),
+    .dsk_align       (dsk_align),
+    .dsk_data        (dsk_data),
+    .dsk_marker      (dsk_marker),
+    .dsk_valid       (dsk_valid),
+    .dsk_count       (dsk_count),
+    .dsk_aligned     (dsk_aligned),
+    .dsk_locked      (dsk_locked),
+    .overflow        (deskew_overflow)
   );
 
   // -------------------------------------------------------------------------

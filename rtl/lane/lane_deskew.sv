@@ -7,6 +7,7 @@ module lane_deskew #(
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        core_half_rst_n,
   input  logic        push_valid,
   input  logic [32:0] push_entry,
   input  logic        lane_locked,
@@ -22,6 +23,7 @@ module lane_deskew #(
 );
 
   logic [32:0]      entry [DEPTH];
+  logic             locked_rst_n;
   logic [DEPTH-1:0] occupied;
   logic             pop_request;
   logic             align_request;
@@ -132,9 +134,13 @@ module lane_deskew #(
     end
   end
 
+  // The lock status is held at 0 while the core half is in reset, so a lane
+  // whose clock has not started reads as unlocked after a core reset.
+  assign locked_rst_n = core_rst_n & core_half_rst_n;
+
   iller_sync u_locked_sync (
     .clk      (core_clk),
-    .rst_n    (core_rst_n),
+    .rst_n    (locked_rst_n),
     .data_in  (lane_locked),
     .data_out (dsk_locked)
   );

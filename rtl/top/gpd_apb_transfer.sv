@@ -81,12 +81,15 @@ module gpd_apb_transfer #(
     .data_out (request_synced)
   );
 
+  // The acknowledgement is held high through a core reset, so a request
+  // that the core has not completed is dropped on the APB side and its
+  // pending bit clears. Once the request falls the acknowledgement follows.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       data      <= '0;
       request   <= 1'b0;
       busy      <= 1'b0;
-      ack_level <= 1'b0;
+      ack_level <= 1'b1;
     end else begin
       request <= 1'b0;
 
