@@ -190,6 +190,8 @@ window. The numbers of that source skipped between the last one and the new
 one are entered as lost batches, and the new one becomes the last. Any other
 header is discarded, counted as a header error, and its payload is discarded.
 After a core reset the last number of source ``k`` is ``k - 4`` and ``N`` is 0.
+``N`` moves on in the cycle in which the replay of batch ``N`` ends, and a
+header judged in the following cycle sees the new window.
 
 A local header also waits, with ``loc_ready`` low, until its entry is free and
 its ring has room for its payload.

@@ -257,14 +257,20 @@ interface hold in the models with these rules.
 5.6 Window base (3.2, 3.3)
    The window for header acceptance, skipped numbers and ``MARK_LOST`` runs
    from the oldest batch whose entry is not yet freed, not from the
-   sequencer's read position ``N``.
+   sequencer's read position ``N``. The RTL frees the entry in the cycle in
+   which the sequencer moves ``N`` past the batch, so the two bases are the
+   same there, and a header in the flit register in the following cycle is
+   judged against the new ``N``.
 
 5.7 Release of a batch (3.4, 3.5)
    An entry, its ring slots and its credit pulse are released at the end of
    the SRAM cycle of the batch's last word. For a lost or bad batch that is
    the cycle its last word takes the SRAM stage, and a batch of 0
    primitives is released in the cycle the sequencer passes it. Releasing
-   in the cycle the last address is issued also holds (section 3).
+   in the cycle the last address is issued also holds (section 3). The RTL
+   releases the entry at the end of the cycle in which the sequencer
+   advances and the ring slots and credit one cycle later, which is never
+   earlier than the released variant allows.
 
 5.8 Local batch complete (3.2)
    The local writer marks its batch complete when the SRAM write of its
