@@ -104,14 +104,20 @@ reason = "elastic buffer pointers, Gray-coded, each into a two-flop synchronizer
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_registers.u_prbs_error_words.gray_count_reg", "u_registers.u_prbs_error_bits.gray_count_reg", "u_registers.u_bad_blocks.gray_count_reg"]
+from   = ["u_registers.u_prbs_error_words.gray_count_reg", "u_registers.u_prbs_error_bits.gray_count_reg", "u_registers.u_bad_blocks.gray_count_reg", "u_registers.u_prbs_error_words.binary_count_reg[15]"]
 gated_by = ["u_registers.u_lane_status_sync.stage2_reg[3]"]
-reason = "lane error counters, Gray-coded on the lane clock, into two-flop synchronizers on the APB clock"
+reason = "lane error counters, Gray-coded on the lane clock, into two-flop synchronizers on the APB clock; the top bit of a Gray count equals that of its binary count, and synthesis kept the binary register for it in one counter"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_clock.lane_half_rst_n_reg", "u_clock.write_reset_delay_reg[3]", "u_deskew.overflow_reg", "u_elastic.overflow_reg", "u_prbs.prbs_lock_reg", "u_registers.lane_enable_reg", "u_registers.lane_locked_reg", "u_registers.update_acknowledge_lane_reg", "u_registers.update_request_reg"]
+from   = ["u_clock.lane_half_rst_n_reg", "u_clock.write_reset_delay_reg[3]", "u_deskew.overflow_reg", "u_elastic.overflow_reg", "u_prbs.prbs_lock_reg", "u_registers.lane_enable_reg", "u_registers.update_acknowledge_lane_reg", "u_registers.update_request_reg"]
 reason = "single-bit levels (lane status, lane half reset state, control request and acknowledgement), each into a two-flop synchronizer"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_registers.lane_locked_reg"]
+gated_by = ["u_clock.core_half_rst_n_reg"]
+reason   = "lane lock status into a two-flop synchronizer on the core clock, held clear while the core half is in reset so that a lane whose clock has not started reads as unlocked"
 
 [[crossing]]
 scheme = "qualified"
