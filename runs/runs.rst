@@ -19,6 +19,7 @@ lane-place-1       lane      placement    +121.7     0         +0.83      n/a   
 top-place-1        top       placement    -203.9     -300.5    +12.8      n/a       n/a          41,435 um2
 top-place-2        top       placement    +3.2       0         +5.5       n/a       n/a          47,108 um2
 lane-route-1       lane      GDS          +31.1      0         +9.4       0         0            2,266 um2
+lane-route-2       lane      GDS          +49.7      0         +8.8       0         0            2,264 um2
 =================  ========  ===========  =========  ========  =========  ========  ===========  ===========
 
 The cell area of the top includes its partitions and SRAMs. The lane's
