@@ -118,7 +118,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 8,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -131,7 +131,8 @@
       "+test=lane_reset",
       "+test=prbs",
       "+test=mark_lost",
-      "+test=reset_mix"
+      "+test=reset_mix",
+      "+test=window_edge"
     ]
   },
   "spec": "doc/specification.rst",

@@ -83,7 +83,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 8,
     "timescale": "1ns/1ps",
     "instance": "dut.u_lane0",
     "plusargs": [
@@ -97,7 +97,8 @@
       "+test=lane_reset",
       "+test=prbs",
       "+test=mark_lost",
-      "+test=reset_mix"
+      "+test=reset_mix",
+      "+test=window_edge"
     ]
   },
   "spec": "doc/specification.rst",

@@ -363,6 +363,9 @@ deliver.
 The registers of each lane are listed below, at word offset ``reg_addr`` from
 the lane's base. ``LANE_CONTROL`` is applied in the lane domain by request and
 acknowledgement, and a reset of the APB domain alone does not change it there.
+A write to ``LANE_CONTROL`` while its last update is pending is ignored. An
+update stays pending while the lane clock is stopped, and the lane applies it
+once its clock runs.
 
 ======  ==================  ====  =====  ===============================================
 Word    Name                Type  Reset  Fields
@@ -371,7 +374,8 @@ Word    Name                Type  Reset  Fields
                                          [2] lane reset request (write 1, reads 0)
 0x1     LANE_STATUS         ro    0      [0] block lock, [1] enable applied,
                                          [2] control update pending, [3] PRBS lock,
-                                         [4] lane half in reset, [5] deskew overflow
+                                         [4] lane half in reset, [5] deskew or elastic
+                                         buffer overflow
 0x2     PRBS_ERROR_WORDS    ro    0      words with a PRBS31 error
 0x3     PRBS_ERROR_BITS     ro    0      PRBS31 bit errors
 0x4     BAD_BLOCKS          ro    0      bad sync headers and unknown control blocks

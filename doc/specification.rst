@@ -598,7 +598,7 @@ Core reset alone
    empty until its acknowledgement returns. A stopped lane clock therefore holds
    the core half in reset, whatever the reset's length, until the clock runs
    again. The link then aligns again. The core copy of ``CONTROL`` returns
-   to 0, while the APB copy keeps its value, so software writes ``CONTROL``
+   to 0, and ``CONTROL`` reads back that value, so software writes ``CONTROL``
    again before traffic resumes. A ``CONTROL`` or
    ``MARK_LOST`` request that the core has not acknowledged when the reset
    arrives is lost, and its pending bit in ``STATUS`` clears. The counters of

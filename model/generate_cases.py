@@ -33,6 +33,8 @@ FAULT_LANE_DISABLE   = 2
 FAULT_RESET_REQUEST  = 3
 FAULT_MARKER_COUNT   = 4
 FAULT_MARKER_MISSING = 5
+NOTICE_TRIAL         = 6
+NOTICE_EDGE          = 7
 
 NO_OFFSET            = 0xFFFF
 RELOCK_SLOTS         = 1000    # idle blocks after a link fault, to relock and realign
@@ -91,6 +93,7 @@ class Unit:
         self.fault_offset = NO_OFFSET
         self.fault_flits = 0
         self.trailer_offset = NO_OFFSET
+        self.notice = None
 
     def add_flit(self, value):
         self.items.append(("flit", value))
@@ -102,13 +105,18 @@ class Unit:
             self.length += batch.payload_count
 
     def records(self, local=False):
+        # A notice to the testbench uses the fault fields, and the model
+        # sees no fault in it
+        kind, offset, value = self.fault, self.fault_offset, self.fault_flits
+        if self.fault is None and self.notice is not None:
+            kind, offset, value = self.notice
         control = pack((0, 4, RECORD_UNIT), (4, 2, self.source), (6, 1, self.batch_credit),
                        (7, 9, self.flit_credits), (16, 4, self.gate),
-                       (20, 1, self.fault is not None), (21, 3, self.fault or 0),
+                       (20, 1, kind is not None), (21, 3, kind or 0),
                        (24, 3, self.fault_lane if self.fault is not None else 0),
                        (27, 1, self.batch is not None))
         sequence = self.batch.sequence if self.batch is not None else 0
-        data = pack((0, 16, self.pause_before), (16, 16, self.fault_offset), (32, 16, self.fault_flits),
+        data = pack((0, 16, self.pause_before), (16, 16, offset), (32, 16, value),
                     (48, 16, sequence), (64, 16, self.trailer_offset), (80, 16, self.pause_after))
         lines = [record(control, data)]
         for item in self.items:
@@ -281,11 +289,100 @@ def expected(segment, links, locals_, sent):
     return lines
 
 
+# ---------------------------------------------------------------------------
+# Header at the edge of the window
+# ---------------------------------------------------------------------------
+# Each trial stops the replay at batch B - 1 of peer 1 while batches B to
+# B + 28 of peer 2 wait complete. The trailer of B - 1 then releases B - 1
+# and B, and a copy of the header of B + 32 follows it after a few filler
+# flits. The copy overruns the batch credit of peer 2, so it must be
+# refused unless entry B is already free. The batch is sent again with
+# its credit later, and the replay is the same either way.
+
+EDGE_SOURCE   = 2
+EDGE_SPACING  = 36
+EDGE_FILLERS  = [2, 1, 2, 4, 2, 3, 2]
+EDGE_PAUSE    = 150
+EDGE_RESEND   = 80
+
+
+def window_edge_case(die=0):
+    last = 2 + EDGE_SPACING * (len(EDGE_FILLERS) - 1) + 34
+    sizes = [0] * (last + 1)
+    for trial in range(len(EDGE_FILLERS)):
+        first = 2 + EDGE_SPACING * trial
+        sizes[first - 1] = 200
+        sizes[first] = 100 + 7 * trial
+    segment = Segment(die, sizes)
+    batches = segment.batches
+    sent = [0] * 4
+
+    def batch_unit(batch, pause=0):
+        batch.flits_sent = sent[batch.source]
+        unit = Unit(batch.source, batch)
+        unit.batch_credit = 1
+        unit.flit_credits = batch.payload_count
+        unit.add_flit(batch.header())
+        unit.add_payload(batch)
+        unit.trailer_offset = unit.length
+        unit.add_flit(batch.trailer())
+        sent[batch.source] += batch.payload_count
+        unit.pause_before = pause
+        return unit
+
+    def pad(unit):
+        if unit.length % 2:
+            unit.add_flit(model.sync_flit(unit.source, sent[unit.source]))
+        return unit
+
+    links = []
+    for trial, fillers in enumerate(EDGE_FILLERS):
+        first = 2 + EDGE_SPACING * trial
+        edge = batches[first + 32]
+
+        # Peer 2 fills its eight entries from B, after a pause that lets
+        # the replay reach B - 1
+        for number in range(first, first + 32, 4):
+            unit = pad(batch_unit(batches[number], EDGE_PAUSE if number == first else 0))
+            if number == first:
+                unit.notice = (NOTICE_TRIAL, 0, fillers)
+            links.append(unit)
+
+        # B - 1, filler flits and the copy of the header of B + 32
+        unit = batch_unit(batches[first - 1])
+        for _ in range(fillers):
+            unit.add_flit(model.sync_flit(unit.source, sent[unit.source]))
+        edge.flits_sent = sent[EDGE_SOURCE]
+        unit.notice = (NOTICE_EDGE, unit.length, fillers)
+        unit.add_flit(edge.header())
+        unit.add_flit(edge.trailer())
+        links.append(pad(unit))
+
+        # B + 32 again with its credit, which it gets before B + 32 can be
+        # replayed, then the other batches of the trial from peers 3 and 1
+        links.append(pad(batch_unit(edge, EDGE_RESEND)))
+        for source in (3, 1):
+            for number in range(first + 1, first + 35):
+                if number % 4 == source:
+                    links.append(pad(batch_unit(batches[number])))
+
+    for source in range(4):
+        if source != die:
+            unit = Unit(source)
+            unit.add_flit(model.sync_flit(source, sent[source]))
+            unit.add_flit(model.sync_flit(source, sent[source]))
+            links.append(unit)
+    return segment, links, local_units(segment), sent
+
+
 def write_case(folder, name, segments):
     link_lines, local_lines, expect_lines = [], [], []
     for segment in segments:
-        links, sent = link_units(segment)
-        locals_ = local_units(segment)
+        if callable(segment):
+            segment, links, locals_, sent = segment()
+        else:
+            links, sent = link_units(segment)
+            locals_ = local_units(segment)
         for unit in links:
             link_lines += unit.records()
         for unit in locals_:
@@ -377,10 +474,15 @@ def cases():
     later = [small(sequence + 20, 8) for sequence in range(12)]
     found["reset_mix"] = [Segment(1, first), Segment(1, later), Segment(1, later)]
 
-    # Software marks a silent source's batch lost
-    sizes = [small(sequence, 3) for sequence in range(24)]
-    faults = {7: ("header", 0), 11: ("header", 0)}
+    # Software marks a silent source's batch lost. The local header of 26
+    # is also lost, so the local header of 30 enters it lost far ahead of
+    # the replay.
+    sizes = [small(sequence, 3) for sequence in range(32)]
+    faults = {7: ("header", 0), 11: ("header", 0), 26: ("header", 0)}
     found["mark_lost"] = [Segment(2, sizes, faults=faults, link_gate={15: 3}, marks=(11,))]
+
+    # Header of B + 32 as batch B leaves the replay
+    found["window_edge"] = [window_edge_case]
     return found
 
 

@@ -36,6 +36,8 @@ module iller_gpd_tb;
   localparam logic [2:0] FAULT_RESET_REQUEST  = 3'd3;
   localparam logic [2:0] FAULT_MARKER_COUNT   = 3'd4;
   localparam logic [2:0] FAULT_MARKER_MISSING = 3'd5;
+  localparam logic [2:0] NOTICE_TRIAL         = 3'd6;
+  localparam logic [2:0] NOTICE_EDGE          = 3'd7;
 
   localparam logic [1:0] SLOT_IDLE   = 2'd1;
   localparam logic [1:0] SLOT_MARKER = 2'd2;
@@ -189,6 +191,10 @@ module iller_gpd_tb;
       "prbs":          begin die = 0; end
       "mark_lost":     begin die = 2; ready_percent = 90; end
       "reset_mix":     begin die = 1; ready_percent = 80; end
+      "window_edge":   begin
+        die = 0;
+        lane_skew = '{0, 2, 4, 12, 5, 6, 7, 8};
+      end
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $finish;
@@ -359,6 +365,7 @@ module iller_gpd_tb;
   logic [255:0] slot_first [RING];
   logic [255:0] slot_second [RING];
   logic [15:0]  slot_marker [RING];
+  realtime      slot_arrival [8][RING];
 
   initial begin
     released_slots = 0;
@@ -391,6 +398,13 @@ module iller_gpd_tb;
         SLOT_MARKER: lane_slot_payload[lane] = {32'd0, slot_marker[index], 5'd0, 3'(lane), 8'h4B};
         default:     lane_slot_payload[lane] = 64'h1E;
       endcase
+    end
+
+    // Time at which each block's last word reaches the pins
+    always @(delivered_slot[lane]) begin
+      if (delivered_slot[lane] >= 0) begin
+        slot_arrival[lane][delivered_slot[lane] % RING] = $realtime;
+      end
     end
 
     iller_gpd_tb_lane u_lane (
@@ -450,6 +464,12 @@ module iller_gpd_tb;
   logic         gate_open [16];
   int           fault_notices;
   int           fault_notice_lane;
+  int           notice_count;
+  int           notice_sequence;
+  int           notice_value;
+  int           notice_slot;
+  int           notice_offset;
+  int           notice_trailer_slot;
   logic         fault_active;
   int           trailer_sequence [TRAILERS];
   int           trailer_slot [TRAILERS];
@@ -560,7 +580,14 @@ module iller_gpd_tb;
   // Fault and trailer bookkeeping of one flit sent in a slot
   function automatic void note_link_flit(input int slot);
     int lane;
-    if (link_unit[276] && link_unit_offset == record_field(link_unit, 16, 16)) begin
+    if (link_unit[276] && link_unit[279:277] >= NOTICE_TRIAL && link_unit_offset == record_field(link_unit, 16, 16)) begin
+      notice_sequence = record_field(link_unit, 48, 16);
+      notice_value    = record_field(link_unit, 32, 16);
+      notice_slot     = slot;
+      notice_offset   = link_unit_offset;
+      notice_trailer_slot = trailer_slot[(trailer_tail - 1) % TRAILERS];
+      notice_count++;
+    end else if (link_unit[276] && link_unit_offset == record_field(link_unit, 16, 16)) begin
       lane         = record_field(link_unit, 280, 3);
       fault_active = 1'b1;
       case (link_unit[279:277])
@@ -592,7 +619,7 @@ module iller_gpd_tb;
       end
 
       // Marker faults start after the unit, so they cut no batch
-      if (link_unit[276] && link_unit[279:277] >= FAULT_MARKER_COUNT) begin
+      if (link_unit[276] && (link_unit[279:277] == FAULT_MARKER_COUNT || link_unit[279:277] == FAULT_MARKER_MISSING)) begin
         lane                     = record_field(link_unit, 280, 3);
         marker_fault_from[lane]  = slot + 1;
         marker_fault_until[lane] = slot + 1 + record_field(link_unit, 32, 16);
@@ -646,6 +673,12 @@ module iller_gpd_tb;
     end
     fault_notices      = 0;
     fault_notice_lane  = 0;
+    notice_count       = 0;
+    notice_sequence    = 0;
+    notice_value       = 0;
+    notice_slot        = 0;
+    notice_offset      = 0;
+    notice_trailer_slot = 0;
     fault_active       = 1'b0;
     trailer_head       = 0;
     trailer_tail       = 0;
@@ -1776,6 +1809,7 @@ module iller_gpd_tb;
   task automatic run_apb_reset();
     logic [31:0] value;
     logic        error;
+    realtime     deadline;
     power_up();
     configure(32'hF);
     poll_status(0, 1'b1, 10000.0, "link never aligned");
@@ -1848,6 +1882,42 @@ module iller_gpd_tb;
       end
     end
 
+    // APB reset in each step of a LANE_CONTROL write of the value in use.
+    // The lane applies the update or never sees it, and keeps its enable.
+    for (int step = 0; step < 12; step++) begin
+      @(negedge apb_clk);
+      apb_psel    = 1'b1;
+      apb_pwrite  = 1'b1;
+      apb_paddr   = lane_address(step % 8, LANE_CONTROL);
+      apb_pwdata  = 32'h1;
+      @(negedge apb_clk);
+      apb_penable = 1'b1;
+      repeat (step) @(negedge apb_clk);
+      apb_rst_n   = 1'b0;
+      apb_psel    = 1'b0;
+      apb_penable = 1'b0;
+      apb_pwrite  = 1'b0;
+      repeat (8) @(negedge apb_clk);
+      apb_rst_n = 1'b1;
+      deadline  = $realtime + 1000.0;
+      forever begin
+        lane_read(step % 8, LANE_STATUS, value);
+        if (value[4:0] === 5'b00011) begin
+          break;
+        end
+        if ($realtime > deadline) begin
+          fail($sformatf("lane %0d LANE_STATUS %h after an APB reset in step %0d of a write", step % 8, value, step));
+        end
+      end
+    end
+    reg_read(REG_LINK_LOSSES, value);
+    if (value[15:0] !== 16'd0) begin
+      fail($sformatf("LINK_LOSSES %0d after APB resets in LANE_CONTROL writes", value[15:0]));
+    end
+    poll_status(0, 1'b1, 100.0, "link lost after APB resets in LANE_CONTROL writes");
+    reg_write(REG_IRQ_ENABLE, 32'hF);
+    read_counters(crc_base, lost_base, header_base, link_base);
+
     // Unmapped and read-only addresses
     @(negedge apb_clk);
     apb_access(1'b0, 12'h030, 32'd0, value, error);
@@ -1896,6 +1966,22 @@ module iller_gpd_tb;
     begin_segment();
     finish_segment(20000.0);
 
+    // Core reset in each cycle of a CONTROL update into the core. The update
+    // is taken or lost and never left pending, and the core ends with die
+    // number 0 either way.
+    for (int step = 0; step < 32; step++) begin
+      reg_write(REG_CONTROL, 32'h2);
+      repeat (step) @(negedge core_clk);
+      core_rst_n = 1'b0;
+      repeat (32) @(negedge core_clk);
+      core_rst_n = 1'b1;
+      poll_status(1, 1'b0, 1000.0, $sformatf("CONTROL update pending after a core reset in cycle %0d", step));
+      reg_read(REG_CONTROL, value);
+      if (value !== 32'h0) begin
+        fail($sformatf("CONTROL reads %h after a core reset in cycle %0d of its update", value, step));
+      end
+    end
+
     // Core reset with lanes 0 to 3 disabled
     for (int lane = 0; lane < 4; lane++) begin
       lane_write(lane, LANE_CONTROL, 32'h0);
@@ -1917,19 +2003,35 @@ module iller_gpd_tb;
     begin_segment();
     finish_segment(20000.0);
 
-    // Core reset with the clocks of lanes 4 to 7 stopped
+    // Core reset with the clocks of lanes 4 to 7 stopped, and a LANE_CONTROL
+    // update that waits for each of those lanes
     for (int lane = 4; lane < 8; lane++) begin
       lane_run[lane] = 1'b0;
     end
     wait_ns(100.0);
+    for (int lane = 4; lane < 8; lane++) begin
+      lane_write(lane, LANE_CONTROL, 32'h1);
+    end
     core_reset();
     wait_ns(300.0);
+    for (int lane = 4; lane < 8; lane++) begin
+      lane_read(lane, LANE_STATUS, value);
+      if (value[2] !== 1'b1) begin
+        fail($sformatf("lane %0d LANE_STATUS %h, LANE_CONTROL update not pending with the lane clock stopped", lane, value));
+      end
+    end
     for (int lane = 4; lane < 8; lane++) begin
       lane_run[lane] = 1'b1;
       resync_requests[lane]++;
     end
     configure(32'hF);
     poll_status(0, 1'b1, 10000.0, "link never aligned after restarting the lane clocks");
+    for (int lane = 4; lane < 8; lane++) begin
+      lane_read(lane, LANE_STATUS, value);
+      if (value[2:1] !== 2'b01) begin
+        fail($sformatf("lane %0d LANE_STATUS %h after its clock restarted", lane, value));
+      end
+    end
     begin_segment();
     finish_segment(20000.0);
     check_lanes(1'b1);
@@ -2130,13 +2232,17 @@ module iller_gpd_tb;
   endtask
 
   task automatic run_reset_mix();
+    logic [31:0] value;
+    logic        error;
     power_up();
     configure(32'hF);
     poll_status(0, 1'b1, 10000.0, "link never aligned");
     begin_segment();
     wait_batches(6, 10000.0);
 
-    // Every reset together in mid-traffic, each at its minimum length
+    // Every reset together in mid-traffic, each at its minimum length, at a
+    // point drawn from the seed
+    wait_ns(0.25 * $urandom_range(400));
     @(negedge core_clk);
     core_rst_n = 1'b0;
     apb_rst_n  = 1'b0;
@@ -2160,6 +2266,45 @@ module iller_gpd_tb;
     begin_segment();
     finish_segment(20000.0);
 
+    // APB and lane resets together, then an access in the first APB cycle
+    @(negedge apb_clk);
+    apb_rst_n = 1'b0;
+    for (int lane = 0; lane < 8; lane++) begin
+      reset_requests[lane]++;
+    end
+    repeat (8) @(negedge apb_clk);
+    apb_rst_n = 1'b1;
+    apb_access(1'b0, REG_ID, 32'd0, value, error);
+    if (value !== DESIGN_ID || error !== 1'b0) begin
+      fail($sformatf("ID reads %h, pslverr %b, after APB and lane resets", value, error));
+    end
+    reg_read(REG_CONTROL, value);
+    if (value !== 32'(die)) begin
+      fail($sformatf("CONTROL reads %h after APB and lane resets", value));
+    end
+    poll_status(0, 1'b1, 10000.0, "link never aligned after APB and lane resets");
+
+    // APB and core resets together
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    apb_rst_n  = 1'b0;
+    fork
+      begin
+        repeat (32) @(negedge core_clk);
+        core_rst_n = 1'b1;
+      end
+      begin
+        repeat (8) @(negedge apb_clk);
+        apb_rst_n = 1'b1;
+        apb_access(1'b0, REG_ID, 32'd0, value, error);
+        if (value !== DESIGN_ID || error !== 1'b0) begin
+          fail($sformatf("ID reads %h, pslverr %b, after APB and core resets", value, error));
+        end
+      end
+    join
+    configure(32'hF);
+    poll_status(0, 1'b1, 10000.0, "link never aligned after APB and core resets");
+
     // Lane 2 leaves reset from 12 ns before to 12 ns after the core
     for (int offset = -12; offset <= 12; offset += 4) begin
       @(negedge core_clk);
@@ -2179,6 +2324,124 @@ module iller_gpd_tb;
     configure(32'hF);
     poll_status(0, 1'b1, 10000.0, "link never aligned after the reset sequence");
     begin_segment();
+    finish_segment(20000.0);
+  endtask
+
+  // A copy of the header of B + 32 follows the trailer of B - 1 by a few
+  // flits. N moves past B in the cycle in which B is issued, and a header
+  // judged in the following cycle sees the new window, so the copy is
+  // refused in the cycle of that advance and accepted in the cycle after.
+  // The cycles come from the pins: the trailer is in the flit register 6
+  // cycles before the first word of B - 1 is on rep_data and B is issued 4
+  // cycles before its word, as the latency table gives. The header follows
+  // the trailer by the time between them at the latest lane, which leaves
+  // it one of two cycles, so only a trial whose two cycles lie on the same
+  // side of the advance is judged.
+  function automatic realtime flit_arrival(input int slot, input int word);
+    realtime latest;
+    latest = 0.0;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (slot_arrival[lane][slot % RING] + word * 1.0 > latest) begin
+        latest = slot_arrival[lane][slot % RING] + word * 1.0;
+      end
+    end
+    return latest;
+  endfunction
+
+  task automatic wait_notice(input int count, input real timeout_ns);
+    realtime deadline;
+    deadline = $realtime + timeout_ns;
+    while (notice_count < count) begin
+      if ($realtime > deadline) begin
+        fail($sformatf("link notice %0d never came", count));
+      end
+      wait_ns(5.0);
+    end
+  endtask
+
+  task automatic run_window_edge();
+    logic [31:0] value;
+    logic        refused;
+    realtime     deadline;
+    realtime     spread;
+    int          number;
+    int          fillers;
+    int          errors;
+    int          edge_slot;
+    int          edge_word;
+    int          trailer_slot_here;
+    int          trailer_cycle_here;
+    int          advance_cycle;
+    int          earliest;
+    int          edge_trials;
+    int          late_trials;
+    string       miss;
+    power_up();
+    configure(32'hF);
+    poll_status(0, 1'b1, 10000.0, "link never aligned");
+    begin_segment();
+    edge_trials = 0;
+    late_trials = 0;
+    miss        = "";
+    for (int trial = 0; trial < 7; trial++) begin
+
+      // Header errors before the copy
+      wait_notice(2 * trial + 1, 20000.0);
+      number  = notice_sequence;
+      fillers = notice_value;
+      reg_read(REG_HEADER_ERRORS, value);
+      errors = int'(value[15:0]);
+
+      // Copy of the header of B + 32 sent
+      wait_notice(2 * trial + 2, 5000.0);
+      edge_slot         = notice_slot;
+      edge_word         = notice_offset % 2;
+      trailer_slot_here = notice_trailer_slot;
+      wait_ns(100.0);
+      reg_read(REG_HEADER_ERRORS, value);
+      errors = (int'(value[15:0]) - errors) & 32'hFFFF;
+      if (errors > 1) begin
+        fail($sformatf("%0d header errors for one copy of the header of %0d", errors, number + 32));
+      end
+      refused = (errors == 1);
+
+      // Cycles of the trailer and of the advance past B
+      deadline = $realtime + 2000.0;
+      while (!first_word_seen[number % SEQUENCES]) begin
+        if ($realtime > deadline) begin
+          fail($sformatf("batch %0d never replayed", number));
+        end
+        wait_ns(10.0);
+      end
+      trailer_cycle_here = first_word_cycle[(number - 1) % SEQUENCES] - 6;
+      advance_cycle      = first_word_cycle[number % SEQUENCES] - 4;
+      if (advance_cycle != trailer_cycle_here + 3) begin
+        fail($sformatf("batch %0d issued %0d cycles after the trailer of %0d, expected 3", number,
+                       advance_cycle - trailer_cycle_here, number - 1));
+      end
+      spread   = flit_arrival(edge_slot, edge_word) - flit_arrival(trailer_slot_here, 0);
+      earliest = trailer_cycle_here + int'($floor(spread / core_period_ns)) - advance_cycle;
+      $display("trial %0d: header of %0d after %0d fillers, in the flit register %0d or %0d cycles after the advance past %0d: %0s",
+               trial, number + 32, fillers, earliest, earliest + 1, number, refused ? "refused" : "accepted");
+
+      // Every trial is run before the first miss is reported
+      if (earliest <= -1 && !refused && miss == "") begin
+        miss = $sformatf("header of %0d accepted %0d or %0d cycles after the advance past %0d, outside the window",
+                         number + 32, earliest, earliest + 1, number);
+      end
+      if (earliest >= 1 && refused && miss == "") begin
+        miss = $sformatf("header of %0d refused %0d or %0d cycles after the advance past %0d, inside the window",
+                         number + 32, earliest, earliest + 1, number);
+      end
+      edge_trials += (earliest == -1);
+      late_trials += (earliest == 1);
+    end
+    if (miss != "") begin
+      fail(miss);
+    end
+    if (edge_trials < 1 || late_trials < 1) begin
+      fail($sformatf("%0d trials judged up to the advance and %0d from the cycle after it", edge_trials, late_trials));
+    end
     finish_segment(20000.0);
   endtask
 
@@ -2223,6 +2486,7 @@ module iller_gpd_tb;
       "prbs":          run_prbs();
       "mark_lost":     run_mark_lost();
       "reset_mix":     run_reset_mix();
+      "window_edge":   run_window_edge();
       default:         fail("unknown test");
     endcase
     if (!failed) begin
