@@ -36,12 +36,14 @@ ci-lock:
 
 # Testbench on RTL and mutants, both levels
 ci-function:
-	$(call ci_step,function_iller_gpd,$(SIGNOFF) run signoff/iller_gpd.toml --only lock$(comma)design$(comma)bench$(comma)mutants -j $(CI_THREADS) --out $(CI_DIR)/iller_gpd)
-	$(call ci_step,function_iller_lane,$(SIGNOFF) run signoff/iller_lane.toml --only lock$(comma)design$(comma)bench$(comma)mutants -j $(CI_THREADS) --out $(CI_DIR)/iller_lane)
+	$(call ci_step,function_iller_gpd,$(SIGNOFF) run signoff/iller_gpd.toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants -j $(CI_THREADS) --out $(CI_DIR)/iller_gpd)
+	$(call ci_step,function_iller_lane,$(SIGNOFF) run signoff/iller_lane.toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants -j $(CI_THREADS) --out $(CI_DIR)/iller_lane)
 
-# Committed test cases equal the reference model's output
+# Committed test cases equal the reference model's output. The project's
+# check scripts keep their own bad inputs beside them.
+CASE_EXCLUDES := -x '*.tcl' -x 'four_state_*' -x 'scan_shift_*' -x 'targets_*' -x 'flat_timing_*' -x 'gray_crossings_*'
 ci-cases:
-	$(call ci_step,cases,rm -rf $(CI_DIR)/cases && python3 model/generate_cases.py --out $(CI_DIR)/cases && diff -r -x '*.tcl' $(CI_DIR)/cases tests/cases)
+	$(call ci_step,cases,rm -rf $(CI_DIR)/cases && python3 model/generate_cases.py --out $(CI_DIR)/cases && diff -r $(CASE_EXCLUDES) $(CI_DIR)/cases tests/cases)
 
 # Lane partition through global placement
 ci-lane-gpl:
@@ -98,3 +100,48 @@ floorplan-check-selftest: $(BUILD)/iller_lane/3_1_gpl_checks.txt
 .PHONY: cases
 cases:
 	python3 model/generate_cases.py --out tests/cases
+
+# ===========================================================================
+# Full sign-off run
+# ===========================================================================
+#
+# Rebuilds both levels to GDS, runs signoff on each, then the project's own
+# scripts on what they built. Every step runs even when one before it
+# fails, and the summary line counts them. It takes hours and runs outside CI.
+
+SIGNOFF_DIR       := $(BUILD)/signoff
+SIGNOFF_OUT_LANE  := $(SIGNOFF_DIR)/iller_lane
+SIGNOFF_OUT_TOP   := $(SIGNOFF_DIR)/iller_gpd
+FULL_DIR          := $(BUILD)/full
+
+define full_step
+	@mkdir -p $(FULL_DIR)
+	@echo "signoff: $(1)"
+	@if $(2) > $(FULL_DIR)/$(1).log 2>&1; then echo PASS > $(FULL_DIR)/$(1).result; \
+	  else echo FAIL > $(FULL_DIR)/$(1).result; tail -25 $(FULL_DIR)/$(1).log; fi
+	@echo "signoff: $(1) $$(cat $(FULL_DIR)/$(1).result)"
+endef
+
+.PHONY: signoff signoff-lane signoff-top signoff-scripts signoff-summary
+
+signoff:
+	@rm -rf $(FULL_DIR)
+	@$(MAKE) --no-print-directory signoff-lane
+	@$(MAKE) --no-print-directory signoff-top
+	@$(MAKE) --no-print-directory signoff-scripts
+	@$(MAKE) --no-print-directory signoff-summary
+
+signoff-lane:
+	$(call full_step,build_iller_lane,$(MAKE) --no-print-directory lane)
+	$(call full_step,signoff_iller_lane,$(SIGNOFF) run signoff/iller_lane.toml --out $(SIGNOFF_OUT_LANE))
+
+signoff-top:
+	$(call full_step,build_iller_gpd,$(MAKE) --no-print-directory top)
+	$(call full_step,signoff_iller_gpd,$(SIGNOFF) run signoff/iller_gpd.toml --out $(SIGNOFF_OUT_TOP))
+
+signoff-summary:
+	@passed=$$(cat $(FULL_DIR)/*.result | { grep -c PASS || true; }); failed=$$(cat $(FULL_DIR)/*.result | { grep -c FAIL || true; }); \
+	  echo "signoff: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+# Each project script has a folder under checks/ with a make fragment
+-include $(sort $(wildcard checks/*/*.mk))
