@@ -21,12 +21,19 @@ endef
 # The testbench and mutant runs go side by side with the flow steps
 ci:
 	@$(MAKE) --no-print-directory ci-clean
-	@$(MAKE) --no-print-directory -j 2 ci-function ci-flow
+	@$(MAKE) --no-print-directory -j 3 ci-function ci-flow ci-four-state
 	@$(MAKE) --no-print-directory ci-summary
 
 .PHONY: ci-flow
 ci-flow:
 	@$(MAKE) --no-print-directory ci-lock ci-cases ci-lane-gpl ci-early ci-floorplan
+
+# Four-state reset simulation of both levels, and its check seen failing
+.PHONY: ci-four-state
+ci-four-state:
+	$(call ci_step,four_state_iller_lane,$(MAKE) --no-print-directory four-state-lane)
+	$(call ci_step,four_state_fails,$(MAKE) --no-print-directory four-state-selftest)
+	$(call ci_step,four_state_iller_gpd,$(MAKE) --no-print-directory four-state-top)
 
 ci-clean:
 	@rm -rf $(CI_DIR)
@@ -138,6 +145,18 @@ signoff-lane:
 signoff-top:
 	$(call full_step,build_iller_gpd,$(MAKE) --no-print-directory top)
 	$(call full_step,signoff_iller_gpd,$(SIGNOFF) run signoff/iller_gpd.toml --out $(SIGNOFF_OUT_TOP))
+
+# The project's own scripts, each after its check is seen failing once
+SIGNOFF_SCRIPTS := four-state scan-shift flat-timing flat-clocks gray-crossings targets
+SIGNOFF_SELFTESTS := four-state-selftest scan-shift-selftest flat-timing-selftest flat-clocks-selftest gray-crossings-selftest targets-selftest
+
+signoff-scripts:
+	@for target in $(SIGNOFF_SELFTESTS) $(SIGNOFF_SCRIPTS); do \
+	  echo "signoff: $$target"; \
+	  if $(MAKE) --no-print-directory $$target SIGNOFF_OUT_LANE=$(SIGNOFF_OUT_LANE) SIGNOFF_OUT_TOP=$(SIGNOFF_OUT_TOP) > $(FULL_DIR)/$$target.log 2>&1; \
+	  then echo PASS > $(FULL_DIR)/$$target.result; else echo FAIL > $(FULL_DIR)/$$target.result; tail -25 $(FULL_DIR)/$$target.log; fi; \
+	  echo "signoff: $$target $$(cat $(FULL_DIR)/$$target.result)"; \
+	done
 
 signoff-summary:
 	@passed=$$(cat $(FULL_DIR)/*.result | { grep -c PASS || true; }); failed=$$(cat $(FULL_DIR)/*.result | { grep -c FAIL || true; }); \
