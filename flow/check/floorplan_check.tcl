@@ -13,6 +13,8 @@ set database   $::env(CHECK_DB)
 set flow_root  [file normalize [file join [file dirname [info script]] .. ..]]
 set failures   0
 
+source [file join [file dirname [info script]] layout_measures.tcl]
+
 proc report {name passed detail} {
   global failures
   if {!$passed} {
@@ -95,10 +97,6 @@ proc microns {value} {
   return [expr {$value / $dbu}]
 }
 
-proc box_area {box} {
-  return [expr {[microns [expr {[$box xMax] - [$box xMin]}]] * [microns [expr {[$box yMax] - [$box yMin]}]]}]
-}
-
 # Instances of a master in the order of the indices in their names
 proc instances_in_order {master_name} {
   global block
@@ -142,18 +140,15 @@ foreach inst [$block getInsts] {
 # one all its cells
 set placed 0
 set logic 0
-set used_area 0.0
-foreach inst [concat $macros $cells] {
-  set used_area [expr {$used_area + [box_area [$inst getBBox]]}]
-}
 foreach inst $cells {
-  if {[[$inst getMaster] isEndCap] || [[$inst getMaster] getType] eq "CORE_WELLTAP"} continue
+  if {[is_physical [$inst getMaster]]} continue
   incr logic
   if {[$inst isPlaced]} {
     incr placed
   }
 }
-set utilization [expr {$used_area / [box_area $core]}]
+lassign [design_area $block] used_area core_area
+set utilization [expr {$used_area / $core_area}]
 set target      $target_utilization($level)
 set stage       [expr {2 * $placed > $logic ? "placed" : "floorplan"}]
 if {$stage eq "floorplan"} {
@@ -453,43 +448,11 @@ report routing [expr {[llength $problems] == 0}] \
 # ===========================================================================
 
 if {$level eq "iller_gpd"} {
-  set fabric [$tech findLayer M7]
-  set stripes {}
-  foreach obstruction [$block getObstructions] {
-    set box [$obstruction getBBox]
-    if {[$box getTechLayer] ne $fabric} continue
-    if {[$box yMin] > [$die yMin] || [$box yMax] < [$die yMax]} continue
-    lappend stripes [list [$box xMin] [$box xMax]]
-  }
-  set stripes [lsort -integer -index 0 $stripes]
-
-  # Tracks whose centre line lies under a stripe
-  set grid [$block findTrackGrid $fabric]
-  set tracks [$grid getGridX]
-  set blocked 0
-  set index 0
-  foreach track $tracks {
-    while {$index < [llength $stripes] && [lindex $stripes $index 1] < $track} {
-      incr index
-    }
-    if {$index < [llength $stripes] && [lindex $stripes $index 0] <= $track} {
-      incr blocked
-    }
-  }
-  set fraction [expr {double($blocked) / [llength $tracks]}]
-
-  # Stripes of one width at one pitch, the partial ones at the edges aside
-  set widths {}
-  set pitches {}
-  set previous ""
-  foreach stripe [lrange $stripes 1 end-1] {
-    lappend widths [expr {[lindex $stripe 1] - [lindex $stripe 0]}]
-    if {$previous ne ""} {
-      lappend pitches [expr {[lindex $stripe 0] - $previous}]
-    }
-    set previous [lindex $stripe 0]
-  }
-  set regular [expr {[llength [lsort -unique $widths]] == 1 && [llength [lsort -unique $pitches]] == 1}]
+  set fabric   [$tech findLayer M7]
+  set stripes  [fabric_stripes $block $fabric]
+  lassign [blocked_tracks $block $fabric $stripes] blocked track_count
+  set fraction [expr {$track_count ? double($blocked) / $track_count : 0.0}]
+  set regular  [stripes_regular $stripes]
 
   # Supply straps must leave the stripes free
   set overlaps 0
@@ -508,7 +471,7 @@ if {$level eq "iller_gpd"} {
   }
   report fabric [expr {abs($fraction - $fabric_fraction) <= $fabric_tolerance && $regular && [llength $stripes] >= 10 && $overlaps == 0}] \
     [format "%d of %d M7 tracks blocked (%.1f %%) in %d stripes, regular %s, %d supply shapes on them" \
-      $blocked [llength $tracks] [expr {100 * $fraction}] [llength $stripes] [expr {$regular ? "yes" : "no"}] $overlaps]
+      $blocked $track_count [expr {100 * $fraction}] [llength $stripes] [expr {$regular ? "yes" : "no"}] $overlaps]
 } else {
   report fabric 1 "no fabric reservation at this level"
 }
@@ -530,25 +493,31 @@ foreach inst $cells {
 }
 
 # A chain is followed from its scan_in port through scan flops, lockup
-# latches, repeaters and partitions to the scan_out port that it reaches.
+# latches and partitions to the scan_out port that it reaches. Repair
+# splits a flop's output into buffered branches, so the next chain load of
+# a net is searched through every repeater below it.
 proc chain_next {net} {
   set found {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst   [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    set pin    [[$iterm getMTerm] getName]
-    if {([is_scan_flop $master] && $pin eq "SI") || ([is_lockup $master] && $pin eq "D")} {
-      lappend found [list cell $inst]
-    } elseif {$master eq "iller_lane" && [string match scan_in* $pin]} {
-      lappend found [list lane $iterm]
-    } elseif {[is_repeater $master]} {
-      lappend found [list repeater $inst]
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin    [[$iterm getMTerm] getName]
+      if {([is_scan_flop $master] && $pin eq "SI") || ([is_lockup $master] && $pin eq "D")} {
+        lappend found [list cell $inst]
+      } elseif {$master eq "iller_lane" && [string match scan_in* $pin]} {
+        lappend found [list lane $iterm]
+      } elseif {[is_repeater $master] && [output_net $inst] ne "NULL"} {
+        lappend pending [output_net $inst]
+      }
     }
-  }
-  foreach bterm [$net getBTerms] {
-    if {[string match scan_out* [$bterm getName]]} {
-      lappend found [list port $bterm]
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend found [list port $bterm]
+      }
     }
   }
   return $found
@@ -561,12 +530,7 @@ proc trace_chain {bterm} {
   set lanes {}
   set seen 0
   while {$net ne "NULL" && [incr seen] < 100000} {
-    set steps [chain_next $net]
-    set chained [lsearch -all -inline -not -index 0 $steps repeater]
-    if {[llength $chained] == 0 && [llength $steps] == 1} {
-      set net [output_net [lindex $steps 0 1]]
-      continue
-    }
+    set chained [chain_next $net]
     if {[llength $chained] != 1} {
       return [list error "[llength $chained] chain loads on net [$net getName]"]
     }
