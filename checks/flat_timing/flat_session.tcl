@@ -1,0 +1,212 @@
+# ===========================================================================
+# flat_session.tcl  One flat timing session: level, mode and corner
+# ===========================================================================
+
+set check_dir    [file dirname [file normalize [info script]]]
+set project_dir  [file dirname [file dirname $check_dir]]
+source [file join $project_dir flow common platform.tcl]
+suppress_msg 1212
+
+set level        $::env(FLAT_LEVEL)
+set mode         $::env(FLAT_MODE)
+set corner       $::env(FLAT_CORNER)
+set partition    iller_lane
+
+# Signoff names its extraction by the Liberty corner code
+set spef_corner  [dict get $corner_code $corner]
+
+# ===========================================================================
+# Netlist and parasitics of each level
+# ===========================================================================
+
+# Signoff's own layout and extraction are read when they exist and are not
+# older than the flow's netlist, so that a stale sign-off run never stands
+# in for a newer layout. A variable LEVEL_NETLIST or LEVEL_SPEF in the
+# environment overrides the choice, and a SPEF of "none" reads no
+# parasitics.
+proc level_files {name} {
+  global spef_corner
+
+  set flow_netlist    [file join $::env([string toupper $name]_BUILD) 6_final.v]
+  set flow_spef       [file join $::env([string toupper $name]_BUILD) 6_final.spef]
+  set signoff_dir     $::env([string toupper $name]_SIGNOFF)
+  set signoff_netlist [file join $signoff_dir layout final.v]
+  set signoff_spef    [file join $signoff_dir parasitics $spef_corner.spef]
+
+  set netlist $flow_netlist
+  set spef    $flow_spef
+  set source  "the flow's 6_final.v and 6_final.spef"
+  if {[file exists $signoff_netlist] && [file exists $signoff_spef]
+      && (![file exists $flow_netlist] || [file mtime $signoff_netlist] >= [file mtime $flow_netlist])} {
+    set netlist $signoff_netlist
+    set spef    $signoff_spef
+    set source  "signoff's layout/final.v and parasitics/$spef_corner.spef"
+  }
+
+  set override_netlist [string toupper $name]_NETLIST
+  set override_spef    [string toupper $name]_SPEF
+  if {[info exists ::env($override_netlist)] && $::env($override_netlist) ne ""} {
+    set netlist $::env($override_netlist)
+    set source  "the given netlist"
+  }
+  if {[info exists ::env($override_spef)] && $::env($override_spef) ne ""} {
+    set spef $::env($override_spef)
+    set source  "$source with [expr {$spef eq "none" ? "no parasitics" : "the given parasitics"}]"
+  }
+
+  if {![file exists $netlist]} {
+    error "$name: netlist $netlist is missing"
+  }
+  if {$spef ne "none" && ![file exists $spef]} {
+    error "$name: parasitics $spef are missing"
+  }
+  return [list $netlist $spef $source]
+}
+
+# Header lines that every report of this session begins with
+set session_notes {}
+
+lassign [level_files $partition] lane_netlist lane_spef lane_source
+lappend session_notes "$partition: $lane_source"
+lappend session_notes "  netlist    $lane_netlist"
+lappend session_notes "  parasitics $lane_spef"
+if {$level ne $partition} {
+  lassign [level_files $level] top_netlist top_spef top_source
+  lappend session_notes "$level: $top_source"
+  lappend session_notes "  netlist    $top_netlist"
+  lappend session_notes "  parasitics $top_spef"
+}
+
+# ===========================================================================
+# Views and link
+# ===========================================================================
+
+foreach library $corner_libs($corner) {
+  read_liberty $library
+}
+
+# The SRAM has one typical view, which serves every corner under the
+# doubled derate of the top's constraints
+read_liberty [file join $lib_dir fakeram_256x64.lib]
+
+# The partition links to its netlist, never to its timing view, so that its
+# paths are timed cell by cell
+read_verilog $lane_netlist
+if {$level ne $partition} {
+  read_verilog $top_netlist
+}
+link_design $level
+
+# ===========================================================================
+# Parasitics
+# ===========================================================================
+
+# Each partition copy reads the partition's parasitics under its own
+# instance name. Warnings here mean that a SPEF and its netlist differ.
+set partitions {}
+sta::redirect_string_begin
+if {$level eq $partition} {
+  if {$lane_spef ne "none"} {
+    read_spef $lane_spef
+  }
+} else {
+  foreach instance [get_cells *] {
+    if {[get_property $instance ref_name] eq $partition} {
+      lappend partitions [get_full_name $instance]
+    }
+  }
+  if {![llength $partitions]} {
+    error "$level holds no instance of $partition"
+  }
+  foreach instance $partitions {
+    if {$lane_spef ne "none"} {
+      read_spef -path $instance $lane_spef
+    }
+  }
+  if {$top_spef ne "none"} {
+    read_spef $top_spef
+  }
+}
+set messages [sta::redirect_string_end]
+puts -nonewline $messages
+lappend session_notes "parasitics: [regexp -all -line {^Warning} $messages] warnings on reading"
+
+# A net that crosses a partition's edge counts as partly annotated, since
+# each level's parasitics hold only its own side of it
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+regexp {Found (\d+) unannotated} $annotation -> unannotated
+regexp {Found (\d+) partially} $annotation -> partial
+lappend session_notes "drivers without parasitics: $unannotated, partly annotated: $partial"
+
+# ===========================================================================
+# Constraints
+# ===========================================================================
+
+# Recovery and removal at the reset synchronizers count with setup and hold
+sta::set_recovery_removal_checks_enabled 1
+
+# Port delays count from the clocks' mean arrival, which needs the tree
+set ::clock_tree_built 1
+set mode_sdc [file join $project_dir constraints $level.$mode.sdc]
+sta::redirect_string_begin
+read_sdc $mode_sdc
+set sdc_messages [sta::redirect_string_end]
+puts -nonewline $sdc_messages
+set sdc_warnings [regexp -all -line {^Warning} $sdc_messages]
+lappend session_notes "constraints: [file tail $mode_sdc], $sdc_warnings warnings on reading"
+
+# The top's constraints see each partition as a timing view. Flat, the
+# partition's own exceptions on its inner paths are applied to every copy,
+# with its lane clock renamed to the copy's. Port constraints of the
+# partition are left out, because the top's ports and wires replace them.
+if {$level ne $partition} {
+  set handle [open [file join $project_dir constraints $partition.$mode.sdc]]
+  set text [read $handle]
+  close $handle
+  regsub -all {\\\n\s*} $text { } text
+
+  set exceptions {}
+  foreach line [split $text "\n"] {
+    set line [string trim $line]
+    if {[regexp {^(set_max_delay|set_min_delay|set_false_path|set_multicycle_path|set_disable_timing)\s} $line]
+        && ![string match {*get_ports*} $line]} {
+      lappend exceptions $line
+    }
+  }
+
+  foreach instance $partitions {
+    set lane_clock lane_rclk_[string range $instance [string length u_lane] end]
+    sta::redirect_string_begin
+    current_instance $instance
+    foreach line $exceptions {
+      regsub -all {(get_clocks\s+\{?[^\]]*)\mlane_rclk\M} $line "\\1$lane_clock" line
+      eval $line
+    }
+    current_instance
+    set messages [sta::redirect_string_end]
+    regsub -all -line {^Current instance is .*\n} $messages {} messages
+    puts -nonewline $messages
+    incr sdc_warnings [regexp -all -line {^Warning} $messages]
+  }
+  lappend session_notes "partition exceptions: [llength $exceptions] from $partition.$mode.sdc on each of [llength $partitions] copies, $sdc_warnings warnings in all"
+}
+
+# OpenSTA passes no edge through an ICG cell whose test enable is held at
+# 1, which leaves the registers behind a forced-open gate unclocked in
+# shift mode. The test enable of each gate is then taken as 0 and the gate
+# as led by its functional enable, which passes the clock with the same
+# delay and keeps the common part of the tree, as signoff times it.
+if {$mode eq "shift"} {
+  set gate_count 0
+  foreach gate [get_cells -hierarchical *] {
+    if {[string match ICG* [get_property $gate ref_name]]} {
+      set_case_analysis 0 [get_pins [get_full_name $gate]/SE]
+      incr gate_count
+    }
+  }
+  lappend session_notes "forced-open clock gates passed by their enable: $gate_count"
+}
+
+set_propagated_clock [all_clocks]

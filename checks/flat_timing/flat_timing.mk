@@ -1,0 +1,115 @@
+# ===========================================================================
+# flat_timing.mk  Flat timing and clock figures across the levels
+# ===========================================================================
+
+FLAT_OUT            ?= $(BUILD)/flat
+SIGNOFF_OUT         ?= $(BUILD)/signoff
+ILLER_LANE_SIGNOFF  ?= $(SIGNOFF_OUT)/iller_lane
+ILLER_GPD_SIGNOFF   ?= $(SIGNOFF_OUT)/iller_gpd
+FLAT_THREADS        ?= 2
+FLAT_LEVELS         ?= iller_lane iller_gpd
+FLAT_STA             = sta -threads $(FLAT_THREADS) -no_init -no_splash -exit
+
+# Until the top is routed, FLAT_TOP=placed times a netlist written from its
+# placed database (or the one named by FLAT_TOP_DB), without parasitics at
+# the top
+FLAT_TOP_DB         ?= $(BUILD)/iller_gpd/3_place.odb
+ifeq ($(FLAT_TOP),placed)
+ILLER_GPD_NETLIST   := $(FLAT_OUT)/iller_gpd_placed.v
+ILLER_GPD_SPEF      := none
+endif
+
+# Each session finds a level's netlist and parasitics in the flow's and
+# signoff's folders. LEVEL_NETLIST and LEVEL_SPEF override the choice.
+FLAT_INPUTS = ILLER_LANE_BUILD=$(BUILD)/iller_lane ILLER_LANE_SIGNOFF=$(ILLER_LANE_SIGNOFF) \
+  ILLER_GPD_BUILD=$(BUILD)/iller_gpd ILLER_GPD_SIGNOFF=$(ILLER_GPD_SIGNOFF) \
+  ILLER_LANE_NETLIST='$(ILLER_LANE_NETLIST)' ILLER_LANE_SPEF='$(ILLER_LANE_SPEF)' \
+  ILLER_GPD_NETLIST='$(ILLER_GPD_NETLIST)' ILLER_GPD_SPEF='$(ILLER_GPD_SPEF)'
+
+# One session: level, mode, corner, script, report, log, and inputs that
+# override the level's own
+define flat_session
+env FLAT_LEVEL=$(1) FLAT_MODE=$(2) FLAT_CORNER=$(3) RESULT=$(5) $(FLAT_INPUTS) $(7) \
+  $(FLAT_STA) $(4) > $(6) 2>&1
+endef
+
+.PHONY: flat-timing flat-clocks flat-top-netlist flat-timing-selftest flat-clocks-selftest
+
+# ===========================================================================
+# Top netlist before routing
+# ===========================================================================
+
+flat-top-netlist:
+ifeq ($(FLAT_TOP),placed)
+	@test -f $(FLAT_TOP_DB) || { echo "flat: $(FLAT_TOP_DB) is missing"; exit 1; }
+	@mkdir -p $(FLAT_OUT)/logs
+	@echo "openroad: top netlist from $(notdir $(FLAT_TOP_DB))"
+	@INPUT=$(FLAT_TOP_DB) RESULT=$(FLAT_OUT)/iller_gpd_placed.v \
+	  $(OPENROAD) -threads $(FLAT_THREADS) -no_init -no_splash -exit checks/flat_timing/placed_netlist.tcl \
+	  > $(FLAT_OUT)/logs/placed_netlist.log 2>&1 || { tail -20 $(FLAT_OUT)/logs/placed_netlist.log; exit 1; }
+endif
+
+# ===========================================================================
+# Setup at the slow corner and hold at the fast one, every mode
+# ===========================================================================
+
+flat-timing: flat-top-netlist
+	@mkdir -p $(FLAT_OUT)/logs
+	@status=0; \
+	for level in $(FLAT_LEVELS); do for mode in func shift; do for corner in slow fast; do \
+	  name=$$level.$$mode.$$corner; \
+	  rm -f $(FLAT_OUT)/$$name.timing.txt; \
+	  $(call flat_session,$$level,$$mode,$$corner,checks/flat_timing/flat_timing.tcl,$(FLAT_OUT)/$$name.timing.txt,$(FLAT_OUT)/logs/$$name.timing.log) \
+	    || status=1; \
+	  grep -h '^PASS\|^FAIL' $(FLAT_OUT)/$$name.timing.txt 2>/dev/null \
+	    || { echo "FAIL $$name: no report"; tail -5 $(FLAT_OUT)/logs/$$name.timing.log; status=1; }; \
+	done; done; done; \
+	exit $$status
+
+# ===========================================================================
+# Clock insertion and skew, functional mode
+# ===========================================================================
+
+flat-clocks: flat-top-netlist
+	@mkdir -p $(FLAT_OUT)/logs
+	@status=0; \
+	for level in $(FLAT_LEVELS); do for corner in slow fast; do \
+	  name=$$level.$$corner; \
+	  rm -f $(FLAT_OUT)/$$name.clocks.txt; \
+	  $(call flat_session,$$level,func,$$corner,checks/flat_timing/flat_clocks.tcl,$(FLAT_OUT)/$$name.clocks.txt,$(FLAT_OUT)/logs/$$name.clocks.log) \
+	    || status=1; \
+	  if [ -f $(FLAT_OUT)/$$name.clocks.txt ]; then sed -n '/^clock /,$$p' $(FLAT_OUT)/$$name.clocks.txt; \
+	  else echo "FAIL $$name: no clock figures"; tail -5 $(FLAT_OUT)/logs/$$name.clocks.log; status=1; fi; \
+	done; done; \
+	exit $$status
+
+# ===========================================================================
+# Each check seen failing on a bad input
+# ===========================================================================
+
+# The lane alone, from the flow's netlist, with one net of the slowest
+# setup path made long
+flat-timing-selftest:
+	@mkdir -p $(FLAT_OUT)/selftest
+	@tclsh tests/cases/flat_timing_long_wire.tcl $(BUILD)/iller_lane/6_final.spef \
+	  $(FLAT_OUT)/selftest/long_data_wire.spef 'u_deskew.occupied_reg[0]/QN' 30
+	@if $(call flat_session,iller_lane,func,slow,checks/flat_timing/flat_timing.tcl,$(FLAT_OUT)/selftest/long_data_wire.txt,$(FLAT_OUT)/selftest/long_data_wire.log,\
+	    ILLER_LANE_NETLIST=$(BUILD)/iller_lane/6_final.v ILLER_LANE_SPEF=$(FLAT_OUT)/selftest/long_data_wire.spef); then \
+	  echo "flat timing passed a bad input"; exit 1; fi
+	@grep -q '^FAIL iller_lane func slow setup' $(FLAT_OUT)/selftest/long_data_wire.txt \
+	  || { tail -20 $(FLAT_OUT)/selftest/long_data_wire.log; exit 1; }
+	@grep -h '^FAIL' $(FLAT_OUT)/selftest/long_data_wire.txt
+	@echo "flat timing fails the long data wire, as it must"
+
+# The lane alone, with the lane clock's net behind its clock gate made long
+flat-clocks-selftest:
+	@mkdir -p $(FLAT_OUT)/selftest
+	@tclsh tests/cases/flat_timing_long_wire.tcl $(BUILD)/iller_lane/6_final.spef \
+	  $(FLAT_OUT)/selftest/long_clock_wire.spef 'u_clock.u_lane_clock_gate.u_icg/GCLK' 100
+	@if $(call flat_session,iller_lane,func,slow,checks/flat_timing/flat_clocks.tcl,$(FLAT_OUT)/selftest/long_clock_wire.txt,$(FLAT_OUT)/selftest/long_clock_wire.log,\
+	    ILLER_LANE_NETLIST=$(BUILD)/iller_lane/6_final.v ILLER_LANE_SPEF=$(FLAT_OUT)/selftest/long_clock_wire.spef); then \
+	  echo "flat clocks passed a bad input"; exit 1; fi
+	@grep -q '^lane_rclk .* FAIL ' $(FLAT_OUT)/selftest/long_clock_wire.txt \
+	  || { tail -20 $(FLAT_OUT)/selftest/long_clock_wire.log; exit 1; }
+	@grep -h '^lane_rclk ' $(FLAT_OUT)/selftest/long_clock_wire.txt
+	@echo "flat clocks fail the long clock wire, as they must"
