@@ -249,6 +249,8 @@ iller_gpd_BLACKBOXES := iller_lane fakeram_256x64
 iller_gpd_PERIOD_PS  := 889
 iller_gpd_MODES      := func shift
 
+iller_gpd_THREADS    ?= 8
+
 TOP := $(BUILD)/iller_gpd
 TOP_VIEWS = $(wildcard $(TOP)/lane_abstract.lef $(TOP)/lane_abstract_*.lib $(LANE)/views/iller_lane.lef $(LANE)/views/iller_lane_*.lib)
 
@@ -269,14 +271,26 @@ top-lane-views:
 	done
 
 # The partition's views join the floorplan's inputs
-$(TOP)/2_floorplan.hash: $(TOP)/1_synth.v FORCE
-	$(call stage_hash,$(TOP)/1_synth.v $(TOP_VIEWS) $(wildcard flow/common/* flow/iller_gpd/* constraints/iller_gpd.*.sdc),$(THREADS),$(OPENROAD) -version)
+TOP_FLOORPLAN_SCRIPTS = flow/common/setup.tcl flow/common/platform.tcl flow/common/floorplan.tcl flow/common/scan_swap.tcl \
+                        flow/iller_gpd/setup.tcl flow/iller_gpd/floorplan.tcl $(wildcard constraints/iller_gpd.*.sdc)
 
-.PHONY: top-synth top-floorplan top-gpl top-place top-check
+$(TOP)/2_floorplan.hash: $(TOP)/1_synth.v FORCE
+	$(call stage_hash,$(TOP)/1_synth.v $(TOP_VIEWS) $(TOP_FLOORPLAN_SCRIPTS),$(iller_gpd_THREADS),$(OPENROAD) -version)
+
+# The partition's layout joins the GDS
+$(TOP)/6_final.gds.hash: $(TOP)/6_final.odb FORCE
+	$(call stage_hash,$< $(TOP)/6_final.def $(LANE)/6_final.gds $(call stage_scripts,flow/common/gds.tcl flow/common/stream_gds.py),,klayout -v)
+
+.PHONY: top top-synth top-floorplan top-gpl top-place top-cts top-route top-gds top-clocks top-check
+top:           top-gds top-clocks
 top-synth:     $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-gpl:       $(TOP)/3_1_gpl_checks.txt
 top-place:     $(TOP)/3_place.odb
+top-cts:       $(TOP)/4_cts.odb
+top-route:     $(TOP)/6_final.odb
+top-gds:       $(TOP)/6_final.gds
+top-clocks:    $(TOP)/6_clock_figures.txt
 
 # Floorplan and scan targets of both levels on their placed databases. It
 # builds nothing, and a missing database fails its level.

@@ -109,15 +109,31 @@ for {set chain 0} {$chain < 18} {incr chain} {
     set chain_start core_clk
     set chain_end   apb_clk
   }
-  set_input_delay  -clock $chain_start -max 100.0 [get_ports "scan_in\[$chain\]"]
-  set_input_delay  -clock $chain_start -min 0.0   [get_ports "scan_in\[$chain\]"]
-  set_output_delay -clock $chain_end   -max 100.0 [get_ports "scan_out\[$chain\]"]
-  set_output_delay -clock $chain_end   -min 0.0   [get_ports "scan_out\[$chain\]"]
+  set_input_delay  {*}[at_mean_arrival $chain_start] -max 100.0 [get_ports "scan_in\[$chain\]"]
+  set_input_delay  {*}[at_mean_arrival $chain_start] -min 0.0   [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}[at_mean_arrival $chain_end]   -max 100.0 [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}[at_mean_arrival $chain_end]   -min 0.0   [get_ports "scan_out\[$chain\]"]
 }
 
+# The tester reads the scan outputs in shift mode only. The hold buffers
+# that shift mode needs on the partitions' chain outputs do not fit in one
+# lane cycle, so here each output gets two cycles to settle and keeps its
+# hold check at the first edge.
+set_multicycle_path 2 -setup -to [get_ports scan_out*]
+# Scan outputs: hold stays at the launching edge
+set_multicycle_path 1 -hold  -to [get_ports scan_out*]
+
 # The scan clock reaches only deselected mux inputs in this mode
-set_input_delay -clock core_clk -max 100.0 [get_ports scan_clk]
-set_input_delay -clock core_clk -min 0.0   [get_ports scan_clk]
+set_input_delay {*}$core_outside -max 100.0 [get_ports scan_clk]
+set_input_delay {*}$core_outside -min 0.0   [get_ports scan_clk]
+
+# Each of the top's own chains passes from its core flip-flops to its APB
+# flip-flops through a lockup latch on the core clock. The latch feeds only
+# the scan input of the chain's first APB flip-flop, which this mode never
+# selects, so the path is bounded like the other core-to-APB crossings.
+set_max_delay 888.9 -ignore_clock_latency -from [get_cells {scan_lockup_16 scan_lockup_17}] -to [get_clocks apb_clk]
+# Lockup latches: shift data only, held by scan_en in this mode
+set_false_path -hold -from [get_cells {scan_lockup_16 scan_lockup_17}] -to [get_clocks apb_clk]
 
 # ===========================================================================
 # Resets

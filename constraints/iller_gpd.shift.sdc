@@ -9,8 +9,12 @@ source /opt/signoff/sdc.tcl
 # ===========================================================================
 
 # The core and APB muxes of the top and the lane mux of each partition
-# select scan_clk, so it is the one clock of this mode.
-create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+# select scan_clk, so it is the one clock of this mode. The partition's
+# timing view is written in the functional mode, where its lane flip-flops
+# hang on its lane_rclk pin, and cannot show its own mux. The lane_rclk
+# ports therefore carry scan_clk in its place, and flat timing of this mode
+# follows the real path through the partition's scan_clk pin.
+create_clock -name scan_clk -period 10000 [get_ports {scan_clk lane_rclk[*]}]
 
 set_clock_uncertainty -setup 300.0 [get_clocks scan_clk]
 set_clock_uncertainty -hold  8.0   [get_clocks scan_clk]
@@ -43,11 +47,11 @@ set_load 5.0 [all_outputs]
 # Ports
 # ===========================================================================
 
-# Every input but the scan clock, the functional clock ports included,
+# Every input but the clock sources, the functional clock ports included,
 # since they reach only deselected mux inputs in this mode
 set data_inputs {}
 foreach port [all_inputs] {
-  if {[get_full_name $port] ne "scan_clk"} {
+  if {![string match {scan_clk} [get_full_name $port]] && ![string match {lane_rclk*} [get_full_name $port]]} {
     lappend data_inputs $port
   }
 }

@@ -18,13 +18,23 @@ proc arrival {pin side} {
 }
 
 # Each clock is measured from its port to the clock pins of the flip-flops
-# that it reaches. The time at the port is taken at the pins that the port
-# drives, which leaves out the driving cell of the constraints. Insertion
-# is the latest arrival with the 5 % late derate, and skew is the spread of
-# the arrivals midway between early and late, so that the derates do not
-# count as skew.
+# that it reaches. Clock pins of macros and hardened blocks are left out,
+# since their own registers lie behind them. The time at the port is taken
+# at the pins that the port drives, which leaves out the driving cell of
+# the constraints. Insertion is the latest arrival with the 5 % late
+# derate, and skew is the spread of the arrivals midway between early and
+# late, so that the derates do not count as skew.
 # The timer fills in arrivals only once a report asks for them
 report_worst_slack -max -digits 1
+
+set block_masters {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[$master isBlock]} {
+      lappend block_masters [$master getName]
+    }
+  }
+}
 
 set lines {}
 set failed 0
@@ -49,13 +59,22 @@ foreach clock [all_clocks] {
   set late_max  ""
   set early_min ""
   set means {}
+  set block_pins 0
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] in $block_masters} {
+      incr block_pins
+      continue
+    }
     set early [expr {[arrival $pin min] - $source_early}]
     set late  [expr {[arrival $pin max] - $source_late}]
     set late_max  [expr {$late_max  eq "" ? $late  : max($late_max, $late)}]
     set early_min [expr {$early_min eq "" ? $early : min($early_min, $early)}]
     lappend means [expr {($early + $late) / 2.0}]
     incr count
+  }
+  if {!$count && $block_pins} {
+    lappend lines [format "%-10s %-8s %6d  reaches hardened blocks only" $name $corner 0]
+    continue
   }
   if {!$count} {
     error "clock $name reaches no flip-flop"

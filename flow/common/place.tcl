@@ -11,17 +11,17 @@ estimate_parasitics -placement
 # Repair
 # ---------------------------------------------------------------------------
 
-# Every mode holds scan_en by case analysis, so the resizer would leave its
-# net on a single driver. The case is lifted while the design is repaired,
-# so that the net gets a buffer tree, and then set back as the functional
-# constraints have it.
-set scan_enable [get_ports -quiet scan_en]
-if {[llength $scan_enable]} {
-  unset_case_analysis $scan_enable
+# Every mode holds scan_en and scan_mode by case analysis, so the resizer
+# would leave their nets on a single driver. The cases are lifted while the
+# design is repaired, so that the nets get buffer trees, and then set back
+# as the functional constraints have them.
+set scan_controls [get_ports -quiet {scan_en scan_mode}]
+foreach port $scan_controls {
+  unset_case_analysis $port
 }
 repair_design
-if {[llength $scan_enable]} {
-  set_case_analysis 0 $scan_enable
+foreach port $scan_controls {
+  set_case_analysis 0 $port
 }
 global_connect
 

@@ -13,14 +13,8 @@ set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
 
 set chain_report [file join $report_dir 3_2_scan_chains.txt]
-
 if {![dict size $scan_chains]} {
-  set handle [open $chain_report w]
-  puts $handle "No scan chains are defined for $design"
-  close $handle
   puts "Scan chains: none defined for $design"
-  write_stage $::env(RESULT)
-  return
 }
 
 # ---------------------------------------------------------------------------
@@ -71,7 +65,7 @@ proc net_sources {net depth} {
 set chain_ports {}
 dict for {chain domains} $scan_chains {
   foreach port $domains {
-    dict set chain_ports $port $chain
+    dict lappend chain_ports $port $chain
   }
 }
 
@@ -104,6 +98,32 @@ proc centre {inst} {
 proc pin_centre {bterm} {
   set box [[lindex [$bterm getBPins] 0] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# A domain that several chains take is cut into parts of equal length from
+# west to east, one part for each chain in the order given.
+dict for {port chains} $chain_ports {
+  if {[llength $chains] == 1} {
+    set segment_members([lindex $chains 0],$port) $members($port)
+    continue
+  }
+  set keyed {}
+  foreach inst $members($port) {
+    lappend keyed [list [lindex [centre $inst] 0] $inst]
+  }
+  set keyed [lsort -integer -index 0 $keyed]
+  set count [llength $keyed]
+  set parts [llength $chains]
+  set index 0
+  foreach chain $chains {
+    set first [expr {$count * $index / $parts}]
+    set last  [expr {$count * ($index + 1) / $parts - 1}]
+    set segment_members($chain,$port) {}
+    foreach entry [lrange $keyed $first $last] {
+      lappend segment_members($chain,$port) [lindex $entry 1]
+    }
+    incr index
+  }
 }
 
 # Bands across the domain's flip-flops, each walked in the opposite sense to
@@ -227,10 +247,10 @@ dict for {chain domains} $scan_chains {
   set upward [expr {$walk_y < ([$core yMin] + [$core yMax]) / 2}]
   set segment 0
   foreach port $domains {
-    if {![llength $members($port)]} {
+    if {![llength $segment_members($chain,$port)]} {
       error "chain $chain: no scan flip-flop is clocked from $port"
     }
-    set order [end_off_first_stage [serpentine $members($port) $upward $walk_x]]
+    set order [end_off_first_stage [serpentine $segment_members($chain,$port) $upward $walk_x]]
     set segment_lines($chain,$segment) [list $port [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]]
     foreach inst $order {
       lappend elements [list $inst SI QN]

@@ -3,6 +3,26 @@
 # ===========================================================================
 
 set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc driver_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "clock: [$inst getName] has no output"
+}
+
+proc driver_output_of_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "clock: net [$net getName] has no driver"
+}
 
 proc register_clock_pins {} {
   global block
@@ -19,37 +39,79 @@ proc register_clock_pins {} {
   return $pins
 }
 
-# Whether a net hangs below the root net through buffers and inverters only
+# Whether a net hangs below the root net through buffers and inverters
+# only. Each net's answer is kept, since the nets near the leaves share
+# their way up.
 proc below_root {net root} {
-  for {set depth 0} {$depth < 1000} {incr depth} {
-    if {$net eq $root} {
-      return 1
-    }
+  global below_root_cache
+  set key "[$net getName] [$root getName]"
+  if {[info exists below_root_cache($key)]} {
+    return $below_root_cache($key)
+  }
+  set result 0
+  if {$net eq $root} {
+    set result 1
+  } else {
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![regexp {^(BUF|INV|CKINV|HB)} [[$driver getMaster] getName]]} {
-      return 0
-    }
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal]} {
-        set net [$iterm getNet]
+    if {$driver ne "" && [regexp {^(BUF|INV|CKINV|HB)} [[$driver getMaster] getName]]} {
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          set result [below_root [$iterm getNet] $root]
+        }
       }
     }
   }
-  return 0
+  set below_root_cache($key) $result
+  return $result
+}
+
+# A clock buffer of the given master at a place (um), driven from one net
+# and driving a new one
+proc clock_buffer {name master_name input_net x y} {
+  global block db dbu
+  set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
+  set net  [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr {round($x * $dbu) - [[$inst getMaster] getWidth] / 2}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# ===========================================================================
+# Clock roots
+# ===========================================================================
+
+# Synthesis left each scan mux as a small RVT gate, which would set a slow
+# edge for its whole tree. It takes the larger LVT size of the same function.
+foreach port {core_clk apb_clk} {
+  set iterm  [lindex [[[$block findBTerm $port] getNet] getITerms] 0]
+  set inst   [$iterm getInst]
+  set name   [regsub {x[0-9p]+_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] x2_ASAP7_75t_L]
+  set master [$db findMaster $name]
+  if {$master eq "NULL"} {
+    error "clock: no cell $name for [$inst getName]"
+  }
+  $inst swapMaster $master
+  set root_inst($port) $inst
+  set root_net($port)  [[driver_output $inst] getNet]
+  puts "Clock root: [$inst getName] ($name) at the $port pin"
 }
 
 # ===========================================================================
 # SRAM clocks off the tree
 # ===========================================================================
 
-# The tree builder puts the SRAMs on the macro tree with the partitions,
-# where they are clocked well ahead of the registers that they exchange
-# data with. They are taken off now and joined to the register tree below.
+# The tree builder would put the SRAMs on one macro tree with the
+# partitions, where they are clocked well ahead of the registers that they
+# exchange data with. They are taken off now and joined to the register
+# tree below.
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
@@ -59,43 +121,264 @@ foreach inst [$block getInsts] {
 }
 
 # ===========================================================================
-# Trees
+# Core clock trunk to the partitions
+# ===========================================================================
+
+# The partitions' core_clk pins lie on one line at one pitch, so a binary
+# tree whose branches halve at each level gives every pin the same wire and
+# the same buffers: a trunk from the mux to the middle of the band, then
+# branches of two, one and a half partition pitches.
+set trunk_buffer [lindex $clock_buffers end]
+set lane_pins {}
+foreach iterm [$root_net(core_clk) getITerms] {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock] && [[$iterm getMTerm] getName] eq "core_clk" && [[$inst getMaster] getName] ne "fakeram_256x64"} {
+    set box [$iterm getBBox]
+    lappend lane_pins [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$box yMin] / double($dbu)}] $iterm]
+  }
+}
+set lane_pins [lsort -real -index 0 $lane_pins]
+if {[llength $lane_pins] != 8} {
+  error "clock: found [llength $lane_pins] partition core_clk pins, expected 8"
+}
+set pin_y [lindex $lane_pins 0 1]
+set root_box [$root_inst(core_clk) getBBox]
+set root_x [expr {([$root_box xMin] + [$root_box xMax]) / 2.0 / $dbu}]
+set root_y [expr {[$root_box yMin] / double($dbu)}]
+set tap_y  [expr {$pin_y - 3.0}]
+set middle_x [expr {([lindex $lane_pins 3 0] + [lindex $lane_pins 4 0]) / 2.0}]
+
+# Every partition pin leaves the mux's net, which keeps the registers
+foreach entry $lane_pins {
+  [lindex $entry 2] disconnect
+}
+
+set trunk_low  [clock_buffer core_trunk_0 $trunk_buffer $root_net(core_clk) $root_x [expr {($root_y + $tap_y) / 2.0}]]
+set trunk_high [clock_buffer core_trunk_1 $trunk_buffer [[driver_output $trunk_low] getNet] $middle_x $tap_y]
+
+set level_nets [list [[driver_output $trunk_high] getNet]]
+foreach {level size} {a 4 b 2} {
+  set next_nets {}
+  for {set group 0} {$group < 8 / $size} {incr group} {
+    set first [lindex $lane_pins [expr {$group * $size}] 0]
+    set last  [lindex $lane_pins [expr {($group + 1) * $size - 1}] 0]
+    set parent [lindex $level_nets [expr {$group / 2}]]
+    set branch [clock_buffer core_branch_${level}_$group $trunk_buffer $parent [expr {($first + $last) / 2.0}] $tap_y]
+    lappend next_nets [[driver_output $branch] getNet]
+  }
+  set level_nets $next_nets
+}
+set index 0
+foreach entry $lane_pins {
+  [lindex $entry 2] connect [lindex $level_nets [expr {$index / 2}]]
+  incr index
+}
+
+# ===========================================================================
+# Register trees
 # ===========================================================================
 
 # Clock wires are estimated on M5, which is much nearer the routed clock
 # nets than the platform's average.
 set_wire_rc -clock -layer M5
 
-# The partitions' clock pins carry their own insertion delay in their
-# Liberty, so the builder reaches them earlier than the top's registers.
+# The core registers hang on the mux net alone, and the trunk is left as
+# built. The APB tree takes its partition pins and registers together, since
+# its period leaves ample margin for their skew.
 clock_tree_synthesis \
-  -root_buf              BUFx12_ASAP7_75t_L \
-  -buf_list              {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable
+  -clk_nets [list [$root_net(core_clk) getName] [$root_net(apb_clk) getName]] \
+  -root_buf [lindex $clock_buffers end] \
+  -buf_list $clock_buffers \
+  -sink_clustering_enable \
+  -dont_use_dummy_load
 
 # ===========================================================================
 # SRAM clocks on the register tree
 # ===========================================================================
 
-# Each SRAM takes the leaf net of the nearest register of its own tree
-set register_pins [register_clock_pins]
+# Each SRAM gets a buffer of its own beside its pins, driven from the net
+# above the leaf of the nearest core register, so that it is clocked with
+# the registers around it. Registers are tried in order of distance, and the
+# first one below the mux is taken.
+set register_pins {}
+foreach pin [register_clock_pins] {
+  set box [$pin getBBox]
+  lappend register_pins [list [$box xMin] [$box yMin] $pin]
+}
+set sram_buffer [lindex $clock_buffers 1]
+set sram_taps {}
+set index 0
 foreach entry $sram_clocks {
-  lassign $entry sram_pin root_net
+  lassign $entry sram_pin sram_root
   set sram_box [$sram_pin getBBox]
+  set keyed {}
+  foreach candidate $register_pins {
+    lassign $candidate x y pin
+    lappend keyed [list [expr {abs($x - [$sram_box xMin]) + abs($y - [$sram_box yMin])}] $pin]
+  }
   set best ""
-  set best_distance ""
-  foreach pin $register_pins {
-    set box [$pin getBBox]
-    set distance [expr {abs([$box xMin] - [$sram_box xMin]) + abs([$box yMin] - [$sram_box yMin])}]
-    if {$best_distance ne "" && $distance >= $best_distance} continue
-    if {![below_root [$pin getNet] $root_net]} continue
-    set best $pin
-    set best_distance $distance
+  foreach candidate [lsort -integer -index 0 $keyed] {
+    set pin [lindex $candidate 1]
+    if {[below_root [$pin getNet] $sram_root]} {
+      set best $pin
+      break
+    }
   }
   if {$best eq ""} {
-    error "clock: no register below [$root_net getName] for [[$sram_pin getInst] getName]"
+    error "clock: no register below [$sram_root getName] for [[$sram_pin getInst] getName]"
   }
-  $sram_pin connect [$best getNet]
+  set leaf_driver ""
+  foreach iterm [[$best getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf_driver [$iterm getInst]
+    }
+  }
+
+  # The nets above the leaf, nearest first, up to the mux
+  set taps {}
+  set net [[$leaf_driver findITerm A] getNet]
+  while {1} {
+    lappend taps $net
+    if {$net eq $sram_root} break
+    set driver [[driver_output_of_net $net] getInst]
+    if {![regexp {^(BUF|INV|CKINV|HB)} [[$driver getMaster] getName]]} break
+    set net [[$driver findITerm A] getNet]
+  }
+  set buffer [clock_buffer sram_clock_$index $sram_buffer [lindex $taps 0] \
+    [expr {[$sram_box xMin] / double($dbu)}] [expr {[$sram_box yMin] / double($dbu)}]]
+  $sram_pin connect [[driver_output $buffer] getNet]
+  lappend sram_taps [list $buffer $sram_pin $taps]
+  puts "Clock: [[$sram_pin getInst] getName] on [[lindex $taps 0] getName] beside [[$best getInst] getName]"
+  incr index
 }
 
 repair_clock_nets
+
+# ===========================================================================
+# Partitions against the top's registers
+# ===========================================================================
+
+# The partitions' flip-flops see core_clk at their pin plus their own
+# insertion, which their slow Liberty view gives. The middle of that range
+# is brought to the middle of the top registers' arrivals by buffers on
+# the trunk or ahead of the register tree, one at a time, at the slow
+# corner.
+set lane_library ""
+foreach library $extra_libs(slow) {
+  if {[string match *iller_lane* [file tail $library]]} {
+    set lane_library $library
+  }
+}
+set handle [open $lane_library]
+set text [read $handle]
+close $handle
+set start [string first {pin("core_clk")} $text]
+set pin_text [string range $text $start [string first {pin(} $text [expr {$start + 10}]]]
+set insertion {}
+foreach kind {min max} {
+  if {![regexp "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\) \\u007b\\s*values\\(\"(\[0-9.\]+)\"\\)" $pin_text -> value]} {
+    error "clock: no ${kind}_clock_tree_path for core_clk in [file tail $lane_library]"
+  }
+  lappend insertion $value
+}
+set lane_insertion [expr {([lindex $insertion 0] + [lindex $insertion 1]) / 2.0}]
+puts [format "Clock: partition core_clk insertion %.1f to %.1f ps at the slow corner" {*}$insertion]
+
+set_propagated_clock [all_clocks]
+
+proc late_arrival {pin} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL"} {
+    error "clock: no arrival at [get_full_name $pin]"
+  }
+  return [sta::time_sta_ui [$path arrival]]
+}
+
+# Middle of the top registers' range less the middle of the partitions'
+proc partition_lead {} {
+  global lane_insertion
+  estimate_parasitics -placement
+
+  # The timer fills in every arrival only once a report asks for them
+  tee -variable ::worst_slack -quiet {report_worst_slack -max}
+  set registers {}
+  foreach pin [all_registers -clock [get_clocks core_clk] -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ni {fakeram_256x64 iller_lane}} {
+      lappend registers [late_arrival $pin]
+    }
+  }
+  set ::register_middle [expr {([tcl::mathfunc::min {*}$registers] + [tcl::mathfunc::max {*}$registers]) / 2.0}]
+  set partitions {}
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == iller_lane" *] -filter "name == core_clk"] {
+    lappend partitions [expr {[late_arrival $pin] + $lane_insertion}]
+  }
+  set register_middle  [expr {([tcl::mathfunc::min {*}$registers] + [tcl::mathfunc::max {*}$registers]) / 2.0}]
+  set partition_middle [expr {([tcl::mathfunc::min {*}$partitions] + [tcl::mathfunc::max {*}$partitions]) / 2.0}]
+  puts [format "Clock: top registers %.1f to %.1f ps, partitions %.1f to %.1f ps" \
+    [tcl::mathfunc::min {*}$registers] [tcl::mathfunc::max {*}$registers] \
+    [tcl::mathfunc::min {*}$partitions] [tcl::mathfunc::max {*}$partitions]]
+  return [expr {$register_middle - $partition_middle}]
+}
+
+# The register tree's root is the load of the mux that the trunk does not
+# hang below
+set trunk_input [[$trunk_low findITerm A] getNet]
+set register_roots {}
+foreach iterm [$root_net(core_clk) getITerms] {
+  set inst [$iterm getInst]
+  if {![$iterm isInputSignal] || $inst eq $trunk_low} continue
+  if {![below_root $trunk_input [[driver_output $inst] getNet]]} {
+    lappend register_roots $inst
+  }
+}
+if {[llength $register_roots] != 1} {
+  error "clock: the core mux drives [llength $register_roots] register trees, expected one"
+}
+set register_root [lindex $register_roots 0]
+set lead [partition_lead]
+set step 20.0
+for {set added 0} {abs($lead) > $step / 2.0 && $added < 12} {incr added} {
+  if {$lead > 0} {
+    set later $trunk_high
+  } else {
+    set later $register_root
+  }
+  set input [$later findITerm A]
+  set box [$later getBBox]
+  set delay [clock_buffer core_balance_$added [lindex $clock_buffers 0] [$input getNet] \
+    [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+  $input disconnect
+  $input connect [[driver_output $delay] getNet]
+  set previous $lead
+  set lead [partition_lead]
+  set step [expr {max(5.0, abs($previous - $lead))}]
+  puts [format "Clock: buffer core_balance_%d ahead of %s, partitions lead by %.1f ps" $added [$later getName] $lead]
+}
+
+# ===========================================================================
+# SRAMs against the top's registers
+# ===========================================================================
+
+# An SRAM is clocked a little ahead of the registers around it, which
+# gives its inputs' 50 ps of hold a start and its read data more time. One
+# that arrives later than that moves its buffer one net up the tree, a
+# round at a time.
+set sram_lead 20.0
+for {set round 0} {$round < 6} {incr round} {
+  partition_lead
+  set target [expr {$::register_middle - $sram_lead}]
+  set moved 0
+  foreach entry $sram_taps {
+    lassign $entry buffer sram_pin taps
+    set arrival [late_arrival [get_pins -of_objects [get_nets [[$sram_pin getNet] getName]] -filter "direction == input"]]
+    set level [lsearch -exact $taps [[$buffer findITerm A] getNet]]
+    if {$arrival > $target + 10.0 && $level < [llength $taps] - 1} {
+      set input [$buffer findITerm A]
+      $input disconnect
+      $input connect [lindex $taps [expr {$level + 1}]]
+      incr moved
+    }
+  }
+  puts [format "Clock: SRAM round %d, target %.1f ps, %d buffers moved up" $round $target $moved]
+  if {!$moved} break
+}

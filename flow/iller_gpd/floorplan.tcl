@@ -167,13 +167,42 @@ tapcell \
   -halo_width_x   $macro_halo \
   -halo_width_y   $macro_halo
 
-# Logic in a channel between partitions would sit far from its pins, so
-# the channels take only buffers that repair or legalization put there.
+# The channels between partitions carry wires only. Their rows go, with
+# their taps, because a row there lies between two partition grids and
+# reaches no strap whenever the snapped pitch leaves the channel narrower
+# than the strap pitch (PDN-0179).
+set channel_rows {}
 for {set index 0} {$index < 7} {incr index} {
-  set channel_lx [expr {$lane_lx + $index * $lane_pitch + $lane_width}]
-  set channel_ux [expr {$channel_lx + $lane_pitch - $lane_width}]
-  create_blockage -region [list $channel_lx $lane_ly $channel_ux $core_uy] -soft
+  set channel_lx [database_units [expr {$lane_lx + $index * $lane_pitch + $lane_width}]]
+  set channel_ux [database_units [expr {$lane_lx + ($index + 1) * $lane_pitch}]]
+  set channel_ly [database_units [expr {$lane_ly - $macro_halo - 0.01}]]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= $channel_lx && [$box xMax] <= $channel_ux && [$box yMin] >= $channel_ly} {
+      dict lappend channel_rows [$box yMin] [list [$box xMin] [$box xMax] $row]
+    }
+  }
 }
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $tap_cell} continue
+  set cell [$inst getBBox]
+  if {![dict exists $channel_rows [$cell yMin]]} continue
+  foreach entry [dict get $channel_rows [$cell yMin]] {
+    lassign $entry row_lx row_ux
+    if {[$cell xMin] >= $row_lx && [$cell xMax] <= $row_ux} {
+      odb::dbInst_destroy $inst
+      break
+    }
+  }
+}
+set removed 0
+dict for {y entries} $channel_rows {
+  foreach entry $entries {
+    odb::dbRow_destroy [lindex $entry 2]
+    incr removed
+  }
+}
+puts "floorplan: $removed rows removed from the partition channels"
 
 # ===========================================================================
 # Cross-die fabric on M7
@@ -197,7 +226,11 @@ for {set track 0} {$fabric_first + $track * $fabric_pitch < $die_width} {incr tr
 
 # Each lane port sits on the die edge straight above the partition pin that
 # it drives, on the same track.
-set pin_depth    [expr {2 * [microns [[$tech findLayer $pin_layer_vertical] getWidth]]}]
+# A pin is deep enough to meet the layer's minimum area, as place_pins makes
+# them, on a 4 nm step
+set pin_layer    [$tech findLayer $pin_layer_vertical]
+set pin_depth    [expr {max(2 * [microns [$pin_layer getWidth]], \
+  ceil([$pin_layer getArea] / [microns [$pin_layer getWidth]] / 0.004 - 1e-6) * 0.004)}]
 foreach inst $lanes {
   set lane_uy [microns [[$inst getBBox] yMax]]
   foreach iterm [$inst getITerms] {
@@ -218,13 +251,17 @@ foreach inst $lanes {
   }
 }
 
-# core_clk at the middle of the south edge, on the track nearest the centre
-set clock_track  [expr {[microns [[$tech findLayer $pin_layer_vertical] getOffsetX]] + \
-  round(($core_middle - [microns [[$tech findLayer $pin_layer_vertical] getOffsetX]]) / \
-  [microns [[$tech findLayer $pin_layer_vertical] getPitchX]]) * [microns [[$tech findLayer $pin_layer_vertical] getPitchX]]}]
+# core_clk at the middle of the south edge, on the routing track nearest the
+# centre. The track grid, not the layer's offset, gives the track positions.
+set clock_track  ""
+foreach track [[$block findTrackGrid $pin_layer] getGridX] {
+  if {$clock_track eq "" || abs([microns $track] - $core_middle) < abs($clock_track - $core_middle)} {
+    set clock_track [microns $track]
+  }
+}
 place_pin -pin_name core_clk -layer $pin_layer_vertical \
   -location [list $clock_track [expr {$pin_depth / 2.0}]] \
-  -pin_size [list [microns [[$tech findLayer $pin_layer_vertical] getWidth]] $pin_depth]
+  -pin_size [list [microns [$pin_layer getWidth]] $pin_depth]
 
 set south_lx     [expr {$core_middle - $south_pin_window / 2.0}]
 set south_ux     [expr {$core_middle + $south_pin_window / 2.0}]
@@ -286,9 +323,29 @@ proc place_beside_pin {inst x y} {
 }
 
 foreach {port side} {core_clk south apb_clk west} {
-  set loads [[[$block findBTerm $port] getNet] getITerms]
+  set loads   {}
+  set latches {}
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    if {[string match scan_lockup_* [[$iterm getInst] getName]]} {
+      lappend latches $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
   if {[llength $loads] != 1} {
     error "floorplan: $port drives [llength $loads] pins, expected its scan mux alone"
+  }
+
+  # Until the chains are stitched, each lockup latch takes the clock after
+  # the mux, so that it is clocked in both modes
+  foreach output [[[lindex $loads 0] getInst] getITerms] {
+    if {[$output isOutputSignal]} {
+      set root_net [$output getNet]
+    }
+  }
+  foreach iterm $latches {
+    $iterm disconnect
+    $iterm connect $root_net
   }
   set pin_box [[$block findBTerm $port] getBBox]
   set pin_x   [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]

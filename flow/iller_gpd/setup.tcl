@@ -57,6 +57,40 @@ set tap_distance         25
 set place_density        0.70
 
 # ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+# Chains 0 to 15 are the partitions' own and pass through the top in the
+# RTL. The top's flip-flops make chains 16 and 17, each taking its share of
+# the core flip-flops, then a lockup latch, then its share of the APB ones,
+# because in shift mode the core flip-flops see scan_clk after the core tree.
+set scan_chains {
+  16 {core_clk apb_clk}
+  17 {core_clk apb_clk}
+}
+
+# ---------------------------------------------------------------------------
+# Clock tree and repair
+# ---------------------------------------------------------------------------
+
+# Hold keeps a margin for the partitions' views, which flat timing reads
+# against slightly different clock arrivals
+set setup_margin         5.0
+set hold_margin          5.0
+
+# Shift mode gets a hold repair of its own at the fast corner, since the
+# core flip-flops see scan_clk after the core tree and the APB ones before
+set hold_mode            shift
+
+# Insertion from the port and skew (ps) of the top's own flip-flops
+set clock_limits {
+  core_clk {600.0 100.0}
+}
+
+# The PHY holds lane_rxd for 40 ps only
+set hold_inputs          lane_rxd*
+
+# ---------------------------------------------------------------------------
 # Views
 # ---------------------------------------------------------------------------
 
@@ -71,6 +105,11 @@ if {![file exists $lane_lef]} {
   set lane_lib_name  [file join $build_dir lane_abstract_%s.lib]
 }
 lappend extra_lefs   [file join $lef_dir fakeram_256x64.lef] $lane_lef
+
+# The partition's layout comes from its own run. The kit's SRAM has none,
+# and stays an empty cell of the GDS.
+lappend extra_gds    [file join $project_dir build iller_lane 6_final.gds]
+set empty_gds_cells  {fakeram_256x64}
 
 foreach {corner suffix} {slow ss fast ff typical tt} {
   lappend extra_libs($corner) [file join $lib_dir fakeram_256x64.lib]
