@@ -298,10 +298,15 @@ def expected(segment, links, locals_, sent):
 # flits. The copy overruns the batch credit of peer 2, so it must be
 # refused unless entry B is already free. The batch is sent again with
 # its credit later, and the replay is the same either way.
+#
+# The blocks of the latest lane arrive 2 or 3 words apart as the gearbox
+# phase falls, and the start state moves that phase, so every filler count
+# from 0 to 6 is tried in four rounds. One filler gives the cycle before
+# the advance on most phases and three fillers the cycle after it.
 
 EDGE_SOURCE   = 2
 EDGE_SPACING  = 36
-EDGE_FILLERS  = [2, 1, 2, 4, 2, 3, 2]
+EDGE_FILLERS  = list(range(7)) * 4
 EDGE_PAUSE    = 150
 EDGE_RESEND   = 80
 
@@ -312,7 +317,7 @@ def window_edge_case(die=0):
     for trial in range(len(EDGE_FILLERS)):
         first = 2 + EDGE_SPACING * trial
         sizes[first - 1] = 200
-        sizes[first] = 100 + 7 * trial
+        sizes[first] = 100 + 5 * trial
     segment = Segment(die, sizes)
     batches = segment.batches
     sent = [0] * 4

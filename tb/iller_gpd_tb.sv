@@ -9,12 +9,12 @@ module iller_gpd_tb;
   // ===========================================================================
   // Constants
   // ===========================================================================
-  localparam int RECORDS        = 2048;
+  localparam int RECORDS        = 4096;
   localparam int RING           = 512;
   localparam int MARKER_PERIOD  = 128;
   localparam int NEVER          = 32'h7FFF_FFFF;
   localparam int TRAILERS       = 256;
-  localparam int SEQUENCES      = 256;
+  localparam int SEQUENCES      = 1024;
 
   // Three quarters of DESKEW_DEPTH, so it must follow the depth of the RTL
   localparam int TOLERATED_SKEW = 36;
@@ -400,10 +400,19 @@ module iller_gpd_tb;
       endcase
     end
 
-    // Time at which each block's last word reaches the pins
+    // Time at which each block's last word reaches the pins. The event
+    // control can wake again with the slot unchanged, so each slot is
+    // stamped only when it first arrives.
+    int stamped_slot;
+
+    initial begin
+      stamped_slot = -1;
+    end
+
     always @(delivered_slot[lane]) begin
-      if (delivered_slot[lane] >= 0) begin
+      if (delivered_slot[lane] >= 0 && delivered_slot[lane] != stamped_slot) begin
         slot_arrival[lane][delivered_slot[lane] % RING] = $realtime;
+        stamped_slot = delivered_slot[lane];
       end
     end
 
@@ -456,7 +465,7 @@ module iller_gpd_tb;
   int           link_pause_left;
   int           link_paused_unit;
   int           link_segment_end;
-  int           unit_pointer [4][128];
+  int           unit_pointer [4][RECORDS];
   int           unit_count [4];
   int           unit_next [4];
   int           batch_credit [4];
@@ -972,7 +981,7 @@ module iller_gpd_tb;
   // ===========================================================================
   // Credit monitor
   // ===========================================================================
-  int credit_record [4][64];
+  int credit_record [4][SEQUENCES];
   int credit_count [4];
   int credit_next [4];
   int returned_batches [4];
@@ -2373,6 +2382,7 @@ module iller_gpd_tb;
     int          trailer_cycle_here;
     int          advance_cycle;
     int          earliest;
+    int          trials;
     int          edge_trials;
     int          late_trials;
     string       miss;
@@ -2380,10 +2390,20 @@ module iller_gpd_tb;
     configure(32'hF);
     poll_status(0, 1'b1, 10000.0, "link never aligned");
     begin_segment();
+
+    // Trials in the case
+    trials = 0;
+    for (int pointer = 0; pointer < RECORDS && record_kind(link_records[pointer]) < RECORD_SEGMENT; pointer++) begin
+      if (record_kind(link_records[pointer]) == RECORD_UNIT && link_records[pointer][276] &&
+          link_records[pointer][279:277] == NOTICE_TRIAL) begin
+        trials++;
+      end
+    end
+
     edge_trials = 0;
     late_trials = 0;
     miss        = "";
-    for (int trial = 0; trial < 7; trial++) begin
+    for (int trial = 0; trial < trials; trial++) begin
 
       // Header errors before the copy
       wait_notice(2 * trial + 1, 20000.0);
