@@ -31,15 +31,16 @@ Power (TT)          8.25 mW        8.26 mW
 IR drop             0.343 %        0.345 %
 ==================  =============  =============
 
-The flow's own clock figures on the routed database are given below.
+The flow's own clock figures on the routed database are given below, with
+the latest arrival at a register as the insertion delay.
 
 ==========  ======  ==============  =========  ==================
 Clock       Corner  Insertion (ps)  Skew (ps)  Limit
 ==========  ======  ==============  =========  ==================
-lane_rclk   SS      225.3           14.9       350 and 80, met
-lane_rclk   FF      132.6           11.0       350 and 80, met
-core_clk    SS      129.7           14.0       balanced at the top
-apb_clk     SS      68.0            4.0        none
+lane_rclk   SS      250.0           14.9       350 and 80, met
+lane_rclk   FF      147.2           11.0       350 and 80, met
+core_clk    SS      144.8           14.0       balanced at the top
+apb_clk     SS      76.6            4.0        none
 ==========  ======  ==============  =========  ==================
 
 The scan chains hold 1,110 lane-clock flip-flops (chain 0) and 1,930 core
