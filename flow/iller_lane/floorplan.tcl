@@ -7,6 +7,38 @@ set tech  [[ord::get_db] getTech]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ---------------------------------------------------------------------------
+# Constant outputs
+# ---------------------------------------------------------------------------
+
+# Synthesis holds every constant output on one tie net, so seen from the top
+# those ports are shorted together. Each port gets a tie cell of its own.
+set shared_ties {}
+foreach net [$block getNets] {
+  if {[llength [$net getBTerms]] < 2} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      lappend shared_ties [list $net $iterm]
+    }
+  }
+}
+
+set tie_count 0
+foreach entry $shared_ties {
+  lassign $entry net tie
+  set master [[$tie getInst] getMaster]
+  set output [[$tie getMTerm] getName]
+  foreach port [lrange [$net getBTerms] 1 end] {
+    set port_net [odb::dbNet_create $block "constant_$tie_count"]
+    $port disconnect
+    $port connect $port_net
+    set port_tie [odb::dbInst_create $block $master "constant_tie_$tie_count"]
+    [$port_tie findITerm $output] connect $port_net
+    incr tie_count
+  }
+}
+puts "Constant outputs: $tie_count tie cells added"
+
+# ---------------------------------------------------------------------------
 # Outline
 # ---------------------------------------------------------------------------
 
