@@ -147,13 +147,66 @@ lappend session_notes "drivers without parasitics: $unannotated, partly annotate
 # Recovery and removal at the reset synchronizers count with setup and hold
 sta::set_recovery_removal_checks_enabled 1
 
+# A port delay referenced to a partition pin names a hierarchical pin once
+# the partition is linked flat, and sta crashes on the first timing update
+# when a reference pin has no timing node. Each such reference is moved to
+# the one cell input behind the pin, which sees the same clock later by the
+# partition's own port wire only, so a hold check against it is no easier.
+proc leaf_reference {arguments} {
+  set index [lsearch -exact $arguments -reference_pin]
+  if {$index < 0} {
+    return $arguments
+  }
+  set pin [sta::get_port_pin_error reference_pin [lindex $arguments [expr {$index + 1}]]]
+  if {[$pin is_leaf] || [$pin is_top_level_port]} {
+    return $arguments
+  }
+  set inside [get_full_name [$pin instance]]/
+  set loads {}
+  set connected [[$pin net] connected_pin_iterator]
+  while {[$connected has_next]} {
+    set other [$connected next]
+    if {[$other is_leaf] && [string match $inside* [get_full_name $other]]
+        && [get_property $other direction] eq "input"} {
+      lappend loads $other
+    }
+  }
+  $connected finish
+  if {[llength $loads] != 1} {
+    error "reference pin [get_full_name $pin] feeds [llength $loads] cell inputs, not one"
+  }
+  lappend ::reference_moves "[get_full_name $pin] -> [get_full_name [lindex $loads 0]]"
+  return [lreplace $arguments [expr {$index + 1}] [expr {$index + 1}] [lindex $loads 0]]
+}
+
+set reference_moves {}
+foreach command {set_input_delay set_output_delay} {
+  rename ::$command {}
+  proc ::$command {args} "::sta::$command {*}\[leaf_reference \$args\]"
+}
+
 # Port delays count from the clocks' mean arrival, which needs the tree
 set ::clock_tree_built 1
 set mode_sdc [file join $project_dir constraints $level.$mode.sdc]
 sta::redirect_string_begin
-read_sdc $mode_sdc
+set sdc_failed [catch {read_sdc $mode_sdc} sdc_error]
 set sdc_messages [sta::redirect_string_end]
 puts -nonewline $sdc_messages
+
+# Port delay commands restored
+foreach command {set_input_delay set_output_delay} {
+  rename ::$command {}
+  namespace eval :: [list namespace import ::sta::$command]
+}
+if {$sdc_failed} {
+  error $sdc_error
+}
+if {[llength $reference_moves]} {
+  lappend session_notes "port delay references moved to the cell input behind a partition pin: [llength $reference_moves]"
+  foreach move $reference_moves {
+    lappend session_notes "  $move"
+  }
+}
 set sdc_warnings [regexp -all -line {^Warning} $sdc_messages]
 lappend session_notes "constraints: [file tail $mode_sdc], $sdc_warnings warnings on reading"
 
