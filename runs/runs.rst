@@ -20,7 +20,7 @@ top-place-1        top       placement    -203.9     -300.5    +12.8      n/a   
 top-place-2        top       placement    +3.2       0         +5.5       n/a       n/a          47,108 um2
 lane-route-1       lane      GDS          +31.1      0         +9.4       0         0            2,266 um2
 lane-route-2       lane      GDS          +49.7      0         +8.8       0         0            2,264 um2
-top-route-1        top       GDS          -28.9      -0.525    -114.6     0         0            47,189 um2
+top-route-1        top       GDS          -28.9      -0.525    -6.6       0         0            47,189 um2
 lane-route-3       lane      GDS          +41.3      0         +6.3       0         0            2,268 um2
 =================  ========  ===========  =========  ========  =========  ========  ===========  ===========
 
