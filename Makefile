@@ -292,6 +292,17 @@ top-route:     $(TOP)/6_final.odb
 top-gds:       $(TOP)/6_final.gds
 top-clocks:    $(TOP)/6_clock_figures.txt
 
+# Timing repair on the routed database, routed again and filled. Sign-off
+# extracts it afresh, so the stage writes no parasitics of its own.
+$(TOP)/7_eco.hash: $(BUILD)/%/7_eco.hash: $(BUILD)/%/6_final.odb FORCE
+	$(call stage_hash,$< $(@D)/6_final.spef $(call stage_scripts,flow/$*/eco.tcl flow/common/report_timing.tcl),$(LEVEL_THREADS),$(OPENROAD) -version)
+
+$(TOP)/7_eco.odb: $(BUILD)/%/7_eco.odb: $(BUILD)/%/7_eco.hash
+	$(call run_logged,openroad,INPUT=$(@D)/6_final.odb RESULT=$@ $(OPENROAD_RUN) flow/$*/eco.tcl)
+
+.PHONY: top-eco
+top-eco: $(TOP)/7_eco.odb
+
 # Floorplan and scan targets of both levels on their placed databases. It
 # builds nothing, and a missing database fails its level.
 top-check:

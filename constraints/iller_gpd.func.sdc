@@ -115,14 +115,6 @@ for {set chain 0} {$chain < 18} {incr chain} {
   set_output_delay {*}[at_mean_arrival $chain_end]   -min 0.0   [get_ports "scan_out\[$chain\]"]
 }
 
-# The tester reads the scan outputs in shift mode only. The hold buffers
-# that shift mode needs on the partitions' chain outputs do not fit in one
-# lane cycle, so here each output gets two cycles to settle and keeps its
-# hold check at the first edge.
-set_multicycle_path 2 -setup -to [get_ports scan_out*]
-# Scan outputs: hold stays at the launching edge
-set_multicycle_path 1 -hold  -to [get_ports scan_out*]
-
 # The scan clock reaches only deselected mux inputs in this mode
 set_input_delay {*}$core_outside -max 100.0 [get_ports scan_clk]
 set_input_delay {*}$core_outside -min 0.0   [get_ports scan_clk]

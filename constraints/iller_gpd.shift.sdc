@@ -56,8 +56,60 @@ foreach port [all_inputs] {
   }
 }
 
+# The tester drives and samples every port at 4 ns of the 10 ns period
 set scan_outside [at_mean_arrival scan_clk]
 set_input_delay  {*}$scan_outside -max 4000 $data_inputs
 set_input_delay  {*}$scan_outside -min 0    $data_inputs
 set_output_delay {*}$scan_outside -max 4000 [all_outputs]
-set_output_delay {*}$scan_outside -min 0    [all_outputs]
+
+# A partition's chain leaves from its lane_rclk pin (chain 2n) or its
+# apb_clk pin (chain 2n+1), and the partition's own insertion is in its
+# view's arcs. Each scan_out of a partition keeps its hold check from the
+# launching pin rather than from the mean arrival of the top's tree, which
+# that pin is well ahead of, so the outputs need no hold buffers.
+set partition_outputs {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  set lane [expr {$chain / 2}]
+  if {$chain % 2 == 0} {
+    set launch_pin [get_pins u_lane$lane/lane_rclk]
+  } else {
+    set launch_pin [get_pins u_lane$lane/apb_clk]
+  }
+  set_output_delay -clock scan_clk -reference_pin $launch_pin -min 0 [get_ports "scan_out\[$chain\]"]
+  lappend partition_outputs "scan_out\[$chain\]"
+}
+set top_outputs {}
+foreach port [all_outputs] {
+  if {[get_full_name $port] ni $partition_outputs} {
+    lappend top_outputs $port
+  }
+}
+set_output_delay {*}$scan_outside -min 0 $top_outputs
+
+# ===========================================================================
+# Resets
+# ===========================================================================
+
+# core_rst_n and apb_rst_n are asynchronous in every mode. scan_mode holds
+# the outputs of their synchronizers inactive while shifting, so the ports
+# keep the tester's setup budget above and lose only their removal check.
+set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
+
+# ===========================================================================
+# Functional crossings between core and APB
+# ===========================================================================
+
+# One clock reaches every flip-flop here, the core ones through the core
+# tree well after the APB ones. The D inputs below take the handshakes
+# between the two clocks in the functional mode. While shifting every
+# flip-flop takes its scan input instead, so they have no hold check.
+# Setup is still checked against the scan clock.
+
+# CONTROL and MARK_LOST payloads, APB to core: data inputs unused while shifting
+set_false_path -hold -from [get_cells {u_apb.u_control.transfer_data_reg* u_apb.u_mark_lost.transfer_data_reg*}] -to [get_pins {u_apb.u_control.data_reg*/D u_apb.u_mark_lost.data_reg*/D}]
+
+# LATENCY snapshot and mark outcome, core to APB: data inputs unused while shifting
+set_false_path -hold -from [get_cells {u_apb.u_latency.held_reg* u_apb.mark_refused_core_reg}] -to [get_pins {u_apb.u_latency.value_out_reg*/D u_apb.mark_refused_reg/D}]
+
+# Request and acknowledgement levels into the synchronizers of the other clock: data inputs unused while shifting
+set_false_path -hold -from [get_cells {u_apb.u_control.request_level_reg u_apb.u_control.ack_level_reg u_apb.u_mark_lost.request_level_reg u_apb.u_mark_lost.ack_level_reg u_apb.u_latency.request_level_reg u_apb.u_latency.ack_level_reg u_apb.u_counter_reset.reset_request_reg u_apb.u_counter_reset.u_reset_request_sync.stage2_reg}] -to [get_pins -of_objects [get_cells {u_apb.u_control.u_*_sync.stage1_reg u_apb.u_mark_lost.u_*_sync.stage1_reg u_apb.u_latency.u_*_sync.stage1_reg u_apb.u_counter_reset.u_*_sync.stage1_reg}] -filter "name == D"]

@@ -125,9 +125,11 @@ reason = "the upper half of each partition's register read bus is constant 0, be
 # ---------------------------------------------------------------------------
 # Supply bumps
 # ---------------------------------------------------------------------------
-# The bumps of each rail stand 43.2 um apart along a row, every second M9
+# The bumps of each rail stand 43.2 um apart along a row, every fourth M9
 # strap pair, and 50 um apart between rows, with the two rails staggered.
-# Each bump's 16 um pad feeds three points on the M9 strap beneath it.
+# Over the SRAM row, which draws over half the top's power, each rail has a
+# bump at every second pair, 21.6 um apart. Each bump's 16 um pad feeds
+# three points on the M9 strap beneath it.
 [power.sources]
 VDD = [
   ["M9",  30.96,  32.56], ["M9",  30.96,  38.56], ["M9",  30.96,  44.56],
@@ -142,6 +144,16 @@ VDD = [
   ["M9", 419.76,  32.56], ["M9", 419.76,  38.56], ["M9", 419.76,  44.56],
   ["M9", 462.96,  32.56], ["M9", 462.96,  38.56], ["M9", 462.96,  44.56],
   ["M9", 506.16,  32.56], ["M9", 506.16,  38.56], ["M9", 506.16,  44.56],
+  ["M9",  52.56,  32.56], ["M9",  52.56,  38.56], ["M9",  52.56,  44.56],
+  ["M9",  95.76,  32.56], ["M9",  95.76,  38.56], ["M9",  95.76,  44.56],
+  ["M9", 138.96,  32.56], ["M9", 138.96,  38.56], ["M9", 138.96,  44.56],
+  ["M9", 182.16,  32.56], ["M9", 182.16,  38.56], ["M9", 182.16,  44.56],
+  ["M9", 225.36,  32.56], ["M9", 225.36,  38.56], ["M9", 225.36,  44.56],
+  ["M9", 268.56,  32.56], ["M9", 268.56,  38.56], ["M9", 268.56,  44.56],
+  ["M9", 311.76,  32.56], ["M9", 311.76,  38.56], ["M9", 311.76,  44.56],
+  ["M9", 354.96,  32.56], ["M9", 354.96,  38.56], ["M9", 354.96,  44.56],
+  ["M9", 398.16,  32.56], ["M9", 398.16,  38.56], ["M9", 398.16,  44.56],
+  ["M9", 441.36,  32.56], ["M9", 441.36,  38.56], ["M9", 441.36,  44.56],
   ["M9",  30.96,  82.56], ["M9",  30.96,  88.56], ["M9",  30.96,  94.56],
   ["M9",  74.16,  82.56], ["M9",  74.16,  88.56], ["M9",  74.16,  94.56],
   ["M9", 117.36,  82.56], ["M9", 117.36,  88.56], ["M9", 117.36,  94.56],
@@ -179,6 +191,16 @@ VSS = [
   ["M9", 394.96,   7.56], ["M9", 394.96,  13.56], ["M9", 394.96,  19.56],
   ["M9", 438.16,   7.56], ["M9", 438.16,  13.56], ["M9", 438.16,  19.56],
   ["M9", 481.36,   7.56], ["M9", 481.36,  13.56], ["M9", 481.36,  19.56],
+  ["M9",  70.96,   7.56], ["M9",  70.96,  13.56], ["M9",  70.96,  19.56],
+  ["M9", 114.16,   7.56], ["M9", 114.16,  13.56], ["M9", 114.16,  19.56],
+  ["M9", 157.36,   7.56], ["M9", 157.36,  13.56], ["M9", 157.36,  19.56],
+  ["M9", 200.56,   7.56], ["M9", 200.56,  13.56], ["M9", 200.56,  19.56],
+  ["M9", 243.76,   7.56], ["M9", 243.76,  13.56], ["M9", 243.76,  19.56],
+  ["M9", 286.96,   7.56], ["M9", 286.96,  13.56], ["M9", 286.96,  19.56],
+  ["M9", 330.16,   7.56], ["M9", 330.16,  13.56], ["M9", 330.16,  19.56],
+  ["M9", 373.36,   7.56], ["M9", 373.36,  13.56], ["M9", 373.36,  19.56],
+  ["M9", 416.56,   7.56], ["M9", 416.56,  13.56], ["M9", 416.56,  19.56],
+  ["M9", 459.76,   7.56], ["M9", 459.76,  13.56], ["M9", 459.76,  19.56],
   ["M9",  49.36,  57.56], ["M9",  49.36,  63.56], ["M9",  49.36,  69.56],
   ["M9",  92.56,  57.56], ["M9",  92.56,  63.56], ["M9",  92.56,  69.56],
   ["M9", 135.76,  57.56], ["M9", 135.76,  63.56], ["M9", 135.76,  69.56],

@@ -321,6 +321,34 @@ dict for {chain domains} $scan_chains {
   }
 }
 
+# Port buffers left without loads
+# Placement buffered each scan_in, whose buffer fed the first flip-flop
+# until stitching. The chain's own buffer has taken over, so the old one
+# drives nothing now and goes.
+dict for {chain domains} $scan_chains {
+  set input_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  foreach iterm [$input_net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst getName] eq "scan_in_buffer_$chain" || [[$inst getMaster] isSequential]} continue
+    set outputs {}
+    set loads 0
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend outputs $output
+        incr loads [expr {[llength [[$output getNet] getITerms]] + [llength [[$output getNet] getBTerms]] - 1}]
+      }
+    }
+    if {$loads} continue
+    foreach output $outputs {
+      set dangling [$output getNet]
+      $output disconnect
+      odb::dbNet_destroy $dangling
+    }
+    puts "Scan chain $chain: [$inst getName] on scan_in\[$chain\] drove nothing and is removed"
+    odb::dbInst_destroy $inst
+  }
+}
+
 global_connect
 
 # ---------------------------------------------------------------------------

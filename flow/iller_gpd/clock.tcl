@@ -193,6 +193,79 @@ clock_tree_synthesis \
   -dont_use_dummy_load
 
 # ===========================================================================
+# Leaves far from their branch
+# ===========================================================================
+
+# Sink clustering can hang a leaf on a branch tens of microns away, and the
+# wire then makes the leaf's registers late. In the first routed top, the
+# 26 port registers of the replay port sat on one leaf 67 um from its
+# branch, 88 ps behind the other registers. Such a leaf moves to the
+# nearest branch buffer of the same depth, with the same buffers above it.
+proc centre_of {inst} {
+  global dbu
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc tree_depth {net root} {
+  set depth 0
+  while {$net ne $root && $depth < 40} {
+    set net [[[driver_output_of_net $net] getInst] findITerm A]
+    if {$net eq "NULL"} {
+      return -1
+    }
+    set net [$net getNet]
+    incr depth
+  }
+  return $depth
+}
+
+set leaf_reach 40.0
+set leaves {}
+set branches {}
+foreach pin [register_clock_pins] {
+  set net [$pin getNet]
+  if {[info exists leaf_seen([$net getName])]} continue
+  set leaf_seen([$net getName]) 1
+  if {$net eq $root_net(core_clk) || ![below_root $net $root_net(core_clk)]} continue
+  set leaf [[driver_output_of_net $net] getInst]
+  set branch [[$leaf findITerm A] getNet]
+  if {$branch eq $root_net(core_clk)} continue
+  set depth [tree_depth $branch $root_net(core_clk)]
+  lappend leaves [list $leaf $branch $depth]
+  dict set branches [$branch getName] [list $branch $depth [centre_of [[driver_output_of_net $branch] getInst]]]
+}
+
+set moved_leaves 0
+foreach entry $leaves {
+  lassign $entry leaf branch depth
+  lassign [centre_of $leaf] leaf_x leaf_y
+  lassign [dict get $branches [$branch getName]] - - branch_place
+  set reach [expr {abs([lindex $branch_place 0] - $leaf_x) + abs([lindex $branch_place 1] - $leaf_y)}]
+  if {$reach <= $leaf_reach} continue
+  set nearest $branch
+  set nearest_reach $reach
+  dict for {name candidate} $branches {
+    lassign $candidate other other_depth other_place
+    if {$other_depth != $depth} continue
+    set distance [expr {abs([lindex $other_place 0] - $leaf_x) + abs([lindex $other_place 1] - $leaf_y)}]
+    if {$distance < $nearest_reach - 10.0} {
+      set nearest $other
+      set nearest_reach $distance
+    }
+  }
+  if {$nearest eq $branch} continue
+  set input [$leaf findITerm A]
+  $input disconnect
+  $input connect $nearest
+  incr moved_leaves
+  puts [format "Clock: leaf %s moves from %s (%.1f um) to %s (%.1f um)" \
+    [$leaf getName] [$branch getName] $reach [$nearest getName] $nearest_reach]
+}
+puts "Clock: $moved_leaves leaves moved nearer their branch"
+array unset below_root_cache
+
+# ===========================================================================
 # SRAM clocks on the register tree
 # ===========================================================================
 
@@ -318,6 +391,40 @@ proc partition_lead {} {
     [tcl::mathfunc::min {*}$registers] [tcl::mathfunc::max {*}$registers] \
     [tcl::mathfunc::min {*}$partitions] [tcl::mathfunc::max {*}$partitions]]
   return [expr {$register_middle - $partition_middle}]
+}
+
+# ===========================================================================
+# Late leaves
+# ===========================================================================
+
+# A leaf whose registers still arrive well after the middle of the top
+# registers, such as the replay port's registers at the south edge whose
+# branch buffer stands 67 um away, takes its clock one buffer further up
+# its branch, a round at a time.
+set leaf_late 25.0
+for {set round 0} {$round < 3} {incr round} {
+  partition_lead
+  set moved 0
+  foreach entry $leaves {
+    set leaf [lindex $entry 0]
+    set leaf_net [[driver_output $leaf] getNet]
+    set arrival 0.0
+    foreach pin [get_pins -of_objects [get_nets [$leaf_net getName]] -filter "direction == input"] {
+      set arrival [expr {max($arrival, [late_arrival $pin])}]
+    }
+    if {$arrival <= $::register_middle + $leaf_late} continue
+    set input  [$leaf findITerm A]
+    set parent [[driver_output_of_net [$input getNet]] getInst]
+    if {![regexp {^(BUF|HB)} [[$parent getMaster] getName]]} continue
+    set upper [[$parent findITerm A] getNet]
+    if {$upper eq $root_net(core_clk)} continue
+    $input disconnect
+    $input connect $upper
+    incr moved
+    puts [format "Clock: leaf %s at %.1f ps moves up to %s" [$leaf getName] $arrival [$upper getName]]
+  }
+  puts [format "Clock: late leaf round %d, middle %.1f ps, %d leaves moved up" $round $::register_middle $moved]
+  if {!$moved} break
 }
 
 # The register tree's root is the load of the mux that the trunk does not

@@ -366,11 +366,13 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# M7 straps sit in the middle of every other free stretch between fabric
-# stripes, so they take none of the fabric's tracks.
+# M7 straps sit in the middle of every free stretch between fabric
+# stripes, so they take none of the fabric's tracks. The SRAM row draws
+# about 9 W/mm2, and with a pair in every other stretch its static drop
+# built up in M6 to M7 and along M7 (3.4 % against 1.5).
 set strap_m7_width    0.544
 set strap_m7_spacing  1.6
-set strap_m7_pitch    [expr {2 * $fabric_period * $fabric_pitch}]
+set strap_m7_pitch    [expr {$fabric_period * $fabric_pitch}]
 set free_middle       [expr {$fabric_first + ($fabric_blocked + ($fabric_period - $fabric_blocked) / 2.0 - 0.5) * $fabric_pitch}]
 set strap_m7_offset   [expr {$free_middle - $strap_m7_spacing / 2.0 - $strap_m7_width - $core_lx}]
 
@@ -381,8 +383,11 @@ add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -off
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width $strap_m7_width -spacing $strap_m7_spacing \
   -pitch $strap_m7_pitch -offset $strap_m7_offset
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 21.6 -offset 4.0
+# M8 and M9 carry no signals, so their pairs stand twice as close as the
+# bumps. A bump's current then spreads over the SRAM row in half the M9
+# length, where most of the drop used to lie.
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 10.8 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

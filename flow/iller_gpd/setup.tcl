@@ -73,10 +73,13 @@ set scan_chains {
 # Clock tree and repair
 # ---------------------------------------------------------------------------
 
-# Hold keeps a margin for the partitions' views, which flat timing reads
-# against slightly different clock arrivals
-set setup_margin         5.0
-set hold_margin          5.0
+# Routing took 34 ps of setup slack and 11 ps of hold slack between the
+# global route's estimate and the extracted layout, where nothing repairs
+# any more. The repairs before routing keep those margins, with a little
+# over for the partitions' views, which flat timing reads against slightly
+# different clock arrivals.
+set setup_margin         35.0
+set hold_margin          15.0
 
 # Shift mode gets a hold repair of its own at the fast corner, since the
 # core flip-flops see scan_clk after the core tree and the APB ones before

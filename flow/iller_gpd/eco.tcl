@@ -1,0 +1,136 @@
+# ===========================================================================
+# eco.tcl  Timing repair on the routed top
+# ===========================================================================
+
+source [file join [file dirname [info script]] .. common setup.tcl]
+
+set ::clock_tree_built 1
+open_stage $::env(INPUT)
+set block [ord::get_db_block]
+
+# Extracted parasitics
+set stem [file rootname $::env(INPUT)]
+foreach corner {slow fast} {
+  read_spef -corner $corner $stem.spef
+}
+
+set stage 7_eco_unrepaired
+source [file join $flow_dir common report_timing.tcl]
+
+# ---------------------------------------------------------------------------
+# Layout before the repair
+# ---------------------------------------------------------------------------
+
+remove_fillers
+
+# Each cell's master and place, and each net's pins
+proc cell_state {inst} {
+  set box [$inst getBBox]
+  return [list [[$inst getMaster] getName] [$box xMin] [$box yMin]]
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+
+array set cells_before {}
+foreach inst [$block getInsts] {
+  set cells_before([$inst getName]) [cell_state $inst]
+}
+array set nets_before {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set nets_before([$net getName]) [net_pins $net]
+}
+
+# ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
+
+# The extracted layout leaves no estimate to allow for, so the margins are
+# those that sign-off's flat timing of the partitions needs
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5.0 -verbose
+repair_timing -hold -setup_margin 5.0 -hold_margin 5.0 -verbose
+global_connect
+
+# Only new and resized cells move. The others are locked while the
+# placement is legalized, and placed again after it.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists cells_before($name)] || [$inst getPlacementStatus] ne "PLACED"} continue
+  if {[lindex $cells_before($name) 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ---------------------------------------------------------------------------
+# Route again
+# ---------------------------------------------------------------------------
+
+# The router keeps a net's old wire unless it is destroyed, so every net
+# whose pins changed or whose cells moved loses its wire
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists cells_before($name)] && $cells_before($name) eq [cell_state $inst]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![info exists nets_before($name)] || $nets_before($name) ne [net_pins $net]} {
+    dict set changed $name $net
+  }
+}
+dict for {name net} $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: [dict size $changed] nets routed again"
+
+global_route -end_incremental -congestion_report_file [file join $report_dir 7_eco_congestion.rpt]
+
+set drc_report [file join $report_dir 7_eco_drc.rpt]
+detailed_route -output_drc $drc_report -verbose 1
+
+set violations 0
+if {[file exists $drc_report]} {
+  set handle [open $drc_report]
+  set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+}
+puts "ECO: detailed route, $violations violations"
+
+# ---------------------------------------------------------------------------
+# Fill and database
+# ---------------------------------------------------------------------------
+
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
+write_stage $::env(RESULT)
+
+if {$violations} {
+  error "the ECO's detailed route left $violations violations, see [file tail $drc_report]"
+}
