@@ -123,9 +123,13 @@ set_input_delay {*}$core_outside -min 0.0   [get_ports scan_clk]
 # flip-flops through a lockup latch on the core clock. The latch feeds only
 # the scan input of the chain's first APB flip-flop, which this mode never
 # selects, so the path is bounded like the other core-to-APB crossings.
-set_max_delay 888.9 -ignore_clock_latency -from [get_cells {scan_lockup_16 scan_lockup_17}] -to [get_clocks apb_clk]
-# Lockup latches: shift data only, held by scan_en in this mode
-set_false_path -hold -from [get_cells {scan_lockup_16 scan_lockup_17}] -to [get_clocks apb_clk]
+# Scan stitching inserts the latches, so the synthesized netlist has none.
+set top_lockups [get_cells -quiet {scan_lockup_16 scan_lockup_17}]
+if {[llength $top_lockups]} {
+  set_max_delay 888.9 -ignore_clock_latency -from $top_lockups -to [get_clocks apb_clk]
+  # Lockup latches: shift data only, held by scan_en in this mode
+  set_false_path -hold -from $top_lockups -to [get_clocks apb_clk]
+}
 
 # ===========================================================================
 # Resets

@@ -94,6 +94,8 @@ set_output_delay {*}$scan_outside -min 0 $top_outputs
 # the outputs of their synchronizers inactive while shifting, so the ports
 # keep the tester's setup budget above and lose only their removal check.
 set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
+# Resets: bounded to one shift cycle at the synchronizers
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]
 
 # ===========================================================================
 # Functional crossings between core and APB

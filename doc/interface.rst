@@ -68,7 +68,9 @@ scan_out           out  18     scan_clk     chain outputs
 happens in a cycle in which valid and ready are both high. Once valid is high
 it stays high, with the data unchanged, until the transfer. Ready may change
 in any cycle. ``loc_ready`` and ``rep_valid`` are low while the core domain is
-in reset and in the first cycle after it.
+in reset and in the first cycle after it. The other fields of a port, its
+data, ``rep_last``, ``rep_lost`` and the fields of ``crd_*``, are defined only
+in cycles in which the port's valid is high.
 
 1.3 Credit port
 ---------------

@@ -857,3 +857,22 @@ given below, each of which follows a finding of the design review.
   restarts the search after ``ALIGN_TIMEOUT``.
 - ``MARK_LOST`` is carried out by the link writer between two flits.
 - ``NEXT_SEQUENCE`` keeps its core half through an APB reset.
+
+10 RTL freeze
+=============
+
+The RTL of both levels is frozen at commit e6f247a. At that commit every
+testbench run passes, the testbench reaches 99.7 % of the top's lines and
+98.6 % of its branches and 100 % and 99.1 % of the lane's, and the
+four-state reset simulation passes at both levels, as does the lane's gate
+simulation.
+A later change to ``rtl/`` needs a reason from a report, a review or a
+failing test, and is entered in the table below with that reason.
+
+The following table lists the RTL changes made after the freeze.
+
+======  ==========================================  ===========================
+Commit  Change                                      Reason
+======  ==========================================  ===========================
+none
+======  ==========================================  ===========================
