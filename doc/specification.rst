@@ -718,6 +718,11 @@ pins on M6, joined from the top's grid. The drops of the two levels add, so
 the static IR drop limit of 2.5 % is divided into 1.0 % inside a partition
 and 1.5 % at the top, with 3 mW for each SRAM.
 
+The SRAM row draws over half of the top's power. Over it the top's grid has
+M7 straps in every free stretch between the fabric stripes, 9.6 um apart,
+and M8 and M9 straps in pairs every 10.8 um, and each rail has a bump every
+21.6 um.
+
 8 Sizes and margins
 ===================
 

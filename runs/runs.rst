@@ -22,7 +22,9 @@ lane-route-1       lane      GDS          +31.1      0         +9.4       0     
 lane-route-2       lane      GDS          +49.7      0         +8.8       0         0            2,264 um2
 top-route-1        top       GDS          -28.9      -0.525    -6.6       0         0            47,189 um2
 lane-route-3       lane      GDS          +41.3      0         +6.3       0         0            2,268 um2
+top-route-2        top       GDS          -9.2       -0.014    +8.3       0         0            47,330 um2
 =================  ========  ===========  =========  ========  =========  ========  ===========  ===========
 
-The cell area of the top includes its partitions and SRAMs. The lane's
+The cell area of the top includes its partitions and SRAMs. The figures of
+run top-route-2 are the flow's own, since its sign-off run had not finished. The lane's
 figures after routing come from sign-off's own extraction (run lane-route-1).

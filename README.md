@@ -36,7 +36,7 @@ in `runs/`. Bench figures come from `signoff run --only bench`.
 | Hold at FF, 8 ps uncertainty | slack >= 0 | lane +6.3 ps; top -6.6 ps (func), -67.5 ps (shift); flat shift -356.5 ps | lane-route-3, top-route-1 |
 | Lane clock insertion and skew | 350 ps, 80 ps | 250.2 ps, 13.7 ps (SS); flat from each partition pin 245.8 ps, 14.9 ps | lane-route-3, top-route-1 |
 | Core clock insertion and skew, all levels | 600 ps, 100 ps | 579.5 ps, 114.0 ps (SS, flat), missed | top-route-1 |
-| Gray crossings, delay and skew at SS and FF | 450 ps, 100 ps | lane 114.5 ps, 26.2 ps; top counters 252.6 ps, 82.0 ps on the clock-tree database, not yet on the routed one | lane-route-2, top-route-1 (CTS) |
+| Gray crossings, delay and skew at SS and FF | 450 ps, 100 ps | lane 114.5 ps, 26.2 ps; top worst delay 265.5 ps at SS on the routed database, skew 82.0 ps on the clock-tree database | lane-route-2, top-route-1 |
 | Lane inputs, valid 350 ps, held 40 ps | slack >= 0 | met in the lane's sign-off timing | lane-route-3 |
 | SLVT share | 28 % of cells | lane 1.7 %, top 4.3 % | lane-route-3, top-route-1 |
 | Starting utilization | lane 58 %, top 52 % | lane 57.7 %, top 51.7 % | lane-route-3, top-route-1 |
@@ -58,8 +58,10 @@ assembled from three runs on the same database (timing, layout and power;
 function and gate simulation; DRC, LVS, coverage and mutants), because a
 whole run at the top takes over an hour, most of it in DRC (56 minutes).
 Its misses are listed in `signoff/pending`. The second pass of the top
-(commit f04709d, run top-route-2) was still routing when these figures
-were taken, so none of its figures are given here.
+(commit f04709d, run top-route-2) reached GDS at the end of the session
+with setup -9.2 ps and hold +8.3 ps in the flow's own reports, but its
+sign-off run had not finished, so the table keeps the figures of run
+top-route-1.
 
 The project's own scripts cover what `signoff` does not measure, and each
 is seen to fail on a bad input by its self-test target. The flat timing
