@@ -49,3 +49,15 @@ Area                        47,189 um2          47,330 um2
 The two remaining setup paths start at ``u_link_writer.batch_open_reg`` and
 end at the write data of the SRAMs of banks 2 and 3. The ECO stage
 (``make top-eco``) is written for them but was not run.
+
+Sign-off's own timing and electrical groups (``--only`` run, still going
+for the other groups at landing) confirm the setup figure and gave::
+
+    FAIL  slack   40 of 42 items passed
+          setup/func/SS  -9.23 ps, batch_open_reg to bank 3 wd_in[13], 2 of 11304 endpoints
+          hold/shift/TT  -0.93 ps, rep_ready to u_sequencer.shown_reg[0]/D, 1 endpoint
+    FAIL  electrical  slew 0.47 ns at most on 154 pins (was 2.52 ns), one driver at 24.26 fF
+    PASS  power   12 of 12 items passed
+
+Functional hold at FF, shift hold at SS and FF, and every removal check
+passed in it.
