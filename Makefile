@@ -93,7 +93,7 @@ $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/2_floorplan.hash
 # ---------------------------------------------------------------------------
 
 $(BUILD)/%/3_1_gpl.hash: $(BUILD)/%/2_floorplan.odb FORCE
-	$(call stage_hash,$< $(call stage_scripts,flow/common/global_place.tcl),$(LEVEL_THREADS),$(OPENROAD) -version)
+	$(call stage_hash,$< $(call stage_scripts,flow/common/global_place.tcl flow/common/cluster_crossings.tcl),$(LEVEL_THREADS),$(OPENROAD) -version)
 
 $(BUILD)/%/3_1_gpl.odb: $(BUILD)/%/3_1_gpl.hash
 	$(call run_logged,openroad,INPUT=$(@D)/2_floorplan.odb RESULT=$@ $(OPENROAD_RUN) flow/common/global_place.tcl)
@@ -118,7 +118,7 @@ $(BUILD)/%/3_2_scan.odb: $(BUILD)/%/3_2_scan.hash
 	$(call run_logged,openroad,INPUT=$(@D)/3_1_gpl.odb RESULT=$@ $(OPENROAD_RUN) flow/common/scan_stitch.tcl)
 
 $(BUILD)/%/3_place.hash: $(BUILD)/%/3_2_scan.odb FORCE
-	$(call stage_hash,$< $(call stage_scripts,flow/common/place.tcl flow/common/report_timing.tcl),$(LEVEL_THREADS),$(OPENROAD) -version)
+	$(call stage_hash,$< $(call stage_scripts,flow/common/place.tcl flow/$*/repair.tcl flow/common/report_timing.tcl),$(LEVEL_THREADS),$(OPENROAD) -version)
 
 $(BUILD)/%/3_place.odb: $(BUILD)/%/3_place.hash
 	$(call run_logged,openroad,INPUT=$(@D)/3_2_scan.odb RESULT=$@ $(OPENROAD_RUN) flow/common/place.tcl)

@@ -174,11 +174,13 @@ proc first_stages {clock} {
   return $stages
 }
 
-# Gray-coded counters change one bit per step, so a bound of 450 ps from
-# the launching flip-flop keeps the bits in order at the first stage.
+# Gray-coded counters change one bit per step. A bound of 200 ps from the
+# launching flip-flop, well inside the 450 ps limit, and a place for each
+# counter beside its synchronizer keep the bits within the 100 ps skew
+# limit at the first stage.
 set gray_sources [get_cells {*.gray_count_reg*}]
 set gray_stages  [get_cells {*.u_sync.stage1_reg*}]
-set_max_delay 450 -ignore_clock_latency -from $gray_sources -to $gray_stages
+set_max_delay 200 -ignore_clock_latency -from $gray_sources -to $gray_stages
 set_false_path -hold -from $gray_sources -to $gray_stages
 
 # Request, acknowledgement and level signals into the core domain. Each is a

@@ -98,20 +98,17 @@ set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]
 
 # ===========================================================================
-# Functional crossings between core and APB
+# Functional data inputs
 # ===========================================================================
 
-# One clock reaches every flip-flop here, the core ones through the core
-# tree well after the APB ones. The D inputs below take the handshakes
-# between the two clocks in the functional mode. While shifting every
-# flip-flop takes its scan input instead, so they have no hold check.
-# Setup is still checked against the scan clock.
-
-# CONTROL and MARK_LOST payloads, APB to core: data inputs unused while shifting
-set_false_path -hold -from [get_cells {u_apb.u_control.transfer_data_reg* u_apb.u_mark_lost.transfer_data_reg*}] -to [get_pins {u_apb.u_control.data_reg*/D u_apb.u_mark_lost.data_reg*/D}]
-
-# LATENCY snapshot and mark outcome, core to APB: data inputs unused while shifting
-set_false_path -hold -from [get_cells {u_apb.u_latency.held_reg* u_apb.mark_refused_core_reg}] -to [get_pins {u_apb.u_latency.value_out_reg*/D u_apb.mark_refused_reg/D}]
-
-# Request and acknowledgement levels into the synchronizers of the other clock: data inputs unused while shifting
-set_false_path -hold -from [get_cells {u_apb.u_control.request_level_reg u_apb.u_control.ack_level_reg u_apb.u_mark_lost.request_level_reg u_apb.u_mark_lost.ack_level_reg u_apb.u_latency.request_level_reg u_apb.u_latency.ack_level_reg u_apb.u_counter_reset.reset_request_reg u_apb.u_counter_reset.u_reset_request_sync.stage2_reg}] -to [get_pins -of_objects [get_cells {u_apb.u_control.u_*_sync.stage1_reg u_apb.u_mark_lost.u_*_sync.stage1_reg u_apb.u_latency.u_*_sync.stage1_reg u_apb.u_counter_reset.u_*_sync.stage1_reg}] -filter "name == D"]
+# Every flip-flop but the reset synchronizers' is a scan flip-flop, and in
+# this mode it takes its scan input. The library's SDFH cells keep one setup
+# and one hold arc on D that has no condition on SE, so case analysis leaves
+# them on, although the next state ignores D while SE is high. They would
+# time the functional crossings between core and APB flip-flops, which see
+# scan_clk through different trees, so D is not checked here. The
+# partitions' constraints do the same inside each partition, and make
+# scan-d-proof shows both facts on the netlist and the library.
+set scan_data_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == D"]
+# Scan flip-flop data inputs: unused while scan_en is high
+set_false_path -to $scan_data_pins

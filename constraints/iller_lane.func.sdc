@@ -62,28 +62,31 @@ set_false_path -hold -from [get_ports lane_rst_n]
 # Deskew interface, core_clk
 # ===========================================================================
 
-# A flip-flop launches and captures on both sides of the pins. The top's
-# wire to the deskew control and its register take two thirds of the
-# period (593 ps), the lane's register and pin wire one third.
+# A flip-flop launches and captures on both sides of the pins. Of the
+# period, 26.7 ps of uncertainty and 100 ps of skew between the levels are
+# set aside, and the lane keeps 150 ps from its flip-flop to the pin or
+# from the pin to its flip-flop. The external delay is the rest, 712.2 ps,
+# which holds the skew and the top's 612 ps.
 set core_outside [at_mean_arrival core_clk]
 set core_inputs  [get_ports {dsk_pop dsk_align core_rst_n}]
 set core_outputs [get_ports {dsk_data* dsk_marker dsk_valid dsk_count* dsk_aligned dsk_locked}]
-set_input_delay  {*}$core_outside -max 593.0 $core_inputs
+set_input_delay  {*}$core_outside -max 712.2 $core_inputs
 set_input_delay  {*}$core_outside -min 0.0   $core_inputs
-set_output_delay {*}$core_outside -max 593.0 $core_outputs
+set_output_delay {*}$core_outside -max 712.2 $core_outputs
 set_output_delay {*}$core_outside -min 0.0   $core_outputs
 
 # ===========================================================================
 # Register bus, apb_clk
 # ===========================================================================
 
-# The same two-thirds share of the period goes to the top's APB block
+# The APB clock has no skew allowance. Of its period less 300 ps of
+# uncertainty the lane keeps 2.0 ns, and the external delay is 7.7 ns.
 set apb_outside [at_mean_arrival apb_clk]
 set apb_inputs  [get_ports {reg_sel reg_write reg_addr* reg_wdata* apb_rst_n}]
 set apb_outputs [get_ports {reg_rdata* reg_ack}]
-set_input_delay  {*}$apb_outside -max 6667.0 $apb_inputs
+set_input_delay  {*}$apb_outside -max 7700.0 $apb_inputs
 set_input_delay  {*}$apb_outside -min 0.0    $apb_inputs
-set_output_delay {*}$apb_outside -max 6667.0 $apb_outputs
+set_output_delay {*}$apb_outside -max 7700.0 $apb_outputs
 set_output_delay {*}$apb_outside -min 0.0    $apb_outputs
 
 # ===========================================================================
@@ -103,35 +106,37 @@ set_output_delay {*}$apb_outside  -min 0.0   [get_ports {scan_out[1]}]
 # Gray-coded crossings
 # ===========================================================================
 
-# Each is bounded from the Gray register to the first synchronizer stage,
-# so that the bits arrive within the skew limit. The synchronizer settles
-# any hold miss, so hold is not checked. Every path into a first stage from
-# the other clock starts at one bit of the Gray register. The bounds name
-# the capture flip-flops whole, because their scan inputs read the same
-# signal as their data inputs until the chains are stitched.
+# Each is bounded from the Gray register to the first synchronizer stage
+# at 200 ps, well inside the 450 ps limit, and the flow places each
+# register beside its synchronizer, so that the bits also arrive within the
+# 100 ps skew limit. The synchronizer settles any hold miss, so hold is not
+# checked. Every path into a first stage from the other clock starts at one
+# bit of the Gray register. The bounds name the capture flip-flops whole,
+# because their scan inputs read the same signal as their data inputs until
+# the chains are stitched.
 
 # Elastic buffer write pointer, lane to core
-set_max_delay 450.0 -ignore_clock_latency -from [get_clocks lane_rclk] -to [get_cells u_elastic.u_write_pointer_sync.stage1_reg*]
+set_max_delay 200.0 -ignore_clock_latency -from [get_clocks lane_rclk] -to [get_cells u_elastic.u_write_pointer_sync.stage1_reg*]
 # Elastic buffer write pointer: no hold check across the synchronizer
 set_false_path -hold -from [get_clocks lane_rclk] -to [get_cells u_elastic.u_write_pointer_sync.stage1_reg*]
 
 # Elastic buffer read pointer, core to lane
-set_max_delay 450.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cells u_elastic.u_read_pointer_sync.stage1_reg*]
+set_max_delay 200.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cells u_elastic.u_read_pointer_sync.stage1_reg*]
 # Elastic buffer read pointer: no hold check across the synchronizer
 set_false_path -hold -from [get_clocks core_clk] -to [get_cells u_elastic.u_read_pointer_sync.stage1_reg*]
 
 # PRBS error word counter, lane to APB
-set_max_delay 450.0 -ignore_clock_latency -from [get_clocks lane_rclk] -to [get_cells u_registers.u_prbs_error_words.u_sync.stage1_reg*]
+set_max_delay 200.0 -ignore_clock_latency -from [get_clocks lane_rclk] -to [get_cells u_registers.u_prbs_error_words.u_sync.stage1_reg*]
 # PRBS error word counter: no hold check across the synchronizer
 set_false_path -hold -from [get_clocks lane_rclk] -to [get_cells u_registers.u_prbs_error_words.u_sync.stage1_reg*]
 
 # PRBS bit error counter, lane to APB
-set_max_delay 450.0 -ignore_clock_latency -from [get_clocks lane_rclk] -to [get_cells u_registers.u_prbs_error_bits.u_sync.stage1_reg*]
+set_max_delay 200.0 -ignore_clock_latency -from [get_clocks lane_rclk] -to [get_cells u_registers.u_prbs_error_bits.u_sync.stage1_reg*]
 # PRBS bit error counter: no hold check across the synchronizer
 set_false_path -hold -from [get_clocks lane_rclk] -to [get_cells u_registers.u_prbs_error_bits.u_sync.stage1_reg*]
 
 # Bad block counter, lane to APB
-set_max_delay 450.0 -ignore_clock_latency -from [get_clocks lane_rclk] -to [get_cells u_registers.u_bad_blocks.u_sync.stage1_reg*]
+set_max_delay 200.0 -ignore_clock_latency -from [get_clocks lane_rclk] -to [get_cells u_registers.u_bad_blocks.u_sync.stage1_reg*]
 # Bad block counter: no hold check across the synchronizer
 set_false_path -hold -from [get_clocks lane_rclk] -to [get_cells u_registers.u_bad_blocks.u_sync.stage1_reg*]
 

@@ -58,23 +58,19 @@ set_max_delay 800.0 -ignore_clock_latency -from [get_ports lane_rst_n]
 set_false_path -hold -from [get_ports lane_rst_n]
 
 # ===========================================================================
-# Functional crossings into the lane clock
+# Functional data inputs
 # ===========================================================================
 
-# Here one clock reaches every flip-flop, but the lane flip-flops see it
-# through the lane clock mux and their own tree, well after the core and APB
-# ones. The data inputs below take crossings of the functional mode, and in
-# this mode every flip-flop takes its scan input instead, so they have no
-# hold check. Setup is still checked against the scan clock.
-
-# Elastic buffer read pointer, core to lane: data input unused while shifting
-set_false_path -hold -from [get_cells u_elastic.read_gray_reg*] -to [get_pins u_elastic.u_read_pointer_sync.stage1_reg*/D]
-
-# Control update request, APB to lane: data input unused while shifting
-set_false_path -hold -from [get_cells u_registers.update_request_reg] -to [get_pins u_registers.u_request_sync.stage1_reg/D]
-
-# Control payload, APB to lane: data inputs unused while shifting
-set_false_path -hold -from [get_cells u_registers.update_payload_reg*] -to [get_pins {u_registers.lane_enable_reg/D u_registers.prbs_mode_reg/D u_registers.lane_reset_request_reg/D}]
+# Every flip-flop but the reset synchronizers' is a scan flip-flop, and in
+# this mode it takes its scan input. The library's SDFH cells keep one setup
+# and one hold arc on D that has no condition on SE, so case analysis leaves
+# them on, although the next state ignores D while SE is high. They would
+# time the functional crossings between the lane and core halves, whose
+# flip-flops see scan_clk through different trees, so D is not checked here.
+# make scan-d-proof shows both facts on the netlist and the library.
+set scan_data_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == D"]
+# Scan flip-flop data inputs: unused while scan_en is high
+set_false_path -to $scan_data_pins
 
 # Core and APB resets into the lane reset synchronizers, whose outputs this
 # mode holds inactive: removal is not checked

@@ -11,6 +11,8 @@ buffer_ports
 
 global_placement -timing_driven -density $place_density
 
+source [file join $flow_dir common cluster_crossings.tcl]
+
 # Buffers added above get their supplies
 global_connect
 

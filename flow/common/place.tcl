@@ -19,6 +19,13 @@ set scan_controls [get_ports -quiet {scan_en scan_mode}]
 foreach port $scan_controls {
   unset_case_analysis $port
 }
+
+# A level may buffer its own nets ahead of the general repair
+set repair_hook [file join $flow_dir $level repair.tcl]
+if {[file exists $repair_hook]} {
+  source $repair_hook
+}
+
 repair_design
 foreach port $scan_controls {
   set_case_analysis 0 $port

@@ -31,6 +31,10 @@ foreach corner $corners {
 set scan_chains        {}
 set sync_first_stages  {*.stage1_reg*}
 
+# Gray-coded crossings, each a pair of name patterns: the Gray register's
+# bits and the first synchronizer stage that they feed
+set crossing_clusters  {}
+
 # Timing repair margins (ps), and the global route's capacity adjustment
 set setup_margin       0.0
 set hold_margin        0.0

@@ -57,6 +57,16 @@ set tap_distance         25
 set place_density        0.70
 
 # ---------------------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------------------
+
+# The APB block's event counters cross into the APB clock in Gray code
+set crossing_clusters {}
+foreach counter {crc_errors header_errors link_losses lost_batches next_sequence} {
+  lappend crossing_clusters u_apb.u_$counter.gray_count_reg* u_apb.u_$counter.u_sync.stage1_reg*
+}
+
+# ---------------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------------
 

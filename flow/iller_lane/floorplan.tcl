@@ -48,9 +48,9 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 
-set core_area   [expr {$cell_area / $core_utilization}]
-set core_width  [expr {ceil(sqrt($core_area / $core_aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width * $core_aspect / $row_height) * $row_height}]
+# Outline of the RTL freeze
+set core_width  53.892
+set core_height 66.420
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 
@@ -59,8 +59,9 @@ initialize_floorplan -site $site_name \
   -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
 source [file join $platform_dir openRoad make_tracks.tcl]
 
-puts [format "Outline: cells %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-  $cell_area $core_width $core_height $die_width $die_height]
+puts [format "Outline: cells %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f %%" \
+  $cell_area $core_width $core_height $die_width $die_height \
+  [expr {100.0 * $cell_area / ($core_width * $core_height)}]]
 
 # ---------------------------------------------------------------------------
 # Pins

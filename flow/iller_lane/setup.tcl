@@ -14,12 +14,26 @@ set forced_gate_clocks {shift scan_clk}
 # Outline
 # ---------------------------------------------------------------------------
 
-# The core is sized from the cell area after the scan swap. The plan's
-# 57 x 70 um sets the shape, so eight lanes and their channels stay within
-# the width of the top.
+# The outline is the one reached at the RTL freeze, 58 % of the core then,
+# written as fixed numbers so that a later change of cell area leaves it
+# in place. The plan's 57 x 70 um set its shape, so that eight lanes and
+# their channels stay within the width of the top.
 set core_utilization 0.58
-set core_aspect      [expr {70.0 / 57.0}]
 set core_margin      1.08
+
+# ---------------------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------------------
+
+# Synthesis keeps the top bit of the PRBS word counter's Gray code in the
+# binary count, so that counter's cluster takes both registers.
+set crossing_clusters {
+  u_elastic.write_gray_reg*                    u_elastic.u_write_pointer_sync.stage1_reg*
+  u_elastic.read_gray_reg*                     u_elastic.u_read_pointer_sync.stage1_reg*
+  u_registers.u_prbs_error_words.*count_reg*   u_registers.u_prbs_error_words.u_sync.stage1_reg*
+  u_registers.u_prbs_error_bits.gray_count_reg* u_registers.u_prbs_error_bits.u_sync.stage1_reg*
+  u_registers.u_bad_blocks.gray_count_reg*     u_registers.u_bad_blocks.u_sync.stage1_reg*
+}
 
 # ---------------------------------------------------------------------------
 # Layers
