@@ -165,7 +165,7 @@ $(BUILD)/%/6_final.hash: $(BUILD)/%/5_route.odb FORCE
 	$(call stage_hash,$< $(call stage_scripts,flow/common/final.tcl flow/common/report_timing.tcl),$(LEVEL_THREADS),$(OPENROAD) -version)
 
 $(BUILD)/%/6_final.odb: $(BUILD)/%/6_final.hash
-	$(call run_logged,openroad,INPUT=$(@D)/5_route.odb RESULT=$@ $(OPENROAD_RUN) flow/common/final.tcl)
+	$(call run_logged,openroad,INPUT=$(@D)/$(or $($*_ROUTED),5_route).odb RESULT=$@ $(OPENROAD_RUN) flow/common/final.tcl)
 
 $(BUILD)/%/6_final.gds.hash: $(BUILD)/%/6_final.odb FORCE
 	$(call stage_hash,$< $(@D)/6_final.def $(call stage_scripts,flow/common/gds.tcl flow/common/stream_gds.py),,klayout -v)
@@ -270,6 +270,11 @@ top-lane-views:
 	    > $(TOP)/logs/lane_abstract_$$corner.log 2>&1 || { tail -30 $(TOP)/logs/lane_abstract_$$corner.log; exit 1; }; \
 	done
 
+# The final stage takes the ECO's database
+iller_gpd_ROUTED  := 5_2_eco
+TOP_FINAL_SCRIPTS  = flow/common/setup.tcl flow/common/platform.tcl flow/common/final.tcl flow/common/report_timing.tcl \
+                     flow/iller_gpd/setup.tcl $(wildcard constraints/iller_gpd.*.sdc)
+
 # The partition's views join the floorplan's inputs
 TOP_FLOORPLAN_SCRIPTS = flow/common/setup.tcl flow/common/platform.tcl flow/common/floorplan.tcl flow/common/scan_swap.tcl \
                         flow/iller_gpd/setup.tcl flow/iller_gpd/floorplan.tcl $(wildcard constraints/iller_gpd.*.sdc)
@@ -292,16 +297,20 @@ top-route:     $(TOP)/6_final.odb
 top-gds:       $(TOP)/6_final.gds
 top-clocks:    $(TOP)/6_clock_figures.txt
 
-# Timing repair on the routed database, routed again and filled. Sign-off
-# extracts it afresh, so the stage writes no parasitics of its own.
-$(TOP)/7_eco.hash: $(BUILD)/%/7_eco.hash: $(BUILD)/%/6_final.odb FORCE
-	$(call stage_hash,$< $(@D)/6_final.spef $(call stage_scripts,flow/$*/eco.tcl flow/common/report_timing.tcl),$(LEVEL_THREADS),$(OPENROAD) -version)
+# Timing repair on the routed database against its own extraction, routed
+# again where it changed. The final stage then fills it and writes its
+# views, so that every later step reads 6_final as at the lane.
+$(TOP)/5_2_eco.hash: $(BUILD)/%/5_2_eco.hash: $(BUILD)/%/5_route.odb FORCE
+	$(call stage_hash,$< $(call stage_scripts,flow/$*/eco.tcl flow/common/report_timing.tcl),$(LEVEL_THREADS),$(OPENROAD) -version)
 
-$(TOP)/7_eco.odb: $(BUILD)/%/7_eco.odb: $(BUILD)/%/7_eco.hash
-	$(call run_logged,openroad,INPUT=$(@D)/6_final.odb RESULT=$@ $(OPENROAD_RUN) flow/$*/eco.tcl)
+$(TOP)/5_2_eco.odb: $(BUILD)/%/5_2_eco.odb: $(BUILD)/%/5_2_eco.hash
+	$(call run_logged,openroad,INPUT=$(@D)/5_route.odb RESULT=$@ $(OPENROAD_RUN) flow/$*/eco.tcl)
+
+$(TOP)/6_final.hash: $(TOP)/5_2_eco.odb FORCE
+	$(call stage_hash,$< $(TOP_FINAL_SCRIPTS),$(iller_gpd_THREADS),$(OPENROAD) -version)
 
 .PHONY: top-eco
-top-eco: $(TOP)/7_eco.odb
+top-eco: $(TOP)/5_2_eco.odb
 
 # Floorplan and scan targets of both levels on their placed databases. It
 # builds nothing, and a missing database fails its level.

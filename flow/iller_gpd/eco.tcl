@@ -8,20 +8,21 @@ set ::clock_tree_built 1
 open_stage $::env(INPUT)
 set block [ord::get_db_block]
 
-# Extracted parasitics
-set stem [file rootname $::env(INPUT)]
+# Extracted parasitics of the routed layout
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+set spef [file join $build_dir 5_2_eco_input.spef]
+write_spef $spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $stem.spef
+  read_spef -corner $corner $spef
 }
 
-set stage 7_eco_unrepaired
+set stage 5_2_eco_unrepaired
 source [file join $flow_dir common report_timing.tcl]
 
 # ---------------------------------------------------------------------------
 # Layout before the repair
 # ---------------------------------------------------------------------------
-
-remove_fillers
 
 # Each cell's master and place, and each net's pins
 proc cell_state {inst} {
@@ -108,9 +109,15 @@ dict for {name net} $changed {
 }
 puts "ECO: [dict size $changed] nets routed again"
 
-global_route -end_incremental -congestion_report_file [file join $report_dir 7_eco_congestion.rpt]
+# A repair that changed nothing leaves the routing as it is
+if {[dict size $changed] == 0} {
+  write_stage $::env(RESULT)
+  return
+}
 
-set drc_report [file join $report_dir 7_eco_drc.rpt]
+global_route -end_incremental -congestion_report_file [file join $report_dir 5_2_eco_congestion.rpt]
+
+set drc_report [file join $report_dir 5_2_eco_drc.rpt]
 detailed_route -output_drc $drc_report -verbose 1
 
 set violations 0
@@ -120,14 +127,6 @@ if {[file exists $drc_report]} {
   close $handle
 }
 puts "ECO: detailed route, $violations violations"
-
-# ---------------------------------------------------------------------------
-# Fill and database
-# ---------------------------------------------------------------------------
-
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
 
 write_stage $::env(RESULT)
 
