@@ -61,30 +61,7 @@ set scan_outside [at_mean_arrival scan_clk]
 set_input_delay  {*}$scan_outside -max 4000 $data_inputs
 set_input_delay  {*}$scan_outside -min 0    $data_inputs
 set_output_delay {*}$scan_outside -max 4000 [all_outputs]
-
-# A partition's chain leaves from its lane_rclk pin (chain 2n) or its
-# apb_clk pin (chain 2n+1), and the partition's own insertion is in its
-# view's arcs. Each scan_out of a partition keeps its hold check from the
-# launching pin rather than from the mean arrival of the top's tree, which
-# that pin is well ahead of, so the outputs need no hold buffers.
-set partition_outputs {}
-for {set chain 0} {$chain < 16} {incr chain} {
-  set lane [expr {$chain / 2}]
-  if {$chain % 2 == 0} {
-    set launch_pin [get_pins u_lane$lane/lane_rclk]
-  } else {
-    set launch_pin [get_pins u_lane$lane/apb_clk]
-  }
-  set_output_delay -clock scan_clk -reference_pin $launch_pin -min 0 [get_ports "scan_out\[$chain\]"]
-  lappend partition_outputs "scan_out\[$chain\]"
-}
-set top_outputs {}
-foreach port [all_outputs] {
-  if {[get_full_name $port] ni $partition_outputs} {
-    lappend top_outputs $port
-  }
-}
-set_output_delay {*}$scan_outside -min 0 $top_outputs
+set_output_delay {*}$scan_outside -min 0    [all_outputs]
 
 # ===========================================================================
 # Resets
