@@ -25,6 +25,7 @@ module gpd_link_writer (
   output logic [255:0] write_data,
   output logic         write_next_valid,
   output logic [1:0]   write_next_bank,
+  output logic [15:0]  write_select,
 
   output logic         close_valid,
   output logic         close_trailer,
@@ -517,6 +518,39 @@ module gpd_link_writer (
 
   assign store_valid  = write_valid;
   assign store_source = stage_ring;
+
+  // =========================================================================
+  // Write selects
+  // =========================================================================
+
+  // Each SRAM takes its own registered copy of write_valid decoded by bank
+  // (bit 4 * bank + slice), so that one register drives one SRAM's write
+  // multiplexers and can be placed beside it. The copies load the next
+  // state of stage_payload, batch_open and stage_slot, which keeps them
+  // equal to the decoded write_valid. The keep attribute stops synthesis
+  // from merging them.
+  logic [3:0] select_next;
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      select_next[bank] = payload_now && batch_open_next && (batch_slot[1:0] == 2'(bank));
+    end
+  end
+
+  for (genvar copy = 0; copy < 16; copy++) begin : g_write_select
+    logic select;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        select <= 1'b0;
+      end else begin
+        select <= select_next[copy / 4];
+      end
+    end
+
+    assign write_select[copy] = select;
+  end
 
   // =========================================================================
   // Events

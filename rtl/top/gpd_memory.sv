@@ -9,6 +9,7 @@ module gpd_memory (
   input  logic [1:0]   link_write_bank,
   input  logic [7:0]   link_write_row,
   input  logic [255:0] link_write_data,
+  input  logic [15:0]  link_write_select,
 
   input  logic         replay_read_valid,
   input  logic [1:0]   replay_read_bank,
@@ -32,12 +33,7 @@ module gpd_memory (
   logic [BANKS-1:0] link_request;
   logic [BANKS-1:0] replay_request;
   logic [BANKS-1:0] local_request;
-  logic [BANKS-1:0] replay_access;
   logic [BANKS-1:0] local_access;
-  logic [BANKS-1:0] bank_enable;
-  logic [BANKS-1:0] bank_write;
-  logic [7:0]       bank_row   [BANKS];
-  logic [255:0]     bank_wdata [BANKS];
   logic [255:0]     bank_rdata [BANKS];
 
   always_comb begin
@@ -49,40 +45,47 @@ module gpd_memory (
   end
 
   // Link writer first, then replay, then local writer
-  assign replay_access = replay_request & ~link_request;
-  assign local_access  = local_request & ~link_request & ~replay_request;
+  assign local_access = local_request & ~link_request & ~replay_request;
 
   assign local_write_grant = |local_access;
-
-  always_comb begin
-    for (int bank = 0; bank < BANKS; bank++) begin
-      bank_enable[bank] = link_request[bank] || replay_access[bank] || local_access[bank];
-      bank_write[bank]  = link_request[bank] || local_access[bank];
-
-      if (link_request[bank]) begin
-        bank_row[bank] = link_write_row;
-      end else if (replay_request[bank]) begin
-        bank_row[bank] = replay_read_row;
-      end else begin
-        bank_row[bank] = local_write_row;
-      end
-
-      bank_wdata[bank] = link_request[bank] ? link_write_data : local_write_data;
-    end
-  end
 
   // =========================================================================
   // SRAM macros
   // =========================================================================
 
+  // Every SRAM is steered by its own copy of link_request, a register of
+  // the link writer, so that no control net spans the row. Enable, write
+  // and row follow the same bank order as the grant above.
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
+      logic        link_select;
+      logic        enable;
+      logic        write;
+      logic [7:0]  row;
+      logic [63:0] write_data;
+
+      assign link_select = link_write_select[SLICES*bank + slice];
+      assign enable      = link_select || replay_request[bank] || local_request[bank];
+      assign write       = link_select || (local_request[bank] && !replay_request[bank]);
+
+      always_comb begin
+        if (link_select) begin
+          row = link_write_row;
+        end else if (replay_request[bank]) begin
+          row = replay_read_row;
+        end else begin
+          row = local_write_row;
+        end
+      end
+
+      assign write_data = link_select ? link_write_data[64*slice +: 64] : local_write_data[64*slice +: 64];
+
       gpd_sram u_sram (
         .clk        (clk),
-        .enable     (bank_enable[bank]),
-        .write      (bank_write[bank]),
-        .address    (bank_row[bank]),
-        .write_data (bank_wdata[bank][64*slice +: 64]),
+        .enable     (enable),
+        .write      (write),
+        .address    (row),
+        .write_data (write_data),
         .read_data  (bank_rdata[bank][64*slice +: 64])
       );
     end

@@ -418,6 +418,7 @@ module iller_gpd (
   logic [255:0] link_write_data;
   logic         link_write_next_valid;
   logic [1:0]   link_write_next_bank;
+  logic [15:0]  link_write_select;
   logic         link_close_valid;
   logic         link_close_trailer;
   logic [4:0]   link_close_index;
@@ -485,6 +486,7 @@ module iller_gpd (
     .write_data         (link_write_data),
     .write_next_valid   (link_write_next_valid),
     .write_next_bank    (link_write_next_bank),
+    .write_select       (link_write_select),
     .close_valid        (link_close_valid),
     .close_trailer      (link_close_trailer),
     .close_index        (link_close_index),
@@ -679,6 +681,7 @@ module iller_gpd (
     .link_write_bank   (link_write_bank),
     .link_write_row    (link_write_row),
     .link_write_data   (link_write_data),
+    .link_write_select (link_write_select),
     .replay_read_valid (replay_read_valid),
     .replay_read_bank  (replay_read_bank),
     .replay_read_row   (replay_read_row),
