@@ -514,13 +514,27 @@ would miss hold, so a chain that holds both takes all core flip-flops first,
 then one lockup latch, then all APB flip-flops. Shift mode is timed flat at
 the fast corner from the first top placement.
 
+In shift mode only the scan inputs of the flip-flops are used. The library's
+scan flip-flop keeps one setup and one hold arc on its data input that has no
+condition on the scan enable, so case analysis cannot disable it, although the
+flip-flop's next state does not depend on the data input while the scan enable
+is high. The shift constraints of both levels therefore take every scan
+flip-flop's data input out of timing. Without that, the functional crossings
+between the lane and core halves of a partition, which see ``scan_clk``
+about 300 ps apart, would need hold buffers that slow the same paths in the
+functional mode. ``make scan-d-proof`` shows from the library and the final
+netlists that the next state ignores the data input and that the scan enable
+is 1 at every scan flip-flop in this mode.
+
 6.3 Crossings
 -------------
 
 The crossings between clock domains are given in the following table. Every
-Gray-coded crossing is constrained to at most 450 ps from the launching
-flip-flop to the first synchronizer flip-flop, with at most 100 ps of skew
-between its bits at the slow and fast corners.
+Gray-coded crossing must reach the first synchronizer flip-flop within
+450 ps of the launching flip-flop, with at most 100 ps of skew between its
+bits at the slow and fast corners. The constraints bound each at 200 ps, and
+the flow places each Gray register beside its first synchronizer stage after
+global placement, so that the bit-to-bit skew stays small by construction.
 
 ============================  ===========  ==========  ==============================
 Crossing                      From         To          Scheme
@@ -650,7 +664,10 @@ initial amounts. The local source restarts with it.
 -------------
 
 The outline is a rectangle about three times as wide as it is tall, about 510
-by 170 um at the first estimate. The eight partitions sit abreast along the
+by 170 um at the first estimate. The outlines reached at the RTL freeze are
+fixed in the floorplans: 520.99 x 177.12 um for the top (core 516.67 x 172.80
+um) and 56.05 x 68.58 um for the partition (core 53.89 x 66.42 um). A later
+change of cell area leaves them in place and changes the utilization. The eight partitions sit abreast along the
 north edge, lane 0 at the west, with channels of at most 10 um between them.
 Their PHY pins face north in the pin order of the lane partition's hand-off,
 and the lane ports of the top lie straight above them. The ``dsk_*`` pins are
@@ -715,8 +732,10 @@ Partitions route on M1 to M6 and the top on M1 to M7. A third of the M7 tracks,
 spread evenly over the whole outline, is kept free for the chip's cross-die
 fabric. Power is on M8 and M9 at the top, and each partition has its power
 pins on M6, joined from the top's grid. The drops of the two levels add, so
-the static IR drop limit of 2.5 % is divided into 1.0 % inside a partition
-and 1.5 % at the top, with 3 mW for each SRAM.
+the static IR drop limit of 2.5 % is divided into 0.5 % inside a partition
+and 2.0 % at the top, with 3 mW for each SRAM. The partition's share follows
+its measured drop of 0.34 % (run lane-route-3), and the top's grid must meet
+its 2.0 % on its own.
 
 The SRAM row draws over half of the top's power. Over it the top's grid has
 M7 straps in every free stretch between the fabric stripes, 9.6 um apart,
@@ -876,8 +895,12 @@ failing test, and is entered in the table below with that reason.
 
 The following table lists the RTL changes made after the freeze.
 
-======  ==========================================  ===========================
-Commit  Change                                      Reason
-======  ==========================================  ===========================
-none
-======  ==========================================  ===========================
+=======  ==========================================  ===========================
+Commit   Change                                      Reason
+=======  ==========================================  ===========================
+8b72dc7  The link writer registers its bank write    Setup miss of -9.2 ps at SS
+         select once for each SRAM (16 flip-flops,   in run top-route-2, from
+         kept apart in synthesis), and each SRAM     ``batch_open_reg`` to the
+         takes its enable, write, row and write      write data of banks 2 and 3
+         data select from its own copy.
+=======  ==========================================  ===========================
