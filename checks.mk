@@ -147,8 +147,8 @@ signoff-top:
 	$(call full_step,signoff_iller_gpd,$(SIGNOFF) run signoff/iller_gpd.toml --out $(SIGNOFF_OUT_TOP))
 
 # The project's own scripts, each after its check is seen failing once
-SIGNOFF_SCRIPTS := four-state scan-shift flat-timing flat-clocks gray-crossings targets
-SIGNOFF_SELFTESTS := four-state-selftest scan-shift-selftest flat-timing-selftest flat-clocks-selftest gray-crossings-selftest targets-selftest
+SIGNOFF_SCRIPTS := four-state scan-shift scan-d-proof flat-timing flat-clocks gray-crossings targets
+SIGNOFF_SELFTESTS := four-state-selftest scan-shift-selftest scan-d-proof-selftest flat-timing-selftest flat-clocks-selftest gray-crossings-selftest targets-selftest
 
 signoff-scripts:
 	@for target in $(SIGNOFF_SELFTESTS) $(SIGNOFF_SCRIPTS); do \

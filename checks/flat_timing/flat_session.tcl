@@ -185,9 +185,15 @@ foreach command {set_input_delay set_output_delay} {
   proc ::$command {args} "::sta::$command {*}\[leaf_reference \$args\]"
 }
 
+# FLAT_CONSTRAINTS names another folder of constraints, for the self-test
+set constraints_dir [file join $project_dir constraints]
+if {[info exists ::env(FLAT_CONSTRAINTS)] && $::env(FLAT_CONSTRAINTS) ne ""} {
+  set constraints_dir $::env(FLAT_CONSTRAINTS)
+}
+
 # Port delays count from the clocks' mean arrival, which needs the tree
 set ::clock_tree_built 1
-set mode_sdc [file join $project_dir constraints $level.$mode.sdc]
+set mode_sdc [file join $constraints_dir $level.$mode.sdc]
 sta::redirect_string_begin
 set sdc_failed [catch {read_sdc $mode_sdc} sdc_error]
 set sdc_messages [sta::redirect_string_end]
@@ -214,18 +220,33 @@ lappend session_notes "constraints: [file tail $mode_sdc], $sdc_warnings warning
 # partition's own exceptions on its inner paths are applied to every copy,
 # with its lane clock renamed to the copy's. Port constraints of the
 # partition are left out, because the top's ports and wires replace them.
+# A variable that holds cells, pins or nets for an exception is set again
+# inside each copy, so that its query finds the copy's own objects.
 if {$level ne $partition} {
-  set handle [open [file join $project_dir constraints $partition.$mode.sdc]]
+  set handle [open [file join $constraints_dir $partition.$mode.sdc]]
   set text [read $handle]
   close $handle
   regsub -all {\\\n\s*} $text { } text
 
   set exceptions {}
+  set definitions {}
   foreach line [split $text "\n"] {
     set line [string trim $line]
-    if {[regexp {^(set_max_delay|set_min_delay|set_false_path|set_multicycle_path|set_disable_timing)\s} $line]
-        && ![string match {*get_ports*} $line]} {
+    if {[string match {*get_ports*} $line]} continue
+    if {[regexp {^(set_max_delay|set_min_delay|set_false_path|set_multicycle_path|set_disable_timing)\s} $line]} {
       lappend exceptions $line
+    } elseif {[regexp {^set\s+(\w+)\s+\[get_(cells|pins|nets)\s} $line -> name]} {
+      lappend exceptions $line
+      lappend definitions $name
+    }
+  }
+
+  # An exception must not read a variable of the top's constraints
+  foreach line $exceptions {
+    foreach {match name} [regexp -all -inline {\$(\w+)} $line] {
+      if {$name ni $definitions} {
+        error "$partition.$mode.sdc: \$$name is set by no line that the flat session applies to the copies"
+      }
     }
   }
 
@@ -243,7 +264,8 @@ if {$level ne $partition} {
     puts -nonewline $messages
     incr sdc_warnings [regexp -all -line {^Warning} $messages]
   }
-  lappend session_notes "partition exceptions: [llength $exceptions] from $partition.$mode.sdc on each of [llength $partitions] copies, $sdc_warnings warnings in all"
+  set exception_count [expr {[llength $exceptions] - [llength $definitions]}]
+  lappend session_notes "partition exceptions: $exception_count and [llength $definitions] object lists from $partition.$mode.sdc on each of [llength $partitions] copies, $sdc_warnings warnings in all"
 }
 
 # OpenSTA passes no edge through an ICG cell whose test enable is held at

@@ -33,7 +33,8 @@ env FLAT_LEVEL=$(1) FLAT_MODE=$(2) FLAT_CORNER=$(3) RESULT=$(5) $(FLAT_INPUTS) $
   $(FLAT_STA) $(4) > $(6) 2>&1
 endef
 
-.PHONY: flat-timing flat-clocks flat-top-netlist flat-timing-selftest flat-clocks-selftest
+.PHONY: flat-timing flat-clocks flat-top-netlist flat-timing-selftest flat-clocks-selftest \
+        flat-timing-scan-out-selftest flat-timing-variable-selftest
 
 # ===========================================================================
 # Top netlist before routing
@@ -50,7 +51,7 @@ ifeq ($(FLAT_TOP),placed)
 endif
 
 # ===========================================================================
-# Setup at the slow corner and hold at the fast one, every mode
+# Setup and hold at both corners, every mode
 # ===========================================================================
 
 flat-timing: flat-top-netlist
@@ -88,8 +89,8 @@ flat-clocks: flat-top-netlist
 # ===========================================================================
 
 # The lane alone, from the flow's netlist, with one net of the slowest
-# setup path made long
-flat-timing-selftest:
+# setup path made long, then the two cases below
+flat-timing-selftest: flat-timing-scan-out-selftest flat-timing-variable-selftest
 	@mkdir -p $(FLAT_OUT)/selftest
 	@tclsh tests/cases/flat_timing_long_wire.tcl $(BUILD)/iller_lane/6_final.spef \
 	  $(FLAT_OUT)/selftest/long_data_wire.spef 'u_deskew.occupied_reg[0]/QN' 30
@@ -113,3 +114,31 @@ flat-clocks-selftest:
 	  || { tail -20 $(FLAT_OUT)/selftest/long_clock_wire.log; exit 1; }
 	@grep -h '^lane_rclk ' $(FLAT_OUT)/selftest/long_clock_wire.txt
 	@echo "flat clocks fail the long clock wire, as they must"
+
+# The lane alone in shift mode, with one scan output taken out of timing
+flat-timing-scan-out-selftest:
+	@rm -rf $(FLAT_OUT)/selftest/scan_out && mkdir -p $(FLAT_OUT)/selftest/scan_out
+	@cp constraints/*.sdc $(FLAT_OUT)/selftest/scan_out/
+	@echo 'set_false_path -to [get_ports {scan_out[1]}]' >> $(FLAT_OUT)/selftest/scan_out/iller_lane.shift.sdc
+	@if $(call flat_session,iller_lane,shift,fast,checks/flat_timing/flat_timing.tcl,$(FLAT_OUT)/selftest/scan_out.txt,$(FLAT_OUT)/selftest/scan_out.log,\
+	    ILLER_LANE_NETLIST=$(BUILD)/iller_lane/6_final.v ILLER_LANE_SPEF=$(BUILD)/iller_lane/6_final.spef FLAT_CONSTRAINTS=$(FLAT_OUT)/selftest/scan_out); then \
+	  echo "flat timing passed an untimed scan output"; exit 1; fi
+	@grep '^FAIL iller_lane shift fast scan_out: .*untimed scan_out\[1\]' $(FLAT_OUT)/selftest/scan_out.txt \
+	  || { tail -20 $(FLAT_OUT)/selftest/scan_out.log; exit 1; }
+	@echo "flat timing fails the untimed scan output, as it must"
+
+# The top without parasitics, with a partition exception that reads a
+# variable which only the top's constraints set
+flat-timing-variable-selftest:
+	@rm -rf $(FLAT_OUT)/selftest/variable && mkdir -p $(FLAT_OUT)/selftest/variable
+	@cp constraints/*.sdc $(FLAT_OUT)/selftest/variable/
+	@sed -i 's/^set scan_data_pins /set scan_data_list /' $(FLAT_OUT)/selftest/variable/iller_lane.shift.sdc
+	@grep -q '^set scan_data_list ' $(FLAT_OUT)/selftest/variable/iller_lane.shift.sdc \
+	  || { echo "the lane's shift constraints set no scan_data_pins to rename"; exit 1; }
+	@if $(call flat_session,iller_gpd,shift,fast,checks/flat_timing/flat_timing.tcl,$(FLAT_OUT)/selftest/variable.txt,$(FLAT_OUT)/selftest/variable.log,\
+	    ILLER_LANE_SPEF=none ILLER_GPD_SPEF=none FLAT_CONSTRAINTS=$(FLAT_OUT)/selftest/variable) \
+	    && grep -q '^PASS' $(FLAT_OUT)/selftest/variable.txt; then \
+	  echo "flat timing applied an exception with the top's variable"; exit 1; fi
+	@grep 'scan_data_pins is set by no line' $(FLAT_OUT)/selftest/variable.log \
+	  || { tail -20 $(FLAT_OUT)/selftest/variable.log; exit 1; }
+	@echo "flat timing stops on the exception with the top's variable, as it must"

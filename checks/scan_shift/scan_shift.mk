@@ -30,3 +30,37 @@ scan-shift-selftest:
 	@grep -q "on no chain" $(SCAN_SHIFT_DIR)/bad_swap.log
 	@grep -q "^FAIL chain" $(SCAN_SHIFT_DIR)/bad_enable.log
 	@echo "scan-shift check fails both bad netlists, as it must"
+
+# ===========================================================================
+# Proof for the shift-mode false paths to the D inputs
+# ===========================================================================
+
+SCAN_D_DIR        := $(BUILD)/checks/scan_d_proof
+SCAN_D_BAD_LIB    := asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+
+.PHONY: scan-d-proof scan-d-proof-selftest
+
+scan-d-proof:
+	BUILD=$(BUILD) OUT=$(SCAN_D_DIR) bash checks/scan_shift/scan_d_proof.sh
+
+# The proof must fail a Liberty copy whose scan flip-flops keep D with
+# SE = 1, and the lane netlist with one scan enable tied low
+scan-d-proof-selftest:
+	@test -s $(BUILD)/iller_lane/6_final.v || { echo "$(BUILD)/iller_lane/6_final.v is missing"; exit 1; }
+	@rm -rf $(SCAN_D_DIR)-selftest
+	@mkdir -p $(SCAN_D_DIR)-selftest
+	@sed 's/next_state : "(!D \* !SE) + (!D \* !SI) + (SE \* !SI)"/next_state : "(!D * !SE) + (!D * !SI) + (SE * !SI * !D)"/' \
+	  $(FLOW_HOME)/platforms/asap7/lib/NLDM/$(SCAN_D_BAD_LIB) > $(SCAN_D_DIR)-selftest/$(SCAN_D_BAD_LIB)
+	@grep -q 'SE \* !SI \* !D' $(SCAN_D_DIR)-selftest/$(SCAN_D_BAD_LIB) || { echo "the Liberty copy was not changed"; exit 1; }
+	@if BUILD=$(BUILD) OUT=$(SCAN_D_DIR)-selftest/liberty LEVELS=iller_lane \
+	    LIBERTY_SUBSTITUTE=$(SCAN_D_DIR)-selftest/$(SCAN_D_BAD_LIB) \
+	    bash checks/scan_shift/scan_d_proof.sh > $(SCAN_D_DIR)-selftest/liberty.log 2>&1; then \
+	  echo "scan D proof passed the Liberty copy that keeps D"; exit 1; fi
+	@grep "^FAIL SDFH.* SS .*D = 0 gives" $(SCAN_D_DIR)-selftest/liberty.log | head -3
+	@python3 tests/cases/scan_shift_bad_netlist.py --fault enable $(BUILD)/iller_lane/6_final.v \
+	  $(SCAN_D_DIR)-selftest/bad_enable.v
+	@if BUILD=$(BUILD) OUT=$(SCAN_D_DIR)-selftest/enable LEVELS=iller_lane LANE_NETLIST=$(SCAN_D_DIR)-selftest/bad_enable.v \
+	    bash checks/scan_shift/scan_d_proof.sh > $(SCAN_D_DIR)-selftest/enable.log 2>&1; then \
+	  echo "scan D proof passed the netlist with a scan enable tied low"; exit 1; fi
+	@grep -A1 "^FAIL iller_lane.scan_enable .* at 0" $(SCAN_D_DIR)-selftest/enable.log
+	@echo "scan D proof fails the Liberty copy and the netlist, as it must"

@@ -10,8 +10,8 @@
 package require json
 
 # The drops of the two levels add on the way from the bumps to a lane cell
-set share(iller_lane) 1.0
-set share(iller_gpd)  1.5
+set share(iller_lane) 0.5
+set share(iller_gpd)  2.0
 set total_limit       2.5
 set failures          0
 

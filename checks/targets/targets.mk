@@ -76,11 +76,12 @@ targets-selftest:
 	$(call targets_bad_database,fabric_wire,targets_fabric_wire.tcl,$(TARGETS_TOP_DB))
 	$(call targets_expect_fail,fabric_wire,iller_gpd.m7_reservation,$(TOP_TARGETS) FINAL_DB=$(TARGETS_SELFTEST)/fabric_wire.odb \
 	  $(TARGETS_OPENROAD) checks/targets/targets.tcl,signal wires in stripes)
-	@tclsh tests/cases/targets_ir_report.tcl $(TARGETS_SELFTEST)/ir_high/iller_lane iller_lane $(TARGETS_LANE_DB) VDD 1.3 VSS 0.3
-	@tclsh tests/cases/targets_ir_report.tcl $(TARGETS_SELFTEST)/ir_high/iller_gpd iller_gpd $(TARGETS_TOP_DB) VDD 1.4 VSS 0.5
+	@tclsh tests/cases/targets_ir_report.tcl $(TARGETS_SELFTEST)/ir_high/iller_lane iller_lane $(TARGETS_LANE_DB) VDD 0.6 VSS 0.3
+	@tclsh tests/cases/targets_ir_report.tcl $(TARGETS_SELFTEST)/ir_high/iller_gpd iller_gpd $(TARGETS_TOP_DB) VDD 1.95 VSS 0.5
 	$(call targets_expect_fail,ir_high,iller_lane.ir_share,tclsh checks/targets/ir_share.tcl \
 	  $(TARGETS_SELFTEST)/ir_high/iller_lane $(TARGETS_LANE_DB) $(TARGETS_SELFTEST)/ir_high/iller_gpd $(TARGETS_TOP_DB))
 	@grep "^FAIL iller_gpd.ir_total " $(TARGETS_SELFTEST)/ir_high.txt
+	@grep "^PASS iller_gpd.ir_share " $(TARGETS_SELFTEST)/ir_high.txt
 	@tclsh tests/cases/targets_ir_report.tcl $(TARGETS_SELFTEST)/ir_missing/iller_lane iller_lane $(TARGETS_LANE_DB) VDD 0.3 VSS 0.3
 	$(call targets_expect_fail,ir_missing,iller_gpd.ir_share,tclsh checks/targets/ir_share.tcl \
 	  $(TARGETS_SELFTEST)/ir_missing/iller_lane $(TARGETS_LANE_DB) $(TARGETS_SELFTEST)/ir_missing/iller_gpd $(TARGETS_TOP_DB),no report)
