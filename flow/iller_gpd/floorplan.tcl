@@ -74,26 +74,33 @@ foreach inst [$block getInsts] {
 }
 
 set macro_area   [expr {8 * $lane_width * $lane_height + 16 * $sram_width * $sram_height}]
-set core_area    [expr {($macro_area + $top_cell_area) / $core_utilization}]
 
 # Positions of macros and ports stay on a grid common to the site, the
 # track pitches of M3 to M5 and the rows, so every pin lands on a track.
 set site_grid    0.432
 set row_grid     2.16
 
-# Width from the aspect ratio, so the partition row sets the channels
-set core_width   [expr {sqrt($core_aspect * $core_area)}]
+# The core keeps the size reached at the RTL freeze, so a change of cell
+# area moves the utilization and never the outline.
+set core_width   516.672
+set core_height  172.800
+set utilization  [expr {($macro_area + $top_cell_area) / ($core_width * $core_height)}]
+
+# The partitions spread over the core width, which sets the channels
 set lane_pitch   [expr {$lane_width + ($core_width - 8 * $lane_width) / 7.0}]
 set lane_pitch   [expr {min(max($lane_pitch, $lane_width + $lane_channel_min), $lane_width + $lane_channel_max)}]
 set lane_pitch   [snap_down $lane_pitch $site_grid]
 set lane_row     [expr {7 * $lane_pitch + $lane_width}]
-set core_width   [snap_up [expr {max($core_width, $lane_row)}] $site_grid]
-set core_height  [snap_up [expr {$core_area / $core_width}] $row_grid]
+if {$lane_row > $core_width} {
+  error [format "floorplan: the partition row needs %.2f um of the core's %.2f um" $lane_row $core_width]
+}
 
 puts [format "floorplan: partitions %.2f x %.2f um, SRAMs %.2f x %.2f um, top cells %.0f um2" \
   $lane_width $lane_height $sram_width $sram_height $top_cell_area]
 puts [format "floorplan: core %.2f x %.2f um (aspect %.2f), partition channel %.2f um" \
   $core_width $core_height [expr {$core_width / $core_height}] [expr {$lane_pitch - $lane_width}]]
+puts [format "floorplan: utilization %.2f %% of partitions, SRAMs and top cells over the core, target %.0f %%" \
+  [expr {100 * $utilization}] [expr {100 * $core_utilization}]]
 
 # ===========================================================================
 # Outline and rows
@@ -368,8 +375,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # M7 straps sit in the middle of every free stretch between fabric
 # stripes, so they take none of the fabric's tracks. The SRAM row draws
-# about 9 W/mm2, and with a pair in every other stretch its static drop
-# built up in M6 to M7 and along M7 (3.4 % against 1.5).
+# about 9 W/mm2. With a pair in only every other stretch its static drop
+# rose from 1.37 % to 1.84 % of VDD, against the top's share of 2.0 %.
 set strap_m7_width    0.544
 set strap_m7_spacing  1.6
 set strap_m7_pitch    [expr {$fabric_period * $fabric_pitch}]

@@ -12,9 +12,8 @@ set mode_sdcs            [list func  [file join $project_dir constraints iller_g
 # ---------------------------------------------------------------------------
 
 # Utilization counts the partitions, the SRAMs and the top's own cells.
-# The aspect sets the width, and with it the channels between partitions.
+# The floorplan holds the outline of the RTL freeze and reports it.
 set core_utilization     0.52
-set core_aspect          3.0
 set core_margin          2.16
 set lane_channel_min     2.16
 set lane_channel_max     10.0
