@@ -23,6 +23,7 @@ lane-route-2       lane      GDS          +49.7      0         +8.8       0     
 top-route-1        top       GDS          -28.9      -0.525    -6.6       0         0            47,189 um2
 lane-route-3       lane      GDS          +41.3      0         +6.3       0         0            2,268 um2
 top-route-2        top       GDS          -9.2       -0.014    +8.3       0         0            47,330 um2
+lane-route-4       lane      GDS          +13.6      0         +7.6       0         0            2,263 um2
 =================  ========  ===========  =========  ========  =========  ========  ===========  ===========
 
 The cell area of the top includes its partitions and SRAMs. The figures of
