@@ -110,25 +110,23 @@ foreach port {core_clk apb_clk} {
 
 # The tree builder would put the SRAMs on one macro tree with the
 # partitions, where they are clocked well ahead of the registers that they
-# exchange data with. They are taken off now and joined to the register
-# tree below.
+# exchange data with. They are taken off now and get a tree of their own
+# below.
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
   set iterm [$inst findITerm clk]
-  lappend sram_clocks [list $iterm [$iterm getNet]]
+  lappend sram_clocks $iterm
   $iterm disconnect
 }
 
 # ===========================================================================
-# Core clock trunk to the partitions
+# Partition pins off the tree
 # ===========================================================================
 
-# The partitions' core_clk pins lie on one line at one pitch, so a binary
-# tree whose branches halve at each level gives every pin the same wire and
-# the same buffers: a trunk from the mux to the middle of the band, then
-# branches of two, one and a half partition pitches.
-set trunk_buffer [lindex $clock_buffers end]
+# The partitions' core_clk pins leave the mux's net, which keeps the
+# registers. Their trunk is built once the register tree stands, so that
+# the tree builder puts no root buffer of its own ahead of it.
 set lane_pins {}
 foreach iterm [$root_net(core_clk) getITerms] {
   set inst [$iterm getInst]
@@ -141,37 +139,8 @@ set lane_pins [lsort -real -index 0 $lane_pins]
 if {[llength $lane_pins] != 8} {
   error "clock: found [llength $lane_pins] partition core_clk pins, expected 8"
 }
-set pin_y [lindex $lane_pins 0 1]
-set root_box [$root_inst(core_clk) getBBox]
-set root_x [expr {([$root_box xMin] + [$root_box xMax]) / 2.0 / $dbu}]
-set root_y [expr {[$root_box yMin] / double($dbu)}]
-set tap_y  [expr {$pin_y - 3.0}]
-set middle_x [expr {([lindex $lane_pins 3 0] + [lindex $lane_pins 4 0]) / 2.0}]
-
-# Every partition pin leaves the mux's net, which keeps the registers
 foreach entry $lane_pins {
   [lindex $entry 2] disconnect
-}
-
-set trunk_low  [clock_buffer core_trunk_0 $trunk_buffer $root_net(core_clk) $root_x [expr {($root_y + $tap_y) / 2.0}]]
-set trunk_high [clock_buffer core_trunk_1 $trunk_buffer [[driver_output $trunk_low] getNet] $middle_x $tap_y]
-
-set level_nets [list [[driver_output $trunk_high] getNet]]
-foreach {level size} {a 4 b 2} {
-  set next_nets {}
-  for {set group 0} {$group < 8 / $size} {incr group} {
-    set first [lindex $lane_pins [expr {$group * $size}] 0]
-    set last  [lindex $lane_pins [expr {($group + 1) * $size - 1}] 0]
-    set parent [lindex $level_nets [expr {$group / 2}]]
-    set branch [clock_buffer core_branch_${level}_$group $trunk_buffer $parent [expr {($first + $last) / 2.0}] $tap_y]
-    lappend next_nets [[driver_output $branch] getNet]
-  }
-  set level_nets $next_nets
-}
-set index 0
-foreach entry $lane_pins {
-  [lindex $entry 2] connect [lindex $level_nets [expr {$index / 2}]]
-  incr index
 }
 
 # ===========================================================================
@@ -182,15 +151,65 @@ foreach entry $lane_pins {
 # nets than the platform's average.
 set_wire_rc -clock -layer M5
 
-# The core registers hang on the mux net alone, and the trunk is left as
-# built. The APB tree takes its partition pins and registers together, since
-# its period leaves ample margin for their skew.
+# The core registers hang on the mux net alone. The APB tree takes its
+# partition pins and registers together, since its period leaves ample
+# margin for their skew.
 clock_tree_synthesis \
   -clk_nets [list [$root_net(core_clk) getName] [$root_net(apb_clk) getName]] \
   -root_buf [lindex $clock_buffers end] \
   -buf_list $clock_buffers \
   -sink_clustering_enable \
   -dont_use_dummy_load
+
+# ===========================================================================
+# Core clock trunk to the partitions
+# ===========================================================================
+
+# The partitions' core_clk pins lie on one line at one pitch, so a binary
+# tree along that line gives every pin the same wire and the same buffers.
+# The trunk climbs from the mux to the middle of the band, and a repeater
+# halves each of the two widest spans, so that no trunk net is longer than
+# two partition pitches and the long-wire repair adds nothing to it. The
+# upper stages take the largest buffers, because their wires dominate.
+set pin_y    [lindex $lane_pins 0 1]
+set pitch    [expr {([lindex $lane_pins 7 0] - [lindex $lane_pins 0 0]) / 7.0}]
+set middle_x [expr {([lindex $lane_pins 3 0] + [lindex $lane_pins 4 0]) / 2.0}]
+set tap_y    [expr {$pin_y - 3.0}]
+set root_box [$root_inst(core_clk) getBBox]
+set root_x   [expr {([$root_box xMin] + [$root_box xMax]) / 2.0 / $dbu}]
+set root_y   [expr {[$root_box yMax] / double($dbu)}]
+
+set trunk_large  BUFx24_ASAP7_75t_L
+set trunk_medium BUFx16f_ASAP7_75t_L
+set trunk_small  [lindex $clock_buffers end]
+
+set trunk_low  [clock_buffer core_trunk_0 $trunk_large $root_net(core_clk) $root_x [expr {$root_y + ($tap_y - $root_y) / 4.0}]]
+set trunk_high [clock_buffer core_trunk_1 $trunk_large [[driver_output $trunk_low] getNet] $middle_x $tap_y]
+
+# Repeaters one pitch either side of the middle, then the centres of the
+# groups of four and of the pairs
+set level_nets {}
+foreach side {0 1} sign {-1 1} {
+  set repeater [clock_buffer core_repeater_$side $trunk_medium [[driver_output $trunk_high] getNet] \
+    [expr {$middle_x + $sign * $pitch}] $tap_y]
+  lappend level_nets [[driver_output $repeater] getNet]
+}
+foreach {level size buffer} [list a 4 $trunk_medium b 2 $trunk_small] {
+  set next_nets {}
+  for {set group 0} {$group < 8 / $size} {incr group} {
+    set first [lindex $lane_pins [expr {$group * $size}] 0]
+    set last  [lindex $lane_pins [expr {($group + 1) * $size - 1}] 0]
+    set parent [lindex $level_nets [expr {$level eq "a" ? $group : $group / 2}]]
+    set branch [clock_buffer core_branch_${level}_$group $buffer $parent [expr {($first + $last) / 2.0}] $tap_y]
+    lappend next_nets [[driver_output $branch] getNet]
+  }
+  set level_nets $next_nets
+}
+set index 0
+foreach entry $lane_pins {
+  [lindex $entry 2] connect [lindex $level_nets [expr {$index / 2}]]
+  incr index
+}
 
 # ===========================================================================
 # Leaves far from their branch
@@ -266,63 +285,64 @@ puts "Clock: $moved_leaves leaves moved nearer their branch"
 array unset below_root_cache
 
 # ===========================================================================
-# SRAM clocks on the register tree
+# SRAM clock tree
 # ===========================================================================
 
-# Each SRAM gets a buffer of its own beside its pins, driven from the net
-# above the leaf of the nearest core register, so that it is clocked with
-# the registers around it. Registers are tried in order of distance, and the
-# first one below the mux is taken.
-set register_pins {}
-foreach pin [register_clock_pins] {
-  set box [$pin getBBox]
-  lappend register_pins [list [$box xMin] [$box yMin] $pin]
+# The SRAM clock pins lie on one row, four banks of four from west to east,
+# and get a tree of their own from the mux: a root at the middle of the
+# row, repeaters halfway out, a buffer at the middle of each half, one at
+# each bank and one beside each SRAM. Every SRAM then sees the same wire
+# and buffers. Hung on the register tree instead, their wires had
+# made the registers on the shared nets up to 36 ps late, the replay
+# port's registers among them. The row lies above the SRAMs' top edge.
+set sram_pins {}
+foreach iterm $sram_clocks {
+  set box [$iterm getBBox]
+  lappend sram_pins [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$box yMax] / double($dbu)}] $iterm]
 }
-set sram_buffer [lindex $clock_buffers 1]
-set sram_taps {}
-set index 0
-foreach entry $sram_clocks {
-  lassign $entry sram_pin sram_root
-  set sram_box [$sram_pin getBBox]
-  set keyed {}
-  foreach candidate $register_pins {
-    lassign $candidate x y pin
-    lappend keyed [list [expr {abs($x - [$sram_box xMin]) + abs($y - [$sram_box yMin])}] $pin]
+set sram_pins [lsort -real -index 0 $sram_pins]
+if {[llength $sram_pins] != 16} {
+  error "clock: found [llength $sram_pins] SRAM clock pins, expected 16"
+}
+set sram_y 0.0
+foreach entry $sram_pins {
+  set sram_y [expr {max($sram_y, [[[[lindex $entry 2] getInst] getBBox] yMax] / double($dbu) + 2.0)}]
+}
+set bank_x {}
+for {set bank 0} {$bank < 4} {incr bank} {
+  set sum 0.0
+  foreach entry [lrange $sram_pins [expr {$bank * 4}] [expr {$bank * 4 + 3}]] {
+    set sum [expr {$sum + [lindex $entry 0]}]
   }
-  set best ""
-  foreach candidate [lsort -integer -index 0 $keyed] {
-    set pin [lindex $candidate 1]
-    if {[below_root [$pin getNet] $sram_root]} {
-      set best $pin
-      break
-    }
-  }
-  if {$best eq ""} {
-    error "clock: no register below [$sram_root getName] for [[$sram_pin getInst] getName]"
-  }
-  set leaf_driver ""
-  foreach iterm [[$best getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set leaf_driver [$iterm getInst]
-    }
-  }
+  lappend bank_x [expr {$sum / 4.0}]
+}
+set half_x [list [expr {([lindex $bank_x 0] + [lindex $bank_x 1]) / 2.0}] \
+                 [expr {([lindex $bank_x 2] + [lindex $bank_x 3]) / 2.0}]]
+set row_x  [expr {([lindex $half_x 0] + [lindex $half_x 1]) / 2.0}]
 
-  # The nets above the leaf, nearest first, up to the mux
-  set taps {}
-  set net [[$leaf_driver findITerm A] getNet]
-  while {1} {
-    lappend taps $net
-    if {$net eq $sram_root} break
-    set driver [[driver_output_of_net $net] getInst]
-    if {![regexp {^(BUF|INV|CKINV|HB)} [[$driver getMaster] getName]]} break
-    set net [[$driver findITerm A] getNet]
+set sram_buffer [lindex $clock_buffers end]
+set sram_root [clock_buffer sram_clock_root $sram_buffer $root_net(core_clk) $row_x $sram_y]
+set half_nets {}
+foreach side {0 1} {
+  set middle [expr {($row_x + [lindex $half_x $side]) / 2.0}]
+  set repeater [clock_buffer sram_clock_repeater_$side $sram_buffer [[driver_output $sram_root] getNet] $middle $sram_y]
+  set half [clock_buffer sram_clock_half_$side $sram_buffer [[driver_output $repeater] getNet] [lindex $half_x $side] $sram_y]
+  lappend half_nets [[driver_output $half] getNet]
+}
+
+# Each SRAM clock pin takes 25 fF, so every SRAM has a buffer of its own
+# beside its pin, and the bank's buffer drives only those four.
+set sram_bank_nets {}
+set index 0
+for {set bank 0} {$bank < 4} {incr bank} {
+  set driver [clock_buffer sram_clock_bank_$bank $sram_buffer [lindex $half_nets [expr {$bank / 2}]] [lindex $bank_x $bank] $sram_y]
+  foreach entry [lrange $sram_pins [expr {$bank * 4}] [expr {$bank * 4 + 3}]] {
+    lassign $entry pin_x pin_y pin
+    set local [clock_buffer sram_clock_$index [lindex $clock_buffers 1] [[driver_output $driver] getNet] $pin_x [expr {$pin_y - 1.0}]]
+    $pin connect [[driver_output $local] getNet]
+    lappend sram_bank_nets [[[driver_output $local] getNet] getName]
+    incr index
   }
-  set buffer [clock_buffer sram_clock_$index $sram_buffer [lindex $taps 0] \
-    [expr {[$sram_box xMin] / double($dbu)}] [expr {[$sram_box yMin] / double($dbu)}]]
-  $sram_pin connect [[driver_output $buffer] getNet]
-  lappend sram_taps [list $buffer $sram_pin $taps]
-  puts "Clock: [[$sram_pin getInst] getName] on [[lindex $taps 0] getName] beside [[$best getInst] getName]"
-  incr index
 }
 
 repair_clock_nets
@@ -433,7 +453,7 @@ set trunk_input [[$trunk_low findITerm A] getNet]
 set register_roots {}
 foreach iterm [$root_net(core_clk) getITerms] {
   set inst [$iterm getInst]
-  if {![$iterm isInputSignal] || $inst eq $trunk_low} continue
+  if {![$iterm isInputSignal] || $inst eq $trunk_low || $inst eq $sram_root} continue
   if {![below_root $trunk_input [[driver_output $inst] getNet]]} {
     lappend register_roots $inst
   }
@@ -466,26 +486,37 @@ for {set added 0} {abs($lead) > $step / 2.0 && $added < 12} {incr added} {
 # SRAMs against the top's registers
 # ===========================================================================
 
-# An SRAM is clocked a little ahead of the registers around it, which
-# gives its inputs' 50 ps of hold a start and its read data more time. One
-# that arrives later than that moves its buffer one net up the tree, a
-# round at a time.
-set sram_lead 20.0
-for {set round 0} {$round < 6} {incr round} {
+# An SRAM is clocked a little ahead of the registers, which gives its
+# inputs' 50 ps of hold a start and its read data more time. Buffers ahead
+# of the SRAM tree's root bring the middle of the SRAMs' arrivals to that
+# lead over the middle of the registers, one at a time, at the slow corner.
+proc sram_behind {} {
+  global sram_bank_nets sram_lead
   partition_lead
-  set target [expr {$::register_middle - $sram_lead}]
-  set moved 0
-  foreach entry $sram_taps {
-    lassign $entry buffer sram_pin taps
-    set arrival [late_arrival [get_pins -of_objects [get_nets [[$sram_pin getNet] getName]] -filter "direction == input"]]
-    set level [lsearch -exact $taps [[$buffer findITerm A] getNet]]
-    if {$arrival > $target + 10.0 && $level < [llength $taps] - 1} {
-      set input [$buffer findITerm A]
-      $input disconnect
-      $input connect [lindex $taps [expr {$level + 1}]]
-      incr moved
+  set arrivals {}
+  foreach name $sram_bank_nets {
+    foreach pin [get_pins -of_objects [get_nets $name] -filter "direction == input"] {
+      lappend arrivals [late_arrival $pin]
     }
   }
-  puts [format "Clock: SRAM round %d, target %.1f ps, %d buffers moved up" $round $target $moved]
-  if {!$moved} break
+  set middle [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2.0}]
+  puts [format "Clock: SRAMs %.1f to %.1f ps, registers' middle %.1f ps" \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $::register_middle]
+  return [expr {$middle - ($::register_middle - $sram_lead)}]
+}
+
+set sram_lead 20.0
+set behind [sram_behind]
+set step 20.0
+for {set added 0} {$behind < -$step / 2.0 && $added < 12} {incr added} {
+  set input [$sram_root findITerm A]
+  set box [$sram_root getBBox]
+  set delay [clock_buffer sram_balance_$added [lindex $clock_buffers 0] [$input getNet] \
+    [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+  $input disconnect
+  $input connect [[driver_output $delay] getNet]
+  set previous $behind
+  set behind [sram_behind]
+  set step [expr {max(5.0, abs($previous - $behind))}]
+  puts [format "Clock: buffer sram_balance_%d ahead of the SRAM tree, SRAMs %.1f ps from their target" $added $behind]
 }

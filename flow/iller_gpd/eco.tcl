@@ -55,7 +55,7 @@ foreach net [$block getNets] {
 # The extracted layout leaves no estimate to allow for, so the margins are
 # those that sign-off's flat timing of the partitions needs
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 5.0 -verbose
 repair_timing -hold -setup_margin 5.0 -hold_margin 5.0 -verbose
 global_connect
