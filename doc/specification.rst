@@ -748,23 +748,27 @@ and M8 and M9 straps in pairs every 10.8 um, and each rail has a bump every
 8.1 Cells and areas
 -------------------
 
-The figures in the following table are estimates of the plan, to be replaced
-by those of the first synthesis. The top's utilization is the area of the
-partitions, the SRAMs and the top's own cells over the core area.
+The figures in the following table are those of synthesis, which replace
+the plan's estimates. The top's utilization is the area of the partitions,
+the SRAMs and the top's own cells over the core area, and the outlines are
+those of the RTL freeze (section 7.1).
 
-==========================  ==========  ============  ===========  ================
+==========================  ==========  ============  ===========  =========================
 Item                        Cells       Cell area     Utilization  Outline
-==========================  ==========  ============  ===========  ================
-lane partition, each        20,000      2,300 um²     58 %         4,000 um², 57 x 70 um
-top logic                   16,000      1,800 um²
+==========================  ==========  ============  ===========  =========================
+lane partition, each        13,743      1,946 um²     57.7 %       3,844 um², 56.05 x 68.58 um
+top logic                   30,784      4,057 um²
 SRAM, each of 16                        702 um²                    16.72 x 42.0 um
-top level, whole            176,000     45,000 um²    52 %         87,000 um², 510 x 170 um
-==========================  ==========  ============  ===========  ================
+top level, whole            140,728                   51.8 %       92,278 um², 520.99 x 177.12 um
+==========================  ==========  ============  ===========  =========================
 
-The top's area counts 8 x 4,000 um² of partitions, 16 x 702 um² of SRAMs and
-1,800 um² of top cells. Eight partitions of 57 um and seven channels of less
-than 10 um need 456 to 526 um of width, so the width follows the partition
-row. SLVT cells are kept under 20 % of cells against the limit of 28 %.
+The lane holds 13,743 cells at ``DESKEW_DEPTH`` = 48, the largest depth that
+section 8.3 accepts, so no accepted depth brings it nearer the plan's 20,000.
+The top's own logic holds 30,784 cells against the plan's 16,000. The whole
+design therefore holds about 140,700 cells rather than the requirements'
+estimate of 176,000. The estimates are corrected, and nothing was padded to
+reach 176,000 or cut from the function. SLVT cells are kept under 20 % of
+cells against the limit of 28 %.
 
 8.2 Line rate
 -------------
