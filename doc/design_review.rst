@@ -207,3 +207,61 @@ given in the following table. Case 6 is still open.
        numbers, flit count and credits. The specification states the state
        after the reset.
      - ``+test=core_reset`` (state after the reset only)
+
+3 Closure review
+================
+
+The plan for closing both levels was checked against the budgets of the
+specification before its runs. Four findings, each with the test that
+covers it, are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - Hold repair of the 770 functional D inputs that miss by up to
+       356.5 ps in flat shift timing adds about 360 ps of buffers at FF,
+       about 600 ps at SS. Many of them are the Gray pointers' first stages
+       and other crossings, whose 450 ps bound and 100 ps skew in the
+       functional mode would then fail.
+     - high
+     - The D input of a scan flip-flop is not used while ``scan_en`` is
+       high, and the shift constraints of both levels exempt it (section
+       6.2), so no hold buffer goes on those paths.
+     - ``make scan-d-proof``, flat shift timing, Gray-crossing report
+   * - C2
+     - The lane's constraints left it about 269 ps of the ``dsk_*`` path
+       where section 8.5 gives it 150 ps. Its timing view then shows the top
+       a 166 ps clock-to-pin delay that the top's 612 ps share has to
+       absorb, and the sum with the measured skew between the levels can
+       exceed the period.
+     - medium
+     - The lane's external delays are 712.2 ps and 7.7 ns, so the lane
+       meets its own share and its view leaves the top what section 8.5
+       promises.
+     - flat functional timing, lane sign-off
+   * - C3
+     - The Gray crossings are bounded only at 450 ps. With the first stages
+       placed where the placer puts them, the bit-to-bit skew is left to the
+       wire lengths and clock leaves, and read 82.0 ps on the top's clock
+       tree database, close to the 100 ps limit.
+     - medium
+     - Each Gray register and its first stage are placed together, and the
+       crossing is bounded at 200 ps (section 6.3).
+     - Gray-crossing report at SS and FF
+   * - C4
+     - The outlines are fixed at the RTL freeze. A later change of cell area
+       (the per-SRAM write selects, an ECO) can no longer move them, so it
+       raises the utilization, and beyond about 36 um2 in the lane or 900
+       um2 at the top it leaves the starting utilization.
+     - low
+     - The floorplan prints the utilization by the specification's
+       definition, and a change that needs more must report it. The write
+       selects added 13.2 um2 at the top.
+     - floorplan check, ``make top-check``

@@ -53,11 +53,10 @@ foreach net [$block getNets] {
 # ---------------------------------------------------------------------------
 
 # The extracted layout leaves no estimate to allow for, so the margins are
-# those that sign-off's flat timing of the partitions needs
-global_route -start_incremental
-repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -setup_margin 5.0 -verbose
-repair_timing -hold -setup_margin 5.0 -hold_margin 5.0 -verbose
+# those that a fresh route of the whole design moved slack by (7 ps)
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 10.0 -verbose
+repair_timing -hold -setup_margin 10.0 -hold_margin 10.0 -verbose
 global_connect
 
 # Only new and resized cells move. The others are locked while the
@@ -81,8 +80,7 @@ check_placement -verbose
 # Route again
 # ---------------------------------------------------------------------------
 
-# The router keeps a net's old wire unless it is destroyed, so every net
-# whose pins changed or whose cells moved loses its wire
+# Nets whose pins changed or whose cells moved
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -101,13 +99,7 @@ foreach net [$block getNets] {
     dict set changed $name $net
   }
 }
-dict for {name net} $changed {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "ECO: [dict size $changed] nets routed again"
+puts "ECO: [dict size $changed] nets changed"
 
 # A repair that changed nothing leaves the routing as it is
 if {[dict size $changed] == 0} {
@@ -115,7 +107,19 @@ if {[dict size $changed] == 0} {
   return
 }
 
-global_route -end_incremental -congestion_report_file [file join $report_dir 5_2_eco_congestion.rpt]
+# The router is run again on the whole design, from fresh guides. An
+# incremental global route left the old guides of neighbouring nets short
+# of their pins (6,324 pins not visited, then a crash of the detailed
+# router in run top-route-3).
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -congestion_report_file [file join $report_dir 5_2_eco_congestion.rpt]
 
 set drc_report [file join $report_dir 5_2_eco_drc.rpt]
 detailed_route -output_drc $drc_report -verbose 1
