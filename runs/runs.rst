@@ -24,8 +24,9 @@ top-route-1        top       GDS          -28.9      -0.525    -6.6       0     
 lane-route-3       lane      GDS          +41.3      0         +6.3       0         0            2,268 um2
 top-route-2        top       GDS          -9.2       -0.014    +8.3       0         0            47,330 um2
 lane-route-4       lane      GDS          +13.6      0         +7.6       0         0            2,263 um2
+top-route-3        top       GDS          -6.7       -0.012    -9.2       0         0            47,184 um2
 =================  ========  ===========  =========  ========  =========  ========  ===========  ===========
 
 The cell area of the top includes its partitions and SRAMs. The figures of
-run top-route-2 are the flow's own, since its sign-off run had not finished. The lane's
+run top-route-2 are the flow's own, and those of run top-route-3 sign-off's. The lane's
 figures after routing come from sign-off's own extraction (run lane-route-1).

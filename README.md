@@ -11,68 +11,67 @@ It is built in ASAP7 at a 1.125 GHz core clock as a lane partition
 
 ![Top level after routing](runs/iller_gpd_final.png)
 
-The picture shows the routed top level (run `top-route-1`): the eight
+The picture shows the routed top level (run `top-route-3`): the eight
 partitions along the north edge, the sixteen SRAMs in facing pairs along
 the south, the top's logic between them coloured by unit, and the M7
 stripes reserved for the cross-die fabric.
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS by `make`.
-The lane partition passes every sign-off group. The top level has a
-complete sign-off report with misses in timing, clocks, electrical rules,
-constraints, IR drop and LVS, each listed in `signoff/pending` with its
-figure. The RTL is frozen (specification, section 10). The figures below
-come from the runs named in `runs/runs.rst`: the lane's from commit 647b247,
-the top's from commit 4d79f86 as its run record describes.
+The design is **not signed off**. The lane partition ends with `SIGNOFF
+PASS iller_lane` (run lane-route-4, commit 940cfa9). The top level was
+rebuilt from synthesis in run top-route-3 (commit 48fb5c3 on the lane of
+lane-route-4). Its sign-off run passes LVS, IR drop, the bench, coverage,
+equivalence, gate simulation, crossings and routing, and misses setup at
+three outputs, hold at FF and at the partition scan outputs in shift mode,
+port skew and slew, each listed in `signoff/pending` with its figure. Its
+DRC was still running at landing. The run was signed off before its ECO
+stage, which crashed in the detailed router and has been rewritten (commit
+2a41a5a) but not run. The flat timing, flat clocks, Gray-crossing and
+target scripts have not been run on it. The figures below come from the
+runs named in `runs/runs.rst`.
 
 The following table gives each target of the requirements against the
-figure measured so far, with the run that measured it. Runs are described
-in `runs/`. Bench figures come from `signoff run --only bench`.
+figure measured so far, with the run that measured it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5 % OCV, 3 % uncertainty | slack >= 0 | lane +41.3 ps; top -28.9 ps; flat -252.4 ps (func) | lane-route-3, top-route-1 |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | lane +6.3 ps; top -6.6 ps (func), -67.5 ps (shift); flat shift -356.5 ps | lane-route-3, top-route-1 |
-| Lane clock insertion and skew | 350 ps, 80 ps | 250.2 ps, 13.7 ps (SS); flat from each partition pin 245.8 ps, 14.9 ps | lane-route-3, top-route-1 |
-| Core clock insertion and skew, all levels | 600 ps, 100 ps | 579.5 ps, 114.0 ps (SS, flat), missed | top-route-1 |
-| Gray crossings, delay and skew at SS and FF | 450 ps, 100 ps | lane 114.5 ps, 26.2 ps; top worst delay 265.5 ps at SS on the routed database, skew 82.0 ps on the clock-tree database | lane-route-2, top-route-1 |
-| Lane inputs, valid 350 ps, held 40 ps | slack >= 0 | met in the lane's sign-off timing | lane-route-3 |
+| Setup at SS, 5 % OCV, 3 % uncertainty | slack >= 0 | lane +13.6 ps; top -6.7 ps at 3 outputs, internal met | lane-route-4, top-route-3 |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | lane +7.6 ps (shift +8.6 ps); top -9.2 ps (func), -91.2 ps at 8 partition scan outputs (shift, SS) | lane-route-4, top-route-3 |
+| Port registers within 5 % of the mean clock arrival | 44.4 ps | lane met; top 64.1 ps | lane-route-4, top-route-3 |
+| Lane clock insertion and skew | 350 ps, 80 ps | 252.3 ps, 10.9 ps (SS) | lane-route-4 |
+| Core clock insertion and skew, all levels | 600 ps, 100 ps | 593.6 ps, 115.5 ps (SS, flat), missed; not yet measured on top-route-3 | top-route-2 |
+| Gray crossings, delay and skew at SS and FF | 450 ps, 100 ps | lane 113.6 ps, 30.4 ps; top 157.1 ps, 68.2 ps (SS); not yet measured with the 200 ps bound | lane-route-3, top-route-2 |
+| Slew | 0.32 ns | lane met; top 156 pins over, worst 0.416 ns | lane-route-4, top-route-3 |
+| Lane inputs, valid 350 ps, held 40 ps | slack >= 0 | met in the lane's sign-off timing | lane-route-4 |
+| Partition port share (specification 8.5) | 150 ps, 2.0 ns | constrained exactly, met | lane-route-4 |
 | SLVT share | 28 % of cells | lane 1.7 %, top 4.3 % | lane-route-3, top-route-1 |
-| Starting utilization | lane 58 %, top 52 % | lane 57.7 %, top 51.7 % | lane-route-3, top-route-1 |
-| Channels between partitions | 10 um | 9.61 um | top-route-1 |
-| M7 reserved for the fabric | a third of the tracks | 33.7 % in 55 even stripes, no wire inside | top-route-1 |
-| Static IR drop, shares of 2.5 % | lane 1.0 %, top 1.5 % | lane 0.34 %; top 3.43 %, missed | lane-route-3, top-route-1 |
+| Outline (goal on die area) | lane 3,850 um2, top 92,300 um2 | lane 3,844 um2, top 92,278 um2 | lane-route-4, top-route-3 |
+| Starting utilization | lane 58 %, top 52 % | lane 57.7 %, top 51.75 % | lane-route-4, top-route-3 |
+| Channels between partitions | 10 um | 9.61 um | top-route-3 |
+| M7 reserved for the fabric | a third of the tracks | 33.7 % in 55 even stripes | top-route-1 |
+| Static IR drop, shares of 2.5 % | lane 0.5 %, top 2.0 % | lane 0.337 %; top 1.31 % VDD, 1.27 % VSS | lane-route-4, top-route-3 |
 | Replay latency | 11 cycles | 8 cycles | bench, workload |
 | Replay gap cycles | 0 | 0 | bench, workload |
 | Coverage, lines and branches | 90 % | top 99.7 %, 98.6 %; lane 100 %, 99.1 % | signoff coverage |
-| Mutants caught | 85 % all, 70 % control | top 27 of 30; lane control 14 of 20 | signoff mutants |
+| Mutants caught | 85 % all, 70 % control | top 27 of 30, 19 of 20 control; lane 93.3 %, 70 % control | signoff mutants |
 | Scan shift through every chain | all chains | 2 lane chains, 18 top chains | lane-route-3, top-route-1 |
+| Scan D inputs unused in shift mode | proof | next state ignores D at SE = 1 on every scan master; SE = 1 on 3,040 lane and 29,194 flat top flip-flops | scan-d-proof on lane-route-3, top-route-2 |
 | Control outputs known after each reset | all | all, both levels | four-state simulation |
-| Lane size | about 20,000 cells | 13,743 at depth 48, the largest accepted | lane-route-3 |
-| Top size of its own | about 16,000 cells | 30,209 | top-route-1 |
+| Lane size | about 20,000 cells | 13,743 at depth 48, the largest accepted | synthesis |
+| Top size of its own | about 16,000 cells | 30,784 | synthesis |
 
-The lane partition ends with `SIGNOFF PASS iller_lane` (run lane-route-3),
-and its figures are recorded in `runs/signoff.csv`. The top's report is
-assembled from three runs on the same database (timing, layout and power;
-function and gate simulation; DRC, LVS, coverage and mutants), because a
-whole run at the top takes over an hour, most of it in DRC (56 minutes).
-Its misses are listed in `signoff/pending`. The second pass of the top
-(commit f04709d, run top-route-2) reached GDS at the end of the session
-with setup -9.2 ps and hold +8.3 ps in the flow's own reports, but its
-sign-off run had not finished, so the table keeps the figures of run
-top-route-1.
+The IR check of `signoff` adds the specification's 3 mW to each SRAM's
+own Liberty power, and it gives the partitions no current at the top. An
+estimate with the partitions' 8.25 mW each added left the top's worst drop
+unchanged at 1.37 % on run top-route-2's grid.
 
-The project's own scripts cover what `signoff` does not measure, and each
-is seen to fail on a bad input by its self-test target. The flat timing
-of both levels found two faults that neither level shows alone. The top's
-functional scan outputs miss setup once the multicycle that run top-route-1
-was built with is removed, and in shift mode 770 D inputs of the lanes'
-crossings into the core clock miss hold by up to 356.5 ps, because the
-lane's shift constraints exempt only the read pointer's synchronizer while
-the top clocks the partition's two halves 300 ps apart. The IR check of
-`signoff` adds the specification's 3 mW to each SRAM's own Liberty power,
-so it draws about 10.3 mW for each SRAM.
+In shift mode every scan flip-flop takes its scan input, and the library's
+scan flip-flop keeps an unconditioned setup and hold arc on D. Both levels'
+shift constraints take those D inputs out of timing, and `make
+scan-d-proof` proves it from the library and the netlists (specification
+6.2). The spec defines no capture mode (`scan_mode` = 1, `scan_en` = 0),
+so the D inputs are not timed on `scan_clk` in any mode.
 
 ## Layout of the repository
 
@@ -108,12 +107,15 @@ N failed`.
 |---|---|
 | `make lane` | lane partition to GDS, its views and its clock figures |
 | `make top` | top level to GDS, on the lane's views |
-| `make top-eco` | timing repair on the top's routed database |
+| `make top-eco` | the top's ECO stage alone (repair on the routed database, then a fresh route); `make top` runs it before the final stage |
 | `make signoff` | both levels from a clean checkout, `signoff` on each, then the scripts below |
 | `make four-state`, `make scan-shift` | four-state reset and scan shift simulations |
 | `make flat-timing`, `make flat-clocks` | flat timing and clock figures of the whole design |
 | `make gray-crossings` | the Gray-crossing report of both levels |
 | `make targets` | SLVT share, utilization, channels, M7 reservation, IR-drop shares |
+| `make scan-d-proof` | proof that scan D inputs are unused in shift mode |
+| `make handoff` | hand-off views of both levels with manifests and checks (`RUN=`, `LANE_COMMIT=`, `TOP_COMMIT=`) |
+| `make gray-crossings-record` | the Gray-crossing report as a generated file under runs/ |
 | `make cases` | regenerates the testbench cases from the reference model |
 | `make ci` | the checks above |
 | `make model` | the protocol models (outside CI) |
