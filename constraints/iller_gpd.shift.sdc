@@ -87,5 +87,8 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n
 # partitions' constraints do the same inside each partition, and make
 # scan-d-proof shows both facts on the netlist and the library.
 set scan_data_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == D"]
-# Scan flip-flop data inputs: unused while scan_en is high
-set_false_path -to $scan_data_pins
+# Scan flip-flop data inputs: unused while scan_en is high. The early
+# check reads the netlist before the scan swap, which has none yet.
+if {[llength $scan_data_pins] > 0} {
+  set_false_path -to $scan_data_pins
+}

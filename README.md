@@ -22,10 +22,10 @@ The design is **not signed off**. The lane partition ends with `SIGNOFF
 PASS iller_lane` (run lane-route-4, commit 940cfa9). The top level was
 rebuilt from synthesis in run top-route-3 (commit 48fb5c3 on the lane of
 lane-route-4). Its sign-off run passes LVS, IR drop, the bench, coverage,
-equivalence, gate simulation, crossings and routing, and misses setup at
+equivalence, gate simulation, crossings, routing, DRC and mutants, and misses setup at
 three outputs, hold at FF and at the partition scan outputs in shift mode,
-port skew and slew, each listed in `signoff/pending` with its figure. Its
-DRC was still running at landing. The run was signed off before its ECO
+port skew and slew, each listed in `signoff/pending` with its figure. DRC
+and mutants pass. The run was signed off before its ECO
 stage, which crashed in the detailed router and has been rewritten (commit
 2a41a5a) but not run. The flat timing, flat clocks, Gray-crossing and
 target scripts have not been run on it. The figures below come from the
