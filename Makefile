@@ -214,7 +214,9 @@ $(BUILD)/%/views/manifest.txt: $(BUILD)/%/views.hash
 
 LANE := $(BUILD)/iller_lane
 
-iller_lane_THREADS ?= 8
+# The thread count enters every stage's hash and the router's result: six
+# threads built run lane-route-4, so a clean build repeats it exactly
+iller_lane_THREADS ?= 6
 
 .PHONY: lane lane-synth lane-floorplan lane-gpl lane-scan lane-place lane-cts lane-route lane-gds lane-views lane-clocks lane-early
 lane:           lane-gds lane-views lane-clocks

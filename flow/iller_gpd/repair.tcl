@@ -1,8 +1,138 @@
 # ===========================================================================
-# repair.tcl  Electrical repair of the top with headroom
+# repair.tcl  Scan clock distribution and electrical repair of the top
 # ===========================================================================
 
+# ---------------------------------------------------------------------------
+# Scan clock
+# ---------------------------------------------------------------------------
+
+# In shift mode scan_clk clocks every flip-flop of the top through the
+# core and APB clock muxes, and the lane half of each partition through its
+# scan_clk pin. In functional mode it is a quiet input, so the electrical
+# repair buffered it as data: a string of small buffers 250 um long from
+# the west-edge port along the partition row to the gates ahead of the
+# muxes. They made the top's registers 0.24 ns later in shift mode than the
+# wire needs (0.79 ns mean arrival at SS in run top-route-3), while the
+# partitions' scan outputs, which the top's shift constraints time from
+# that mean, leave the partitions 0.25 ns after their own pins; their hold
+# missed by 91 ps at SS.
+#
+# The net is rebuilt as a chain of large buffers along the row, one beside
+# each partition's scan_clk pin, each driving the next, its partition's
+# pin and the gates nearest to it. The chain is kept from later repairs.
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+
+set scan_port [$block findBTerm scan_clk]
+if {$scan_port eq "NULL"} {
+  error "repair: no scan_clk port"
+}
+set port_loads [[$scan_port getNet] getITerms]
+if {[llength $port_loads] != 1 || ![regexp {^BUF} [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
+  error "repair: scan_clk does not enter through one port buffer"
+}
+set port_buffer [[lindex $port_loads 0] getInst]
+set scan_root   [[$port_buffer findITerm Y] getNet]
+
+# The sinks below the port buffer, through any buffers placed since
+proc scan_clock_sinks {net} {
+  upvar 1 buffers buffers
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+      lappend buffers $inst
+      set sinks [concat $sinks [scan_clock_sinks [[$inst findITerm Y] getNet]]]
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+proc pin_centre {iterm} {
+  global dbu
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+set buffers {}
+set scan_sinks [scan_clock_sinks $scan_root]
+set partition_pins {}
+set gate_pins {}
+foreach iterm $scan_sinks {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend partition_pins [concat [pin_centre $iterm] [list $iterm]]
+  } else {
+    lappend gate_pins $iterm
+  }
+}
+set partition_pins [lsort -real -index 0 $partition_pins]
+if {[llength $partition_pins] != 8 || [llength $gate_pins] == 0} {
+  error "repair: scan_clk reaches [llength $partition_pins] partition pins and [llength $gate_pins] gates, expected 8 and some"
+}
+
+foreach iterm $scan_sinks {
+  $iterm disconnect
+}
+foreach inst $buffers {
+  set net [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+puts "Scan clock: [llength $buffers] buffers removed, [llength $partition_pins] partition pins and [llength $gate_pins] gates"
+
+set scan_buffer [lindex $clock_buffers end]
+set previous $scan_root
+set chain {}
+set index 0
+foreach entry $partition_pins {
+  lassign $entry pin_x pin_y pin
+  set inst [odb::dbInst_create $block [$db findMaster $scan_buffer] scan_clock_$index]
+  set net  [odb::dbNet_create $block scan_clock_${index}_net]
+  [$inst findITerm A] connect $previous
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr {round($pin_x * $dbu) - [[$inst getMaster] getWidth] / 2}] [expr {round(($pin_y - 3.0) * $dbu)}]
+  $inst setPlacementStatus PLACED
+  $pin connect $net
+  lappend chain [list $pin_x $net]
+  set previous $net
+  incr index
+}
+
+# Each gate takes the chain buffer nearest to it along the row
+foreach iterm $gate_pins {
+  set gate_x [lindex [pin_centre $iterm] 0]
+  set nearest ""
+  set distance 1e9
+  foreach link $chain {
+    if {abs([lindex $link 0] - $gate_x) < $distance} {
+      set distance [expr {abs([lindex $link 0] - $gate_x)}]
+      set nearest [lindex $link 1]
+    }
+  }
+  $iterm connect $nearest
+  puts [format "Scan clock: %s/%s on %s, %.1f um along the row" \
+    [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$nearest getName] $distance]
+}
+
+foreach link $chain {
+  set net [lindex $link 1]
+  $net setDoNotTouch 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      [$iterm getInst] setDoNotTouch 1
+    }
+  }
+}
+$scan_root setDoNotTouch 1
+
+# ---------------------------------------------------------------------------
 # Slew and capacitance headroom
+# ---------------------------------------------------------------------------
+
 # Placement repair works to 80 % of the Liberty's slew and capacitance
 # limits. Routing detours and the hold buffers added after placement took
 # nets that this repair had left just inside the limits up to 47 % over
