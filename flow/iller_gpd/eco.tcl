@@ -49,6 +49,65 @@ foreach net [$block getNets] {
 }
 
 # ---------------------------------------------------------------------------
+# Late leaves of the core tree
+# ---------------------------------------------------------------------------
+
+# Sign-off holds the registers on port paths within 5 % of the period
+# (44.4 ps) of their mean clock arrival. The tree is balanced on estimated
+# wires, and routing makes some leaves later than the estimate showed: in
+# run top-route-3, nine leaves that one branch buffer reached across 25 to
+# 70 um of the south edge held the replay port's output registers up to
+# 64 ps after the mean at SS. With the extracted wires, each leaf whose
+# registers arrive more than leaf_late after the mean of the top's
+# registers at the slow corner takes its clock one buffer further up its
+# branch, as the tree stage does on estimates. The registers' new arrival
+# is estimated until the final extraction, since the moved pin has no
+# extracted wire yet.
+set leaf_late 30.0
+
+proc late_arrival {pin} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL"} {
+    error "eco: no arrival at [get_full_name $pin]"
+  }
+  return [sta::time_sta_ui [$path arrival]]
+}
+
+# The timer fills in every arrival only once a report asks for them
+tee -variable eco_worst_slack -quiet {report_worst_slack -max}
+set arrivals {}
+set leaf_latest [dict create]
+foreach pin [all_registers -clock [get_clocks core_clk] -edge_triggered -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] in {fakeram_256x64 iller_lane}} continue
+  set arrival [late_arrival $pin]
+  lappend arrivals $arrival
+  set leaf_name [get_full_name [get_nets -of_objects $pin]]
+  if {![dict exists $leaf_latest $leaf_name] || [dict get $leaf_latest $leaf_name] < $arrival} {
+    dict set leaf_latest $leaf_name $arrival
+  }
+}
+set register_mean [expr {[tcl::mathfunc::double [tcl::mathop::+ {*}$arrivals]] / [llength $arrivals]}]
+puts [format "ECO: %d core registers, mean clock arrival %.1f ps, latest %.1f ps at the slow corner" \
+  [llength $arrivals] $register_mean [tcl::mathfunc::max {*}$arrivals]]
+
+set moved_leaves 0
+dict for {leaf_name latest} $leaf_latest {
+  if {$latest <= $register_mean + $leaf_late} continue
+  set leaf_net [$block findNet $leaf_name]
+  set leaf [$leaf_net getFirstDriverInst]
+  if {$leaf eq "NULL" || ![regexp {^BUF} [[$leaf getMaster] getName]]} continue
+  set input  [$leaf findITerm A]
+  set parent [[$input getNet] getFirstDriverInst]
+  if {$parent eq "NULL" || ![regexp {^BUF} [[$parent getMaster] getName]]} continue
+  set upper [[$parent findITerm A] getNet]
+  $input disconnect
+  $input connect $upper
+  incr moved_leaves
+  puts [format "ECO: leaf %s at %.1f ps moves up from %s to %s" [$leaf getName] $latest [$parent getName] [$upper getName]]
+}
+puts "ECO: $moved_leaves late leaves moved up"
+
+# ---------------------------------------------------------------------------
 # Repair
 # ---------------------------------------------------------------------------
 

@@ -129,6 +129,10 @@ foreach link $chain {
 }
 $scan_root setDoNotTouch 1
 
+# The placement parasitics were estimated before the chain replaced the
+# removed nets
+estimate_parasitics -placement
+
 # ---------------------------------------------------------------------------
 # Slew and capacitance headroom
 # ---------------------------------------------------------------------------
