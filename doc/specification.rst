@@ -714,10 +714,22 @@ Ports                                                   Edge
 ``core_clk`` enters at the middle of the south edge. Its tree is a trunk from
 the pin to the middle of the band, a balanced tree to the eight partitions'
 ``core_clk`` pins, shortened by the partition's own insertion delay, and local
-trees for the top's flip-flops and SRAMs. The SRAM clocks are moved onto the
-register tree after clock tree synthesis, so the SRAM row does not unbalance
-the tree. The insertion delay is at most 600 ps and the skew at most 100 ps
-across all partitions and the top.
+trees for the top's flip-flops and SRAMs. The SRAM clock pins are taken off
+the register tree and get a tree of their own from the mux, with one buffer
+beside each SRAM, brought about 20 ps ahead of the registers' middle, so the
+SRAM row does not unbalance the register tree. The insertion delay is at most
+600 ps and the skew at most 100 ps across all partitions and the top. The
+registers on port paths stay within 5 % of the period (44.4 ps) of their mean
+arrival: after routing, the ECO stage moves any leaf whose registers arrive
+more than 30 ps after the mean on the extracted wires one buffer up its
+branch.
+
+``scan_clk`` reaches the top's clock muxes and the partitions' ``scan_clk``
+pins through a chain of large buffers along the partition row, one beside
+each partition pin, built at placement and kept from later repair. In
+functional mode it is a quiet input, and buffered as data its wire made the
+top's registers about 0.24 ns later in shift mode than the partitions' scan
+outputs, which are timed against the top's mean arrival.
 
 Each lane clock enters the partition at its north pin and is built inside the
 partition, with an insertion delay of at most 350 ps from the pin and a skew

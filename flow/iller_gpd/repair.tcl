@@ -18,8 +18,9 @@
 # missed by 91 ps at SS.
 #
 # The net is rebuilt as a chain of large buffers along the row, one beside
-# each partition's scan_clk pin, each driving the next, its partition's
-# pin and the gates nearest to it. The chain is kept from later repairs.
+# each partition's scan_clk pin, each driving the next and its partition's
+# pin, and a branch of its own to each gate. Both are kept from later
+# repairs.
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
@@ -102,20 +103,46 @@ foreach entry $partition_pins {
   incr index
 }
 
-# Each gate takes the chain buffer nearest to it along the row
+# The gates ahead of the muxes set the top's own arrival in shift mode, so
+# each takes a branch of its own from the port buffer rather than the
+# chain: repeaters of the largest size at most gate_reach apart on the
+# straight way from the port buffer, the last beside the gate. Each gate
+# takes its largest LVT size, since it drives the wire down to its mux.
+set gate_reach  75.0
+set gate_buffer BUFx16f_ASAP7_75t_L
+set port_box    [$port_buffer getBBox]
+set start_x     [expr {[$port_box xMax] / double($dbu)}]
+set start_y     [expr {[$port_box yMin] / double($dbu)}]
+set gate_index  0
 foreach iterm $gate_pins {
-  set gate_x [lindex [pin_centre $iterm] 0]
-  set nearest ""
-  set distance 1e9
-  foreach link $chain {
-    if {abs([lindex $link 0] - $gate_x) < $distance} {
-      set distance [expr {abs([lindex $link 0] - $gate_x)}]
-      set nearest [lindex $link 1]
-    }
+  lassign [pin_centre $iterm] gate_x gate_y
+  set span  [expr {abs($gate_x - $start_x) + abs($gate_y - $start_y)}]
+  set steps [expr {max(1, int(ceil($span / $gate_reach)))}]
+  set previous $scan_root
+  for {set step 1} {$step <= $steps} {incr step} {
+    set fraction [expr {double($step) / $steps}]
+    set name  scan_clock_gate_${gate_index}_$step
+    set inst  [odb::dbInst_create $block [$db findMaster $gate_buffer] $name]
+    set net   [odb::dbNet_create $block ${name}_net]
+    [$inst findITerm A] connect $previous
+    [$inst findITerm Y] connect $net
+    set x [expr {$start_x + ($gate_x - $start_x) * $fraction}]
+    set y [expr {$start_y + ($gate_y - $start_y) * $fraction}]
+    $inst setLocation [expr {round($x * $dbu) - [[$inst getMaster] getWidth] / 2}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    lappend chain [list $x $net]
+    set previous $net
   }
-  $iterm connect $nearest
-  puts [format "Scan clock: %s/%s on %s, %.1f um along the row" \
-    [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$nearest getName] $distance]
+  $iterm connect $previous
+  set gate [$iterm getInst]
+  set larger [regsub {x[0-9p]+_ASAP7_75t_[A-Z]+$} [[$gate getMaster] getName] x6_ASAP7_75t_L]
+  if {[$db findMaster $larger] ne "NULL"} {
+    $gate swapMaster [$db findMaster $larger]
+  }
+  $gate setDoNotTouch 1
+  puts [format "Scan clock: %s/%s (%s) on a branch of %d buffers over %.1f um" \
+    [$gate getName] [[$iterm getMTerm] getName] [[$gate getMaster] getName] $steps $span]
+  incr gate_index
 }
 
 foreach link $chain {
