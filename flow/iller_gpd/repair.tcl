@@ -107,7 +107,8 @@ foreach entry $partition_pins {
 # each takes a branch of its own from the port buffer rather than the
 # chain: repeaters of the largest size at most gate_reach apart on the
 # straight way from the port buffer, the last beside the gate. Each gate
-# takes its largest LVT size, since it drives the wire down to its mux.
+# takes its largest LVT size, since it drives the wire down to its mux. The
+# gate itself stays open to repair, which buffers its other input.
 set gate_reach  75.0
 set gate_buffer BUFx16f_ASAP7_75t_L
 set port_box    [$port_buffer getBBox]
@@ -139,7 +140,6 @@ foreach iterm $gate_pins {
   if {[$db findMaster $larger] ne "NULL"} {
     $gate swapMaster [$db findMaster $larger]
   }
-  $gate setDoNotTouch 1
   puts [format "Scan clock: %s/%s (%s) on a branch of %d buffers over %.1f um" \
     [$gate getName] [[$iterm getMTerm] getName] [[$gate getMaster] getName] $steps $span]
   incr gate_index
