@@ -50,3 +50,15 @@ Verdict             PASS           PASS
 The setup slack fell because the port paths now have 150 ps instead of
 about 269 ps. The Gray-crossing report and flat timing of this run are
 taken with the top that uses its views (run top-route-3).
+
+Sign-off in the top's build folder
+----------------------------------
+
+The top's check ``levels`` accepts the partition only where the lane's own
+sign-off run lies beside the top's, under ``build/signoff/iller_lane``. The
+run above was signed off in another folder, so the same databases (built
+with six threads, now the Makefile's default for the lane) were signed off
+again with ``signoff run signoff/iller_lane.toml -j 4`` in the build folder
+of run top-route-4. It ended with ``SIGNOFF PASS iller_lane: 28 passed``
+(``record`` now counts as passed against the row above), with setup
++13.6 ps and hold +7.6 ps as before.

@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] .. common setup.tcl]
 set ::clock_tree_built 1
 open_stage $::env(INPUT)
 set block [ord::get_db_block]
+set db    [ord::get_db]
 
 # Extracted parasitics of the routed layout
 define_process_corner -ext_model_index 0 X
@@ -49,21 +50,26 @@ foreach net [$block getNets] {
 }
 
 # ---------------------------------------------------------------------------
-# Late leaves of the core tree
+# Late branches of the core tree
 # ---------------------------------------------------------------------------
 
 # Sign-off holds the registers on port paths within 5 % of the period
 # (44.4 ps) of their mean clock arrival. The tree is balanced on estimated
-# wires, and routing makes some leaves later than the estimate showed: in
-# run top-route-3, nine leaves that one branch buffer reached across 25 to
-# 70 um of the south edge held the replay port's output registers up to
-# 64 ps after the mean at SS. With the extracted wires, each leaf whose
-# registers arrive more than leaf_late after the mean of the top's
-# registers at the slow corner takes its clock one buffer further up its
-# branch, as the tree stage does on estimates. The registers' new arrival
-# is estimated until the final extraction, since the moved pin has no
-# extracted wire yet.
-set leaf_late 30.0
+# wires, and routing makes some branches later than the estimate showed:
+# in runs top-route-3 and top-route-4 the tree builder had stacked the
+# branch buffers of the south edge's replay registers on their parent, and
+# each drove leaves 25 to 70 um away in two groups 45 um apart, which held
+# those registers up to 90 ps after the mean at SS. With the extracted
+# wires, every branch that has a leaf more than leaf_late after the mean of
+# the top's registers at the slow corner is rebuilt with its siblings of
+# the same parent: their leaves are split into as many groups as there are
+# branch buffers at the widest gaps along the edge, and each buffer moves
+# to the middle of its group at the largest size of the tree. The parent's
+# wire then runs to one input a group, and the leaves' wires are short. A
+# branch is kept in place when its leaves lie together, and the registers'
+# new arrival is estimated until the final extraction.
+set leaf_late     30.0
+set branch_buffer BUFx16f_ASAP7_75t_L
 
 proc late_arrival {pin} {
   set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
@@ -72,6 +78,14 @@ proc late_arrival {pin} {
   }
   return [sta::time_sta_ui [$path arrival]]
 }
+
+proc inst_centre {inst} {
+  global dbu
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+set dbu [$block getDbUnitsPerMicron]
 
 # The timer fills in every arrival only once a report asks for them
 tee -variable eco_worst_slack -quiet {report_worst_slack -max}
@@ -90,22 +104,90 @@ set register_mean [expr {[tcl::mathfunc::double [tcl::mathop::+ {*}$arrivals]] /
 puts [format "ECO: %d core registers, mean clock arrival %.1f ps, latest %.1f ps at the slow corner" \
   [llength $arrivals] $register_mean [tcl::mathfunc::max {*}$arrivals]]
 
-set moved_leaves 0
+# Parents of the branches that hold a late leaf
+set late_parents [dict create]
 dict for {leaf_name latest} $leaf_latest {
   if {$latest <= $register_mean + $leaf_late} continue
-  set leaf_net [$block findNet $leaf_name]
-  set leaf [$leaf_net getFirstDriverInst]
+  set leaf [[$block findNet $leaf_name] getFirstDriverInst]
   if {$leaf eq "NULL" || ![regexp {^BUF} [[$leaf getMaster] getName]]} continue
-  set input  [$leaf findITerm A]
-  set parent [[$input getNet] getFirstDriverInst]
-  if {$parent eq "NULL" || ![regexp {^BUF} [[$parent getMaster] getName]]} continue
-  set upper [[$parent findITerm A] getNet]
-  $input disconnect
-  $input connect $upper
-  incr moved_leaves
-  puts [format "ECO: leaf %s at %.1f ps moves up from %s to %s" [$leaf getName] $latest [$parent getName] [$upper getName]]
+  set branch [[$leaf findITerm A] getNet]
+  set parent_net [[[$branch getFirstDriverInst] findITerm A] getNet]
+  dict set late_parents [$parent_net getName] $parent_net
+  puts [format "ECO: leaf %s at %.1f ps, branch %s" [$leaf getName] $latest [$branch getName]]
 }
-puts "ECO: $moved_leaves late leaves moved up"
+
+set moved_branches 0
+dict for {parent_name parent_net} $late_parents {
+  # The branch buffers below the parent whose loads are all leaf buffers
+  set branches {}
+  set leaves {}
+  foreach iterm [$parent_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set branch [$iterm getInst]
+    if {![regexp {^BUF} [[$branch getMaster] getName]]} continue
+    set loads {}
+    foreach load [[[$branch findITerm Y] getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      if {![regexp {^BUF} [[[$load getInst] getMaster] getName]]} {
+        set loads {}
+        break
+      }
+      lappend loads $load
+    }
+    if {![llength $loads]} continue
+    set late 0
+    foreach load $loads {
+      set name [[[[$load getInst] findITerm Y] getNet] getName]
+      if {[dict exists $leaf_latest $name] && [dict get $leaf_latest $name] > $register_mean + $leaf_late} {
+        set late 1
+      }
+    }
+    if {!$late} continue
+    lappend branches $branch
+    foreach load $loads {
+      lappend leaves [concat [inst_centre [$load getInst]] [list $load]]
+    }
+  }
+  if {![llength $branches]} continue
+
+  # Groups along x, split at the widest gaps
+  set leaves [lsort -real -index 0 $leaves]
+  set gaps {}
+  for {set index 1} {$index < [llength $leaves]} {incr index} {
+    lappend gaps [list [expr {[lindex $leaves $index 0] - [lindex $leaves [expr {$index - 1}] 0]}] $index]
+  }
+  set cuts [lsort -integer [lmap gap [lrange [lsort -real -decreasing -index 0 $gaps] 0 [expr {[llength $branches] - 2}]] {lindex $gap 1}]]
+  set groups {}
+  set first 0
+  foreach cut [concat $cuts [llength $leaves]] {
+    lappend groups [lrange $leaves $first [expr {$cut - 1}]]
+    set first $cut
+  }
+
+  foreach branch $branches group $groups {
+    if {$branch eq "" || ![llength $group]} continue
+    set output [[$branch findITerm Y] getNet]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach entry $group {
+      lassign $entry x y load
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      if {[$load getNet] ne $output} {
+        $load disconnect
+        $load connect $output
+      }
+    }
+    set x [expr {$sum_x / [llength $group]}]
+    set y [expr {$sum_y / [llength $group]}]
+    $branch swapMaster [$db findMaster $branch_buffer]
+    $branch setLocation [expr {round($x * $dbu) - [[$branch getMaster] getWidth] / 2}] [expr {round($y * $dbu)}]
+    incr moved_branches
+    puts [format "ECO: branch %s of %s drives %d leaves from (%.1f, %.1f)" \
+      [$branch getName] $parent_name [llength $group] $x $y]
+  }
+}
+puts "ECO: $moved_branches late branches rebuilt"
 
 # ---------------------------------------------------------------------------
 # Repair
@@ -116,7 +198,23 @@ puts "ECO: $moved_leaves late leaves moved up"
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10.0 -verbose
 repair_timing -hold -setup_margin 10.0 -hold_margin 10.0 -verbose
+
+# The scan clock's buffers are kept from repair (repair.tcl), and the
+# database's global connection skips a kept cell, which left their supply
+# pins unconnected in the database since placement (their rails abut). They
+# are released for the connection and kept again.
+set kept {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend kept $inst
+  }
+}
 global_connect
+foreach inst $kept {
+  $inst setDoNotTouch 1
+}
+puts "ECO: [llength $kept] kept cells connected to the supplies"
 
 # Only new and resized cells move. The others are locked while the
 # placement is legalized, and placed again after it.
