@@ -203,35 +203,42 @@ repair_timing -hold -setup_margin 10.0 -hold_margin 10.0 -verbose
 # database's global connection skips a kept cell, which left their supply
 # pins unconnected in the database since placement (their rails abut). They
 # are released for the connection and kept again.
-set kept {}
-foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch]} {
-    $inst setDoNotTouch 0
-    lappend kept $inst
+proc connect_supplies {} {
+  set kept {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend kept $inst
+    }
   }
+  global_connect
+  foreach inst $kept {
+    $inst setDoNotTouch 1
+  }
+  puts "ECO: [llength $kept] kept cells connected to the supplies"
 }
-global_connect
-foreach inst $kept {
-  $inst setDoNotTouch 1
-}
-puts "ECO: [llength $kept] kept cells connected to the supplies"
+connect_supplies
 
 # Only new and resized cells move. The others are locked while the
 # placement is legalized, and placed again after it.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![info exists cells_before($name)] || [$inst getPlacementStatus] ne "PLACED"} continue
-  if {[lindex $cells_before($name) 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+proc legalize_new_cells {before_var} {
+  upvar #0 $before_var before
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![info exists before($name)] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[lindex $before($name) 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_new_cells cells_before
 
 # ---------------------------------------------------------------------------
 # Route again
@@ -277,6 +284,39 @@ foreach net [$block getNets] {
 }
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 global_route -congestion_report_file [file join $report_dir 5_2_eco_congestion.rpt]
+
+# ---------------------------------------------------------------------------
+# Second repair, on the global router's wires
+# ---------------------------------------------------------------------------
+
+# The first repair worked on the extracted wires, which only the nets
+# routed before it have: a net that it made or split had no parasitics
+# (EST-0027, wire-load models without a table, so no wire at all). Its new
+# buffers were sized for their pins alone. In run top-route-4 a wire
+# buffer BUFx2 so drove 40.8 fF once routed, and failed setup at sign-off
+# by 6.5 ps, and 77 pins kept a slew over the Liberty's limit. Every net
+# now has the global router's wire, the new ones included, and the same
+# repair runs once more on it before the detailed route. The cells it adds
+# are routed incrementally; cells from before it stay where they are.
+estimate_parasitics -global_routing
+set stage 5_2_eco_grt_unrepaired
+source [file join $flow_dir common report_timing.tcl]
+
+array set cells_grt {}
+foreach inst [$block getInsts] {
+  set cells_grt([$inst getName]) [cell_state $inst]
+}
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 10.0 -verbose
+repair_timing -hold -setup_margin 10.0 -hold_margin 10.0 -verbose
+connect_supplies
+legalize_new_cells cells_grt
+global_route -end_incremental -congestion_report_file [file join $report_dir 5_2_eco_congestion_repaired.rpt]
+
+estimate_parasitics -global_routing
+set stage 5_2_eco_grt
+source [file join $flow_dir common report_timing.tcl]
 
 set drc_report [file join $report_dir 5_2_eco_drc.rpt]
 detailed_route -output_drc $drc_report -verbose 1
