@@ -265,3 +265,93 @@ covers it, are given in the following table.
        definition, and a change that needs more must report it. The write
        selects added 13.2 um2 at the top.
      - floorplan check, ``make top-check``
+
+4 Closure by class
+==================
+
+Each class of violation in the closure plan is given below with what was
+done at its cause and the run that shows the result. Figures are
+sign-off's unless the flow is named. Classes still open are also listed in
+``signoff/pending`` and the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Class
+     - What was done
+     - Result and run
+   * - Setup at SS, func
+     - Each SRAM bank takes its write select from a register of its own
+       placed beside it (specification section 10). The ECO stage repairs
+       the extracted layout, and since run top-route-5 repairs once more on
+       the global router's wires, so that nets made or split by the first
+       repair are sized with a wire.
+     - Flow's final extraction +7.99 ps at SS (run top-route-5); the second
+       repair found and fixed the -11.0 ps path that sign-off had failed by
+       6.5 ps in run top-route-4. Sign-off: setup passes in both modes at every corner, outputs included (run top-route-5).
+   * - Hold, every mode and corner
+     - Hold repair at every stage with a 10 ps margin on the slow and fast
+       corners; the ECO repairs hold on the extracted layout and again on
+       the global router's wires.
+     - Flow's final extraction -3.83 ps at FF, 17.2 ps total (run
+       top-route-5), from -30.5 ps in run top-route-4. Sign-off: TT hold passes; FF hold misses by 3.8 ps at 10 SRAM address
+       endpoints from ``u_link_writer.g_write_select[0].select_reg`` (open).
+   * - Shift mode across the partition's halves
+     - The scan flip-flop's D input is unused while ``scan_en`` is high;
+       both levels' shift constraints exempt it, with a proof (section
+       6.2). The scan clock runs to the partitions through a chain of
+       large buffers, and the gates ahead of the scan clock muxes have a
+       branch of their own (section 7.2), so the top's shift-mode arrival
+       meets the partitions' ``scan_out`` window.
+     - Partition ``scan_out`` hold in shift mode passes at sign-off from run
+       top-route-4 on (-91.2 ps in run top-route-3). ``make scan-d-proof`` passes on the netlists of runs lane-route-4 and
+       top-route-5.
+   * - Electrical
+     - High-fanout controls are buffered at placement, repair against the
+       Liberty's limits runs at every stage, and the ECO repairs slew on
+       the global router's wires after its extracted repair.
+     - Flow's final extraction: 105 pins over 320 ps, worst 382.5 ps (run
+       top-route-5). Most lie on one net, ``net6213``: a BUFx24 drives 136
+       OA211x2 inputs over the long wire that also held the ECO input's
+       worst setup path. It needs a buffer tree of its own at placement;
+       not yet made. Sign-off: 64 pins at SS, worst 0.3825 ns (open).
+   * - Clocks
+     - The SRAMs have a tree of their own; the trunk is balanced to the
+       partitions' pins; the ECO rebuilds branches whose leaves are late
+       on the extracted wires.
+     - Core tree 480.9 ps latest and 71.2 ps skew at SS on the top's
+       registers (run top-route-5). The south edge's replay registers
+       stay 85.7 ps after the mean: their leaves hang on branch buffers
+       25 to 70 um away, and the ECO's rebuild moves that wire up a level
+       without taking it off the path (run top-route-5 record). Sign-off: port skew 55.7 ps at SS against 44.4 (64.1 ps in run
+       top-route-3), and one clock pin at 78.4 ps of slew at TT against 60
+       (open).
+   * - IR drop
+     - Denser straps above the SRAM rows and vias down to their supply pins.
+     - Top 1.31 % VDD and 1.27 % VSS against 2.0 % (run top-route-3). Sign-off's ir group passes on run top-route-5.
+   * - LVS and levels
+     - The top is streamed with the lane of the lane's passing run, and the
+       lane is signed off in the same build folder as the top.
+     - LVS passed from run top-route-3 on. LVS passes on run top-route-5, and the lane is signed off in its build folder.
+   * - Constraints
+     - Scan ports constrained in both modes; each exception commented.
+     - ``sdc`` passes on both levels. ``sdc``, ``constrained`` and ``exceptions`` pass on run top-route-5.
+   * - Flat timing and clocks
+     - Both levels' final netlists and parasitics, both modes, SS and FF.
+     - Run top-route-5: func setup +8.0 ps and hold +26.5 ps at SS; func hold
+       at FF -3.8 ps (the SRAM address endpoints); shift hold -37.2 ps at SS
+       and -33.8 ps at FF on the removal of ``lane_rst_n[7]`` at the eighth
+       partition's port reset synchronizer (open). All 18 ``scan_out``
+       ports are timed.
+   * - Gray crossings
+     - Each Gray register placed beside its first synchronizer stage, with
+       a 200 ps bound of the project's own (section 6.3).
+     - Not run on run top-route-5 before the hand-in; run top-route-2 gave 157.1 ps and 68.2 ps at SS.
+   * - Partition port budgets
+     - The lane's external delays give it exactly its share of section 8.5.
+     - Met in the lane's sign-off (run lane-route-4, repeated in the build of
+       run top-route-5: ``SIGNOFF PASS iller_lane``).
+   * - Target scripts
+     - SLVT share, utilization, channels, M7 reservation, IR shares.
+     - Not run on run top-route-5 before the hand-in.

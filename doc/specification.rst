@@ -720,9 +720,13 @@ beside each SRAM, brought about 20 ps ahead of the registers' middle, so the
 SRAM row does not unbalance the register tree. The insertion delay is at most
 600 ps and the skew at most 100 ps across all partitions and the top. The
 registers on port paths stay within 5 % of the period (44.4 ps) of their mean
-arrival: after routing, the ECO stage moves any leaf whose registers arrive
-more than 30 ps after the mean on the extracted wires one buffer up its
-branch.
+arrival. After routing, the ECO stage rebuilds each branch that has a leaf
+more than 30 ps after the mean on the extracted wires: the leaves under the
+branch's parent are split into groups along the edge and each branch buffer
+moves to its group. In run top-route-5 this left the south edge's replay
+registers 85.7 ps after the mean at SS, since the long wire from the branch
+to its leaves only moves up a level; those leaves need their clock one stage
+higher, or their branch built among them by the tree builder (open).
 
 ``scan_clk`` reaches the top's clock muxes and the partitions' ``scan_clk``
 pins through a chain of large buffers along the partition row, one beside

@@ -25,8 +25,13 @@ lane-route-3       lane      GDS          +41.3      0         +6.3       0     
 top-route-2        top       GDS          -9.2       -0.014    +8.3       0         0            47,330 um2
 lane-route-4       lane      GDS          +13.6      0         +7.6       0         0            2,263 um2
 top-route-3        top       GDS          -6.7       -0.012    -9.2       0         0            47,184 um2
+top-route-4        top       GDS          -6.5       n/a       -17.8      0         0            47,221 um2
+top-route-5        top       GDS          +7.99      0         -3.83      0         0            47,253 um2
 =================  ========  ===========  =========  ========  =========  ========  ===========  ===========
 
 The cell area of the top includes its partitions and SRAMs. The figures of
-run top-route-2 are the flow's own, and those of run top-route-3 sign-off's. The lane's
+run top-route-2 are the flow's own, and those of run top-route-3 sign-off's.
+Run top-route-4's setup and hold are sign-off's, its hold at TT (sign-off
+was cut off before it reported FF; the flow read -30.5 ps at FF). Run
+top-route-5's figures are the final stage's own extraction. The lane's
 figures after routing come from sign-off's own extraction (run lane-route-1).

@@ -11,38 +11,45 @@ It is built in ASAP7 at a 1.125 GHz core clock as a lane partition
 
 ![Top level after routing](runs/iller_gpd_final.png)
 
-The picture shows the routed top level (run `top-route-3`): the eight
+The picture shows the routed top level (run `top-route-5`): the eight
 partitions along the north edge, the sixteen SRAMs in facing pairs along
 the south, the top's logic between them coloured by unit, and the M7
 stripes reserved for the cross-die fabric.
 
 ## Status
 
-The design is **not signed off**. The lane partition ends with `SIGNOFF
-PASS iller_lane` (run lane-route-4, commit 940cfa9). The top level was
-rebuilt from synthesis in run top-route-3 (commit 48fb5c3 on the lane of
-lane-route-4). Its sign-off run passes LVS, IR drop, the bench, coverage,
-equivalence, gate simulation, crossings, routing, DRC and mutants, and misses setup at
-three outputs, hold at FF and at the partition scan outputs in shift mode,
-port skew and slew, each listed in `signoff/pending` with its figure. DRC
-and mutants pass. The run was signed off before its ECO
-stage, which crashed in the detailed router and has been rewritten (commit
-2a41a5a) but not run. The flat timing, flat clocks, Gray-crossing and
-target scripts have not been run on it. The figures below come from the
-runs named in `runs/runs.rst`.
+The design is **not signed off**. Both levels were rebuilt from committed
+files on a new machine. The lane partition ends with `SIGNOFF PASS
+iller_lane` (run lane-route-4, repeated in the build of run top-route-5 from
+unchanged inputs, commit 6a3a5eb). The top level of run top-route-5 (commit
+12f48d4) adds a second ECO repair on the global router's wires: the
+final extraction of the flow meets setup at SS (+7.99 ps) and misses hold
+at FF by 3.83 ps (17.2 ps total), with 105 pins over the 320 ps slew limit
+(worst 382.5 ps) and its latest core register 85.7 ps after the mean at
+SS. Its sign-off run passes setup in both modes at every corner (outputs
+included), hold at TT, LVS, IR drop, the bench, coverage, equivalence, gate
+simulation, crossings, mutants, power, `sdc` and constraints, and misses
+hold at FF by 3.8 ps (10 SRAM address endpoints), slew on 64 pins at SS,
+port skew (55.7 ps against 44.4) and one clock pin's slew at TT (78.4
+against 60 ps), each listed in `signoff/pending`. Its drc, routing,
+levels and record groups had not ended at the hand-in. Flat timing misses
+the same FF hold and, in shift mode, the removal of `lane_rst_n[7]` at the
+eighth partition by 37.2 ps; flat clocks, the Gray-crossing report and the
+target scripts were not run on this run. The figures below come from the runs named in
+`runs/runs.rst`.
 
 The following table gives each target of the requirements against the
 figure measured so far, with the run that measured it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5 % OCV, 3 % uncertainty | slack >= 0 | lane +13.6 ps; top -6.7 ps at 3 outputs, internal met | lane-route-4, top-route-3 |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | lane +7.6 ps (shift +8.6 ps); top -9.2 ps (func), -91.2 ps at 8 partition scan outputs (shift, SS) | lane-route-4, top-route-3 |
-| Port registers within 5 % of the mean clock arrival | 44.4 ps | lane met; top 64.1 ps | lane-route-4, top-route-3 |
+| Setup at SS, 5 % OCV, 3 % uncertainty | slack >= 0 | lane +13.6 ps; top met at sign-off (flow +7.99 ps), flat +8.0 ps | lane-route-4, top-route-5 |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | lane +7.6 ps (shift +8.6 ps); top -3.8 ps at 10 SRAM address endpoints (both modes), TT met; flat shift -37.2 ps at lane_rst_n[7] removal | lane-route-4, top-route-5 |
+| Port registers within 5 % of the mean clock arrival | 44.4 ps | lane met; top 55.7 ps (SS), 23 of 1061 registers | lane-route-4, top-route-5 |
 | Lane clock insertion and skew | 350 ps, 80 ps | 252.3 ps, 10.9 ps (SS) | lane-route-4 |
 | Core clock insertion and skew, all levels | 600 ps, 100 ps | 593.6 ps, 115.5 ps (SS, flat), missed; not yet measured on top-route-3 | top-route-2 |
 | Gray crossings, delay and skew at SS and FF | 450 ps, 100 ps | lane 113.6 ps, 30.4 ps; top 157.1 ps, 68.2 ps (SS); not yet measured with the 200 ps bound | lane-route-3, top-route-2 |
-| Slew | 0.32 ns | lane met; top 156 pins over, worst 0.416 ns | lane-route-4, top-route-3 |
+| Slew | 0.32 ns | lane met; top 64 pins over at SS, worst 0.3825 ns; clock pin slew 78.4 ps at TT against 60 | lane-route-4, top-route-5 |
 | Lane inputs, valid 350 ps, held 40 ps | slack >= 0 | met in the lane's sign-off timing | lane-route-4 |
 | Partition port share (specification 8.5) | 150 ps, 2.0 ns | constrained exactly, met | lane-route-4 |
 | SLVT share | 28 % of cells | lane 1.7 %, top 4.3 % | lane-route-3, top-route-1 |
