@@ -333,7 +333,7 @@ sign-off's unless the flow is named. Classes still open are also listed in
    * - LVS and levels
      - The top is streamed with the lane of the lane's passing run, and the
        lane is signed off in the same build folder as the top.
-     - LVS passed from run top-route-3 on. LVS passes on run top-route-5, and the lane is signed off in its build folder.
+     - LVS passed from run top-route-3 on. LVS and DRC pass on run top-route-5, and the levels check finds the lane signed off in the same build folder.
    * - Constraints
      - Scan ports constrained in both modes; each exception commented.
      - ``sdc`` passes on both levels. ``sdc``, ``constrained`` and ``exceptions`` pass on run top-route-5.

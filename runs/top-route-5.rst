@@ -61,7 +61,7 @@ leaves need their clock one stage higher or the branch placed among them
 at the tree stage, with the tree balanced around it. It is not yet made.
 
 ``signoff run signoff/iller_gpd.toml -j 10 --record`` was run on the final
-database. The groups that had ended at the hand-in (about 50 minutes)::
+database (58 minutes). Its groups::
 
     PASS  lock, size, structure, design, bench, equiv, coverage, crossings,
           gatesim, mutants, power, lvs, placement, grid, parasitics, corners,
@@ -75,7 +75,14 @@ database. The groups that had ended at the hand-in (about 50 minutes)::
                        registers, worst u_sequencer.slot_data_reg[0][93]);
                        slew/TT 78.4 ps against 60 at u_apb.reg_sel_reg[1]/CLK
 
-The drc, routing, levels, record and goals groups had not reported.
+The later groups: drc PASS (3 of 3, 3,171 s), routing PASS, goals PASS;
+levels and record failed only on stale pending rows of earlier runs
+(``iller_gpd:levels:iller_lane`` and ``iller_gpd:record``: "nothing fails
+under the pending row"), which are removed; the record group wrote 15
+figures to ``runs/signoff.csv``. Verdict as run: ``SIGNOFF FAIL iller_gpd
+(not signed off): 25 passed; failed: slack, clocks, levels, record; open:
+electrical``. With the stale rows gone, every item that still fails has a
+row in ``signoff/pending``; the design is not signed off.
 Project scripts on the same databases: ``make scan-d-proof`` passes;
 ``make flat-timing`` fails: func setup +8.0 ps and hold +26.5 ps at SS,
 func hold -3.8 ps at FF (the SRAM endpoints above), shift hold -37.2 ps at
