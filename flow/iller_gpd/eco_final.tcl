@@ -83,6 +83,17 @@ proc place_near {load x y} {
   $inst setPlacementStatus PLACED
 }
 
+# The parasitics of a net that insert_buffer cuts, and of the net that it
+# makes, are not estimated again when the buffer moves: read before that,
+# the delay of a buffer put beside the driver of a 500 um wire included the
+# whole wire (a trial read 152 ps at FF with the buffer at the pin). Each
+# such net is estimated again from the placement before a delay is read.
+proc estimate_nets {names} {
+  foreach name $names {
+    est::estimate_parasitic_net [get_nets $name]
+  }
+}
+
 
 # ---------------------------------------------------------------------------
 # Lane resets
@@ -98,7 +109,10 @@ proc place_near {load x y} {
 # partition's model has no removal arc from the pin, and the top's own
 # timing ends at it. Each of the eight nets gets the same delay, at least
 # lane_reset_delay at the fast corner, in buffers beside its input buffer.
-set lane_reset_delay  45.0
+# Run top-route-7 read that delay before the cut nets were estimated again
+# (64 to 94 ps for three buffers each), and flat timing then found lane 7's
+# removal passing by 0.2 ps at FF.
+set lane_reset_delay  55.0
 set lane_reset_buffer BUFx2_ASAP7_75t_R
 
 # The reset has no hold check at the top (its release is asynchronous
@@ -137,7 +151,68 @@ for {set lane 0} {$lane < 8} {incr lane} {
     insert_buffer -buffer_cell $lane_reset_buffer -net [$net getName] -load_pins [get_pins $pin_name] \
       -buffer_name eco_lane_reset_buffer -net_name eco_lane_reset_net
     place_near $iterm $x $y
+    estimate_nets [list [$net getName] [[$iterm getNet] getName]]
     set added [expr {[fast_arrival $pin_name] - $first}]
+  }
+  puts [format "ECO: %s delayed by %.1f ps at the fast corner in %d buffers" $pin_name $added $count]
+}
+
+# ---------------------------------------------------------------------------
+# Partition scan inputs
+# ---------------------------------------------------------------------------
+
+# Chain 1 of each partition starts at a core flip-flop (u_deskew.entry_reg
+# [0][316]), which in shift mode takes scan_clk through the top's core tree
+# and then the partition's own, while the shift constraints refer the
+# tester's 0 ps hold window at scan_in to the mean scan_clk arrival. At FF
+# partition 0's core flip-flops take scan_clk 66 ps after that mean, and
+# flat shift timing of run top-route-7 missed hold by 11.2 ps from
+# scan_in[1], [7] and [3] (partitions 0, 3 and 1). The partition's timing
+# view has no arc at its scan_in pins, so the top's own timing and its
+# sign-off end there unconstrained; only flat timing checks these paths.
+# Each partition's chain-1 input gets at least scan_in_delay of delay at
+# the fast corner, in buffers placed just outside the partition pin: the
+# scan_in ports stand on the west edge, up to 500 um from the pin, so the
+# long wire stays with the driver that was sized for it and each delay
+# buffer drives a short stub (a trial placed them beside the west-edge
+# input buffers, where one BUFx2 took the whole wire: 152 ps at FF for
+# partition 7). The delay is read on the unconstrained path to the
+# partition pin. Chain 0 starts at a lane flip-flop, clocked from the
+# partition's lane_rclk pin, and is left alone.
+set scan_in_delay  30.0
+set scan_in_buffer BUFx2_ASAP7_75t_R
+
+proc fast_pin_arrival {pin_name} {
+  set ends [find_timing_paths -path_delay max -to [get_pins $pin_name] -corner fast -unconstrained \
+    -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $ends]} {
+    error "eco: no path to $pin_name"
+  }
+  return [sta::time_sta_ui [[lindex $ends 0] data_arrival_time]]
+}
+
+for {set lane 0} {$lane < 8} {incr lane} {
+  set pin_name "u_lane$lane/scan_in\[1\]"
+  set iterm [[$block findInst u_lane$lane] findITerm "scan_in\[1\]"]
+  if {$iterm eq "NULL"} {
+    error "eco: no pin $pin_name"
+  }
+  set first [fast_pin_arrival $pin_name]
+  set added 0.0
+  set count 0
+  while {$added < $scan_in_delay} {
+    if {[incr count] > 8} {
+      error "eco: $pin_name took more than 8 buffers"
+    }
+    set net [$iterm getNet]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {[$box yMin] / double($dbu) - 3.0}]
+    insert_buffer -buffer_cell $scan_in_buffer -net [$net getName] -load_pins [get_pins $pin_name] \
+      -buffer_name eco_scan_in_buffer -net_name eco_scan_in_net
+    place_near $iterm $x $y
+    estimate_nets [list [$net getName] [[$iterm getNet] getName]]
+    set added [expr {[fast_pin_arrival $pin_name] - $first}]
   }
   puts [format "ECO: %s delayed by %.1f ps at the fast corner in %d buffers" $pin_name $added $count]
 }
