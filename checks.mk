@@ -114,12 +114,18 @@ cases:
 #
 # Rebuilds both levels to GDS, runs signoff on each, then the project's own
 # scripts on what they built. Every step runs even when one before it
-# fails, and the summary line counts them. It takes hours and runs outside CI.
+# fails, and the summary line counts them. It takes hours and runs outside
+# CI. The lane's signoff run goes beside the top's flow, which needs only
+# the lane's views, and the scripts run side by side, each in a make of its
+# own (-j1, so that the flow's stages inside a step stay in order).
 
-SIGNOFF_DIR       := $(BUILD)/signoff
-SIGNOFF_OUT_LANE  := $(SIGNOFF_DIR)/iller_lane
-SIGNOFF_OUT_TOP   := $(SIGNOFF_DIR)/iller_gpd
-FULL_DIR          := $(BUILD)/full
+SIGNOFF_DIR         := $(BUILD)/signoff
+SIGNOFF_OUT_LANE    := $(SIGNOFF_DIR)/iller_lane
+SIGNOFF_OUT_TOP     := $(SIGNOFF_DIR)/iller_gpd
+FULL_DIR            := $(BUILD)/full
+SIGNOFF_JOBS_LANE   ?= 4
+SIGNOFF_JOBS_TOP    ?= 10
+SIGNOFF_SCRIPT_JOBS ?= 4
 
 define full_step
 	@mkdir -p $(FULL_DIR)
@@ -129,34 +135,43 @@ define full_step
 	@echo "signoff: $(1) $$(cat $(FULL_DIR)/$(1).result)"
 endef
 
-.PHONY: signoff signoff-lane signoff-top signoff-scripts signoff-summary
-
-signoff:
-	@rm -rf $(FULL_DIR)
-	@$(MAKE) --no-print-directory signoff-lane
-	@$(MAKE) --no-print-directory signoff-top
-	@$(MAKE) --no-print-directory signoff-scripts
-	@$(MAKE) --no-print-directory signoff-summary
-
-signoff-lane:
-	$(call full_step,build_iller_lane,$(MAKE) --no-print-directory lane)
-	$(call full_step,signoff_iller_lane,$(SIGNOFF) run signoff/iller_lane.toml --out $(SIGNOFF_OUT_LANE))
-
-signoff-top:
-	$(call full_step,build_iller_gpd,$(MAKE) --no-print-directory top)
-	$(call full_step,signoff_iller_gpd,$(SIGNOFF) run signoff/iller_gpd.toml --out $(SIGNOFF_OUT_TOP))
-
-# The project's own scripts, each after its check is seen failing once
+# The project's own scripts, each with the self-test that shows its check
+# failing once
 SIGNOFF_SCRIPTS := four-state scan-shift scan-d-proof flat-timing flat-clocks gray-crossings targets
 SIGNOFF_SELFTESTS := four-state-selftest scan-shift-selftest scan-d-proof-selftest flat-timing-selftest flat-clocks-selftest gray-crossings-selftest targets-selftest
 
+.PHONY: signoff signoff-lane signoff-lane-build signoff-lane-check signoff-top signoff-scripts signoff-summary
+
+signoff:
+	@rm -rf $(FULL_DIR)
+	@mkdir -p $(FULL_DIR)
+	@date -u '+start %F %T' > $(FULL_DIR)/times.txt
+	@$(MAKE) --no-print-directory signoff-lane-build
+	@$(MAKE) --no-print-directory -j 2 signoff-lane-check signoff-top
+	@$(MAKE) --no-print-directory signoff-scripts
+	@date -u '+end %F %T' >> $(FULL_DIR)/times.txt
+	@$(MAKE) --no-print-directory signoff-summary
+
+signoff-lane:
+	@$(MAKE) --no-print-directory signoff-lane-build
+	@$(MAKE) --no-print-directory signoff-lane-check
+
+signoff-lane-build:
+	$(call full_step,build_iller_lane,$(MAKE) -j1 --no-print-directory lane)
+
+signoff-lane-check:
+	$(call full_step,signoff_iller_lane,$(SIGNOFF) run signoff/iller_lane.toml -j $(SIGNOFF_JOBS_LANE) --out $(SIGNOFF_OUT_LANE))
+
+signoff-top:
+	$(call full_step,build_iller_gpd,$(MAKE) -j1 --no-print-directory top)
+	$(call full_step,signoff_iller_gpd,$(SIGNOFF) run signoff/iller_gpd.toml -j $(SIGNOFF_JOBS_TOP) --out $(SIGNOFF_OUT_TOP))
+
 signoff-scripts:
-	@for target in $(SIGNOFF_SELFTESTS) $(SIGNOFF_SCRIPTS); do \
-	  echo "signoff: $$target"; \
-	  if $(MAKE) --no-print-directory $$target SIGNOFF_OUT_LANE=$(SIGNOFF_OUT_LANE) SIGNOFF_OUT_TOP=$(SIGNOFF_OUT_TOP) > $(FULL_DIR)/$$target.log 2>&1; \
-	  then echo PASS > $(FULL_DIR)/$$target.result; else echo FAIL > $(FULL_DIR)/$$target.result; tail -25 $(FULL_DIR)/$$target.log; fi; \
-	  echo "signoff: $$target $$(cat $(FULL_DIR)/$$target.result)"; \
-	done
+	@mkdir -p $(FULL_DIR)
+	@$(MAKE) --no-print-directory -j $(SIGNOFF_SCRIPT_JOBS) $(addprefix signoff-script-,$(SIGNOFF_SELFTESTS) $(SIGNOFF_SCRIPTS))
+
+signoff-script-%:
+	$(call full_step,$*,$(MAKE) -j1 --no-print-directory $* SIGNOFF_OUT_LANE=$(SIGNOFF_OUT_LANE) SIGNOFF_OUT_TOP=$(SIGNOFF_OUT_TOP))
 
 signoff-summary:
 	@passed=$$(cat $(FULL_DIR)/*.result | { grep -c PASS || true; }); failed=$$(cat $(FULL_DIR)/*.result | { grep -c FAIL || true; }); \
