@@ -87,7 +87,12 @@ proc place_near {load x y} {
 # makes, are not estimated again when the buffer moves: read before that,
 # the delay of a buffer put beside the driver of a 500 um wire included the
 # whole wire (a trial read 152 ps at FF with the buffer at the pin). Each
-# such net is estimated again from the placement before a delay is read.
+# such net is estimated again from the placement before a delay is read,
+# and so is the net before the first buffer, so that the delay added is
+# counted on estimates alone: counted from the extracted wire, it also held
+# the difference between the estimate and the extraction of the long wire
+# (a first run of this stage read 332 ps for one BUFx2 at partition 7's
+# scan_in, and needed up to nine BUFx2 for 55 ps at a lane reset).
 proc estimate_nets {names} {
   foreach name $names {
     est::estimate_parasitic_net [get_nets $name]
@@ -129,6 +134,7 @@ proc fast_arrival {pin_name} {
 for {set lane 0} {$lane < 8} {incr lane} {
   set pin_name u_lane$lane/lane_rst_n
   set iterm [[$block findInst u_lane$lane] findITerm lane_rst_n]
+  estimate_nets [list [[$iterm getNet] getName]]
   set first [fast_arrival $pin_name]
   set added 0.0
   set count 0
@@ -197,6 +203,7 @@ for {set lane 0} {$lane < 8} {incr lane} {
   if {$iterm eq "NULL"} {
     error "eco: no pin $pin_name"
   }
+  estimate_nets [list [[$iterm getNet] getName]]
   set first [fast_pin_arrival $pin_name]
   set added 0.0
   set count 0
