@@ -87,12 +87,13 @@ proc place_near {load x y} {
 # makes, are not estimated again when the buffer moves: read before that,
 # the delay of a buffer put beside the driver of a 500 um wire included the
 # whole wire (a trial read 152 ps at FF with the buffer at the pin). Each
-# such net is estimated again from the placement before a delay is read,
-# and so is the net before the first buffer, so that the delay added is
-# counted on estimates alone: counted from the extracted wire, it also held
-# the difference between the estimate and the extraction of the long wire
-# (a first run of this stage read 332 ps for one BUFx2 at partition 7's
-# scan_in, and needed up to nine BUFx2 for 55 ps at a lane reset).
+# such net is estimated again from the placement before a delay is read.
+# The delay added is read from the first new buffer's input to the pin, so
+# that the wire ahead of it, extracted before the cut and estimated after
+# it, does not count: counted from the pin's first arrival, it held the
+# difference between the estimate and the extraction of that wire (a first
+# run of this stage read 332 ps for one BUFx2 at partition 7's scan_in,
+# and took up to nine BUFx2 for 55 ps at a lane reset).
 proc estimate_nets {names} {
   foreach name $names {
     est::estimate_parasitic_net [get_nets $name]
@@ -134,8 +135,7 @@ proc fast_arrival {pin_name} {
 for {set lane 0} {$lane < 8} {incr lane} {
   set pin_name u_lane$lane/lane_rst_n
   set iterm [[$block findInst u_lane$lane] findITerm lane_rst_n]
-  estimate_nets [list [[$iterm getNet] getName]]
-  set first [fast_arrival $pin_name]
+  set first ""
   set added 0.0
   set count 0
   while {$added < $lane_reset_delay} {
@@ -158,7 +158,10 @@ for {set lane 0} {$lane < 8} {incr lane} {
       -buffer_name eco_lane_reset_buffer -net_name eco_lane_reset_net
     place_near $iterm $x $y
     estimate_nets [list [$net getName] [[$iterm getNet] getName]]
-    set added [expr {[fast_arrival $pin_name] - $first}]
+    if {$first eq ""} {
+      set first "[[[$iterm getNet] getFirstDriverInst] getName]/A"
+    }
+    set added [expr {[fast_arrival $pin_name] - [fast_arrival $first]}]
   }
   puts [format "ECO: %s delayed by %.1f ps at the fast corner in %d buffers" $pin_name $added $count]
 }
@@ -188,8 +191,8 @@ for {set lane 0} {$lane < 8} {incr lane} {
 set scan_in_delay  30.0
 set scan_in_buffer BUFx2_ASAP7_75t_R
 
-proc fast_pin_arrival {pin_name} {
-  set ends [find_timing_paths -path_delay max -to [get_pins $pin_name] -corner fast -unconstrained \
+proc fast_pin_arrival {pin_name {where -to}} {
+  set ends [find_timing_paths -path_delay max $where [get_pins $pin_name] -corner fast -unconstrained \
     -group_path_count 1 -endpoint_path_count 1]
   if {![llength $ends]} {
     error "eco: no path to $pin_name"
@@ -203,8 +206,7 @@ for {set lane 0} {$lane < 8} {incr lane} {
   if {$iterm eq "NULL"} {
     error "eco: no pin $pin_name"
   }
-  estimate_nets [list [[$iterm getNet] getName]]
-  set first [fast_pin_arrival $pin_name]
+  set first ""
   set added 0.0
   set count 0
   while {$added < $scan_in_delay} {
@@ -219,7 +221,10 @@ for {set lane 0} {$lane < 8} {incr lane} {
       -buffer_name eco_scan_in_buffer -net_name eco_scan_in_net
     place_near $iterm $x $y
     estimate_nets [list [$net getName] [[$iterm getNet] getName]]
-    set added [expr {[fast_pin_arrival $pin_name] - $first}]
+    if {$first eq ""} {
+      set first "[[[$iterm getNet] getFirstDriverInst] getName]/A"
+    }
+    set added [expr {[fast_pin_arrival $pin_name] - [fast_pin_arrival $first -through]}]
   }
   puts [format "ECO: %s delayed by %.1f ps at the fast corner in %d buffers" $pin_name $added $count]
 }
