@@ -100,6 +100,30 @@ proc estimate_nets {names} {
   }
 }
 
+# Delay at the fast corner from pin 'from' to pin 'to' on the latest path
+# that the report selects ('-through to' or '-to to'). A path end's arrival
+# is that of its endpoint, so each pin's arrival is read off the report's
+# lines, input pins included; the first line of a pin is its data arrival.
+proc fast_delay {selector from to} {
+  set command [list report_checks -path_delay max {*}$selector -corner fast \
+    -unconstrained -fields {input_pins} -digits 3]
+  tee -variable text -quiet $command
+  set times [dict create]
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*[-0-9.]+\s+([-0-9.]+)\s+[v^]\s+(\S+)\s} $line -> time pin]} {
+      if {![dict exists $times $pin]} {
+        dict set times $pin $time
+      }
+    }
+  }
+  foreach pin [list $from $to] {
+    if {![dict exists $times $pin]} {
+      error "eco: no arrival at $pin in the report of $selector"
+    }
+  }
+  return [expr {[dict get $times $to] - [dict get $times $from]}]
+}
+
 
 # ---------------------------------------------------------------------------
 # Lane resets
@@ -122,16 +146,7 @@ set lane_reset_delay  55.0
 set lane_reset_buffer BUFx2_ASAP7_75t_R
 
 # The reset has no hold check at the top (its release is asynchronous
-# there), so the delay is read on its latest path at the fast corner
-proc fast_arrival {pin_name} {
-  set ends [find_timing_paths -path_delay max -through [get_pins $pin_name] -corner fast \
-    -group_path_count 1 -endpoint_path_count 1]
-  if {![llength $ends]} {
-    error "eco: no path through $pin_name"
-  }
-  return [sta::time_sta_ui [[lindex $ends 0] data_arrival_time]]
-}
-
+# there), so the delay is read on its latest path at the fast corner.
 for {set lane 0} {$lane < 8} {incr lane} {
   set pin_name u_lane$lane/lane_rst_n
   set iterm [[$block findInst u_lane$lane] findITerm lane_rst_n]
@@ -161,7 +176,7 @@ for {set lane 0} {$lane < 8} {incr lane} {
     if {$first eq ""} {
       set first "[[[$iterm getNet] getFirstDriverInst] getName]/A"
     }
-    set added [expr {[fast_arrival $pin_name] - [fast_arrival $first]}]
+    set added [fast_delay [list -through [get_pins $pin_name]] $first $pin_name]
   }
   puts [format "ECO: %s delayed by %.1f ps at the fast corner in %d buffers" $pin_name $added $count]
 }
@@ -191,15 +206,6 @@ for {set lane 0} {$lane < 8} {incr lane} {
 set scan_in_delay  30.0
 set scan_in_buffer BUFx2_ASAP7_75t_R
 
-proc fast_pin_arrival {pin_name {where -to}} {
-  set ends [find_timing_paths -path_delay max $where [get_pins $pin_name] -corner fast -unconstrained \
-    -group_path_count 1 -endpoint_path_count 1]
-  if {![llength $ends]} {
-    error "eco: no path to $pin_name"
-  }
-  return [sta::time_sta_ui [[lindex $ends 0] data_arrival_time]]
-}
-
 for {set lane 0} {$lane < 8} {incr lane} {
   set pin_name "u_lane$lane/scan_in\[1\]"
   set iterm [[$block findInst u_lane$lane] findITerm "scan_in\[1\]"]
@@ -224,7 +230,7 @@ for {set lane 0} {$lane < 8} {incr lane} {
     if {$first eq ""} {
       set first "[[[$iterm getNet] getFirstDriverInst] getName]/A"
     }
-    set added [expr {[fast_pin_arrival $pin_name] - [fast_pin_arrival $first -through]}]
+    set added [fast_delay [list -to [get_pins $pin_name]] $first $pin_name]
   }
   puts [format "ECO: %s delayed by %.1f ps at the fast corner in %d buffers" $pin_name $added $count]
 }
