@@ -87,7 +87,11 @@ proc place_near {load x y} {
 # makes, are not estimated again when the buffer moves: read before that,
 # the delay of a buffer put beside the driver of a 500 um wire included the
 # whole wire (a trial read 152 ps at FF with the buffer at the pin). Each
-# such net is estimated again from the placement before a delay is read.
+# such net is estimated again from the placement before a delay is read,
+# and the buffer is made at its place (-location): a buffer made without
+# one and moved after was still timed where insert_buffer had put it, by
+# its driver (a third run read 60 ps for one BUFx2 at each lane reset and
+# 160 ps for one at partition 7's scan_in, 3 um from the pin).
 # The delay added is read from the first new buffer's input to the pin, so
 # that the wire ahead of it, extracted before the cut and estimated after
 # it, does not count: counted from the pin's first arrival, it held the
@@ -170,7 +174,7 @@ for {set lane 0} {$lane < 8} {incr lane} {
       lassign [inst_centre $driver] x y
     }
     insert_buffer -buffer_cell $lane_reset_buffer -net [$net getName] -load_pins [get_pins $pin_name] \
-      -buffer_name eco_lane_reset_buffer -net_name eco_lane_reset_net
+      -location [list $x $y] -buffer_name eco_lane_reset_buffer -net_name eco_lane_reset_net
     place_near $iterm $x $y
     estimate_nets [list [$net getName] [[$iterm getNet] getName]]
     if {$first eq ""} {
@@ -224,7 +228,7 @@ for {set lane 0} {$lane < 8} {incr lane} {
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set y [expr {[$box yMin] / double($dbu) - 3.0}]
     insert_buffer -buffer_cell $scan_in_buffer -net [$net getName] -load_pins [get_pins $pin_name] \
-      -buffer_name eco_scan_in_buffer -net_name eco_scan_in_net
+      -location [list $x $y] -buffer_name eco_scan_in_buffer -net_name eco_scan_in_net
     place_near $iterm $x $y
     estimate_nets [list [$net getName] [[$iterm getNet] getName]]
     if {$first eq ""} {
