@@ -92,6 +92,15 @@ proc place_near {load x y} {
 # one and moved after was still timed where insert_buffer had put it, by
 # its driver (a third run read 60 ps for one BUFx2 at each lane reset and
 # 160 ps for one at partition 7's scan_in, 3 um from the pin).
+#
+# Even so, the first buffer's delay is read with the slew at the end of
+# the wire ahead of it, which the placement estimate makes far slower than
+# the extraction (a fourth run, with -location, read the same 60 and 160
+# ps), so a delay read here stands for more than the routed one. Each
+# chain therefore also has a least number of buffers, from the routed
+# figures of run top-route-7: three BUFx2 at a lane reset left lane 7 0.2
+# ps of removal slack at FF, about 11 ps a buffer, and partition 0's
+# scan_in missed hold by 11.2 ps with none.
 # The delay added is read from the first new buffer's input to the pin, so
 # that the wire ahead of it, extracted before the cut and estimated after
 # it, does not count: counted from the pin's first arrival, it held the
@@ -147,6 +156,7 @@ proc fast_delay {selector from to} {
 # (64 to 94 ps for three buffers each), and flat timing then found lane 7's
 # removal passing by 0.2 ps at FF.
 set lane_reset_delay  55.0
+set lane_reset_count  5
 set lane_reset_buffer BUFx2_ASAP7_75t_R
 
 # The reset has no hold check at the top (its release is asynchronous
@@ -157,7 +167,7 @@ for {set lane 0} {$lane < 8} {incr lane} {
   set first ""
   set added 0.0
   set count 0
-  while {$added < $lane_reset_delay} {
+  while {$count < $lane_reset_count || $added < $lane_reset_delay} {
     if {[incr count] > 12} {
       error "eco: $pin_name took more than 12 buffers"
     }
@@ -208,6 +218,7 @@ for {set lane 0} {$lane < 8} {incr lane} {
 # partition pin. Chain 0 starts at a lane flip-flop, clocked from the
 # partition's lane_rclk pin, and is left alone.
 set scan_in_delay  30.0
+set scan_in_count  3
 set scan_in_buffer BUFx2_ASAP7_75t_R
 
 for {set lane 0} {$lane < 8} {incr lane} {
@@ -219,7 +230,7 @@ for {set lane 0} {$lane < 8} {incr lane} {
   set first ""
   set added 0.0
   set count 0
-  while {$added < $scan_in_delay} {
+  while {$count < $scan_in_count || $added < $scan_in_delay} {
     if {[incr count] > 8} {
       error "eco: $pin_name took more than 8 buffers"
     }
