@@ -514,6 +514,19 @@ would miss hold, so a chain that holds both takes all core flip-flops first,
 then one lockup latch, then all APB flip-flops. Shift mode is timed flat at
 the fast corner from the first top placement.
 
+Chain 1 of each partition starts at a core flip-flop, which takes
+``scan_clk`` through the top's core tree and the partition's own, while the
+shift constraints refer the tester's window at ``scan_in`` (held 0 ps after
+the clock) to the mean ``scan_clk`` arrival. At FF partition 0's core
+flip-flops take the clock 66 ps after that mean, and run top-route-7 missed
+hold flat by 11.2 ps from ``scan_in[1]`` to partition 0 (and by less to
+partitions 1 and 3). The partition's timing view carries no arc at its
+``scan_in`` pins, so only flat timing sees these paths. The top's final ECO
+stage therefore delays each partition's chain-1 input by three BUFx2, about
+30 ps at FF, placed just outside the partition pin, which the tester's 4 ns
+window easily allows. Chain 0 starts at a lane flip-flop clocked from the
+partition's ``lane_rclk`` pin and gets no delay.
+
 In shift mode only the scan inputs of the flip-flops are used. The library's
 scan flip-flop keeps one setup and one hold arc on its data input that has no
 condition on the scan enable, so case analysis cannot disable it, although the
@@ -580,9 +593,10 @@ two stages. The partition's own constraints take that check out (its two
 stages settle the release) and its timing view has no arc for it, so only
 flat timing sees it: run top-route-5 missed it at the eighth partition by
 37.2 ps at SS. The top's final ECO stage therefore gives each of the eight
-``lane_rst_n`` nets the same delay, at least 45 ps at FF in buffers beside
-its input buffer, which the functional bound of 999.7 ps on the port easily
-allows.
+``lane_rst_n`` nets the same delay, five BUFx2 beside its input buffer
+(about 55 ps at FF), which the functional bound of 999.7 ps on the port
+easily allows. Run top-route-7 gave each three, and its eighth partition
+passed flat by only 0.2 ps at FF.
 
 The minimum length of each reset is given in the following table. Each
 covers, with margin, the synchronizers, the opened clock gate and the
