@@ -273,7 +273,7 @@ top-lane-views:
 	done
 
 # The final stage takes the final ECO's database
-iller_gpd_ROUTED  := 5_3_eco
+iller_gpd_ROUTED  := 5_4_eco
 TOP_FINAL_SCRIPTS  = flow/common/setup.tcl flow/common/platform.tcl flow/common/final.tcl flow/common/report_timing.tcl \
                      flow/iller_gpd/setup.tcl $(wildcard constraints/iller_gpd.*.sdc)
 
@@ -318,12 +318,23 @@ $(TOP)/5_3_eco.odb: $(BUILD)/%/5_3_eco.odb: $(BUILD)/%/5_3_eco.hash
 	$(call run_logged,openroad,INPUT=$(@D)/5_2_eco.odb RESULT=$(@D)/5_3_eco_input.spef $(OPENROAD_RUN) flow/$*/eco_extract.tcl,5_3_eco_extract)
 	$(call run_logged,openroad,INPUT=$(@D)/5_2_eco.odb SPEF=$(@D)/5_3_eco_input.spef RESULT=$@ $(OPENROAD_RUN) flow/$*/eco_final.tcl)
 
-$(TOP)/6_final.hash: $(TOP)/5_3_eco.odb FORCE
+# The last ECO swaps drivers near the slew limit on the final ECO's
+# extraction to a faster flavour of the same cell, which moves no cell and
+# no wire
+$(TOP)/5_4_eco.hash: $(BUILD)/%/5_4_eco.hash: $(BUILD)/%/5_3_eco.odb FORCE
+	$(call stage_hash,$< $(call stage_scripts,flow/$*/eco_extract.tcl flow/$*/eco_vt.tcl),$(LEVEL_THREADS),$(OPENROAD) -version)
+
+$(TOP)/5_4_eco.odb: $(BUILD)/%/5_4_eco.odb: $(BUILD)/%/5_4_eco.hash
+	$(call run_logged,openroad,INPUT=$(@D)/5_3_eco.odb RESULT=$(@D)/5_4_eco_input.spef $(OPENROAD_RUN) flow/$*/eco_extract.tcl,5_4_eco_extract)
+	$(call run_logged,openroad,INPUT=$(@D)/5_3_eco.odb SPEF=$(@D)/5_4_eco_input.spef RESULT=$@ $(OPENROAD_RUN) flow/$*/eco_vt.tcl)
+
+$(TOP)/6_final.hash: $(TOP)/5_4_eco.odb FORCE
 	$(call stage_hash,$< $(TOP_FINAL_SCRIPTS),$(iller_gpd_THREADS),$(OPENROAD) -version)
 
-.PHONY: top-eco top-eco-final
+.PHONY: top-eco top-eco-final top-eco-vt
 top-eco:       $(TOP)/5_2_eco.odb
 top-eco-final: $(TOP)/5_3_eco.odb
+top-eco-vt:    $(TOP)/5_4_eco.odb
 
 # Floorplan and scan targets of both levels on their placed databases. It
 # builds nothing, and a missing database fails its level.
