@@ -785,6 +785,17 @@ and 2.0 % at the top, with 3 mW for each SRAM. The partition's share follows
 its measured drop of 0.34 % (run lane-route-3), and the top's grid must meet
 its 2.0 % on its own.
 
+The top's routed database passes through three ECO stages. The ECO stage
+repairs the extracted layout and routes the whole design again; the final
+ECO stage repairs the ECO's routed database against its own extraction and
+routes only the nets that it changed; and a last stage (``5_4_eco``) swaps
+each driver whose extracted slew lies within 16 ps of the 320 ps limit to
+the SLVT flavour of the same cell. The three flavours of an ASAP7 cell have
+the same outline and pins, so that stage moves no cell and no wire. It was
+added when the final ECO's detailed route moved two wires that the stage had
+not changed beside the partition pins where it had placed buffers, and left
+them at 334.1 and 320.5 ps (run top-route-8).
+
 The SRAM row draws over half of the top's power. Over it the top's grid has
 M7 straps in every free stretch between the fabric stripes, 9.6 um apart,
 and M8 and M9 straps in pairs every 10.8 um, and each rail has a bump every

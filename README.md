@@ -11,7 +11,7 @@ It is built in ASAP7 at a 1.125 GHz core clock as a lane partition
 
 ![Top level after routing](runs/iller_gpd_final.png)
 
-The picture shows the routed top level (run `top-route-5`): the eight
+The picture shows the routed top level (run `top-route-9`): the eight
 partitions along the north edge, the sixteen SRAMs in facing pairs along
 the south, the top's logic between them coloured by unit, and the M7
 stripes reserved for the cross-die fabric.
@@ -19,26 +19,23 @@ stripes reserved for the cross-die fabric.
 ## Status
 
 Both levels end with `SIGNOFF PASS` of the machine's `signoff` command:
-`SIGNOFF PASS iller_lane` (run lane-route-4, repeated in the top's build
-folder from unchanged inputs, commit 6a3a5eb) and `SIGNOFF PASS iller_gpd:
-29 passed` (run top-route-7, commit eefbbf3, 60 minutes), with setup +24.6
-ps and hold +3.9 ps in sign-off's record (`runs/signoff.csv`). Run
-top-route-7 is run top-route-5's routed database through the final ECO
-stage (`make top-eco-final`): hold repair on the extracted wires, the wide
-net `net6213` split, a parent of its own for the far south-edge clock
-branch, buffers for two far clock pins and delays on the eight lane
-resets, with only the changed nets routed again.
+`SIGNOFF PASS iller_lane: 27 passed` (run lane-route-4's databases, signed
+off again in the top's build folder at commit 3e6cefb) and `SIGNOFF PASS
+iller_gpd: 29 passed` (run top-route-9, flow commit a348562), with setup
++24.6 ps and hold +3.8 ps in sign-off's record (`runs/signoff.csv`). The
+project's own scripts pass on the same databases: flat timing in both modes
+at SS and FF (shift hold at FF +3.8 ps, -11.2 ps in run top-route-7), flat
+clocks, the Gray-crossing report (`runs/gray_crossings.txt`, run
+top-route-9), the target scripts, scan shift, four-state and scan-D proof,
+each with its self-test failing on a bad input; `make handoff
+RUN=top-route-9` builds and checks the views. `signoff/pending` is empty.
 
-The project's own scripts on the same databases: flat clocks, the
-Gray-crossing report (`runs/gray_crossings.txt`) and the target scripts
-pass, as do their self-tests that were run (flat timing, flat clocks,
-targets). Flat timing passes in functional mode at both corners and in
-shift mode at SS, and **misses shift-mode hold at FF by 11.2 ps** at three
-partitions' first chain-1 flip-flop from `scan_in` (listed in
-`signoff/pending`; sign-off, which times the top on the partition's views,
-passes it). So issue 8's closure is not complete. `make signoff` from a
-clean checkout in one piece (release 1.0) has not been run. The figures
-below come from the runs named in `runs/runs.rst`.
+Open: `make signoff` from a clean checkout in one piece and `signoff run
+--release` (release 1.0) have not been run; doc/handoff.rst still gives
+figures of older runs; the last ECO stage (`5_4_eco`) reads slews up to
+1.56 ns that the final extraction does not confirm and swaps 57 drivers to
+SLVT where two needed it (runs/top-route-9.rst). Figures below come from
+the runs named in `runs/runs.rst`.
 
 The following table gives each target of the requirements against the
 figure measured so far, with the run that measured it.
@@ -46,7 +43,7 @@ figure measured so far, with the run that measured it.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Setup at SS, 5 % OCV, 3 % uncertainty | slack >= 0 | lane +13.6 ps; top met at sign-off in both modes (flow +23.31 ps), flat +22.1 ps | lane-route-4, top-route-7 |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | lane +7.6 ps (shift +8.6 ps); top met at sign-off in both modes (flow +3.87 ps); flat func +3.9 ps, flat shift -11.2 ps at FF (scan_in to three partitions' first chain-1 flip-flop, open) | lane-route-4, top-route-7 |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | lane +7.6 ps (shift +8.6 ps); top met at sign-off in both modes (flow +3.81 ps); flat func and shift +3.8 ps | lane-route-4, top-route-9 |
 | Port registers within 5 % of the mean clock arrival | 44.4 ps | lane met; top met at sign-off (55.7 ps in top-route-5) | lane-route-4, top-route-6 and -7 |
 | Lane clock insertion and skew | 350 ps, 80 ps | 252.3 ps, 10.9 ps (SS) | lane-route-4 |
 | Core clock insertion and skew, all levels | 600 ps, 100 ps | 472.0 ps, 64.4 ps (SS, flat over both levels); 281.5 ps, 46.1 ps (FF) | top-route-7 |
@@ -54,7 +51,7 @@ figure measured so far, with the run that measured it.
 | Slew | 0.32 ns | lane met; top met at sign-off, clock pins within 60 ps at TT | lane-route-4, top-route-7 |
 | Lane inputs, valid 350 ps, held 40 ps | slack >= 0 | met in the lane's sign-off timing | lane-route-4 |
 | Partition port share (specification 8.5) | 150 ps, 2.0 ns | constrained exactly, met | lane-route-4 |
-| SLVT share | 28 % of cells | lane 1.8 %, top 2.7 % | lane-route-4, top-route-7 |
+| SLVT share | 28 % of cells | lane 1.8 %, top 2.9 % | lane-route-4, top-route-9 |
 | Outline (goal on die area) | lane 3,850 um2, top 92,300 um2 | lane 3,844 um2, top 92,278 um2 | lane-route-4, top-route-3 |
 | Starting utilization | lane 58 %, top 52 % | lane 57.7 %, top 51.8 % (targets script; final 63.2 % and 52.7 %) | lane-route-4, top-route-7 |
 | Channels between partitions | 10 um | 9.61 um (targets script) | top-route-7 |
