@@ -928,6 +928,18 @@ Each partition has 44 ``dsk_*`` wires and 71 ``reg_*`` wires. Up to 176
 5 um of band height on M4 and M6 together (pitches of 48 and 64 nm). No bus
 runs over a partition, so the buses need none of the reduced M7.
 
+The partition's Liberty views also carry the electrical budget of its pins,
+so that the top repairs and checks the wires that reach them. Each input
+with a load inside the partition takes at most 250 ps of transition at its
+pin, which leaves 70 ps of the specification's 320 ps for the partition's
+own port wire and first stage. Each output may carry the capacitance limit
+of the partition's port driver less the partition's own wire and pins, read
+on its final database with no external load (about 92 fF for the BUFx2
+drivers at SS). An input that the partition leaves unread (``reg_wdata[31:3]``)
+has no limit. The partition closes its own timing with a ``BUFx4`` driving
+each input and 5 fF on each output, and the views' tables reach 92 fF, so the
+top's larger loads are timed within the tables.
+
 9 Differences from the architecture
 ===================================
 
