@@ -287,38 +287,48 @@ sign-off's unless the flow is named. Classes still open are also listed in
        the extracted layout and again on the global router's wires; the
        final ECO stage repairs the ECO's routed database against its own
        extraction and routes only the nets it changed.
-     - Flow's final extraction +23.31 ps at SS (run top-route-7; +7.99 ps in
+     - Flow's final extraction +23.30 ps at SS (run top-route-9; +7.99 ps in
        run top-route-5). Sign-off: setup passes in both modes at every
-       corner, outputs included (runs top-route-5 to -7).
+       corner, outputs included (runs top-route-5 to -9); +24.6 ps in the
+       record of run top-route-9 (``runs/signoff.csv``).
    * - Hold, every mode and corner
      - Hold repair at every stage with margins on the slow and fast
        corners; the final ECO repairs hold on the extracted wires of the
        routed database (8 ps margin, 89 buffers) and keeps every other
        wire, so the repair is not undone by a new route.
-     - Flow's final extraction +3.87 ps at FF (run top-route-7; -3.83 ps in
+     - Flow's final extraction +3.81 ps at FF (run top-route-9; -3.83 ps in
        run top-route-5). Sign-off: hold passes in both modes at every
-       corner (run top-route-7's slack group).
+       corner, +3.8 ps in the record of run top-route-9.
    * - Shift mode across the partition's halves
      - The scan flip-flop's D input is unused while ``scan_en`` is high;
        both levels' shift constraints exempt it, with a proof (section
        6.2). The scan clock runs to the partitions through a chain of
        large buffers, and the gates ahead of the scan clock muxes have a
        branch of their own (section 7.2), so the top's shift-mode arrival
-       meets the partitions' ``scan_out`` window. Each ``lane_rst_n`` net
-       got three buffers in the final ECO for the flat removal check at
-       the partition's reset synchronizer (section 6.4).
+       meets the partitions' ``scan_out`` window. The final ECO puts at
+       least five BUFx2 on each ``lane_rst_n`` net, for the flat removal
+       check at the partition's reset synchronizer (section 6.4), and at
+       least three at each partition's chain-1 ``scan_in`` pin, for flat
+       shift hold at the chain's first core flip-flop (section 6.2).
      - Partition ``scan_out`` hold in shift mode passes at sign-off from run
        top-route-4 on. ``make scan-d-proof`` passes on the netlists of runs
-       lane-route-4 and top-route-5. Flat shift hold: see flat timing below.
+       lane-route-4 and top-route-9. Flat shift hold at FF +3.8 ps in run
+       top-route-9 (-11.2 ps in run top-route-7).
    * - Electrical
      - High-fanout controls are buffered at placement, and repair against
        the Liberty's limits runs at every stage. ``repair_design`` left
        ``net6213`` (one BUFx24 driving 136 OA211x2 inputs, its slew from the
        wire) as it was, so the final ECO splits a net whose loads stay
        over the limit into groups of at most 24, each with a buffer.
-     - Run top-route-7: no pin over 320 ps in the flow's final extraction,
-       and sign-off's electrical group passes but for its stale pending row
-       (run top-route-6 left 37 pins at SS on ``net6213``; run top-route-5 64).
+     - Run top-route-9: sign-off's electrical group passes, worst slew 291.1
+       ps at SS (run top-route-6 left 37 pins at SS on ``net6213``; run
+       top-route-5 64). Open: the partition's Liberty views gave its pins no
+       limit, so neither the top's repair nor its sign-off checked them, and
+       the top's own extraction of run top-route-9 has 39 loaded partition
+       input pins over 320 ps at SS (610 ps at ``u_lane7/scan_in[0]``). The
+       views now give each loaded input 250 ps and each output its driver's
+       capacitance limit less the partition's own load (section 8.5); the
+       top has not been rerun with them.
    * - Clocks
      - The SRAMs have a tree of their own; the trunk is balanced to the
        partitions' pins; the ECO rebuilds branches whose leaves are late
@@ -326,8 +336,8 @@ sign-off's unless the flow is named. Classes still open are also listed in
        its parent a parent of its own halfway from the grandparent, and a
        register over 60 um from its leaf buffer a buffer halfway
        (specification 7.2).
-     - Core tree on the top's registers 445.3 ps latest and 36.3 ps skew at
-       SS (run top-route-7; 480.9 and 71.2 ps in run top-route-5). Sign-off's
+     - Core tree on the top's registers 445.1 ps latest and 36.3 ps skew at
+       SS (run top-route-9; 480.9 and 71.2 ps in run top-route-5). Sign-off's
        port skew and clock slew pass from run top-route-6 on (55.7 ps
        against 44.4, and 78.4 ps against 60, in run top-route-5).
    * - IR drop
@@ -342,22 +352,24 @@ sign-off's unless the flow is named. Classes still open are also listed in
      - ``sdc`` passes on both levels. ``sdc``, ``constrained`` and ``exceptions`` pass on run top-route-5.
    * - Flat timing and clocks
      - Both levels' final netlists and parasitics, both modes, SS and FF.
-     - Run top-route-7 (the flow's extraction of the top): func setup +22.1
-       ps and hold +27.2 ps at SS, hold +3.9 ps at FF; shift hold +27.2 ps at
-       SS, and -11.2 ps at FF (open) at the first chain-1 flip-flop of
-       partitions 0, 3 and 1 from ``scan_in``: the tester's window is
-       referred to the mean ``scan_clk`` arrival (385 ps at FF), and partition
-       0's core flip-flops take it at 451 ps. Run top-route-5's flat report
-       listed only the two ``lane_rst_n[7]`` endpoints as violating; what
-       moved these paths was not analyzed. ``lane_rst_n[7]`` now passes by
-       0.2 ps at FF (-33.8 ps in run top-route-5). Flat clocks: ``core_clk``
-       472.0 ps and 64.4 ps at SS, 281.5 ps and 46.1 ps at FF, against 600 and
-       100 (the 540/80 aim of the closure plan met). All 18 ``scan_out``
-       ports are timed.
+     - Run top-route-9 (the flow's extraction of the top): func setup +22.1
+       ps at SS and hold +3.8 ps at FF; shift hold +3.8 ps at FF (-11.2 ps in
+       run top-route-7 at the first chain-1 flip-flop of partitions 0, 3 and
+       1, answered by the ``scan_in`` delays above). Flat clocks:
+       ``core_clk`` 471.9 ps and 64.5 ps at SS, 281.5 ps and 46.2 ps at FF,
+       against 600 and 100 (the 540/80 aim of the closure plan met). All 18
+       ``scan_out`` ports are timed. Open: OpenSTA did not join the two
+       levels' parasitics on the 972 nets that cross a partition pin, so a
+       load inside a partition was timed at its driver, without the top's
+       wire (``u_lane7/hold2002/A`` at 121.5 ps of slew, against 610 ps at
+       the pin in the top's own session). These figures are optimistic for
+       setup and slew on those nets and pessimistic for hold; the top's
+       sign-off times the same nets through the partition's model with the
+       top's wires.
    * - Gray crossings
      - Each Gray register placed beside its first synchronizer stage, with
        a 200 ps bound of the project's own (section 6.3).
-     - Run top-route-7 (``runs/gray_crossings.txt``): 50 crossings of both
+     - Run top-route-9 (``runs/gray_crossings.txt``): 50 crossings of both
        levels, worst 148.0 ps delay and 55.7 ps skew at SS, 77.6 ps and 31.8
        ps at FF, against 450 and 100.
    * - Partition port budgets
@@ -366,6 +378,6 @@ sign-off's unless the flow is named. Classes still open are also listed in
        run top-route-5: ``SIGNOFF PASS iller_lane``).
    * - Target scripts
      - SLVT share, utilization, channels, M7 reservation, IR shares.
-     - All pass on run top-route-7: SLVT 2.7 % (top), utilization 51.8 %
+     - All pass on run top-route-9: SLVT 2.9 % (top), utilization 51.8 %
        starting, channels 9.61 um, M7 33.7 %, IR 1.31 % / 1.29 % at the top
        and 1.64 % / 1.63 % in total.

@@ -57,6 +57,51 @@ foreach {check side} {setup max hold min} {
 }
 
 # ===========================================================================
+# Slew and capacitance
+# ===========================================================================
+
+# The specification's slew limit holds at every pin, partition pins and the
+# leaf pins behind them included, which neither level's sign-off sees
+# across the edge. Capacitance is held to the Liberty limits.
+set slew_limit_ps 320.0
+set_max_transition [sta::time_sta_ui [expr {$slew_limit_ps * 1e-12}]] [current_design]
+
+foreach {check flag count_command} {
+  slew        -max_slew        sta::max_slew_violation_count
+  capacitance -max_capacitance sta::max_capacitance_violation_count
+} {
+  set count [$count_command]
+  sta::redirect_string_begin
+  report_check_types $flag -violators -digits 1
+  set report [sta::redirect_string_end]
+
+  set rows {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^\s*(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> pin limit value slack]} {
+      lappend rows [list $pin $limit $value $slack]
+    }
+  }
+  if {[llength $rows] != $count} {
+    error "$check: $count violations counted, [llength $rows] rows read from the report"
+  }
+
+  set handle [open $result a]
+  puts $handle ""
+  puts $handle "[string totitle $check] violations: $count"
+  foreach row [lrange [lsort -real -index 3 $rows] 0 9] {
+    puts $handle [format "  %-60s limit %8s  value %8s  slack %8s" {*}$row]
+  }
+  close $handle
+
+  set verdict [expr {$count > 0 ? "FAIL" : "PASS"}]
+  if {$count > 0} {
+    set failed 1
+  }
+  lappend verdicts "$verdict $level $mode $corner $check: $count over the limit"
+  puts [lindex $verdicts end]
+}
+
+# ===========================================================================
 # Scan outputs in shift mode
 # ===========================================================================
 
