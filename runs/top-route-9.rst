@@ -25,6 +25,18 @@ no pin over 320 ps, so the lowered limit or the report under it is the
 suspect. The swaps are harmless to timing, as the figures below show,
 but the stage swaps more than it needs to; it is listed as a weakness.
 
+The cause was found in the next session, and the readings were right.
+``set_max_transition`` on the design puts a limit on the partitions' pins,
+which their Liberty views leave without one, so the stage saw the real slew
+at those pins. A session on the final database and extraction read 1,540 ps
+at ``u_lane7/reg_wdata[18]`` (a bit the partition does not read) and, on
+loaded pins, 610 ps at ``u_lane7/scan_in[0]``, 502 ps at
+``u_lane7/reg_addr[2]`` and 487 ps at ``u_lane7/dsk_align``, 39 loaded pins
+over 320 ps in all. Neither the flow's repair nor sign-off's electrical
+group checks a pin without a limit, and flat timing did not join the
+crossing nets' parasitics, so none of them saw it. Commit 142112a gives the
+views the limits; the top has not been rerun with them.
+
 Flow (``6_final.summary.txt``, ``6_final_electrical.txt``): setup +23.30 ps,
 hold +3.81 ps, no pin over the slew limit; ``core_clk`` 445.1 ps latest and
 36.3 ps skew on the top's registers at SS.
