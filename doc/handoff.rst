@@ -14,9 +14,11 @@ described here. The ports, formats and registers are given in the Iller-GPD
 interface, and the units and budgets in the Iller-GPD specification. Neither
 is repeated here.
 
-The design is not signed off. Figures marked with a run name come from that
-run and will be replaced by those of the final runs. The hand-off of this
-revision is built from runs lane-route-3 and top-route-2.
+Both levels end with ``SIGNOFF PASS`` of the project's sign-off command:
+the partition in run lane-route-4 and the top in run top-route-9. Figures
+marked with a run name come from that run. The hand-off of this revision is
+built from runs lane-route-4 and top-route-9 (``make handoff
+RUN=top-route-9``); section 10 lists what stays open.
 
 1 Hand-off views
 ================
@@ -79,7 +81,8 @@ shows each failing on a bad input of the lane.
 Every port lies on one edge of its level, on the layer given in its pin
 order file. The order counts from the west end of the north and south edges
 and from the south end of the west edge. The top's ports are grouped as
-follows (run top-route-2).
+follows (run top-route-9; the pins are fixed by the floorplan from run
+top-route-2 on).
 
 =================================================  ======  =====  ================
 Ports                                              Edge    Layer  Position (um)
@@ -115,14 +118,17 @@ following table with the figures of their trees.
 ===========  ============  ========  ============  ==========================================
 Clock        Port          Period    Source        Tree (SS, insertion and skew)
 ===========  ============  ========  ============  ==========================================
-lane clock   lane_rclk[n]  999.7 ps  PHY           250.2 ps and 13.7 ps from the partition pin
-                                                   (lane-route-3), 245.8 ps and 14.9 ps flat
-                                                   (top-route-1), limits 350 ps and 80 ps
-core clock   core_clk      888.9 ps  die clock     579.5 ps and 114.0 ps flat over both levels
-                                     generator     (top-route-1), limits 600 ps and 100 ps
-APB clock    apb_clk       10 ns     control       not measured
-                                     fabric
-scan clock   scan_clk      10 ns     tester        not measured
+lane clock   lane_rclk[n]  999.7 ps  PHY           252.3 ps and 10.9 ps from the partition pin
+                                                   (lane-route-4), 248.2 ps and 10.9 ps flat
+                                                   (top-route-9), limits 350 ps and 80 ps
+core clock   core_clk      888.9 ps  die clock     471.9 ps and 64.5 ps flat over both levels
+                                     generator     at SS, 281.5 ps and 46.2 ps at FF (top-route-9),
+                                                   limits 600 ps and 100 ps
+APB clock    apb_clk       10 ns     control       359.7 ps latest and 99.1 ps of skew on the top's
+                                     fabric        registers at SS (top-route-9), no limit
+scan clock   scan_clk      10 ns     tester        not measured as a tree: shift mode
+                                                   reaches each flip-flop through its
+                                                   functional clock's tree
 ===========  ============  ========  ============  ==========================================
 
 The lane period is the fast end of 1.000 GHz +300 ppm. ``core_clk`` enters at
@@ -193,19 +199,26 @@ Chain        Level              Content                                  Lockup 
 ===========  =================  =======================================  ========  ============
 ``2n``       partition ``n``    lane-clock flip-flops                    none      1,110
 ``2n+1``     partition ``n``    core, then APB flip-flops                one       1,930
-16           top                core, then APB flip-flops                one       2,436
-17           top                core, then APB flip-flops                one       2,438
+16           top                core, then APB flip-flops                one       2,444
+17           top                core, then APB flip-flops                one       2,446
 ===========  =================  =======================================  ========  ============
 
-The partition chains are those of run lane-route-2 and the top's those of
-run top-route-1. The lockup latch is a negative-level latch (``DLLx1``)
+The lengths are those that ``make scan-shift`` traced and flushed on the
+final netlists of runs lane-route-4 and top-route-9. The lockup latch is a
+negative-level latch (``DLLx1``)
 clocked on the core side, because the core flip-flops see ``scan_clk`` after
 the whole core tree and the APB flip-flops before it. Each chain shifts on the rising
 edge of ``scan_clk``. The constraints time the tester's inputs as driven
 between 0 and 4 ns after the clock edge and its outputs as sampled 4 ns
 before the next edge, counted from the mean clock arrival at the registers.
 Each partition chain's ``scan_out`` keeps its hold check from the partition
-pin that launches it.
+pin that launches it. Chain ``2n+1`` starts at a core flip-flop of
+partition ``n``, which takes ``scan_clk`` up to 66 ps after the mean
+arrival at FF; the top delays each of these eight ``scan_in`` nets by at
+least 30 ps at FF with buffers at the partition pin, so the tester's 0 ps
+hold window holds there (specification, section 6.2). The partition's
+Liberty view has no arc at its ``scan_in`` pins, so only flat timing checks
+these paths.
 
 7 Power
 =======
@@ -213,20 +226,22 @@ pin that launches it.
 The top's supply pins ``VDD`` and ``VSS`` are straps on M9 over the whole
 outline, with M8 below them. Each partition has its supply pins on M6 and is
 joined from the top's grid. Over the SRAM row each rail has a bump every
-21.6 um (run top-route-2). The static IR-drop limit of 2.5 % is shared out
+21.6 um. The static IR-drop limit of 2.5 % is shared out
 as given in the following table.
 
 ==============  ===========  =====================================
 Level           Share        Measured
 ==============  ===========  =====================================
-partition       0.5 %        0.34 % (lane-route-3)
-top             2.0 %        VDD 3.43 %, VSS 2.68 % (top-route-1)
+partition       0.5 %        0.33 % VDD, 0.34 % VSS (lane-route-4)
+top             2.0 %        VDD 1.31 %, VSS 1.29 % (top-route-9)
+total           2.5 %        VDD 1.64 %, VSS 1.63 % (top-route-9)
 ==============  ===========  =====================================
 
 The drops add, so a partition's own drop comes on top of the top's at its
 supply pins. Each SRAM is taken to draw 3 mW more than its Liberty view
-gives, about 10.3 mW in all, and at that figure the SRAMs drew 165.4 mW of
-the top's 183.4 mW (top-route-1). An SRAM that draws more needs the grid
+gives, about 10.3 mW in all, which sign-off adds to each SRAM's own
+Liberty power; the top drew 182.55 mW in sign-off's power group
+(top-route-9). An SRAM that draws more needs the grid
 checked again.
 
 8 Routing over the block
@@ -235,8 +250,9 @@ checked again.
 The block routes on M1 to M7, and M8 and M9 carry its power. A third of the
 M7 tracks is kept free for the chip's cross-die fabric, in 55 vertical
 stripes of 50 tracks (3.2 um) every 150 tracks (9.6 um) over the whole
-height of the outline. The stripes held 33.7 % of the tracks with no wire
-inside them (top-route-1). The integrator may route the fabric in these
+height of the outline. The stripes hold 33.7 % of the tracks with no wire
+inside them (top-route-9, ``make targets``). The integrator may route the
+fabric in these
 stripes on M7 and nowhere else over the block. The abstract blocks the
 whole outline on M1 to M6, M8 and M9 and blocks M7 outside the stripes,
 which the floorplan's obstructions give. OpenROAD's abstract would block all
@@ -289,16 +305,22 @@ The following items are open in this revision.
   (specification, section 6.5). The block restarts at sequence 0 with full
   credits assumed, and rejoining running peers needs a restart of the link
   layer and of the peers.
-- The top is not signed off. Run top-route-2 has 9.2 ps of setup miss on 2
-  endpoints at SS, a shift-mode hold miss of 0.93 ps at TT and slew up to
-  0.47 ns on 154 pins, by the flow's and sign-off's timing groups. Its IR
-  drop and flat clock figures have not been measured. The figures above
-  marked top-route-1 come from the earlier database.
-- The top's database of run top-route-2 was placed on the partition views
-  of run lane-route-2, while the partition hand-off is that of run
-  lane-route-3.
+- The wires from the top's drivers to the partitions' input pins were not
+  held to a slew limit, since the partition's views gave those pins none.
+  The top's own extraction of run top-route-9 has 39 loaded partition
+  inputs over 320 ps at SS (610 ps at ``u_lane7/scan_in[0]``, 1,299 ps on
+  the static ``scan_mode`` pin). The views now carry the limits and the
+  top's repair will see them, but the top has not been rerun.
+- Flat timing of this revision did not join the two levels' parasitics on
+  the nets that cross a partition pin, so its figures leave out the top's
+  wire to each partition pin. The top's own sign-off includes those wires.
+- Release 1.0 (``make signoff`` from a clean checkout in one piece, and
+  ``signoff run --release``) has not been run; the figures here come from
+  the runs named, each built by ``make`` from committed files.
 - The lane's Liberty files hold its functional timing only, so its scan
-  ports carry no arcs. The top's model and flat timing cover the partition
-  chains in ``shift``.
+  ports carry no arcs, and the top's own timing and sign-off end
+  unconstrained at the partition's ``scan_in`` pins. Flat timing and the
+  top's model cover the partition chains in ``shift``; the top's delay on
+  the chain-1 inputs (section 6) was sized from flat timing.
 - The TT models are written like the others but are not compared with flat
   timing.
