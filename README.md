@@ -28,13 +28,20 @@ at SS and FF (shift hold at FF +3.8 ps, -11.2 ps in run top-route-7), flat
 clocks, the Gray-crossing report (`runs/gray_crossings.txt`, run
 top-route-9), the target scripts, scan shift, four-state and scan-D proof,
 each with its self-test failing on a bad input; `make handoff
-RUN=top-route-9` builds and checks the views. `signoff/pending` is empty.
+RUN=top-route-9` builds and checks the views. The design is not signed off
+in full: the project's review found the electrical miss below, which the
+flat timing of this commit now checks and which stands in `signoff/pending`.
 
-Open: `make signoff` from a clean checkout in one piece and `signoff run
---release` (release 1.0) have not been run; doc/handoff.rst still gives
-figures of older runs; the last ECO stage (`5_4_eco`) reads slews up to
-1.56 ns that the final extraction does not confirm and swaps 57 drivers to
-SLVT where two needed it (runs/top-route-9.rst). Figures below come from
+Open: the partitions' Liberty views gave their pins no electrical limit, so
+neither the top's repair nor either level's sign-off held the wires into the
+partitions to the slew limit; the top's own extraction of run top-route-9
+has 39 loaded partition input pins over 320 ps at SS (610 ps at
+`u_lane7/scan_in[0]`). The views carry the limits from commit 142112a, and
+the top has not been rerun with them (`signoff/pending`). Flat timing of run
+top-route-9 did not join the two levels' parasitics on the nets that cross a
+partition pin, so its figures leave out the top's wire to each pin. Release
+1.0 (`make signoff` from a clean checkout of commit 495ade3 in one piece, and
+`signoff run --release`) was started this session. Figures below come from
 the runs named in `runs/runs.rst`.
 
 The following table gives each target of the requirements against the
@@ -42,27 +49,27 @@ figure measured so far, with the run that measured it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5 % OCV, 3 % uncertainty | slack >= 0 | lane +13.6 ps; top met at sign-off in both modes (flow +23.31 ps), flat +22.1 ps | lane-route-4, top-route-7 |
+| Setup at SS, 5 % OCV, 3 % uncertainty | slack >= 0 | lane +13.6 ps; top +24.6 ps at sign-off in both modes (flow +23.30 ps), flat +22.1 ps | lane-route-4, top-route-9 |
 | Hold at FF, 8 ps uncertainty | slack >= 0 | lane +7.6 ps (shift +8.6 ps); top met at sign-off in both modes (flow +3.81 ps); flat func and shift +3.8 ps | lane-route-4, top-route-9 |
 | Port registers within 5 % of the mean clock arrival | 44.4 ps | lane met; top met at sign-off (55.7 ps in top-route-5) | lane-route-4, top-route-6 and -7 |
 | Lane clock insertion and skew | 350 ps, 80 ps | 252.3 ps, 10.9 ps (SS) | lane-route-4 |
-| Core clock insertion and skew, all levels | 600 ps, 100 ps | 472.0 ps, 64.4 ps (SS, flat over both levels); 281.5 ps, 46.1 ps (FF) | top-route-7 |
-| Gray crossings, delay and skew at SS and FF | 450 ps, 100 ps | worst of both levels 148.0 ps and 55.7 ps at SS, 77.6 ps and 31.8 ps at FF; 50 crossings, all pass (`runs/gray_crossings.txt`) | top-route-7 |
-| Slew | 0.32 ns | lane met; top met at sign-off, clock pins within 60 ps at TT | lane-route-4, top-route-7 |
+| Core clock insertion and skew, all levels | 600 ps, 100 ps | 471.9 ps, 64.5 ps (SS, flat over both levels); 281.5 ps, 46.2 ps (FF) | top-route-9 |
+| Gray crossings, delay and skew at SS and FF | 450 ps, 100 ps | worst of both levels 148.0 ps and 55.7 ps at SS, 77.6 ps and 31.8 ps at FF; 50 crossings, all pass (`runs/gray_crossings.txt`) | top-route-9 |
+| Slew | 0.32 ns | lane met; top met at sign-off (worst 291.1 ps at SS); open: 39 loaded partition input pins over the limit in the top's own extraction (610 ps at `u_lane7/scan_in[0]`), which no check saw | lane-route-4, top-route-9 |
 | Lane inputs, valid 350 ps, held 40 ps | slack >= 0 | met in the lane's sign-off timing | lane-route-4 |
 | Partition port share (specification 8.5) | 150 ps, 2.0 ns | constrained exactly, met | lane-route-4 |
 | SLVT share | 28 % of cells | lane 1.8 %, top 2.9 % | lane-route-4, top-route-9 |
 | Outline (goal on die area) | lane 3,850 um2, top 92,300 um2 | lane 3,844 um2, top 92,278 um2 | lane-route-4, top-route-3 |
-| Starting utilization | lane 58 %, top 52 % | lane 57.7 %, top 51.8 % (targets script; final 63.2 % and 52.7 %) | lane-route-4, top-route-7 |
-| Channels between partitions | 10 um | 9.61 um (targets script) | top-route-7 |
-| M7 reserved for the fabric | a third of the tracks | 33.7 % in 55 stripes (targets script) | top-route-7 |
-| Static IR drop, shares of 2.5 % | lane 0.5 %, top 2.0 % | lane 0.33 % / 0.34 %; top 1.31 % VDD, 1.29 % VSS; total 1.64 % / 1.63 % | lane-route-4, top-route-7 |
+| Starting utilization | lane 58 %, top 52 % | lane 57.7 %, top 51.8 % (targets script; final 63.2 % and 52.7 %) | lane-route-4, top-route-9 |
+| Channels between partitions | 10 um | 9.61 um (targets script) | top-route-9 |
+| M7 reserved for the fabric | a third of the tracks | 33.7 % in 55 stripes (targets script) | top-route-9 |
+| Static IR drop, shares of 2.5 % | lane 0.5 %, top 2.0 % | lane 0.33 % / 0.34 %; top 1.31 % VDD, 1.29 % VSS; total 1.64 % / 1.63 % | lane-route-4, top-route-9 |
 | Replay latency | 11 cycles | 8 cycles | bench, workload |
 | Replay gap cycles | 0 | 0 | bench, workload |
 | Coverage, lines and branches | 90 % | top 99.7 %, 98.6 %; lane 100 %, 99.1 % | signoff coverage |
 | Mutants caught | 85 % all, 70 % control | top 27 of 30, 19 of 20 control; lane 93.3 %, 70 % control | signoff mutants |
-| Scan shift through every chain | all chains | 2 lane chains, 18 top chains | lane-route-3, top-route-1 |
-| Scan D inputs unused in shift mode | proof | next state ignores D at SE = 1 on every scan master; SE = 1 on 3,040 lane and 29,194 flat top flip-flops | scan-d-proof on lane-route-3, top-route-2 |
+| Scan shift through every chain | all chains | 2 lane chains (1,110 and 1,930 flip-flops), 18 top chains (up to 2,446) | lane-route-4, top-route-9 |
+| Scan D inputs unused in shift mode | proof | next state ignores D at SE = 1 on every scan master; SE = 1 on 3,040 lane and 29,210 flat top flip-flops | scan-d-proof on lane-route-4, top-route-9 |
 | Control outputs known after each reset | all | all, both levels | four-state simulation |
 | Lane size | about 20,000 cells | 13,743 at depth 48, the largest accepted | synthesis |
 | Top size of its own | about 16,000 cells | 30,784 | synthesis |
