@@ -29,7 +29,7 @@ clocks, the Gray-crossing report (`runs/gray_crossings.txt`, run
 top-route-9), the target scripts, scan shift, four-state and scan-D proof,
 each with its self-test failing on a bad input; `make handoff
 RUN=top-route-9` builds and checks the views. The design is not signed off
-in full: the project's review found the electrical miss below, which the
+in full: a probe of run top-route-9's database found the electrical miss below, which the
 flat timing of this commit now checks and which stands in `signoff/pending`.
 
 Open: the partitions' Liberty views gave their pins no electrical limit, so
