@@ -303,7 +303,7 @@ top-clocks:    $(TOP)/6_clock_figures.txt
 # again where it changed. The final stage then fills it and writes its
 # views, so that every later step reads 6_final as at the lane.
 $(TOP)/5_2_eco.hash: $(BUILD)/%/5_2_eco.hash: $(BUILD)/%/5_route.odb FORCE
-	$(call stage_hash,$< $(call stage_scripts,flow/$*/eco.tcl flow/common/report_timing.tcl),$(LEVEL_THREADS),$(OPENROAD) -version)
+	$(call stage_hash,$< $(call stage_scripts,flow/$*/eco.tcl flow/$*/eco_common.tcl flow/common/report_timing.tcl),$(LEVEL_THREADS),$(OPENROAD) -version)
 
 $(TOP)/5_2_eco.odb: $(BUILD)/%/5_2_eco.odb: $(BUILD)/%/5_2_eco.hash
 	$(call run_logged,openroad,INPUT=$(@D)/5_route.odb RESULT=$@ $(OPENROAD_RUN) flow/$*/eco.tcl)
@@ -312,7 +312,7 @@ $(TOP)/5_2_eco.odb: $(BUILD)/%/5_2_eco.odb: $(BUILD)/%/5_2_eco.hash
 # extraction, which a session of its own writes, and routes only the nets
 # that it changed
 $(TOP)/5_3_eco.hash: $(BUILD)/%/5_3_eco.hash: $(BUILD)/%/5_2_eco.odb FORCE
-	$(call stage_hash,$< $(call stage_scripts,flow/$*/eco_extract.tcl flow/$*/eco_final.tcl flow/common/report_timing.tcl),$(LEVEL_THREADS),$(OPENROAD) -version)
+	$(call stage_hash,$< $(call stage_scripts,flow/$*/eco_extract.tcl flow/$*/eco_final.tcl flow/$*/eco_common.tcl flow/common/report_timing.tcl),$(LEVEL_THREADS),$(OPENROAD) -version)
 
 $(TOP)/5_3_eco.odb: $(BUILD)/%/5_3_eco.odb: $(BUILD)/%/5_3_eco.hash
 	$(call run_logged,openroad,INPUT=$(@D)/5_2_eco.odb RESULT=$(@D)/5_3_eco_input.spef $(OPENROAD_RUN) flow/$*/eco_extract.tcl,5_3_eco_extract)

@@ -3,6 +3,7 @@
 # ===========================================================================
 
 source [file join [file dirname [info script]] .. common setup.tcl]
+source [file join [file dirname [info script]] eco_common.tcl]
 
 set ::clock_tree_built 1
 open_stage $::env(INPUT)
@@ -25,29 +26,7 @@ source [file join $flow_dir common report_timing.tcl]
 # Layout before the repair
 # ---------------------------------------------------------------------------
 
-# Each cell's master and place, and each net's pins
-proc cell_state {inst} {
-  set box [$inst getBBox]
-  return [list [[$inst getMaster] getName] [$box xMin] [$box yMin]]
-}
-
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  return [lsort $pins]
-}
-
-array set cells_before {}
-foreach inst [$block getInsts] {
-  set cells_before([$inst getName]) [cell_state $inst]
-}
-array set nets_before {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set nets_before([$net getName]) [net_pins $net]
-}
+snapshot_layout cells_before nets_before
 
 # ---------------------------------------------------------------------------
 # Late branches of the core tree
@@ -77,12 +56,6 @@ proc late_arrival {pin} {
     error "eco: no arrival at [get_full_name $pin]"
   }
   return [sta::time_sta_ui [$path arrival]]
-}
-
-proc inst_centre {inst} {
-  global dbu
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
 set dbu [$block getDbUnitsPerMicron]
@@ -199,70 +172,15 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10.0 -verbose
 repair_timing -hold -setup_margin 10.0 -hold_margin 10.0 -verbose
 
-# The scan clock's buffers are kept from repair (repair.tcl), and the
-# database's global connection skips a kept cell, which left their supply
-# pins unconnected in the database since placement (their rails abut). They
-# are released for the connection and kept again.
-proc connect_supplies {} {
-  set kept {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst isDoNotTouch]} {
-      $inst setDoNotTouch 0
-      lappend kept $inst
-    }
-  }
-  global_connect
-  foreach inst $kept {
-    $inst setDoNotTouch 1
-  }
-  puts "ECO: [llength $kept] kept cells connected to the supplies"
-}
 connect_supplies
 
-# Only new and resized cells move. The others are locked while the
-# placement is legalized, and placed again after it.
-proc legalize_new_cells {before_var} {
-  upvar #0 $before_var before
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {![info exists before($name)] || [$inst getPlacementStatus] ne "PLACED"} continue
-    if {[lindex $before($name) 0] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-}
-legalize_new_cells cells_before
+legalize_changed cells_before
 
 # ---------------------------------------------------------------------------
 # Route again
 # ---------------------------------------------------------------------------
 
-# Nets whose pins changed or whose cells moved
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[info exists cells_before($name)] && $cells_before($name) eq [cell_state $inst]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set changed [$net getName] $net
-    }
-  }
-}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  if {![info exists nets_before($name)] || $nets_before($name) ne [net_pins $net]} {
-    dict set changed $name $net
-  }
-}
+set changed [changed_nets cells_before nets_before]
 puts "ECO: [dict size $changed] nets changed"
 
 # A repair that changed nothing leaves the routing as it is
@@ -302,35 +220,17 @@ estimate_parasitics -global_routing
 set stage 5_2_eco_grt_unrepaired
 source [file join $flow_dir common report_timing.tcl]
 
-array set cells_grt {}
-foreach inst [$block getInsts] {
-  set cells_grt([$inst getName]) [cell_state $inst]
-}
+snapshot_layout cells_grt nets_grt
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10.0 -verbose
 repair_timing -hold -setup_margin 10.0 -hold_margin 10.0 -verbose
 connect_supplies
-legalize_new_cells cells_grt
+legalize_changed cells_grt
 global_route -end_incremental -congestion_report_file [file join $report_dir 5_2_eco_congestion_repaired.rpt]
 
 estimate_parasitics -global_routing
 set stage 5_2_eco_grt
 source [file join $flow_dir common report_timing.tcl]
 
-set drc_report [file join $report_dir 5_2_eco_drc.rpt]
-detailed_route -output_drc $drc_report -verbose 1
-
-set violations 0
-if {[file exists $drc_report]} {
-  set handle [open $drc_report]
-  set violations [regexp -all -line {^\s*violation type:} [read $handle]]
-  close $handle
-}
-puts "ECO: detailed route, $violations violations"
-
-write_stage $::env(RESULT)
-
-if {$violations} {
-  error "the ECO's detailed route left $violations violations, see [file tail $drc_report]"
-}
+route_and_write [file join $report_dir 5_2_eco_drc.rpt] $::env(RESULT) "the ECO"

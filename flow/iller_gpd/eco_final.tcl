@@ -13,6 +13,7 @@
 # must, keeps every other wire, and routes the nets that it changed.
 
 source [file join [file dirname [info script]] .. common setup.tcl]
+source [file join [file dirname [info script]] eco_common.tcl]
 
 set ::clock_tree_built 1
 open_stage $::env(INPUT)
@@ -37,34 +38,7 @@ source [file join $flow_dir common report_timing.tcl]
 # Layout before the repair
 # ---------------------------------------------------------------------------
 
-proc cell_state {inst} {
-  set box [$inst getBBox]
-  return [list [[$inst getMaster] getName] [$box xMin] [$box yMin]]
-}
-
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  return [lsort $pins]
-}
-
-array set cells_before {}
-foreach inst [$block getInsts] {
-  set cells_before([$inst getName]) [cell_state $inst]
-}
-array set nets_before {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set nets_before([$net getName]) [net_pins $net]
-}
-
-proc inst_centre {inst} {
-  global dbu
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-}
+snapshot_layout cells_before nets_before
 
 # New cells and nets take different names: a cell and a net of one name
 # break the Verilog netlist (run top-route-6's gate simulation at
@@ -137,6 +111,45 @@ proc fast_delay {selector from to} {
   return [expr {[dict get $times $to] - [dict get $times $from]}]
 }
 
+# Buffers on the net into one load pin until both the least count and the
+# least delay at the fast corner are reached. Each is made beside the
+# driver of the net it cuts ('driver') or 3 um below the pin ('pin').
+proc delay_pin {iterm pin_name buffer least_count least_delay most_count selector where prefix} {
+  global dbu
+  set first ""
+  set added 0.0
+  set count 0
+  while {$count < $least_count || $added < $least_delay} {
+    if {[incr count] > $most_count} {
+      error "eco: $pin_name took more than $most_count buffers"
+    }
+    set net [$iterm getNet]
+    if {$where eq "pin"} {
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set y [expr {[$box yMin] / double($dbu) - 3.0}]
+    } elseif {[$net getFirstDriverInst] ne "NULL"} {
+      lassign [inst_centre [$net getFirstDriverInst]] x y
+    } else {
+      lassign [list 0 0] x y
+      foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu - 2.0}]
+      }
+    }
+    insert_buffer -buffer_cell $buffer -net [$net getName] -load_pins [get_pins $pin_name] \
+      -location [list $x $y] -buffer_name ${prefix}_buffer -net_name ${prefix}_net
+    place_near $iterm $x $y
+    estimate_nets [list [$net getName] [[$iterm getNet] getName]]
+    if {$first eq ""} {
+      set first "[[[$iterm getNet] getFirstDriverInst] getName]/A"
+    }
+    set added [fast_delay [list $selector [get_pins $pin_name]] $first $pin_name]
+  }
+  puts [format "ECO: %s delayed by %.1f ps at the fast corner in %d buffers" $pin_name $added $count]
+}
+
 
 # ---------------------------------------------------------------------------
 # Lane resets
@@ -162,37 +175,9 @@ set lane_reset_buffer BUFx2_ASAP7_75t_R
 # The reset has no hold check at the top (its release is asynchronous
 # there), so the delay is read on its latest path at the fast corner.
 for {set lane 0} {$lane < 8} {incr lane} {
-  set pin_name u_lane$lane/lane_rst_n
   set iterm [[$block findInst u_lane$lane] findITerm lane_rst_n]
-  set first ""
-  set added 0.0
-  set count 0
-  while {$count < $lane_reset_count || $added < $lane_reset_delay} {
-    if {[incr count] > 12} {
-      error "eco: $pin_name took more than 12 buffers"
-    }
-    set net [$iterm getNet]
-    set driver [$net getFirstDriverInst]
-    if {$driver eq "NULL"} {
-      lassign [list 0 0] x y
-      foreach bterm [$net getBTerms] {
-        set box [$bterm getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu - 2.0}]
-      }
-    } else {
-      lassign [inst_centre $driver] x y
-    }
-    insert_buffer -buffer_cell $lane_reset_buffer -net [$net getName] -load_pins [get_pins $pin_name] \
-      -location [list $x $y] -buffer_name eco_lane_reset_buffer -net_name eco_lane_reset_net
-    place_near $iterm $x $y
-    estimate_nets [list [$net getName] [[$iterm getNet] getName]]
-    if {$first eq ""} {
-      set first "[[[$iterm getNet] getFirstDriverInst] getName]/A"
-    }
-    set added [fast_delay [list -through [get_pins $pin_name]] $first $pin_name]
-  }
-  puts [format "ECO: %s delayed by %.1f ps at the fast corner in %d buffers" $pin_name $added $count]
+  delay_pin $iterm u_lane$lane/lane_rst_n $lane_reset_buffer $lane_reset_count $lane_reset_delay 12 \
+    -through driver eco_lane_reset
 }
 
 # ---------------------------------------------------------------------------
@@ -222,32 +207,12 @@ set scan_in_count  3
 set scan_in_buffer BUFx2_ASAP7_75t_R
 
 for {set lane 0} {$lane < 8} {incr lane} {
-  set pin_name "u_lane$lane/scan_in\[1\]"
   set iterm [[$block findInst u_lane$lane] findITerm "scan_in\[1\]"]
   if {$iterm eq "NULL"} {
-    error "eco: no pin $pin_name"
+    error "eco: no pin u_lane$lane/scan_in\[1\]"
   }
-  set first ""
-  set added 0.0
-  set count 0
-  while {$count < $scan_in_count || $added < $scan_in_delay} {
-    if {[incr count] > 8} {
-      error "eco: $pin_name took more than 8 buffers"
-    }
-    set net [$iterm getNet]
-    set box [$iterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set y [expr {[$box yMin] / double($dbu) - 3.0}]
-    insert_buffer -buffer_cell $scan_in_buffer -net [$net getName] -load_pins [get_pins $pin_name] \
-      -location [list $x $y] -buffer_name eco_scan_in_buffer -net_name eco_scan_in_net
-    place_near $iterm $x $y
-    estimate_nets [list [$net getName] [[$iterm getNet] getName]]
-    if {$first eq ""} {
-      set first "[[[$iterm getNet] getFirstDriverInst] getName]/A"
-    }
-    set added [fast_delay [list -to [get_pins $pin_name]] $first $pin_name]
-  }
-  puts [format "ECO: %s delayed by %.1f ps at the fast corner in %d buffers" $pin_name $added $count]
+  delay_pin $iterm "u_lane$lane/scan_in\[1\]" $scan_in_buffer $scan_in_count $scan_in_delay 8 \
+    -to pin eco_scan_in
 }
 
 # ---------------------------------------------------------------------------
@@ -403,76 +368,7 @@ repair_timing -hold -setup_margin 5.0 -hold_margin 8.0 -verbose
 set stage 5_3_eco_repaired
 source [file join $flow_dir common report_timing.tcl]
 
-# The scan clock's buffers are kept from repair (repair.tcl), and the
-# database's global connection skips a kept cell: they are released for
-# the connection and kept again
-proc connect_supplies {} {
-  set kept {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst isDoNotTouch]} {
-      $inst setDoNotTouch 0
-      lappend kept $inst
-    }
-  }
-  global_connect
-  foreach inst $kept {
-    $inst setDoNotTouch 1
-  }
-  puts "ECO: [llength $kept] kept cells connected to the supplies"
-}
 connect_supplies
-
-# Only new and resized cells move. The others are locked while the
-# placement is legalized, and placed again after it.
-proc legalize_changed {before_var} {
-  upvar #0 $before_var before
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {![info exists before($name)] || [$inst getPlacementStatus] ne "PLACED"} continue
-    if {[lindex $before($name) 0] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-}
-
-# The nets whose pins changed or whose cells moved lose their wires, so
-# that the routers route them again
-proc changed_nets {cells_var nets_var} {
-  upvar #0 $cells_var cells $nets_var nets
-  set block [ord::get_db_block]
-  set changed {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[info exists cells($name)] && $cells($name) eq [cell_state $inst]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set changed [$net getName] $net
-      }
-    }
-  }
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    if {![info exists nets($name)] || $nets($name) ne [net_pins $net]} {
-      dict set changed $name $net
-    }
-  }
-  dict for {name net} $changed {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  return $changed
-}
 
 legalize_changed cells_before
 
@@ -481,6 +377,12 @@ legalize_changed cells_before
 # ---------------------------------------------------------------------------
 
 set changed [changed_nets cells_before nets_before]
+dict for {name net} $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
 puts "ECO: [dict size $changed] nets changed, their wires removed"
 
 # Fresh guides for every net. An incremental global route, started in a
@@ -492,20 +394,4 @@ puts "ECO: [dict size $changed] nets changed, their wires removed"
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 global_route -congestion_report_file [file join $report_dir 5_3_eco_congestion.rpt]
 
-
-set drc_report [file join $report_dir 5_3_eco_drc.rpt]
-detailed_route -output_drc $drc_report -verbose 1
-
-set violations 0
-if {[file exists $drc_report]} {
-  set handle [open $drc_report]
-  set violations [regexp -all -line {^\s*violation type:} [read $handle]]
-  close $handle
-}
-puts "ECO: detailed route, $violations violations"
-
-write_stage $::env(RESULT)
-
-if {$violations} {
-  error "the final ECO's detailed route left $violations violations, see [file tail $drc_report]"
-}
+route_and_write [file join $report_dir 5_3_eco_drc.rpt] $::env(RESULT) "the final ECO"

@@ -1,0 +1,132 @@
+# ===========================================================================
+# eco_common.tcl  Procedures shared by the top's ECO stages
+# ===========================================================================
+
+# ---------------------------------------------------------------------------
+# Layout state
+# ---------------------------------------------------------------------------
+
+proc cell_state {inst} {
+  set box [$inst getBBox]
+  return [list [[$inst getMaster] getName] [$box xMin] [$box yMin]]
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+
+# Each cell's master and place, and each net's pins, into two global arrays
+proc snapshot_layout {cells_var nets_var} {
+  upvar #0 $cells_var cells $nets_var nets
+  array set cells {}
+  array set nets {}
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    set cells([$inst getName]) [cell_state $inst]
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set nets([$net getName]) [net_pins $net]
+  }
+}
+
+proc inst_centre {inst} {
+  global dbu
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# ---------------------------------------------------------------------------
+# Supplies and legalization
+# ---------------------------------------------------------------------------
+
+# The scan clock's buffers are kept from repair (repair.tcl), and the
+# database's global connection skips a kept cell, which left their supply
+# pins unconnected in the database since placement (their rails abut). They
+# are released for the connection and kept again.
+proc connect_supplies {} {
+  set kept {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend kept $inst
+    }
+  }
+  global_connect
+  foreach inst $kept {
+    $inst setDoNotTouch 1
+  }
+  puts "ECO: [llength $kept] kept cells connected to the supplies"
+}
+
+# Only new and resized cells move. The others are locked while the
+# placement is legalized, and placed again after it.
+proc legalize_changed {before_var} {
+  upvar #0 $before_var before
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![info exists before($name)] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[lindex $before($name) 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# ---------------------------------------------------------------------------
+# Changed nets and routing
+# ---------------------------------------------------------------------------
+
+# Nets whose pins changed or whose cells moved, by name
+proc changed_nets {cells_var nets_var} {
+  upvar #0 $cells_var cells $nets_var nets
+  set block [ord::get_db_block]
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists cells($name)] && $cells($name) eq [cell_state $inst]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![info exists nets($name)] || $nets($name) ne [net_pins $net]} {
+      dict set changed $name $net
+    }
+  }
+  return $changed
+}
+
+# The database is written before a violation stops the stage, so that it
+# can be read
+proc route_and_write {drc_report result stage_name} {
+  detailed_route -output_drc $drc_report -verbose 1
+
+  set violations 0
+  if {[file exists $drc_report]} {
+    set handle [open $drc_report]
+    set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+    close $handle
+  }
+  puts "ECO: detailed route, $violations violations"
+
+  write_stage $result
+  if {$violations} {
+    error "$stage_name's detailed route left $violations violations, see [file tail $drc_report]"
+  }
+}
