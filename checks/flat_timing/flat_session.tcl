@@ -77,6 +77,43 @@ if {$level ne $partition} {
   lappend session_notes "  parasitics $top_spef"
 }
 
+# The top's flat parasitics are stitched by make from the files chosen
+# above, with every net that crosses a partition's edge merged into one.
+# A stitched file made from other files, or older than them, stops the
+# session.
+set stitched_spef ""
+if {$level ne $partition && $lane_spef ne "none" && $top_spef ne "none"} {
+  if {![info exists ::env(FLAT_STITCH_DIR)] || $::env(FLAT_STITCH_DIR) eq ""} {
+    error "FLAT_STITCH_DIR names no folder of stitched parasitics"
+  }
+  set stitched_spef [file join $::env(FLAT_STITCH_DIR) $level.$spef_corner.spef]
+  if {![file exists $stitched_spef]} {
+    error "stitched parasitics $stitched_spef are missing"
+  }
+
+  set stitch_header {}
+  set handle [open $stitched_spef]
+  while {[gets $handle line] >= 0 && [string match //* $line]} {
+    if {[regexp {^// (top parasitics|top netlist|block parasitics|block netlist|summary) +(.*)$} $line -> key value]} {
+      dict set stitch_header $key $value
+    }
+  }
+  close $handle
+
+  foreach {key source} [list "top parasitics" $top_spef "top netlist" $top_netlist \
+                          "block parasitics" $lane_spef "block netlist" $lane_netlist] {
+    if {![dict exists $stitch_header $key]
+        || [file normalize [dict get $stitch_header $key]] ne [file normalize $source]} {
+      error "stitched parasitics $stitched_spef were not made from $source"
+    }
+    if {[file mtime $source] > [file mtime $stitched_spef]} {
+      error "stitched parasitics $stitched_spef are older than $source"
+    }
+  }
+  lappend session_notes "stitched: $stitched_spef"
+  lappend session_notes "  [dict get $stitch_header summary]"
+}
+
 # ===========================================================================
 # Views and link
 # ===========================================================================
@@ -101,8 +138,9 @@ link_design $level
 # Parasitics
 # ===========================================================================
 
-# Each partition copy reads the partition's parasitics under its own
-# instance name. Warnings here mean that a SPEF and its netlist differ.
+# The top reads its stitched parasitics. Before the top is routed, each
+# partition copy reads the partition's parasitics under its own instance
+# name. Warnings here mean that a SPEF and its netlist differ.
 set partitions {}
 sta::redirect_string_begin
 if {$level eq $partition} {
@@ -118,21 +156,25 @@ if {$level eq $partition} {
   if {![llength $partitions]} {
     error "$level holds no instance of $partition"
   }
-  foreach instance $partitions {
-    if {$lane_spef ne "none"} {
-      read_spef -path $instance $lane_spef
+  if {$stitched_spef ne ""} {
+    read_spef $stitched_spef
+  } else {
+    foreach instance $partitions {
+      if {$lane_spef ne "none"} {
+        read_spef -path $instance $lane_spef
+      }
     }
-  }
-  if {$top_spef ne "none"} {
-    read_spef $top_spef
+    if {$top_spef ne "none"} {
+      read_spef $top_spef
+    }
   }
 }
 set messages [sta::redirect_string_end]
 puts -nonewline $messages
 lappend session_notes "parasitics: [regexp -all -line {^Warning} $messages] warnings on reading"
 
-# A net that crosses a partition's edge counts as partly annotated, since
-# each level's parasitics hold only its own side of it
+# A net that crosses a partition's edge counts as partly annotated when
+# the parasitics are read per level, since each holds only its own side
 sta::redirect_string_begin
 report_parasitic_annotation
 set annotation [sta::redirect_string_end]

@@ -24,7 +24,8 @@ endif
 FLAT_INPUTS = ILLER_LANE_BUILD=$(BUILD)/iller_lane ILLER_LANE_SIGNOFF=$(ILLER_LANE_SIGNOFF) \
   ILLER_GPD_BUILD=$(BUILD)/iller_gpd ILLER_GPD_SIGNOFF=$(ILLER_GPD_SIGNOFF) \
   ILLER_LANE_NETLIST='$(ILLER_LANE_NETLIST)' ILLER_LANE_SPEF='$(ILLER_LANE_SPEF)' \
-  ILLER_GPD_NETLIST='$(ILLER_GPD_NETLIST)' ILLER_GPD_SPEF='$(ILLER_GPD_SPEF)'
+  ILLER_GPD_NETLIST='$(ILLER_GPD_NETLIST)' ILLER_GPD_SPEF='$(ILLER_GPD_SPEF)' \
+  FLAT_STITCH_DIR=$(FLAT_OUT)/stitched
 
 # One session: level, mode, corner, script, report, log, and inputs that
 # override the level's own
@@ -33,8 +34,8 @@ env FLAT_LEVEL=$(1) FLAT_MODE=$(2) FLAT_CORNER=$(3) RESULT=$(5) $(FLAT_INPUTS) $
   $(FLAT_STA) $(4) > $(6) 2>&1
 endef
 
-.PHONY: flat-timing flat-clocks flat-top-netlist flat-timing-selftest flat-clocks-selftest \
-        flat-timing-scan-out-selftest flat-timing-variable-selftest
+.PHONY: flat-timing flat-clocks flat-top-netlist flat-stitch flat-timing-selftest flat-clocks-selftest \
+        flat-timing-scan-out-selftest flat-timing-variable-selftest flat-stitch-selftest
 
 # ===========================================================================
 # Top netlist before routing
@@ -51,10 +52,52 @@ ifeq ($(FLAT_TOP),placed)
 endif
 
 # ===========================================================================
+# Stitched parasitics of the top
+# ===========================================================================
+
+# A level's netlist and parasitics at the corner code in the shell variable
+# code, chosen as the session chooses them: signoff's when both exist and
+# the netlist is not older than the flow's, then the overrides. The session
+# stops on a stitched file made from any other choice.
+define flat_choose
+$(1)_netlist=$(2)/6_final.v; $(1)_spef=$(2)/6_final.spef; \
+if [ -f $(3)/layout/final.v ] && [ -f $(3)/parasitics/$$code.spef ] \
+    && { [ ! -f $(2)/6_final.v ] || [ $$(stat -c %Y $(3)/layout/final.v) -ge $$(stat -c %Y $(2)/6_final.v) ]; }; then \
+  $(1)_netlist=$(3)/layout/final.v; $(1)_spef=$(3)/parasitics/$$code.spef; \
+fi; \
+[ -z '$(4)' ] || $(1)_netlist='$(4)'; \
+[ -z '$(5)' ] || $(1)_spef='$(5)'
+endef
+
+# One SPEF of the flat top for each corner, with every net that crosses a
+# partition's edge merged into one. A file is made again when it is older
+# than its inputs or was made from others.
+flat-stitch: flat-top-netlist
+ifneq ($(filter iller_gpd,$(FLAT_LEVELS)),)
+	@mkdir -p $(FLAT_OUT)/stitched $(FLAT_OUT)/logs
+	@for code in SS FF; do \
+	  $(call flat_choose,lane,$(BUILD)/iller_lane,$(ILLER_LANE_SIGNOFF),$(ILLER_LANE_NETLIST),$(ILLER_LANE_SPEF)); \
+	  $(call flat_choose,top,$(BUILD)/iller_gpd,$(ILLER_GPD_SIGNOFF),$(ILLER_GPD_NETLIST),$(ILLER_GPD_SPEF)); \
+	  if [ "$$lane_spef" = none ] || [ "$$top_spef" = none ]; then continue; fi; \
+	  result=$(FLAT_OUT)/stitched/iller_gpd.$$code.spef; \
+	  log=$(FLAT_OUT)/logs/stitch.$$code.log; \
+	  if [ -f $$result ] && [ $$result -nt $$top_spef ] && [ $$result -nt $$top_netlist ] \
+	      && [ $$result -nt $$lane_spef ] && [ $$result -nt $$lane_netlist ] \
+	      && sed -n '2,5p;5q' $$result | tr -s ' ' | cmp -s - <(printf '// top parasitics %s\n// top netlist %s\n// block parasitics %s\n// block netlist %s\n' \
+	           $$top_spef $$top_netlist $$lane_spef $$lane_netlist); then \
+	    echo "flat: $$result is current"; continue; \
+	  fi; \
+	  python3 checks/flat_timing/stitch_spef.py --top-spef $$top_spef --top-netlist $$top_netlist \
+	    --block-spef $$lane_spef --block-netlist $$lane_netlist --output $$result > $$log 2>&1 || { cat $$log; exit 1; }; \
+	  cat $$log; \
+	done
+endif
+
+# ===========================================================================
 # Setup and hold at both corners, every mode
 # ===========================================================================
 
-flat-timing: flat-top-netlist
+flat-timing: flat-stitch
 	@mkdir -p $(FLAT_OUT)/logs
 	@status=0; \
 	for level in $(FLAT_LEVELS); do for mode in func shift; do for corner in slow fast; do \
@@ -71,7 +114,7 @@ flat-timing: flat-top-netlist
 # Clock insertion and skew, functional mode
 # ===========================================================================
 
-flat-clocks: flat-top-netlist
+flat-clocks: flat-stitch
 	@mkdir -p $(FLAT_OUT)/logs
 	@status=0; \
 	for level in $(FLAT_LEVELS); do for corner in slow fast; do \
@@ -90,7 +133,7 @@ flat-clocks: flat-top-netlist
 
 # The lane alone, from the flow's netlist, with one net of the slowest
 # setup path made long, then the two cases below
-flat-timing-selftest: flat-timing-scan-out-selftest flat-timing-variable-selftest
+flat-timing-selftest: flat-stitch-selftest flat-timing-scan-out-selftest flat-timing-variable-selftest
 	@mkdir -p $(FLAT_OUT)/selftest
 	@tclsh tests/cases/flat_timing_long_wire.tcl $(BUILD)/iller_lane/6_final.spef \
 	  $(FLAT_OUT)/selftest/long_data_wire.spef 'u_deskew.occupied_reg[0]/QN' 30
@@ -99,8 +142,10 @@ flat-timing-selftest: flat-timing-scan-out-selftest flat-timing-variable-selftes
 	  echo "flat timing passed a bad input"; exit 1; fi
 	@grep -q '^FAIL iller_lane func slow setup' $(FLAT_OUT)/selftest/long_data_wire.txt \
 	  || { tail -20 $(FLAT_OUT)/selftest/long_data_wire.log; exit 1; }
+	@grep -q '^FAIL iller_lane func slow slew' $(FLAT_OUT)/selftest/long_data_wire.txt \
+	  || { echo "flat timing passed the long wire's slew"; exit 1; }
 	@grep -h '^FAIL' $(FLAT_OUT)/selftest/long_data_wire.txt
-	@echo "flat timing fails the long data wire, as it must"
+	@echo "flat timing fails the long data wire's setup and slew, as it must"
 
 # The lane alone, with the lane clock's net behind its clock gate made long
 flat-clocks-selftest:
@@ -142,3 +187,25 @@ flat-timing-variable-selftest:
 	@grep 'scan_data_pins is set by no line' $(FLAT_OUT)/selftest/variable.log \
 	  || { tail -20 $(FLAT_OUT)/selftest/variable.log; exit 1; }
 	@echo "flat timing stops on the exception with the top's variable, as it must"
+
+# The stitcher on a hand-written top with two copies of a small block: the
+# crossing input's merged net must hold both copies' wires behind the top's
+# pin nodes with the capacitance summed, and a block without the port net
+# of a used pin must stop it
+STITCH_CASE = tests/cases/flat_timing_stitch
+flat-stitch-selftest:
+	@rm -rf $(FLAT_OUT)/selftest/stitch && mkdir -p $(FLAT_OUT)/selftest/stitch
+	@python3 checks/flat_timing/stitch_spef.py --top-spef $(STITCH_CASE)_top.spef --top-netlist $(STITCH_CASE)_top.v \
+	  --block-spef $(STITCH_CASE)_block.spef --block-netlist $(STITCH_CASE)_block.v \
+	  --output $(FLAT_OUT)/selftest/stitch/good.spef
+	@missing=$$(grep -vxF -f $(FLAT_OUT)/selftest/stitch/good.spef $(STITCH_CASE)_expected.txt; [ $$? -le 1 ]); \
+	  if [ -n "$$missing" ]; then echo "stitched case lacks these lines:"; echo "$$missing"; exit 1; fi
+	@echo "stitched case holds every expected line of $(STITCH_CASE)_expected.txt"
+	@sed '/^\*D_NET \*1 /,/^\*END/d' $(STITCH_CASE)_block.spef > $(FLAT_OUT)/selftest/stitch/no_port_net.spef
+	@if python3 checks/flat_timing/stitch_spef.py --top-spef $(STITCH_CASE)_top.spef --top-netlist $(STITCH_CASE)_top.v \
+	    --block-spef $(FLAT_OUT)/selftest/stitch/no_port_net.spef --block-netlist $(STITCH_CASE)_block.v \
+	    --output $(FLAT_OUT)/selftest/stitch/bad.spef 2> $(FLAT_OUT)/selftest/stitch/bad.log; then \
+	  echo "stitch_spef passed a block without a port net"; exit 1; fi
+	@grep 'has no net on port a,' $(FLAT_OUT)/selftest/stitch/bad.log \
+	  || { cat $(FLAT_OUT)/selftest/stitch/bad.log; exit 1; }
+	@echo "stitch_spef stops on the block without a port net, as it must"

@@ -21,7 +21,7 @@ endef
 
 .PHONY: gray-crossings gray-crossings-selftest
 
-gray-crossings: flat-top-netlist
+gray-crossings: flat-stitch
 	@$(call gray_tables,$(GRAY_OUT),$(FLAT_LEVELS),); \
 	tclsh checks/gray_crossings/gray_report.tcl $(GRAY_OUT)/gray_crossings.txt $$tables
 

@@ -87,6 +87,7 @@ handoff-top:
 	  cp constraints/iller_gpd.$$mode.sdc $(TOP_HANDOFF)/; \
 	  $(call handoff_record,$(TOP_HANDOFF),iller_gpd.$$mode.sdc,cp constraints/iller_gpd.$$mode.sdc); \
 	done
+	@$(HANDOFF_STITCH)
 	@$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) $(foreach code,ss tt ff,$(TOP_HANDOFF)/iller_gpd_$(code).lib) \
 	  $(TOP_HANDOFF)/iller_gpd.lef $(TOP_HANDOFF)/iller_gpd.pin_order.txt
 	@for code in ss tt ff; do \
@@ -164,7 +165,11 @@ MODEL_TABLES = iller_lane.func.slow iller_lane.func.fast \
 HANDOFF_FLAT = ILLER_LANE_BUILD=$(BUILD)/iller_lane ILLER_GPD_BUILD=$(BUILD)/iller_gpd \
   ILLER_LANE_SIGNOFF=$(HANDOFF_CHECKS)/none ILLER_GPD_SIGNOFF=$(HANDOFF_CHECKS)/none \
   ILLER_LANE_NETLIST=$(LANE_HANDOFF)/iller_lane.v ILLER_LANE_SPEF=$(LANE_HANDOFF)/iller_lane.spef \
-  ILLER_GPD_NETLIST=$(TOP_HANDOFF)/iller_gpd.v ILLER_GPD_SPEF=$(TOP_HANDOFF)/iller_gpd.spef
+  ILLER_GPD_NETLIST=$(TOP_HANDOFF)/iller_gpd.v ILLER_GPD_SPEF=$(TOP_HANDOFF)/iller_gpd.spef \
+  FLAT_STITCH_DIR=$(HANDOFF_WORK)/flat/stitched
+
+# The top's flat sessions read parasitics stitched from the hand-off files
+HANDOFF_STITCH = $(MAKE) --no-print-directory flat-stitch FLAT_OUT=$(HANDOFF_WORK)/flat FLAT_LEVELS=iller_gpd $(HANDOFF_FLAT)
 
 # The top's merged model is compared in func without its scan ports and in
 # shift on its scan ports alone
@@ -194,6 +199,7 @@ $(HANDOFF_CHECKS)/%.model.tsv: $(HANDOFF_CHECKS)/%.flat.tsv
 # Every check runs even after a failure, and summary.txt gathers them
 handoff-check:
 	@rm -rf $(HANDOFF_CHECKS) && mkdir -p $(HANDOFF_CHECKS)
+	@$(HANDOFF_STITCH)
 	@status=0; \
 	for level in iller_lane iller_gpd; do \
 	  folder=$(HANDOFF_DIR)/$$level; \
