@@ -124,7 +124,7 @@ N failed`.
 | `make top-eco-final` | the top's final ECO stage alone (repair on the ECO's routed database against its own extraction, then a route of the changed nets only); `make top` runs both before the final stage |
 | `make signoff` | both levels from a clean checkout, `signoff` on each, then the scripts below |
 | `make four-state`, `make scan-shift` | four-state reset and scan shift simulations |
-| `make flat-timing`, `make flat-clocks` | flat timing and clock figures of the whole design |
+| `make flat-timing`, `make flat-clocks` | flat timing (setup, hold, slew and capacitance) and clock figures of the whole design, on parasitics of the top stitched across the partition pins (`make flat-stitch`) |
 | `make gray-crossings` | the Gray-crossing report of both levels |
 | `make targets` | SLVT share, utilization, channels, M7 reservation, IR-drop shares |
 | `make scan-d-proof` | proof that scan D inputs are unused in shift mode |
