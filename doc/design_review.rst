@@ -358,14 +358,15 @@ sign-off's unless the flow is named. Classes still open are also listed in
        1, answered by the ``scan_in`` delays above). Flat clocks:
        ``core_clk`` 471.9 ps and 64.5 ps at SS, 281.5 ps and 46.2 ps at FF,
        against 600 and 100 (the 540/80 aim of the closure plan met). All 18
-       ``scan_out`` ports are timed. Open: OpenSTA did not join the two
-       levels' parasitics on the 972 nets that cross a partition pin, so a
-       load inside a partition was timed at its driver, without the top's
-       wire (``u_lane7/hold2002/A`` at 121.5 ps of slew, against 610 ps at
-       the pin in the top's own session). These figures are optimistic for
-       setup and slew on those nets and pessimistic for hold; the top's
-       sign-off times the same nets through the partition's model with the
-       top's wires.
+       ``scan_out`` ports are timed. OpenSTA did not join the two levels'
+       parasitics on the 972 nets that cross a partition pin, so a load
+       inside a partition was timed at its driver, without the top's wire
+       (``u_lane7/hold2002/A`` at 121.5 ps of slew, against 610 ps at the
+       pin). Flat timing now reads one stitched SPEF of the top (commit
+       a1d5c0f). On run top-route-9 it gives the same setup and hold
+       slacks and clocks at SS, ``core_clk`` 289.5 ps and 51.7 ps at FF, and
+       fails slew at 74 pins at SS and 49 at FF, the partition-pin wires of
+       the electrical row (open).
    * - Gray crossings
      - Each Gray register placed beside its first synchronizer stage, with
        a 200 ps bound of the project's own (section 6.3).

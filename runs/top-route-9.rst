@@ -72,3 +72,32 @@ sign-off's for the lane), all run in this session:
   the top, 6.1 ps at the lane); pin orders agree with the databases.
 
 The layout picture ``iller_gpd_final.png`` is of this run.
+
+Flat timing on stitched parasitics
+==================================
+
+Flat timing was run again on this run's databases in the next session
+(commit a1d5c0f), with the two levels' parasitics stitched into one SPEF of
+the top per corner: 972 crossing nets merged, none left partly annotated
+(972 before). ``make flat-timing``, ``flat-clocks`` and ``gray-crossings``
+with ``BUILD`` at this run's folder:
+
+====================================  =====================  =====================
+Figure                                Per-level SPEFs        Stitched
+====================================  =====================  =====================
+func setup at SS                      +22.1 ps               +22.1 ps
+func and shift hold at FF             +3.8 ps                +3.8 ps
+slew over 320 ps (SS / FF)            not checked            74 / 49 pins, FAIL
+capacitance over the Liberty limits   not checked            0
+``core_clk`` flat at SS               471.9 ps, 64.5 ps      471.9 ps, 64.5 ps
+``core_clk`` flat at FF               281.5 ps, 46.2 ps      289.5 ps, 51.7 ps
+lane clocks at SS, worst copy         248.2 ps, 10.9 ps      254.6 ps, 10.9 ps
+Gray crossings, worst at SS           148.0 ps, 55.7 ps      148.0 ps, 55.7 ps
+====================================  =====================  =====================
+
+The slew misses are the partition-pin wires above, now seen at the loads
+inside the partitions. The worst are the loads of the static ``scan_mode``
+pin in partitions 5 to 7 (1,375 ps at ``u_lane7/_24147_/A`` at SS), then
+the switching inputs (``scan_in[0]``, ``reg_addr``, ``dsk_align``,
+``apb_rst_n``). Timing itself does not move, because the paths that set the
+worst slacks lie inside the partitions or in the top.

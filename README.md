@@ -37,9 +37,11 @@ neither the top's repair nor either level's sign-off held the wires into the
 partitions to the slew limit; the top's own extraction of run top-route-9
 has 39 loaded partition input pins over 320 ps at SS (610 ps at
 `u_lane7/scan_in[0]`). The views carry the limits from commit 142112a, and
-the top has not been rerun with them (`signoff/pending`). Flat timing of run
-top-route-9 did not join the two levels' parasitics on the nets that cross a
-partition pin, so its figures leave out the top's wire to each pin. Release
+the top has not been rerun with them (`signoff/pending`). Flat timing did
+not join the two levels' parasitics on the nets that cross a partition pin;
+it reads one stitched SPEF from commit a1d5c0f, and on run top-route-9 it
+then fails slew at 74 pins at SS and 49 at FF (all at the partition
+inputs), with setup, hold and clocks as before. Release
 1.0 (`make signoff` from a clean checkout of commit 495ade3 in one piece, and
 `signoff run --release`) was started this session. Figures below come from
 the runs named in `runs/runs.rst`.
@@ -53,9 +55,9 @@ figure measured so far, with the run that measured it.
 | Hold at FF, 8 ps uncertainty | slack >= 0 | lane +7.6 ps (shift +8.6 ps); top met at sign-off in both modes (flow +3.81 ps); flat func and shift +3.8 ps | lane-route-4, top-route-9 |
 | Port registers within 5 % of the mean clock arrival | 44.4 ps | lane met; top met at sign-off (55.7 ps in top-route-5) | lane-route-4, top-route-6 and -7 |
 | Lane clock insertion and skew | 350 ps, 80 ps | 252.3 ps, 10.9 ps (SS) | lane-route-4 |
-| Core clock insertion and skew, all levels | 600 ps, 100 ps | 471.9 ps, 64.5 ps (SS, flat over both levels); 281.5 ps, 46.2 ps (FF) | top-route-9 |
+| Core clock insertion and skew, all levels | 600 ps, 100 ps | 471.9 ps, 64.5 ps (SS, flat over both levels); 289.5 ps, 51.7 ps (FF), stitched parasitics | top-route-9 |
 | Gray crossings, delay and skew at SS and FF | 450 ps, 100 ps | worst of both levels 148.0 ps and 55.7 ps at SS, 77.6 ps and 31.8 ps at FF; 50 crossings, all pass (`runs/gray_crossings.txt`) | top-route-9 |
-| Slew | 0.32 ns | lane met; top met at sign-off (worst 291.1 ps at SS); open: 39 loaded partition input pins over the limit in the top's own extraction (610 ps at `u_lane7/scan_in[0]`), which no check saw | lane-route-4, top-route-9 |
+| Slew | 0.32 ns | lane met; top met at sign-off (worst 291.1 ps at SS); open: 39 loaded partition input pins over the limit in the top's own extraction (610 ps at `u_lane7/scan_in[0]`), which no check saw; flat timing on stitched parasitics fails 74 pins at SS | lane-route-4, top-route-9 |
 | Lane inputs, valid 350 ps, held 40 ps | slack >= 0 | met in the lane's sign-off timing | lane-route-4 |
 | Partition port share (specification 8.5) | 150 ps, 2.0 ns | constrained exactly, met | lane-route-4 |
 | SLVT share | 28 % of cells | lane 1.8 %, top 2.9 % | lane-route-4, top-route-9 |
