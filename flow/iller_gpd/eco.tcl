@@ -168,7 +168,7 @@ puts "ECO: $moved_branches late branches rebuilt"
 
 # The extracted layout leaves no estimate to allow for, so the margins are
 # those that a fresh route of the whole design moved slack by (7 ps)
-repair_design -slew_margin 10 -cap_margin 10
+repair_design_with_scan -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10.0 -verbose
 repair_timing -hold -setup_margin 10.0 -hold_margin 10.0 -verbose
 
@@ -222,7 +222,7 @@ source [file join $flow_dir common report_timing.tcl]
 
 snapshot_layout cells_grt nets_grt
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+repair_design_with_scan -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10.0 -verbose
 repair_timing -hold -setup_margin 10.0 -hold_margin 10.0 -verbose
 connect_supplies

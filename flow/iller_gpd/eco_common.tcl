@@ -84,6 +84,26 @@ proc legalize_changed {before_var} {
 }
 
 # ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
+
+# Every mode holds scan_en and scan_mode by case analysis, so the resizer
+# would leave their routed nets as placement left them (run top-route-9:
+# 1,375 ps of slew at the scan_mode loads of partition 7 in flat timing).
+# The cases are lifted while it repairs, and set back as the functional
+# constraints have them.
+proc repair_design_with_scan {args} {
+  set controls [get_ports -quiet {scan_en scan_mode}]
+  foreach port $controls {
+    unset_case_analysis $port
+  }
+  repair_design {*}$args
+  foreach port $controls {
+    set_case_analysis 0 $port
+  }
+}
+
+# ---------------------------------------------------------------------------
 # Changed nets and routing
 # ---------------------------------------------------------------------------
 

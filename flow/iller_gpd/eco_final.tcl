@@ -307,7 +307,7 @@ puts "ECO: $new_parents branches given a parent of their own"
 
 # The wires are extracted, and only the nets that this stage changes are
 # routed again, so the margins need not allow for a new route
-repair_design -slew_margin 10 -cap_margin 10
+repair_design_with_scan -slew_margin 10 -cap_margin 10
 
 # repair_design leaves a wide net whose slew comes from its wire: in a
 # first run of this stage it left net6213 as it was, one BUFx24 driving 136
