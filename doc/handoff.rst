@@ -315,9 +315,11 @@ The following items are open in this revision.
   slew limit at 74 pins at SS and 49 at FF in run top-route-9, all loads
   of those partition inputs. Setup, hold and clock figures are unchanged
   by the stitching but for the FF core clock given in section 3.
-- Release 1.0 (``make signoff`` from a clean checkout in one piece, and
-  ``signoff run --release``) has not been run; the figures here come from
-  the runs named, each built by ``make`` from committed files.
+- Release 1.0 (``make signoff`` from a clean checkout of commit 495ade3 in
+  one piece, and ``signoff run --release``) rebuilt both levels bit for bit
+  as runs lane-route-4 and top-route-9 up to the top's last ECO stage and
+  signed off the partition, but had not ended at the hand-in
+  (``runs/release-1.0.rst``).
 - The lane's Liberty files hold its functional timing only, so its scan
   ports carry no arcs, and the top's own timing and sign-off end
   unconstrained at the partition's ``scan_in`` pins. Flat timing and the

@@ -1,0 +1,53 @@
+.. ===========================================================================
+.. release.rst  Release 1.0 of Iller-GPD
+.. ===========================================================================
+
+======================
+Iller-GPD release 1.0
+======================
+
+1 Release
+=========
+
+Release 1.0 is commit 495ade3 (flow commit a348562), the commit at which
+both levels ended with ``SIGNOFF PASS`` in runs lane-route-4 and
+top-route-9. Its record is ``runs/release-1.0.rst``, run release-1.0:
+``make signoff`` on a clean clone of that commit in one piece, and
+``signoff run --release`` on both levels.
+
+2 What is signed off
+====================
+
+The following table gives the state of each part of the release run at the
+time of this document.
+
+=====================================  ============================================
+Part                                   State
+=====================================  ============================================
+Partition flow from a clean checkout   PASS, bit-identical final netlist to run
+                                       lane-route-4
+Partition sign-off                     ``SIGNOFF PASS iller_lane: 27 passed``
+Partition, ``--release``               ``SIGNOFF PASS iller_lane: 28 passed``
+Top flow from a clean checkout         running at the time of writing; its databases up
+                                       to ``5_4_eco`` equal run top-route-9's
+Top sign-off                           not run at the time of writing
+Top, ``--release``                     not run at the time of writing
+Project scripts                        not run at the time of writing
+=====================================  ============================================
+
+3 Open items
+============
+
+These items are open in release 1.0:
+
+- Release 1.0 is recorded as complete only once every part above has ended
+  in one run. At the time of writing the top's
+  flow had not ended, and its sign-off and the scripts had not run.
+- The partitions' loaded input pins take up to 610 ps of transition at SS
+  from the top's wires (39 pins over 320 ps), and flat timing on stitched
+  parasitics fails slew at 74 pins at SS and 49 at FF. The release's own
+  flat timing, at commit 495ade3, neither stitched the crossing nets nor
+  checked slew, so it passes. The partition's views carry pin limits from
+  commit 142112a, and the top has not been rerun with them.
+- A core reset of one die alone while its peers run is not covered
+  (specification, section 6.5).

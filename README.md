@@ -43,8 +43,14 @@ it reads one stitched SPEF from commit a1d5c0f, and on run top-route-9 it
 then fails slew at 74 pins at SS and 49 at FF (all at the partition
 inputs), with setup, hold and clocks as before. Release
 1.0 (`make signoff` from a clean checkout of commit 495ade3 in one piece, and
-`signoff run --release`) was started this session. Figures below come from
-the runs named in `runs/runs.rst`.
+`signoff run --release`) is recorded in `runs/release-1.0.rst` and
+`doc/release.rst` as far as it ran: both levels rebuilt bit for bit as runs
+lane-route-4 and top-route-9 up to the top's last ECO stage, and the
+partition signed off (`SIGNOFF PASS iller_lane`, 28 passed with
+`--release`). The top's sign-off and the project's scripts had not run in
+it at the hand-in. Figures below come from the runs named in
+`runs/runs.rst`, at commit 495ade3 for the flow and at the commits named
+for the checks.
 
 The following table gives each target of the requirements against the
 figure measured so far, with the run that measured it.
@@ -137,8 +143,9 @@ N failed`.
 | `make model` | the protocol models (outside CI) |
 
 Each script has a `-selftest` target that must fail on a bad input. `make
-signoff` takes several hours and was not run from a clean checkout in one
-piece yet; its parts were run one by one for the figures above.
+signoff` takes about seven hours on this machine (the partition 77 minutes
+to its verdict, the top's flow about 5 h 50 min, then the top's sign-off and
+the scripts), so it needs a session of its own (`runs/release-1.0.rst`).
 
 Only `SIGNOFF PASS` from `signoff run` counts as signed off. Open items are
 listed in `signoff/pending` with their figures, the project's own scripts
