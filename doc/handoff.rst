@@ -317,8 +317,8 @@ The following items are open in this revision.
   by the stitching but for the FF core clock given in section 3.
 - Release 1.0 (``make signoff`` from a clean checkout of commit 495ade3 in
   one piece, and ``signoff run --release``) rebuilt both levels bit for bit
-  as runs lane-route-4 and top-route-9 up to the top's last ECO stage and
-  signed off the partition, but had not ended at the hand-in
+  as runs lane-route-4 and top-route-9 (the top's final database and
+  netlist) and signed off the partition, but had not ended at the hand-in
   (``runs/release-1.0.rst``).
 - The lane's Liberty files hold its functional timing only, so its scan
   ports carry no arcs, and the top's own timing and sign-off end

@@ -28,8 +28,8 @@ Partition flow from a clean checkout   PASS, bit-identical final netlist to run
                                        lane-route-4
 Partition sign-off                     ``SIGNOFF PASS iller_lane: 27 passed``
 Partition, ``--release``               ``SIGNOFF PASS iller_lane: 28 passed``
-Top flow from a clean checkout         running at the time of writing; its databases up
-                                       to ``5_4_eco`` equal run top-route-9's
+Top flow from a clean checkout         PASS; its final database and netlist equal run
+                                       top-route-9's bit for bit
 Top sign-off                           not run at the time of writing
 Top, ``--release``                     not run at the time of writing
 Project scripts                        not run at the time of writing
@@ -42,7 +42,7 @@ These items are open in release 1.0:
 
 - Release 1.0 is recorded as complete only once every part above has ended
   in one run. At the time of writing the top's
-  flow had not ended, and its sign-off and the scripts had not run.
+  sign-off was running and the scripts had not run.
 - The partitions' loaded input pins take up to 610 ps of transition at SS
   from the top's wires (39 pins over 320 ps), and flat timing on stitched
   parasitics fails slew at 74 pins at SS and 49 at FF. The release's own

@@ -17,8 +17,9 @@ timing sessions of 2 threads each, and one CI run.
 The run rebuilt both levels from synthesis. Its databases equal those of
 runs lane-route-4 and top-route-9 bit for bit where they were compared: the
 partition's final netlist and the top's ``5_2_eco.odb`` have the same
-checksums, and so do the top's ``5_3_eco.odb`` and ``5_4_eco.odb``, the
-last before the final stage.
+checksums, and so do the top's ``5_3_eco.odb``, ``5_4_eco.odb``,
+``6_final.odb`` and ``6_final.v``. The top's GDS has another checksum,
+which was not looked into further.
 
 The steps, from ``build/full`` of the release folder and the stage logs:
 
@@ -27,7 +28,7 @@ Step                        Result     Ended           Note
 ==========================  =========  ==============  ======================================
 build_iller_lane            PASS       15:25:18        46 minutes; detailed route 32 minutes
 signoff_iller_lane          PASS       15:56:56        ``SIGNOFF PASS iller_lane: 27 passed``, lock not applicable
-build_iller_gpd             running    not yet         final stage from 20:27
+build_iller_gpd             PASS       20:50:15        5 h 25 min; final stage from 20:27
 signoff_iller_gpd           not run    not yet
 project scripts             not run    not yet
 ==========================  =========  ==============  ======================================
@@ -44,8 +45,8 @@ project scripts             not run    not yet
 
 The run had not ended when this record was written, so release 1.0 is not
 recorded as complete, and its duration is not known. The partition took 77
-minutes to its sign-off verdict and the top's flow 5 h 48 min from 15:25
-to the final stage. The session that started it ends 8 hours after its
+minutes to its sign-off verdict and the top's flow 5 h 25 min, so the run
+reached the top's sign-off 6 h 11 min after its start. The session that started it ends 8 hours after its
 start, which leaves the top's sign-off (about 75 minutes) and the project's
 scripts no time, and a stop ends the run. A release needs a session of its
 own with nothing after the top's flow but its sign-off and the scripts.

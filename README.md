@@ -45,7 +45,7 @@ inputs), with setup, hold and clocks as before. Release
 1.0 (`make signoff` from a clean checkout of commit 495ade3 in one piece, and
 `signoff run --release`) is recorded in `runs/release-1.0.rst` and
 `doc/release.rst` as far as it ran: both levels rebuilt bit for bit as runs
-lane-route-4 and top-route-9 up to the top's last ECO stage, and the
+lane-route-4 and top-route-9 (final database and netlist), and the
 partition signed off (`SIGNOFF PASS iller_lane`, 28 passed with
 `--release`). The top's sign-off and the project's scripts had not run in
 it at the hand-in. Figures below come from the runs named in
