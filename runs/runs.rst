@@ -31,7 +31,7 @@ top-route-6        top       GDS          +13.19     0         +3.86      0     
 top-route-7        top       GDS          +23.31     0         +3.87      0         0            47,267 um2
 top-route-8        top       GDS          +23.30     0         +3.81      0         0            47,274 um2
 top-route-9        top       GDS          +23.30     0         +3.81      0         0            47,274 um2
-release-1.0        both      final (run)  +23.30     0         +3.81      0         0            47,274 um2
+release-1.0        both      GDS          +23.30     0         +3.81      0         0            47,274 um2
 =================  ========  ===========  =========  ========  =========  ========  ===========  ===========
 
 The cell area of the top includes its partitions and SRAMs. The figures of
