@@ -30,9 +30,9 @@ Partition sign-off                     ``SIGNOFF PASS iller_lane: 27 passed``
 Partition, ``--release``               ``SIGNOFF PASS iller_lane: 28 passed``
 Top flow from a clean checkout         PASS; its final database and netlist equal run
                                        top-route-9's bit for bit
-Top sign-off                           not run at the time of writing
-Top, ``--release``                     not run at the time of writing
-Project scripts                        not run at the time of writing
+Top sign-off                           ``SIGNOFF PASS iller_gpd: 29 passed``
+Top, ``--release``                     running at the time of writing
+Project scripts                        running at the time of writing
 =====================================  ============================================
 
 3 Open items
@@ -41,8 +41,8 @@ Project scripts                        not run at the time of writing
 These items are open in release 1.0:
 
 - Release 1.0 is recorded as complete only once every part above has ended
-  in one run. At the time of writing the top's
-  sign-off was running and the scripts had not run.
+  in one run. At the time of writing the project's
+  scripts and the top's ``--release`` run were still running.
 - The partitions' loaded input pins take up to 610 ps of transition at SS
   from the top's wires (39 pins over 320 ps), and flat timing on stitched
   parasitics fails slew at 74 pins at SS and 49 at FF. The release's own

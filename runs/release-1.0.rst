@@ -29,8 +29,8 @@ Step                        Result     Ended           Note
 build_iller_lane            PASS       15:25:18        46 minutes; detailed route 32 minutes
 signoff_iller_lane          PASS       15:56:56        ``SIGNOFF PASS iller_lane: 27 passed``, lock not applicable
 build_iller_gpd             PASS       20:50:15        5 h 25 min; final stage from 20:27
-signoff_iller_gpd           not run    not yet
-project scripts             not run    not yet
+signoff_iller_gpd           PASS       22:01           ``SIGNOFF PASS iller_gpd: 29 passed``
+project scripts             running    not yet         started about 22:02
 ==========================  =========  ==============  ======================================
 
 ``signoff run --release`` from a checkout of the same commit in which
@@ -41,10 +41,12 @@ project scripts             not run    not yet
   faults``. A first run from the release folder itself found no lock to
   compare (``lock`` not applicable, 27 passed), which is why the second ran
   from that checkout.
-- ``iller_gpd``: not run at the hand-in.
+- ``iller_gpd``: started at 20:50 (5 cores), not ended at the hand-in.
 
-The run had not ended when this record was written, so release 1.0 is not
-recorded as complete, and its duration is not known. The partition took 77
+The top's sign-off in the run ended ``SIGNOFF PASS iller_gpd: 29 passed``
+(lock not applicable in the release folder). The project's scripts had
+just started when this record was written, so release 1.0 is not recorded
+as complete, and its duration is not known. The partition took 77
 minutes to its sign-off verdict and the top's flow 5 h 25 min, so the run
 reached the top's sign-off 6 h 11 min after its start. The session that started it ends 8 hours after its
 start, which leaves the top's sign-off (about 75 minutes) and the project's

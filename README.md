@@ -47,8 +47,9 @@ inputs), with setup, hold and clocks as before. Release
 `doc/release.rst` as far as it ran: both levels rebuilt bit for bit as runs
 lane-route-4 and top-route-9 (final database and netlist), and the
 partition signed off (`SIGNOFF PASS iller_lane`, 28 passed with
-`--release`). The top's sign-off and the project's scripts had not run in
-it at the hand-in. Figures below come from the runs named in
+`--release`). The top's sign-off in it ended `SIGNOFF PASS iller_gpd: 29
+passed`; the project's scripts and the top's `--release` run had not ended
+at the hand-in. Figures below come from the runs named in
 `runs/runs.rst`, at commit 495ade3 for the flow and at the commits named
 for the checks.
 
