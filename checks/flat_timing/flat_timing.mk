@@ -7,6 +7,10 @@ SIGNOFF_OUT         ?= $(BUILD)/signoff
 ILLER_LANE_SIGNOFF  ?= $(SIGNOFF_OUT)/iller_lane
 ILLER_GPD_SIGNOFF   ?= $(SIGNOFF_OUT)/iller_gpd
 FLAT_THREADS        ?= 2
+# Sessions of flat-timing and flat-clocks that run at once, each on
+# FLAT_THREADS cores (a session of the top at a corner takes about 17
+# minutes on stitched parasitics)
+FLAT_JOBS           ?= 2
 FLAT_LEVELS         ?= iller_lane iller_gpd
 FLAT_STA             = sta -threads $(FLAT_THREADS) -no_init -no_splash -exit
 
@@ -33,6 +37,11 @@ define flat_session
 env FLAT_LEVEL=$(1) FLAT_MODE=$(2) FLAT_CORNER=$(3) RESULT=$(5) $(FLAT_INPUTS) $(7) \
   $(FLAT_STA) $(4) > $(6) 2>&1
 endef
+
+FLAT_TIMING_SESSIONS = $(foreach level,$(FLAT_LEVELS),$(foreach mode,func shift,$(foreach corner,slow fast,$(level).$(mode).$(corner))))
+FLAT_CLOCK_SESSIONS  = $(foreach level,$(FLAT_LEVELS),$(foreach corner,slow fast,$(level).$(corner)))
+# The top's long sessions start first
+flat_long_first      = $(filter iller_gpd.%,$(1)) $(filter-out iller_gpd.%,$(1))
 
 .PHONY: flat-timing flat-clocks flat-top-netlist flat-stitch flat-timing-selftest flat-clocks-selftest \
         flat-timing-scan-out-selftest flat-timing-variable-selftest flat-stitch-selftest
@@ -99,16 +108,23 @@ endif
 
 flat-timing: flat-stitch
 	@mkdir -p $(FLAT_OUT)/logs
+	@$(MAKE) --no-print-directory -j $(FLAT_JOBS) $(addprefix flat-timing-session.,$(call flat_long_first,$(FLAT_TIMING_SESSIONS)))
 	@status=0; \
-	for level in $(FLAT_LEVELS); do for mode in func shift; do for corner in slow fast; do \
-	  name=$$level.$$mode.$$corner; \
-	  rm -f $(FLAT_OUT)/$$name.timing.txt; \
-	  $(call flat_session,$$level,$$mode,$$corner,checks/flat_timing/flat_timing.tcl,$(FLAT_OUT)/$$name.timing.txt,$(FLAT_OUT)/logs/$$name.timing.log) \
-	    || status=1; \
+	for name in $(FLAT_TIMING_SESSIONS); do \
+	  [ "$$(cat $(FLAT_OUT)/logs/$$name.timing.status 2>/dev/null)" = 0 ] || status=1; \
 	  grep -h '^PASS\|^FAIL' $(FLAT_OUT)/$$name.timing.txt 2>/dev/null \
 	    || { echo "FAIL $$name: no report"; tail -5 $(FLAT_OUT)/logs/$$name.timing.log; status=1; }; \
-	done; done; done; \
+	done; \
 	exit $$status
+
+# One session, named LEVEL.MODE.CORNER; its exit status goes to a file that
+# the summary above reads, so that every session runs whatever the others do
+flat-timing-session.%:
+	@rm -f $(FLAT_OUT)/$*.timing.txt $(FLAT_OUT)/logs/$*.timing.status
+	@set -- $(subst ., ,$*); status=0; \
+	$(call flat_session,$$1,$$2,$$3,checks/flat_timing/flat_timing.tcl,$(FLAT_OUT)/$*.timing.txt,$(FLAT_OUT)/logs/$*.timing.log) \
+	  || status=$$?; \
+	echo $$status > $(FLAT_OUT)/logs/$*.timing.status
 
 # ===========================================================================
 # Clock insertion and skew, functional mode
@@ -116,16 +132,22 @@ flat-timing: flat-stitch
 
 flat-clocks: flat-stitch
 	@mkdir -p $(FLAT_OUT)/logs
+	@$(MAKE) --no-print-directory -j $(FLAT_JOBS) $(addprefix flat-clocks-session.,$(call flat_long_first,$(FLAT_CLOCK_SESSIONS)))
 	@status=0; \
-	for level in $(FLAT_LEVELS); do for corner in slow fast; do \
-	  name=$$level.$$corner; \
-	  rm -f $(FLAT_OUT)/$$name.clocks.txt; \
-	  $(call flat_session,$$level,func,$$corner,checks/flat_timing/flat_clocks.tcl,$(FLAT_OUT)/$$name.clocks.txt,$(FLAT_OUT)/logs/$$name.clocks.log) \
-	    || status=1; \
+	for name in $(FLAT_CLOCK_SESSIONS); do \
+	  [ "$$(cat $(FLAT_OUT)/logs/$$name.clocks.status 2>/dev/null)" = 0 ] || status=1; \
 	  if [ -f $(FLAT_OUT)/$$name.clocks.txt ]; then sed -n '/^clock /,$$p' $(FLAT_OUT)/$$name.clocks.txt; \
 	  else echo "FAIL $$name: no clock figures"; tail -5 $(FLAT_OUT)/logs/$$name.clocks.log; status=1; fi; \
-	done; done; \
+	done; \
 	exit $$status
+
+# One session, named LEVEL.CORNER, in functional mode
+flat-clocks-session.%:
+	@rm -f $(FLAT_OUT)/$*.clocks.txt $(FLAT_OUT)/logs/$*.clocks.status
+	@set -- $(subst ., ,$*); status=0; \
+	$(call flat_session,$$1,func,$$2,checks/flat_timing/flat_clocks.tcl,$(FLAT_OUT)/$*.clocks.txt,$(FLAT_OUT)/logs/$*.clocks.log) \
+	  || status=$$?; \
+	echo $$status > $(FLAT_OUT)/logs/$*.clocks.status
 
 # ===========================================================================
 # Each check seen failing on a bad input

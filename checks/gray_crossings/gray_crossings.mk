@@ -5,7 +5,8 @@
 # The sessions and their inputs are those of flat_timing.mk
 GRAY_OUT ?= $(BUILD)/gray_crossings
 
-# A table for each level and corner, then the report over all of them
+# A table for each level and corner, then the report over all of them. A
+# level's two corners run side by side.
 define gray_tables
 mkdir -p $(1)/logs; \
 tables=""; \
@@ -14,9 +15,9 @@ for level in $(2); do for corner in slow fast; do \
   rm -f $$table; \
   tables="$$tables $$table"; \
   echo "sta: Gray crossings of $$level, $$corner corner"; \
-  $(call flat_session,$$level,func,$$corner,checks/gray_crossings/gray_crossings.tcl,$$table,$(1)/logs/$$level.$$corner.log,$(3)) \
-    || tail -5 $(1)/logs/$$level.$$corner.log; \
-done; done
+  { $(call flat_session,$$level,func,$$corner,checks/gray_crossings/gray_crossings.tcl,$$table,$(1)/logs/$$level.$$corner.log,$(3)) \
+    || tail -5 $(1)/logs/$$level.$$corner.log; } & \
+done; wait; done
 endef
 
 .PHONY: gray-crossings gray-crossings-selftest
