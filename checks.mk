@@ -126,6 +126,10 @@ FULL_DIR            := $(BUILD)/full
 SIGNOFF_JOBS_LANE   ?= 4
 SIGNOFF_JOBS_TOP    ?= 10
 SIGNOFF_SCRIPT_JOBS ?= 4
+# A release passes SIGNOFF_FLAGS=--release, so that each level's sign-off
+# in the run is also its release verdict; run it from a checkout in which
+# 'signoff lock' finds the locked limits, or the lock check is N/A
+SIGNOFF_FLAGS       ?=
 
 define full_step
 	@mkdir -p $(FULL_DIR)
@@ -160,11 +164,11 @@ signoff-lane-build:
 	$(call full_step,build_iller_lane,$(MAKE) -j1 --no-print-directory lane)
 
 signoff-lane-check:
-	$(call full_step,signoff_iller_lane,$(SIGNOFF) run signoff/iller_lane.toml -j $(SIGNOFF_JOBS_LANE) --out $(SIGNOFF_OUT_LANE))
+	$(call full_step,signoff_iller_lane,$(SIGNOFF) run signoff/iller_lane.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS_LANE) --out $(SIGNOFF_OUT_LANE))
 
 signoff-top:
 	$(call full_step,build_iller_gpd,$(MAKE) -j1 --no-print-directory top)
-	$(call full_step,signoff_iller_gpd,$(SIGNOFF) run signoff/iller_gpd.toml -j $(SIGNOFF_JOBS_TOP) --out $(SIGNOFF_OUT_TOP))
+	$(call full_step,signoff_iller_gpd,$(SIGNOFF) run signoff/iller_gpd.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS_TOP) --out $(SIGNOFF_OUT_TOP))
 
 signoff-scripts:
 	@mkdir -p $(FULL_DIR)
