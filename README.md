@@ -42,14 +42,15 @@ not join the two levels' parasitics on the nets that cross a partition pin;
 it reads one stitched SPEF from commit a1d5c0f, and on run top-route-9 it
 then fails slew at 74 pins at SS and 49 at FF (all at the partition
 inputs), with setup, hold and clocks as before. Release
-1.0 (`make signoff` from a clean checkout of commit 495ade3 in one piece, and
+1.0 (`make signoff` from a clean checkout of commit 495ade3, and
 `signoff run --release`) is recorded in `runs/release-1.0.rst` and
-`doc/release.rst` as far as it ran: both levels rebuilt bit for bit as runs
-lane-route-4 and top-route-9 (final database and netlist), and the
-partition signed off (`SIGNOFF PASS iller_lane`, 28 passed with
-`--release`). The top's sign-off in it ended `SIGNOFF PASS iller_gpd: 29
-passed`; the project's scripts and the top's `--release` run had not ended
-at the hand-in. Figures below come from the runs named in
+`doc/release.rst`: both levels rebuilt bit for bit as runs lane-route-4 and
+top-route-9 (final database and netlist), `SIGNOFF PASS iller_lane` (28
+passed with `--release`) and `SIGNOFF PASS iller_gpd` (30 passed with
+`--release`), and the project's scripts and self-tests passed (`signoff: 18
+passed, 0 failed`). The `make signoff` ran in two parts: a session's stop
+ended it after both sign-offs, and the scripts ran in the next session on the
+same databases. Figures below come from the runs named in
 `runs/runs.rst`, at commit 495ade3 for the flow and at the commits named
 for the checks.
 
@@ -144,9 +145,11 @@ N failed`.
 | `make model` | the protocol models (outside CI) |
 
 Each script has a `-selftest` target that must fail on a bad input. `make
-signoff` takes about seven hours on this machine (the partition 77 minutes
-to its verdict, the top's flow about 5 h 50 min, then the top's sign-off and
-the scripts), so it needs a session of its own (`runs/release-1.0.rst`).
+signoff` takes about 7.5 hours on this machine (the partition 46 minutes to
+GDS, the top's flow 5 h 25 min, the top's sign-off 71 minutes, then the
+scripts; `runs/release-1.0.rst`). For a release, run `make signoff
+SIGNOFF_FLAGS=--release` from a checkout in which `signoff lock` finds the
+locked limits, so that each level's sign-off in it is its release verdict.
 
 Only `SIGNOFF PASS` from `signoff run` counts as signed off. Open items are
 listed in `signoff/pending` with their figures, the project's own scripts
