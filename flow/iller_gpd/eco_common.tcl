@@ -132,10 +132,86 @@ proc changed_nets {cells_var nets_var} {
   return $changed
 }
 
+# Wires near a pin that the detailed router found no access point for, on
+# a routed database (DRT-1231, run top-route-10: the scan enable pin of
+# u_apb.u_next_sequence.gray_count_reg[14] in the final ECO, after its net
+# was repaired). The wires of other nets around the pin had taken its
+# access points. Every net with a pin on a cell within margin_um of the
+# pin's cell, and every routed net whose pins' bounding box meets that window,
+# loses its wire and is routed again along its guide. Returns the number of nets.
+proc clear_access_blockers {pin_names {margin_um 2.0}} {
+  set block  [ord::get_db_block]
+  set margin [expr {int($margin_um * [$block getDbUnitsPerMicron])}]
+  set windows {}
+  foreach pin_name $pin_names {
+    # The router prints the name as the database holds it, which may
+    # escape the brackets
+    set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "ECO: no cell for the pin $pin_name without access point"
+    }
+    set box [$inst getBBox]
+    lappend windows [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                          [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    foreach window $windows {
+      lassign $window x0 y0 x1 y1
+      if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set box [$net getTermBBox]
+    foreach window $windows {
+      lassign $window x0 y0 x1 y1
+      if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
+      dict set nets [$net getName] $net
+    }
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  return [dict size $nets]
+}
+
 # The database is written before a violation stops the stage, so that it
-# can be read
+# can be read. A pin without access point (DRT-1231) clears the wires
+# around it, 2 um around its cell and 2 um more at each attempt, and routes
+# again, at most three times.
 proc route_and_write {drc_report result stage_name} {
-  detailed_route -output_drc $drc_report -verbose 1
+  for {set attempt 1} {1} {incr attempt} {
+    set ::eco_route_log ""
+    set failed [catch {tee -variable ::eco_route_log [list detailed_route -output_drc $drc_report -verbose 1]} message]
+    if {!$failed} break
+    set pins {}
+    foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $::eco_route_log] {
+      lappend pins $pin
+    }
+    if {$attempt > 3 || ![string match *DRT-1231* $message] || $pins eq {}} {
+      error $message
+    }
+    set count [clear_access_blockers $pins [expr {2.0 * $attempt}]]
+    puts "ECO: detailed route stopped on [llength $pins] pins without access point ([join $pins {, }]); wires of $count nets around them removed, routing again"
+  }
+  set ::eco_route_log ""
 
   set violations 0
   if {[file exists $drc_report]} {
