@@ -327,8 +327,10 @@ sign-off's unless the flow is named. Classes still open are also listed in
        the top's own extraction of run top-route-9 has 39 loaded partition
        input pins over 320 ps at SS (610 ps at ``u_lane7/scan_in[0]``). The
        views now give each loaded input 250 ps and each output its driver's
-       capacitance limit less the partition's own load (section 8.5); the
-       top has not been rerun with them.
+       capacitance limit less the partition's own load (section 8.5). Run
+       top-route-10 on them: the ECO stage repaired 150 and then 77 slew
+       violations, and the final ECO's routing stopped on pins without
+       access point (DRT-1231) before a final database (open).
    * - Clocks
      - The SRAMs have a tree of their own; the trunk is balanced to the
        partitions' pins; the ECO rebuilds branches whose leaves are late

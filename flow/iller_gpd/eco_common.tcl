@@ -192,10 +192,30 @@ proc clear_access_blockers {pin_names {margin_um 2.0}} {
   return [dict size $nets]
 }
 
+# Every signal wire removed, so that detailed routing starts from the
+# guides. Returns the number of nets.
+proc clear_signal_wires {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}
+
 # The database is written before a violation stops the stage, so that it
-# can be read. A pin without access point (DRT-1231) clears the wires
-# around it, 2 um around its cell and 2 um more at each attempt, and routes
-# again, at most three times.
+# can be read. A pin without access point (DRT-1231) first clears the wires
+# within 2 um of its cell and routes again. Run top-route-10 showed that
+# this need not converge: each cleared net's far pins can meet the same
+# stop among the wires left (three attempts, three pins of scan inputs and
+# enables, 280 to 1,186 nets cleared). A second stop therefore removes
+# every signal wire and routes the whole design from its guides, the
+# closing help's remedy (about 75 minutes at the top); a stop after that
+# ends the stage.
 proc route_and_write {drc_report result stage_name} {
   for {set attempt 1} {1} {incr attempt} {
     set ::eco_route_log ""
@@ -205,11 +225,16 @@ proc route_and_write {drc_report result stage_name} {
     foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $::eco_route_log] {
       lappend pins $pin
     }
-    if {$attempt > 3 || ![string match *DRT-1231* $message] || $pins eq {}} {
+    if {$attempt > 2 || ![string match *DRT-1231* $message] || $pins eq {}} {
       error $message
     }
-    set count [clear_access_blockers $pins [expr {2.0 * $attempt}]]
-    puts "ECO: detailed route stopped on [llength $pins] pins without access point ([join $pins {, }]); wires of $count nets around them removed, routing again"
+    if {$attempt == 1} {
+      set count [clear_access_blockers $pins 2.0]
+      puts "ECO: detailed route stopped on [llength $pins] pins without access point ([join $pins {, }]); wires of $count nets around them removed, routing again"
+    } else {
+      set count [clear_signal_wires]
+      puts "ECO: detailed route stopped again on [join $pins {, }]; every signal wire removed ($count nets), routing the design from its guides"
+    }
   }
   set ::eco_route_log ""
 

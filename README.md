@@ -36,12 +36,20 @@ Open: the partitions' Liberty views gave their pins no electrical limit, so
 neither the top's repair nor either level's sign-off held the wires into the
 partitions to the slew limit; the top's own extraction of run top-route-9
 has 39 loaded partition input pins over 320 ps at SS (610 ps at
-`u_lane7/scan_in[0]`). The views carry the limits from commit 142112a, and
-the top has not been rerun with them (`signoff/pending`). Flat timing did
-not join the two levels' parasitics on the nets that cross a partition pin;
-it reads one stitched SPEF from commit a1d5c0f, and on run top-route-9 it
-then fails slew at 74 pins at SS and 49 at FF (all at the partition
-inputs), with setup, hold and clocks as before. Release
+`u_lane7/scan_in[0]`). The views carry the limits from commit 142112a
+(`signoff/pending`). Flat timing did not join the two levels' parasitics on
+the nets that cross a partition pin; it reads one stitched SPEF from commit
+a1d5c0f, and on run top-route-9 it then fails slew at 74 pins at SS and 49
+at FF (all at the partition inputs), with setup, hold and clocks as before.
+Run top-route-10, the top on the views with pin limits, is under way and
+not finished (`runs/top-route-10.rst`): its ECO stage repaired 150 and then
+77 slew violations, and its final ECO stage's routing stopped on a pin without
+an access point (DRT-1231) three times, each time on another pin after the
+wires around the last were cleared, and was stopped as not converging; the
+ECO routing now clears once locally and then routes the whole design from
+its guides (not yet run). The partition's sign-off was repeated at commit
+b1d74ec on run lane-route-4's databases in the new build folder: `SIGNOFF
+PASS iller_lane: 28 passed` with the lock compared. Release
 1.0 (`make signoff` from a clean checkout of commit 495ade3, and
 `signoff run --release`) is recorded in `runs/release-1.0.rst` and
 `doc/release.rst`: both levels rebuilt bit for bit as runs lane-route-4 and
@@ -134,7 +142,7 @@ N failed`.
 | `make top-eco-final` | the top's final ECO stage alone (repair on the ECO's routed database against its own extraction, then a route of the changed nets only); `make top` runs both before the final stage |
 | `make signoff` | both levels from a clean checkout, `signoff` on each, then the scripts below |
 | `make four-state`, `make scan-shift` | four-state reset and scan shift simulations |
-| `make flat-timing`, `make flat-clocks` | flat timing (setup, hold, slew and capacitance) and clock figures of the whole design, on parasitics of the top stitched across the partition pins (`make flat-stitch`) |
+| `make flat-timing`, `make flat-clocks` | flat timing (setup, hold, slew and capacitance) and clock figures of the whole design, on parasitics of the top stitched across the partition pins (`make flat-stitch`); `FLAT_JOBS` sessions at a time (2) |
 | `make gray-crossings` | the Gray-crossing report of both levels |
 | `make targets` | SLVT share, utilization, channels, M7 reservation, IR-drop shares |
 | `make scan-d-proof` | proof that scan D inputs are unused in shift mode |
