@@ -61,7 +61,7 @@ Each attempt passed the pin before and stopped on another whose net it had
 cleared: a cleared net's far pins meet the same stop among the wires that
 are left. The run was stopped during the fourth attempt as not converging
 (03:39 UTC on 2026-12-25), so ``5_3_eco`` has no database, and the run has
-no final stage, sign-off or flat timing. Commit FALLBACKCOMMIT keeps one
+no final stage, sign-off or flat timing. Commit 037a09d keeps one
 local clearing and then removes every signal wire and routes the whole
 design from its guides, the closing help's other remedy; it has not run.
 
