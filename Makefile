@@ -62,6 +62,20 @@ endef
 # constraints, and the stage's own files given as the argument
 stage_scripts = flow/common/setup.tcl flow/common/platform.tcl $(wildcard flow/$*/setup.tcl constraints/$*.*.sdc) $(wildcard $(1))
 
+# An ECO stage's routing that stopped on a pin without access point leaves
+# its database, stripped of signal wires, in the file named by the first
+# argument (eco_common.tcl); a session of its own routes it to the target
+# (eco_reroute.tcl). The target must exist at the end either way.
+define eco_reroute
+	@if [ -f $(1) ]; then \
+	  echo "openroad: $(@F), detailed route in a new session"; \
+	  $(TIME) -o $(@D)/logs/$(basename $(@F))_reroute.time env INPUT=$(1) RESULT=$@ STAGE=$(basename $(@F)) $(OPENROAD_RUN) \
+	    flow/$*/eco_reroute.tcl > $(@D)/logs/$(basename $(@F))_reroute.log 2>&1 \
+	    || { tail -30 $(@D)/logs/$(basename $(@F))_reroute.log; exit 1; }; \
+	fi
+	@test -f $@ || { echo "$(@F) was not written"; exit 1; }
+endef
+
 # A level may set its own thread count as NAME_THREADS
 LEVEL_THREADS = $(or $($*_THREADS),$(THREADS))
 OPENROAD_RUN  = LEVEL=$* BUILD_DIR=$(BUILD)/$* THREADS=$(LEVEL_THREADS) $(OPENROAD) -threads $(LEVEL_THREADS) -no_init -no_splash -exit
@@ -303,20 +317,24 @@ top-clocks:    $(TOP)/6_clock_figures.txt
 # again where it changed. The final stage then fills it and writes its
 # views, so that every later step reads 6_final as at the lane.
 $(TOP)/5_2_eco.hash: $(BUILD)/%/5_2_eco.hash: $(BUILD)/%/5_route.odb FORCE
-	$(call stage_hash,$< $(call stage_scripts,flow/$*/eco.tcl flow/$*/eco_common.tcl flow/common/report_timing.tcl),$(LEVEL_THREADS),$(OPENROAD) -version)
+	$(call stage_hash,$< $(call stage_scripts,flow/$*/eco.tcl flow/$*/eco_common.tcl flow/$*/eco_reroute.tcl flow/common/report_timing.tcl),$(LEVEL_THREADS),$(OPENROAD) -version)
 
 $(TOP)/5_2_eco.odb: $(BUILD)/%/5_2_eco.odb: $(BUILD)/%/5_2_eco.hash
-	$(call run_logged,openroad,INPUT=$(@D)/5_route.odb RESULT=$@ $(OPENROAD_RUN) flow/$*/eco.tcl)
+	@rm -f $(@D)/5_2_eco_reroute.odb
+	$(call run_logged,openroad,INPUT=$(@D)/5_route.odb RESULT=$@ REROUTE=$(@D)/5_2_eco_reroute.odb $(OPENROAD_RUN) flow/$*/eco.tcl)
+	$(call eco_reroute,$(@D)/5_2_eco_reroute.odb)
 
 # The final ECO repairs the ECO's routed database in place against its own
 # extraction, which a session of its own writes, and routes only the nets
 # that it changed
 $(TOP)/5_3_eco.hash: $(BUILD)/%/5_3_eco.hash: $(BUILD)/%/5_2_eco.odb FORCE
-	$(call stage_hash,$< $(call stage_scripts,flow/$*/eco_extract.tcl flow/$*/eco_final.tcl flow/$*/eco_common.tcl flow/common/report_timing.tcl),$(LEVEL_THREADS),$(OPENROAD) -version)
+	$(call stage_hash,$< $(call stage_scripts,flow/$*/eco_extract.tcl flow/$*/eco_final.tcl flow/$*/eco_common.tcl flow/$*/eco_reroute.tcl flow/common/report_timing.tcl),$(LEVEL_THREADS),$(OPENROAD) -version)
 
 $(TOP)/5_3_eco.odb: $(BUILD)/%/5_3_eco.odb: $(BUILD)/%/5_3_eco.hash
+	@rm -f $(@D)/5_3_eco_reroute.odb
 	$(call run_logged,openroad,INPUT=$(@D)/5_2_eco.odb RESULT=$(@D)/5_3_eco_input.spef $(OPENROAD_RUN) flow/$*/eco_extract.tcl,5_3_eco_extract)
-	$(call run_logged,openroad,INPUT=$(@D)/5_2_eco.odb SPEF=$(@D)/5_3_eco_input.spef RESULT=$@ $(OPENROAD_RUN) flow/$*/eco_final.tcl)
+	$(call run_logged,openroad,INPUT=$(@D)/5_2_eco.odb SPEF=$(@D)/5_3_eco_input.spef RESULT=$@ REROUTE=$(@D)/5_3_eco_reroute.odb $(OPENROAD_RUN) flow/$*/eco_final.tcl)
+	$(call eco_reroute,$(@D)/5_3_eco_reroute.odb)
 
 # The last ECO swaps drivers near the slew limit on the final ECO's
 # extraction to a faster flavour of the same cell, which moves no cell and

@@ -132,66 +132,6 @@ proc changed_nets {cells_var nets_var} {
   return $changed
 }
 
-# Wires near a pin that the detailed router found no access point for, on
-# a routed database (DRT-1231, run top-route-10: the scan enable pin of
-# u_apb.u_next_sequence.gray_count_reg[14] in the final ECO, after its net
-# was repaired). The wires of other nets around the pin had taken its
-# access points. Every net with a pin on a cell within margin_um of the
-# pin's cell, and every routed net whose pins' bounding box meets that window,
-# loses its wire and is routed again along its guide. Returns the number of nets.
-proc clear_access_blockers {pin_names {margin_um 2.0}} {
-  set block  [ord::get_db_block]
-  set margin [expr {int($margin_um * [$block getDbUnitsPerMicron])}]
-  set windows {}
-  foreach pin_name $pin_names {
-    # The router prints the name as the database holds it, which may
-    # escape the brackets
-    set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $inst_name]]
-    }
-    if {$inst eq "NULL"} {
-      error "ECO: no cell for the pin $pin_name without access point"
-    }
-    set box [$inst getBBox]
-    lappend windows [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-                          [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-  }
-  set nets [dict create]
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    foreach window $windows {
-      lassign $window x0 y0 x1 y1
-      if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-          dict set nets [$net getName] $net
-        }
-      }
-    }
-  }
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    set box [$net getTermBBox]
-    foreach window $windows {
-      lassign $window x0 y0 x1 y1
-      if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
-      dict set nets [$net getName] $net
-    }
-  }
-  dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  return [dict size $nets]
-}
-
 # Every signal wire removed, so that detailed routing starts from the
 # guides. Returns the number of nets.
 proc clear_signal_wires {} {
@@ -208,33 +148,33 @@ proc clear_signal_wires {} {
 }
 
 # The database is written before a violation stops the stage, so that it
-# can be read. A pin without access point (DRT-1231) first clears the wires
-# within 2 um of its cell and routes again. Run top-route-10 showed that
-# this need not converge: each cleared net's far pins can meet the same
-# stop among the wires left (three attempts, three pins of scan inputs and
-# enables, 280 to 1,186 nets cleared). A second stop therefore removes
-# every signal wire and routes the whole design from its guides, the
-# closing help's remedy (about 75 minutes at the top); a stop after that
-# ends the stage.
+# can be read. A pin without access point (DRT-1231) is not cleared here.
+# Run top-route-10 showed that clearing the wires around the named cell
+# need not converge (three attempts, three pins of scan inputs and enables,
+# 280 to 1,186 nets cleared), and that the router, run again in the same
+# session with every signal wire removed, stalled at 576 violations
+# (shorts and spacing, 64 iterations without change) where the same
+# design's first detailed route in a session of its own (5_route) ended
+# clean. On DRT-1231 the stage therefore removes every signal wire, keeps
+# the guides, writes the database to REROUTE and returns; the stage's
+# recipe then routes that database in a new session (eco_reroute.tcl) and
+# writes RESULT there. Without REROUTE in the environment the stop ends
+# the stage.
 proc route_and_write {drc_report result stage_name} {
-  for {set attempt 1} {1} {incr attempt} {
-    set ::eco_route_log ""
-    set failed [catch {tee -variable ::eco_route_log [list detailed_route -output_drc $drc_report -verbose 1]} message]
-    if {!$failed} break
+  set ::eco_route_log ""
+  set failed [catch {tee -variable ::eco_route_log [list detailed_route -output_drc $drc_report -verbose 1]} message]
+  if {$failed} {
     set pins {}
     foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $::eco_route_log] {
       lappend pins $pin
     }
-    if {$attempt > 2 || ![string match *DRT-1231* $message] || $pins eq {}} {
+    if {![string match *DRT-1231* $message] || $pins eq {} || ![info exists ::env(REROUTE)]} {
       error $message
     }
-    if {$attempt == 1} {
-      set count [clear_access_blockers $pins 2.0]
-      puts "ECO: detailed route stopped on [llength $pins] pins without access point ([join $pins {, }]); wires of $count nets around them removed, routing again"
-    } else {
-      set count [clear_signal_wires]
-      puts "ECO: detailed route stopped again on [join $pins {, }]; every signal wire removed ($count nets), routing the design from its guides"
-    }
+    set count [clear_signal_wires]
+    puts "ECO: detailed route stopped on [join $pins {, }]; every signal wire removed ($count nets), the guides kept, written to [file tail $::env(REROUTE)] for a new session to route"
+    write_stage $::env(REROUTE)
+    return
   }
   set ::eco_route_log ""
 
