@@ -60,16 +60,39 @@ Attempt   Stopped on                                        Minutes in   Nets cl
 Each attempt passed the pin before and stopped on another whose net it had
 cleared: a cleared net's far pins meet the same stop among the wires that
 are left. The run was stopped during the fourth attempt as not converging
-(03:39 UTC on 2026-12-25), so ``5_3_eco`` has no database, and the run has
-no final stage, sign-off or flat timing. Commit 037a09d keeps one
-local clearing and then removes every signal wire and routes the whole
-design from its guides, the closing help's other remedy; it has not run.
+(03:39 UTC on 2026-12-25). Commit 037a09d kept one local clearing and then
+removed every signal wire and routed the whole design from its guides, the
+closing help's other remedy.
+
+The stage ran again with commit 037a09d (03:58 to 06:20 UTC on
+2026-12-25). It repeated the repair and the first two stops to the letter
+(the thread count is pinned), removed the wires of 37,236 signal nets and
+routed the design from its guides in the same session. That route took 67
+minutes (24.2 GB) and stalled: 13,478 violations after the first pass,
+2,133 after the second, then 576 from an early iteration to the 64th, each
+later iteration ending at once without change. The 576 are 387 shorts, 79
+end-of-line keep-out, 58 metal spacing, 31 cut spacing, 15 rechecks and 6
+end-of-line spacing, spread over the whole die on M2 to M7; most pair a net
+that the final ECO split with the net of its new buffer (for instance
+``lane_rxd[105]`` with ``net12027``, 22 markers; ``net56`` with
+``net12026``, 17, every 4 um along one M3 track). The stage failed, and make
+deleted its database. The design's first detailed route, in a session of
+its own (``5_route``), had ended clean from the global router's guides.
+The cause of the stall was not found; the difference that could be acted
+on is the session.
+
+Commit aebe9c0 therefore drops the local clearing: on DRT-1231 the ECO
+stage removes every signal wire, keeps the guides and writes its database,
+and the stage's recipe routes it in a new session
+(``flow/iller_gpd/eco_reroute.tcl``), as ``5_route`` does. ``5_2_eco``'s
+hash file was brought up to date by hand a third time (below); ``5_3_eco``
+runs again from 06:37 UTC.
 
 So that make would not rerun ``5_2_eco`` (87 minutes) for a change of
 ``eco_common.tcl`` that acts only after a DRT-1231, which ``5_2_eco`` did
 not meet (its log), its hash file was brought up to date by hand twice
-(``make build/iller_gpd/5_2_eco.hash`` and a touch of ``5_2_eco.odb``); a
-clean build runs it again.
+(``make build/iller_gpd/5_2_eco.hash`` and a touch of ``5_2_eco.odb``), and a
+third time for commit aebe9c0; a clean build runs it again.
 
 A probe of ``5_2_eco.odb`` on the final ECO's extraction (OpenSTA at SS,
 the views' limits) found 61 pins over their slew limit, 7 of them loaded

@@ -45,9 +45,11 @@ Run top-route-10, the top on the views with pin limits, is under way and
 not finished (`runs/top-route-10.rst`): its ECO stage repaired 150 and then
 77 slew violations, and its final ECO stage's routing stopped on a pin without
 an access point (DRT-1231) three times, each time on another pin after the
-wires around the last were cleared, and was stopped as not converging; the
-ECO routing now clears once locally and then routes the whole design from
-its guides (not yet run). The partition's sign-off was repeated at commit
+wires around the last were cleared, and was stopped as not converging. A
+full route of the design from its guides in the same session then stalled
+at 576 violations; the ECO routing now hands a full route to a session of
+its own on the first DRT-1231 (commit aebe9c0), and the final ECO stage is
+running again with it. The partition's sign-off was repeated at commit
 b1d74ec on run lane-route-4's databases in the new build folder: `SIGNOFF
 PASS iller_lane: 28 passed` with the lock compared. Release
 1.0 (`make signoff` from a clean checkout of commit 495ade3, and
