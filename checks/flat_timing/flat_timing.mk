@@ -78,13 +78,16 @@ fi; \
 [ -z '$(5)' ] || $(1)_spef='$(5)'
 endef
 
-# One SPEF of the flat top for each corner, with every net that crosses a
-# partition's edge merged into one. A file is made again when it is older
-# than its inputs or was made from others.
+# One SPEF of the flat top for each corner in FLAT_STITCH_CODES, with every
+# net that crosses a partition's edge merged into one. The checks time SS
+# and FF; the hand-off's typical timing model adds TT. A file is made again
+# when it is older than its inputs or was made from others.
+FLAT_STITCH_CODES ?= SS FF
+
 flat-stitch: flat-top-netlist
 ifneq ($(filter iller_gpd,$(FLAT_LEVELS)),)
 	@mkdir -p $(FLAT_OUT)/stitched $(FLAT_OUT)/logs
-	@for code in SS FF; do \
+	@for code in $(FLAT_STITCH_CODES); do \
 	  $(call flat_choose,lane,$(BUILD)/iller_lane,$(ILLER_LANE_SIGNOFF),$(ILLER_LANE_NETLIST),$(ILLER_LANE_SPEF)); \
 	  $(call flat_choose,top,$(BUILD)/iller_gpd,$(ILLER_GPD_SIGNOFF),$(ILLER_GPD_NETLIST),$(ILLER_GPD_SPEF)); \
 	  if [ "$$lane_spef" = none ] || [ "$$top_spef" = none ]; then continue; fi; \

@@ -169,7 +169,7 @@ HANDOFF_FLAT = ILLER_LANE_BUILD=$(BUILD)/iller_lane ILLER_GPD_BUILD=$(BUILD)/ill
   FLAT_STITCH_DIR=$(HANDOFF_WORK)/flat/stitched
 
 # The top's flat sessions read parasitics stitched from the hand-off files
-HANDOFF_STITCH = $(MAKE) --no-print-directory flat-stitch FLAT_OUT=$(HANDOFF_WORK)/flat FLAT_LEVELS=iller_gpd $(HANDOFF_FLAT)
+HANDOFF_STITCH = $(MAKE) --no-print-directory flat-stitch FLAT_OUT=$(HANDOFF_WORK)/flat FLAT_LEVELS=iller_gpd FLAT_STITCH_CODES='SS FF TT' $(HANDOFF_FLAT)
 
 # The top's merged model is compared in func without its scan ports and in
 # shift on its scan ports alone
