@@ -290,15 +290,21 @@ sign-off's unless the flow is named. Classes still open are also listed in
      - Flow's final extraction +23.30 ps at SS (run top-route-9; +7.99 ps in
        run top-route-5). Sign-off: setup passes in both modes at every
        corner, outputs included (runs top-route-5 to -9); +24.6 ps in the
-       record of run top-route-9 (``runs/signoff.csv``).
+       record of run top-route-9. Run top-route-10: +4.1 ps at sign-off
+       (``runs/signoff.csv``); flat func setup -17.9 ps on ``scan_in``
+       paths (Flat timing row, open).
    * - Hold, every mode and corner
      - Hold repair at every stage with margins on the slow and fast
        corners; the final ECO repairs hold on the extracted wires of the
        routed database (8 ps margin, 89 buffers) and keeps every other
-       wire, so the repair is not undone by a new route.
+       wire, so the repair is not undone by a new route; from commit
+       aebe9c0 a stop on a pin without access point (DRT-1231) routes the
+       whole design again in a new session instead (run top-route-10).
      - Flow's final extraction +3.81 ps at FF (run top-route-9; -3.83 ps in
        run top-route-5). Sign-off: hold passes in both modes at every
        corner, +3.8 ps in the record of run top-route-9.
+       Run top-route-10: flow +6.02 ps; sign-off's shift output hold at FF
+       -1.5 ps at ``scan_out[2]`` after the final ECO's new route (open).
    * - Shift mode across the partition's halves
      - The scan flip-flop's D input is unused while ``scan_en`` is high;
        both levels' shift constraints exempt it, with a proof (section
@@ -328,9 +334,12 @@ sign-off's unless the flow is named. Classes still open are also listed in
        input pins over 320 ps at SS (610 ps at ``u_lane7/scan_in[0]``). The
        views now give each loaded input 250 ps and each output its driver's
        capacitance limit less the partition's own load (section 8.5). Run
-       top-route-10 on them: the ECO stage repaired 150 and then 77 slew
-       violations, and the final ECO's routing stopped on pins without
-       access point (DRT-1231) before a final database (open).
+       top-route-10 on them: the ECO stages repaired 150, 77 and 66 slew
+       violations; the worst loaded partition input reads 248.4 ps against
+       250 ps on the final database, and flat timing on stitched parasitics
+       finds no pin over the limit at SS or FF; sign-off's electrical
+       group passes (closed on run top-route-10, which is not signed off
+       for the clock and slack rows).
    * - Clocks
      - The SRAMs have a tree of their own; the trunk is balanced to the
        partitions' pins; the ECO rebuilds branches whose leaves are late
@@ -340,8 +349,11 @@ sign-off's unless the flow is named. Classes still open are also listed in
        (specification 7.2).
      - Core tree on the top's registers 445.1 ps latest and 36.3 ps skew at
        SS (run top-route-9; 480.9 and 71.2 ps in run top-route-5). Sign-off's
-       port skew and clock slew pass from run top-route-6 on (55.7 ps
-       against 44.4, and 78.4 ps against 60, in run top-route-5).
+       port skew and clock slew pass in runs top-route-6 to -9 (55.7 ps
+       against 44.4, and 78.4 ps against 60, in run top-route-5). Run
+       top-route-10, whose final ECO routed the whole design again, clock
+       nets included: 474.0 ps and 61.7 ps on the top's registers at SS, and
+       port skew 48.7 ps against 44.4 (20 port registers, open).
    * - IR drop
      - Denser straps above the SRAM rows and vias down to their supply pins.
      - Top 1.31 % VDD and 1.27 % VSS against 2.0 % (run top-route-3). Sign-off's ir group passes on run top-route-5.
@@ -368,13 +380,19 @@ sign-off's unless the flow is named. Classes still open are also listed in
        a1d5c0f). On run top-route-9 it gives the same setup and hold
        slacks and clocks at SS, ``core_clk`` 289.5 ps and 51.7 ps at FF, and
        fails slew at 74 pins at SS and 49 at FF, the partition-pin wires of
-       the electrical row (open).
+       the electrical row. Run top-route-10: slew and capacitance pass at
+       SS and FF, hold +6.0 ps at FF in both modes, clocks 474.0 ps and
+       61.7 ps at SS, 293.9 ps and 54.8 ps at FF; func setup at SS misses by
+       17.9 ps from ``scan_in[14]`` and ``scan_in[12]`` to the scan input of a
+       partition's first chain-0 flip-flop, which the top's func SDC times
+       and the partition's holds at 0, so neither level's repair or
+       sign-off sees it (open, ``flat_timing.scan_in_func``).
    * - Gray crossings
      - Each Gray register placed beside its first synchronizer stage, with
        a 200 ps bound of the project's own (section 6.3).
-     - Run top-route-9 (``runs/gray_crossings.txt``): 50 crossings of both
-       levels, worst 148.0 ps delay and 55.7 ps skew at SS, 77.6 ps and 31.8
-       ps at FF, against 450 and 100.
+     - Runs top-route-9 and top-route-10 (``runs/gray_crossings.txt``, run
+       top-route-10): 50 crossings of both levels, worst 148.0 ps delay and
+       55.7 ps skew at SS, 77.6 ps and 31.8 ps at FF, against 450 and 100.
    * - Partition port budgets
      - The lane's external delays give it exactly its share of section 8.5.
      - Met in the lane's sign-off (run lane-route-4, repeated in the build of

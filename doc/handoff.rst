@@ -306,24 +306,32 @@ The following items are open in this revision.
   credits assumed, and rejoining running peers needs a restart of the link
   layer and of the peers.
 - The wires from the top's drivers to the partitions' input pins were not
-  held to a slew limit, since the partition's views gave those pins none.
-  The top's own extraction of run top-route-9 has 39 loaded partition
-  inputs over 320 ps at SS (610 ps at ``u_lane7/scan_in[0]``, 1,299 ps on
-  the static ``scan_mode`` pin). The views now carry the limits and the
-  top's repair will see them, but the top has not been rerun.
-- Flat timing on parasitics stitched across the partition pins fails the
-  slew limit at 74 pins at SS and 49 at FF in run top-route-9, all loads
-  of those partition inputs. Setup, hold and clock figures are unchanged
-  by the stitching but for the FF core clock given in section 3.
-- Release 1.0 (``make signoff`` from a clean checkout of commit 495ade3 in
-  one piece, and ``signoff run --release``) rebuilt both levels bit for bit
-  as runs lane-route-4 and top-route-9 (the top's final database and
-  netlist) and signed off the partition, but had not ended at the hand-in
-  (``runs/release-1.0.rst``).
+  held to a slew limit in run top-route-9, since the partition's views gave
+  those pins none. The top's own extraction of run top-route-9 has 39
+  loaded partition inputs over 320 ps at SS (610 ps at
+  ``u_lane7/scan_in[0]``, 1,299 ps on the static ``scan_mode`` pin), and
+  flat timing on parasitics stitched across the partition pins fails the
+  slew limit at 74 pins at SS and 49 at FF. The views now carry the limits.
+  Run top-route-10, the top on those views, meets them (worst loaded
+  partition input 248.4 ps against 250 ps; no flat slew miss at SS or FF),
+  but is not signed off: its final ECO routed the whole design again, clock
+  nets included, and sign-off fails port skew (48.7 ps against 44.4 ps)
+  and shift-mode output hold at FF (-1.5 ps at ``scan_out[2]``), and flat
+  func setup at SS misses by 17.9 ps on the ``scan_in`` paths of the next
+  item (``runs/top-route-10.rst``). ``make handoff RUN=top-route-10``
+  builds its views; this document's figures stay those of run top-route-9.
+- Release 1.0 (``make signoff`` from a clean checkout of commit 495ade3,
+  and ``signoff run --release``) rebuilt both levels bit for bit as runs
+  lane-route-4 and top-route-9 (the top's final database and netlist) and
+  signed off both; its scripts ran in a second session on the same
+  databases (``runs/release-1.0.rst``).
 - The lane's Liberty files hold its functional timing only, so its scan
   ports carry no arcs, and the top's own timing and sign-off end
   unconstrained at the partition's ``scan_in`` pins. Flat timing and the
   top's model cover the partition chains in ``shift``; the top's delay on
-  the chain-1 inputs (section 6) was sized from flat timing.
+  the chain-1 inputs (section 6) was sized from flat timing. In ``func``
+  the top's SDC times ``scan_in`` while the partition's holds it at 0, and
+  flat timing of run top-route-10 misses setup at SS by 17.9 ps from
+  ``scan_in[14]`` to the first chain-0 flip-flop of ``u_lane7``.
 - The TT models are written like the others but are not compared with flat
   timing.

@@ -88,6 +88,83 @@ and the stage's recipe routes it in a new session
 hash file was brought up to date by hand a third time (below); ``5_3_eco``
 runs again from 06:37 UTC.
 
+Final ECO with the route in a new session
+=========================================
+
+``5_3_eco`` ran again at commit aebe9c0 (06:37 to 08:00 UTC). The repair
+and the first stop were the same as before (``u_apb.u_next_sequence.
+gray_count_reg[14]/SE``, 7 minutes into the route); the stage removed the
+wires of 37,516 signal nets and wrote its database, and a new session
+(``eco_reroute.tcl``) routed it from the guides: 12,902, 1,557, 1,119, 22
+and then 0 violations, in 57 minutes and 22.4 GB, against 12,496, 1,610,
+955, 39, 2, 1, 1 and 0 in ``5_route``. The last ECO (``5_4_eco``, 3
+minutes) swapped 36 drivers to the SLVT flavour; 29 drivers stay over 320
+ps, all BUFx5 cells that drive ``reg_wdata`` bits that no partition reads
+(no load, no limit; below). The final stage took 9 minutes.
+
+===============  ==========================================================
+Stage            Result
+===============  ==========================================================
+5_3_eco          0 violations after the route in a new session (57 min)
+5_4_eco          36 drivers swapped to SLVT
+6_final          setup +4.12 ps at SS, hold +6.02 ps at FF (the flow's
+                 extraction); 47,224 um2 of cells, 53 % utilization
+===============  ==========================================================
+
+The worst setup paths end at ``u_local_writer.spare_reg[45]`` and ``[54]``
+(+4.1 and +4.5 ps, from ``u_local_writer.buffer_count_reg[0]`` and
+``u_sequencer.read_bank_reg[0]``). The core tree on the top's own
+registers: 474.0 ps latest and 61.7 ps skew at SS, 288.1 ps and 49.8 ps at
+FF (445.1 ps and 36.3 ps at SS in run top-route-9), since the new route
+also laid the clock nets again.
+
+Partition pins
+==============
+
+The pin probe (OpenSTA at SS on ``6_final`` and its extraction, every input
+pin of the eight partitions) finds no pin over its limit: the worst loaded
+input is ``u_lane4/lane_rxd[13]`` at 248.4 ps against 250 ps, then
+``u_lane3/lane_rst_n`` at 246.4 ps (610 ps at ``u_lane7/scan_in[0]`` in run
+top-route-9). 160 of the 256 unread ``reg_wdata`` pins read 440 ps to 1.43
+ns; they have no load inside the partition and no limit in its view, and
+were left.
+
+Flat timing, clocks and Gray crossings
+======================================
+
+Run on this run's final databases with the flow's netlist and extraction of
+the top (``ILLER_GPD_SIGNOFF=build/none``) and the partition's sign-off
+netlist and extraction, stitched across the partition pins (1,011 nets):
+
+=======================================  ================================
+Check                                    Result
+=======================================  ================================
+Flat slew and capacitance, both modes    0 over the limit at SS and FF
+Flat func setup at SS                    **-17.9 ps** (2 endpoints), FAIL
+Flat func hold at FF                     +6.0 ps
+Flat shift setup and hold                +4,372.7 ps at SS; hold +6.0 ps
+                                         at FF; all 18 ``scan_out`` timed
+Flat clocks, ``core_clk``                474.0 ps and 61.7 ps at SS,
+                                         293.9 ps and 54.8 ps at FF
+Lane clocks from each pin                252.4 ps and 10.9 ps at SS
+Gray crossings                           50, worst 148.0 ps and 55.7 ps at
+                                         SS, 77.6 ps and 31.8 ps at FF
+                                         (``runs/gray_crossings.txt``)
+=======================================  ================================
+
+The two failing paths start at top input ports and end on the scan input
+of the first flip-flop of a partition's chain 0: ``scan_in[14]`` to
+``u_lane7/u_registers.u_prbs_error_words.gray_count_reg[9]/SI`` (-17.88 ps)
+and ``scan_in[12]`` to the same flip-flop in ``u_lane6`` (-9.76 ps). The top's
+func SDC gives ``scan_in`` 100 ps of input delay against the chain's clock;
+the partition's func SDC holds its ``scan_in`` ports at 0, so its func view
+has no arc on them, and the top's repair and sign-off do not see these
+paths. In run top-route-9 they met (flat func setup +22.1 ps); the new
+route of the whole top lengthened them. The levels' constraints disagree,
+and the fix (a proof that SI is unused at ``scan_en`` = 0, or a budget in
+the partition's view) changes an SDC and reruns the top from its floorplan.
+This is in ``signoff/pending`` as ``flat_timing.scan_in_func``.
+
 So that make would not rerun ``5_2_eco`` (87 minutes) for a change of
 ``eco_common.tcl`` that acts only after a DRT-1231, which ``5_2_eco`` did
 not meet (its log), its hash file was brought up to date by hand twice
@@ -106,3 +183,32 @@ The partition's sign-off in this build folder, at commit b1d74ec on run
 lane-route-4's unchanged databases: ``SIGNOFF PASS iller_lane: 28 passed;
 not applicable: frozen, macros, antenna, rebuilt, levels, faults`` (22:23
 to 23:18 UTC, 2 cores), lock compared.
+
+Sign-off and the project's scripts
+==================================
+
+At commit ed07548, on this build folder (08:13 to 09:21 UTC, ``signoff run
+signoff/iller_gpd.toml -j 7 --record``)::
+
+    FAIL  slack        41 of 42 items passed
+            fail output_hold/shift/FF: -0.001464 ns (at least 0), u_lane1/scan_out[0] to scan_out[2]; 1 of 326 endpoints miss
+    FAIL  clocks       12 of 13 items passed
+            fail port_skew/func/SS/core_clk: 0.048673 ns (at most 0.044445), u_sequencer.slot_data_reg[0][40]/CLK at 0.4457, mean 0.3971; 20 of 1061 port registers over
+    figures: ... setup_slack_ns=0.004124 hold_slack_ns=-0.001464 ...
+    SIGNOFF FAIL iller_gpd (not signed off): 27 passed; failed: slack, clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+Electrical, parasitics, corners, grid, IR, DRC, LVS, routing and the rest
+pass. Both misses are on the clock tree, which the new route laid again
+(above); ``runs/signoff.csv`` holds this run's figures. The partition's
+sign-off, run again at commit c544dc1 on run lane-route-4's databases in
+this build folder: ``SIGNOFF PASS iller_lane: 28 passed``, lock compared.
+
+The project's scripts (``build/full``, one result a script):
+``signoff: 13 passed, 1 failed``. Flat timing fails (above); flat clocks,
+the Gray record, targets (SLVT 2.4 % at the top, utilization 51.8 %
+starting and 52.7 % final, channels 9.61 um, M7 33.7 %, IR 1.31 % / 1.29 %
+at the top and 1.64 % / 1.62 % in total), scan shift (the top's
+simulation took 1,674 s of its 1,800 s time-out), four-state and the scan-D
+proof pass, and each of the seven self-tests fails its bad input as it
+must. ``make handoff RUN=top-route-10`` stopped at first on a missing TT
+stitched SPEF (fixed in commit 244aff4) and was run again.

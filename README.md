@@ -11,79 +11,81 @@ It is built in ASAP7 at a 1.125 GHz core clock as a lane partition
 
 ![Top level after routing](runs/iller_gpd_final.png)
 
-The picture shows the routed top level (run `top-route-9`): the eight
+The picture shows the routed top level (run `top-route-10`): the eight
 partitions along the north edge, the sixteen SRAMs in facing pairs along
 the south, the top's logic between them coloured by unit, and the M7
 stripes reserved for the cross-die fabric.
 
 ## Status
 
-Both levels end with `SIGNOFF PASS` of the machine's `signoff` command:
-`SIGNOFF PASS iller_lane: 27 passed` (run lane-route-4's databases, signed
-off again in the top's build folder at commit 3e6cefb) and `SIGNOFF PASS
-iller_gpd: 29 passed` (run top-route-9, flow commit a348562), with setup
-+24.6 ps and hold +3.8 ps in sign-off's record (`runs/signoff.csv`). The
-project's own scripts pass on the same databases: flat timing in both modes
-at SS and FF (shift hold at FF +3.8 ps, -11.2 ps in run top-route-7), flat
-clocks, the Gray-crossing report (`runs/gray_crossings.txt`, run
-top-route-9), the target scripts, scan shift, four-state and scan-D proof,
-each with its self-test failing on a bad input; `make handoff
-RUN=top-route-9` builds and checks the views. The design is not signed off
-in full: a probe of run top-route-9's database found the electrical miss below, which the
-flat timing of this commit now checks and which stands in `signoff/pending`.
+The last commit with `SIGNOFF PASS` on both levels is the flow of commit
+a348562: `SIGNOFF PASS iller_lane: 28 passed` (run lane-route-4's
+databases, again at commit c544dc1 in the top's build folder, lock
+compared) and `SIGNOFF PASS iller_gpd: 29 passed` (run top-route-9, setup +24.6 ps
+and hold +3.8 ps; 30 passed with `--release` in release 1.0,
+`runs/release-1.0.rst`). Run top-route-9
+is not signed off in full: the partitions' Liberty views then gave their
+pins no electrical limit, and its own extraction has 39 loaded partition
+input pins over 320 ps (610 ps at `u_lane7/scan_in[0]`), which no check of
+its sign-off saw.
 
-Open: the partitions' Liberty views gave their pins no electrical limit, so
-neither the top's repair nor either level's sign-off held the wires into the
-partitions to the slew limit; the top's own extraction of run top-route-9
-has 39 loaded partition input pins over 320 ps at SS (610 ps at
-`u_lane7/scan_in[0]`). The views carry the limits from commit 142112a
-(`signoff/pending`). Flat timing did not join the two levels' parasitics on
-the nets that cross a partition pin; it reads one stitched SPEF from commit
-a1d5c0f, and on run top-route-9 it then fails slew at 74 pins at SS and 49
-at FF (all at the partition inputs), with setup, hold and clocks as before.
-Run top-route-10, the top on the views with pin limits, is under way and
-not finished (`runs/top-route-10.rst`): its ECO stage repaired 150 and then
-77 slew violations, and its final ECO stage's routing stopped on a pin without
-an access point (DRT-1231) three times, each time on another pin after the
-wires around the last were cleared, and was stopped as not converging. A
-full route of the design from its guides in the same session then stalled
-at 576 violations; the ECO routing now hands a full route to a session of
-its own on the first DRT-1231 (commit aebe9c0), and the final ECO stage is
-running again with it. The partition's sign-off was repeated at commit
-b1d74ec on run lane-route-4's databases in the new build folder: `SIGNOFF
-PASS iller_lane: 28 passed` with the lock compared. Release
-1.0 (`make signoff` from a clean checkout of commit 495ade3, and
-`signoff run --release`) is recorded in `runs/release-1.0.rst` and
-`doc/release.rst`: both levels rebuilt bit for bit as runs lane-route-4 and
-top-route-9 (final database and netlist), `SIGNOFF PASS iller_lane` (28
-passed with `--release`) and `SIGNOFF PASS iller_gpd` (30 passed with
-`--release`), and the project's scripts and self-tests passed (`signoff: 18
-passed, 0 failed`). The `make signoff` ran in two parts: a session's stop
-ended it after both sign-offs, and the scripts ran in the next session on the
-same databases. Figures below come from the runs named in
-`runs/runs.rst`, at commit 495ade3 for the flow and at the commits named
-for the checks.
+Run top-route-10 (`runs/top-route-10.rst`) is the top on the views that
+carry the pin limits; its final ECO ran at commit aebe9c0 (earlier
+stages at 142112a and b1d74ec), and its sign-off and scripts at commit
+ed07548. It closes that
+electrical miss: the worst loaded partition input reads 248.4 ps against
+its 250 ps (pin probe), and flat timing on parasitics stitched across the
+partition pins finds no slew or capacitance over the limit at SS or FF.
+Its final ECO's routing stopped on a pin without access point (DRT-1231);
+clearing wires locally did not converge, and a full route in the same
+session stalled at 576 violations, so the ECO now routes the whole design
+again in a session of its own (commit aebe9c0), which ended clean. That
+new route also laid the clock nets again, and the run is not signed off:
+
+- `signoff run --record` on the top: `SIGNOFF FAIL iller_gpd: 27 passed;
+  failed: slack, clocks` (setup +4.1 ps, DRC, LVS, IR and electrical
+  pass; `runs/signoff.csv` now holds this run's figures). It fails port skew in
+  functional mode at SS (48.7 ps against 44.4 ps, 20 of 1,061 port
+  registers, worst `u_sequencer.slot_data_reg[0][40]`) and shift-mode
+  output hold at FF by 1.5 ps (`u_lane1/scan_out[0]` to `scan_out[2]`).
+  Both are in `signoff/pending`.
+- Flat timing: func setup at SS misses by 17.9 ps on two paths from
+  `scan_in[14]` and `scan_in[12]` to the scan input of a partition's first
+  chain-0 flip-flop. The top's func SDC times `scan_in`, the partition's
+  holds it at 0, so neither the top's repair nor its sign-off sees these
+  paths (`signoff/pending`, `flat_timing.scan_in_func`). Hold, shift mode,
+  slew and capacitance pass in both modes at SS and FF.
+- Flat clocks pass (`core_clk` 474.0 ps and 61.7 ps at SS, 293.9 ps and
+  54.8 ps at FF, against 600 and 100), and so does the Gray-crossing report
+  (`runs/gray_crossings.txt`, run top-route-10).
+- The project's scripts on these databases: `signoff: 13 passed, 1 failed`
+  (flat timing fails as above; flat clocks, Gray report, targets, scan
+  shift, four-state, scan-D proof and all seven self-tests pass). The scan
+  shift simulation of the top took 1,674 s against its 1,800 s time-out.
+
+Figures below come from the runs named in `runs/runs.rst`, at the commits
+named there and in each run's record.
 
 The following table gives each target of the requirements against the
 figure measured so far, with the run that measured it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5 % OCV, 3 % uncertainty | slack >= 0 | lane +13.6 ps; top +24.6 ps at sign-off in both modes (flow +23.30 ps), flat +22.1 ps | lane-route-4, top-route-9 |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | lane +7.6 ps (shift +8.6 ps); top met at sign-off in both modes (flow +3.81 ps); flat func and shift +3.8 ps | lane-route-4, top-route-9 |
-| Port registers within 5 % of the mean clock arrival | 44.4 ps | lane met; top met at sign-off (55.7 ps in top-route-5) | lane-route-4, top-route-6 and -7 |
+| Setup at SS, 5 % OCV, 3 % uncertainty | slack >= 0 | lane +13.6 ps; top +24.6 ps at sign-off in both modes (flow +23.30 ps), flat +22.1 ps (top-route-9); top-route-10: flow +4.12 ps, sign-off's setup items pass, flat func **-17.9 ps** on two `scan_in` paths (open) | lane-route-4, top-route-9, top-route-10 |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | lane +7.6 ps (shift +8.6 ps); top met at sign-off in both modes (flow +3.81 ps), flat func and shift +3.8 ps (top-route-9); top-route-10: flow +6.02 ps, flat +6.0 ps in both modes, sign-off's shift output hold at FF **-1.5 ps** at `scan_out[2]` (open) | lane-route-4, top-route-9, top-route-10 |
+| Port registers within 5 % of the mean clock arrival | 44.4 ps | lane met; top met at sign-off in top-route-6 to -9 (55.7 ps in top-route-5); top-route-10 **48.7 ps** at SS, 20 of 1,061 port registers (open) | lane-route-4, top-route-9, top-route-10 |
 | Lane clock insertion and skew | 350 ps, 80 ps | 252.3 ps, 10.9 ps (SS) | lane-route-4 |
-| Core clock insertion and skew, all levels | 600 ps, 100 ps | 471.9 ps, 64.5 ps (SS, flat over both levels); 289.5 ps, 51.7 ps (FF), stitched parasitics | top-route-9 |
-| Gray crossings, delay and skew at SS and FF | 450 ps, 100 ps | worst of both levels 148.0 ps and 55.7 ps at SS, 77.6 ps and 31.8 ps at FF; 50 crossings, all pass (`runs/gray_crossings.txt`) | top-route-9 |
-| Slew | 0.32 ns | lane met; top met at sign-off (worst 291.1 ps at SS); open: 39 loaded partition input pins over the limit in the top's own extraction (610 ps at `u_lane7/scan_in[0]`), which no check saw; flat timing on stitched parasitics fails 74 pins at SS | lane-route-4, top-route-9 |
+| Core clock insertion and skew, all levels | 600 ps, 100 ps | 474.0 ps, 61.7 ps (SS, flat over both levels, stitched parasitics); 293.9 ps, 54.8 ps (FF); top-route-9 471.9 ps, 64.5 ps and 289.5 ps, 51.7 ps | top-route-10, top-route-9 |
+| Gray crossings, delay and skew at SS and FF | 450 ps, 100 ps | worst of both levels 148.0 ps and 55.7 ps at SS, 77.6 ps and 31.8 ps at FF; 50 crossings, all pass (`runs/gray_crossings.txt`); the same worst figures in top-route-9 | top-route-10 |
+| Slew | 0.32 ns | lane met; top-route-10: sign-off's electrical group passes, flat timing on stitched parasitics finds no pin over the limit at SS or FF, worst loaded partition input 248.4 ps against its view's 250 ps; in top-route-9, 39 loaded partition inputs were over 320 ps (610 ps), which no check then saw | lane-route-4, top-route-10 |
 | Lane inputs, valid 350 ps, held 40 ps | slack >= 0 | met in the lane's sign-off timing | lane-route-4 |
 | Partition port share (specification 8.5) | 150 ps, 2.0 ns | constrained exactly, met | lane-route-4 |
-| SLVT share | 28 % of cells | lane 1.8 %, top 2.9 % | lane-route-4, top-route-9 |
+| SLVT share | 28 % of cells | lane 1.8 %, top 2.4 % | lane-route-4, top-route-10 |
 | Outline (goal on die area) | lane 3,850 um2, top 92,300 um2 | lane 3,844 um2, top 92,278 um2 | lane-route-4, top-route-3 |
-| Starting utilization | lane 58 %, top 52 % | lane 57.7 %, top 51.8 % (targets script; final 63.2 % and 52.7 %) | lane-route-4, top-route-9 |
-| Channels between partitions | 10 um | 9.61 um (targets script) | top-route-9 |
-| M7 reserved for the fabric | a third of the tracks | 33.7 % in 55 stripes (targets script) | top-route-9 |
-| Static IR drop, shares of 2.5 % | lane 0.5 %, top 2.0 % | lane 0.33 % / 0.34 %; top 1.31 % VDD, 1.29 % VSS; total 1.64 % / 1.63 % | lane-route-4, top-route-9 |
+| Starting utilization | lane 58 %, top 52 % | lane 57.7 %, top 51.8 % (targets script; final 63.2 % and 52.7 %) | lane-route-4, top-route-10 |
+| Channels between partitions | 10 um | 9.61 um (targets script) | top-route-10 |
+| M7 reserved for the fabric | a third of the tracks | 33.7 % in 55 stripes (targets script) | top-route-10 |
+| Static IR drop, shares of 2.5 % | lane 0.5 %, top 2.0 % | lane 0.33 % / 0.34 %; top 1.31 % VDD, 1.29 % VSS; total 1.64 % / 1.62 % | lane-route-4, top-route-10 |
 | Replay latency | 11 cycles | 8 cycles | bench, workload |
 | Replay gap cycles | 0 | 0 | bench, workload |
 | Coverage, lines and branches | 90 % | top 99.7 %, 98.6 %; lane 100 %, 99.1 % | signoff coverage |
