@@ -211,4 +211,6 @@ at the top and 1.64 % / 1.62 % in total), scan shift (the top's
 simulation took 1,674 s of its 1,800 s time-out), four-state and the scan-D
 proof pass, and each of the seven self-tests fails its bad input as it
 must. ``make handoff RUN=top-route-10`` stopped at first on a missing TT
-stitched SPEF (fixed in commit 244aff4) and was run again.
+stitched SPEF (fixed in commit 244aff4) and was run again at that commit:
+it passed (exit 0), its models within 20 ps of flat timing at every port
+(largest difference 13.7 ps at the top, 6.1 ps at the partition).

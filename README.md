@@ -62,6 +62,8 @@ new route also laid the clock nets again, and the run is not signed off:
   (flat timing fails as above; flat clocks, Gray report, targets, scan
   shift, four-state, scan-D proof and all seven self-tests pass). The scan
   shift simulation of the top took 1,674 s against its 1,800 s time-out.
+  `make handoff RUN=top-route-10` passes at commit 244aff4, which made it
+  stitch the TT parasitics that its typical model reads.
 
 Figures below come from the runs named in `runs/runs.rst`, at the commits
 named there and in each run's record.
