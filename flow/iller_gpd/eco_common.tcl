@@ -133,18 +133,31 @@ proc changed_nets {cells_var nets_var} {
 }
 
 # Every signal wire removed, so that detailed routing starts from the
-# guides. Returns the number of nets.
+# guides, except the clock nets' wires, which keep the tree as the design's
+# first detailed route laid it. Run top-route-10 removed those too: the
+# core tree's latest arrival at SS went from 445.1 ps to 474.0 ps and its
+# skew from 36.3 ps to 61.7 ps, and port skew and a shift-mode output hold
+# failed at sign-off. The ECO adds no clock sink and resizes no clock
+# buffer; a clock net whose pins did change lost its wire before routing
+# (changed_nets). Returns the number of nets cleared and kept.
 proc clear_signal_wires {} {
   set count 0
+  set kept 0
   foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial]} continue
+    if {[$net getSigType] eq "CLOCK"} {
+      if {[$net getWire] ne "NULL"} {
+        incr kept
+      }
+      continue
+    }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
       incr count
     }
   }
-  return $count
+  return [list $count $kept]
 }
 
 # The database is written before a violation stops the stage, so that it
@@ -155,11 +168,11 @@ proc clear_signal_wires {} {
 # session with every signal wire removed, stalled at 576 violations
 # (shorts and spacing, 64 iterations without change) where the same
 # design's first detailed route in a session of its own (5_route) ended
-# clean. On DRT-1231 the stage therefore removes every signal wire, keeps
-# the guides, writes the database to REROUTE and returns; the stage's
-# recipe then routes that database in a new session (eco_reroute.tcl) and
-# writes RESULT there. Without REROUTE in the environment the stop ends
-# the stage.
+# clean. On DRT-1231 the stage therefore removes every signal wire but the
+# clock nets' (clear_signal_wires), keeps the guides, writes the database
+# to REROUTE and returns; the stage's recipe then routes that database in
+# a new session (eco_reroute.tcl) and writes RESULT there. Without REROUTE
+# in the environment the stop ends the stage.
 proc route_and_write {drc_report result stage_name} {
   set ::eco_route_log ""
   set failed [catch {tee -variable ::eco_route_log [list detailed_route -output_drc $drc_report -verbose 1]} message]
@@ -171,8 +184,8 @@ proc route_and_write {drc_report result stage_name} {
     if {![string match *DRT-1231* $message] || $pins eq {} || ![info exists ::env(REROUTE)]} {
       error $message
     }
-    set count [clear_signal_wires]
-    puts "ECO: detailed route stopped on [join $pins {, }]; every signal wire removed ($count nets), the guides kept, written to [file tail $::env(REROUTE)] for a new session to route"
+    lassign [clear_signal_wires] count kept
+    puts "ECO: detailed route stopped on [join $pins {, }]; every signal wire but the clock nets' removed ($count nets cleared, $kept clock nets kept), the guides kept, written to [file tail $::env(REROUTE)] for a new session to route"
     write_stage $::env(REROUTE)
     return
   }

@@ -3,10 +3,12 @@
 # ===========================================================================
 #
 # An ECO stage whose routing stopped on a pin without access point
-# (DRT-1231) removes every signal wire, keeps the guides and writes the
-# database to INPUT (route_and_write in eco_common.tcl). This session routes
-# it from those guides, as 5_route routes the global router's database, and
-# writes RESULT. STAGE names the ECO stage, for its reports.
+# (DRT-1231) removes every signal wire but the clock nets', keeps the
+# guides and writes the database to INPUT (route_and_write in
+# eco_common.tcl). This session routes the signal nets from those guides,
+# as 5_route routes the global router's database, around the clock wires
+# that 5_route laid, and writes RESULT. STAGE names the ECO stage, for its
+# reports.
 
 source [file join [file dirname [info script]] .. common setup.tcl]
 
