@@ -26,6 +26,81 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(SPEF)
 }
 
+# ---------------------------------------------------------------------------
+# Late core registers
+# ---------------------------------------------------------------------------
+
+# Sign-off holds every register on a port path within 5 % of the period
+# (44.4 ps) of the mean clock arrival at SS. In run top-route-11 the six
+# leaves of clkbuf_6_45_0 stood 31 um east of it, by the replay registers
+# of sequence slot 0, and 21 of those port registers came 47.5 ps after
+# the mean. Each flip-flop of core_clk more than clock_reach after the mean
+# has its leaf buffer swapped to the faster flavour; where one is still
+# late, the leaf's parent is swapped too. A swap moves no cell and no wire.
+# Latches are left out: the lockup latches of the top's chains take the
+# core clock late on purpose.
+set clock_reach  30.0
+set clock_faster {_ASAP7_75t_L _ASAP7_75t_SL _ASAP7_75t_R _ASAP7_75t_L}
+
+proc late_flops {reach} {
+  lassign [::clock_arrival::measure core_clk] name pins means
+  set mean [dict get $means slow]
+  set late [dict create]
+  dict for {pin corners} $pins {
+    if {![dict exists $corners slow]} continue
+    set excess [expr {([dict get $corners slow] - $mean) * 1e12}]
+    if {$excess <= $reach} continue
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {![regexp {^S?DFF|^SDF} $master]} continue
+    dict set late [sta::sta_to_db_pin $pin] $excess
+  }
+  return [list [expr {$mean * 1e12}] $late]
+}
+
+proc swap_faster {inst table} {
+  set master [[$inst getMaster] getName]
+  foreach {from to} $table {
+    if {[string match *$from $master]} {
+      set new [[ord::get_db] findMaster [string range $master 0 end-[string length $from]]$to]
+      if {$new eq "NULL"} {
+        error "eco: no faster master for [$inst getName] ($master)"
+      }
+      $inst swapMaster $new
+      puts "ECO: clock buffer [$inst getName] $master to [$new getName]"
+      return 1
+    }
+  }
+  return 0
+}
+
+set clock_swaps 0
+foreach level {leaf parent} {
+  lassign [late_flops $clock_reach] mean late
+  puts [format "ECO: %d core flip-flops more than %.1f ps after the mean of %.1f ps at SS" [dict size $late] $clock_reach $mean]
+  set buffers [dict create]
+  foreach iterm [dict keys $late] {
+    set buffer [[$iterm getNet] getFirstDriverInst]
+    if {$buffer ne "NULL" && $level eq "parent"} {
+      set buffer [[[$buffer findITerm A] getNet] getFirstDriverInst]
+    }
+    if {$buffer eq "NULL" || ![regexp {^BUF} [[$buffer getMaster] getName]]} continue
+    dict set buffers [$buffer getName] $buffer
+  }
+  dict for {name buffer} $buffers {
+    incr clock_swaps [swap_faster $buffer $clock_faster]
+  }
+}
+lassign [late_flops 0.0] mean late
+set worst 0.0
+dict for {iterm excess} $late {
+  set worst [expr {max($worst, $excess)}]
+}
+puts [format "ECO: %d clock buffers swapped; latest core flip-flop %.1f ps after the mean at SS" $clock_swaps $worst]
+
+# ---------------------------------------------------------------------------
+# Drivers near the slew limit
+# ---------------------------------------------------------------------------
+
 set slew_limit   320.0
 set slew_margin  16.0
 set faster       {_ASAP7_75t_R _ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_SL}
