@@ -115,6 +115,18 @@ for {set chain 0} {$chain < 18} {incr chain} {
   set_output_delay {*}[at_mean_arrival $chain_end]   -min 0.0   [get_ports "scan_out\[$chain\]"]
 }
 
+# The scan inputs carry no data in this mode: every flip-flop that they
+# reach takes its D input, since scan_en is held at 0. The partition's
+# functional constraints hold its scan_in ports at 0, so its functional
+# view has no arc from them, and the top cuts the same paths here (run
+# top-route-10: flat timing alone timed them, and missed by 17.9 ps at SS).
+# The top cuts them by a false path rather than by case analysis, so that
+# the resizer still repairs the scan_in nets, which shift mode times. make
+# scan-d-proof shows, on the netlists and the library, that each scan_in
+# port reaches only scan inputs of scan flip-flops whose scan enable is 0
+# in this mode, and that those flip-flops then ignore it.
+set_false_path -from [get_ports scan_in*]
+
 # The scan clock reaches only deselected mux inputs in this mode
 set_input_delay {*}$core_outside -max 100.0 [get_ports scan_clk]
 set_input_delay {*}$core_outside -min 0.0   [get_ports scan_clk]
