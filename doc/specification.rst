@@ -539,6 +539,18 @@ functional mode. ``make scan-d-proof`` shows from the library and the final
 netlists that the next state ignores the data input and that the scan enable
 is 1 at every scan flip-flop in this mode.
 
+In the functional mode the scan inputs carry no data. The partition's
+functional constraints hold its ``scan_in`` ports at 0, so its timing view
+has no arc at those pins, and the top's functional constraints take every
+path from its own ``scan_in`` ports out of timing with a false path. A false
+path, unlike case analysis, leaves those nets to the resizer, which repairs
+them for shift mode. Up to run top-route-10 the top timed them against the
+chain's clock, which flat timing alone saw across the partition pin, and
+which missed setup at SS by 17.9 ps. ``make scan-d-proof`` also shows that
+each ``scan_in`` port reaches only scan inputs of scan flip-flops, that their
+scan enable is 0 in this mode, and that the next state then ignores the scan
+input.
+
 6.3 Crossings
 -------------
 

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ===========================================================================
-# scan_d_proof.py  Scan flip-flops ignore D while scan enable is high
+# scan_d_proof.py  Scan flip-flops ignore the input that SE deselects
 # ===========================================================================
 
 import argparse
@@ -165,9 +165,15 @@ def read_cells(path, wanted):
 # Proof for one cell
 # ===========================================================================
 
-# Returns (passed, detail): next_state with SE = 1 must be the same for
-# D = 0 and D = 1 in every state of the other inputs, and must follow SI
-def prove(next_state_text, pins):
+# Input that each SE value deselects
+DESELECTED = (("D", 1), ("SI", 0))
+
+
+# Returns (passed, detail): next_state with SE at the given value must be
+# the same for both values of the deselected pin in every state of the other
+# inputs, and must follow the selected pin
+def prove(next_state_text, pins, deselected, enable):
+    selected = "SI" if deselected == "D" else "D"
     expression = Expression(next_state_text)
     names = expression.names()
     unknown = names - pins
@@ -175,22 +181,23 @@ def prove(next_state_text, pins):
         return False, f"next_state names {', '.join(sorted(unknown))}, which are no pins"
     if "SE" not in names:
         return False, "next_state does not depend on SE"
-    others = sorted(names - {"D", "SE"})
-    follows = {"SI": True, "!SI": True}
+    others = sorted(names - {deselected, "SE"})
+    follows = {selected: True, f"!{selected}": True}
     for values in itertools.product((0, 1), repeat=len(others)):
-        inputs = dict(zip(others, values), SE=1)
-        low  = expression.value(dict(inputs, D=0))
-        high = expression.value(dict(inputs, D=1))
+        inputs = dict(zip(others, values), SE=enable)
+        low  = expression.value(dict(inputs, **{deselected: 0}))
+        high = expression.value(dict(inputs, **{deselected: 1}))
         if low != high:
             state = ", ".join(f"{name} = {inputs[name]}" for name in others)
-            return False, f"with SE = 1 and {state or 'no other input'}, D = 0 gives {low} and D = 1 gives {high}"
-        scan_input = inputs.get("SI")
-        follows["SI"]  &= scan_input is not None and low == scan_input
-        follows["!SI"] &= scan_input is not None and low == 1 - scan_input
+            return False, (f"with SE = {enable} and {state or 'no other input'}, "
+                           f"{deselected} = 0 gives {low} and {deselected} = 1 gives {high}")
+        value = inputs.get(selected)
+        follows[selected]       &= value is not None and low == value
+        follows[f"!{selected}"] &= value is not None and low == 1 - value
     taken = [name for name, holds in follows.items() if holds]
     if not taken:
-        return False, "with SE = 1 next_state follows neither SI nor !SI"
-    return True, f"with SE = 1 next_state is {taken[0]} for D = 0 and D = 1"
+        return False, f"with SE = {enable} next_state follows neither {selected} nor !{selected}"
+    return True, f"with SE = {enable} next_state is {taken[0]} for {deselected} = 0 and {deselected} = 1"
 
 
 # ===========================================================================
@@ -198,7 +205,7 @@ def prove(next_state_text, pins):
 # ===========================================================================
 
 def main():
-    parser = argparse.ArgumentParser(description="Prove that scan flip-flops ignore D while SE = 1")
+    parser = argparse.ArgumentParser(description="Prove that scan flip-flops ignore D with SE = 1 and SI with SE = 0")
     parser.add_argument("--netlist", action="append", required=True)
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--masters", required=True, help="file that receives the scan flip-flop masters")
@@ -259,15 +266,15 @@ def main():
             report(False, master, f"no view at {', '.join(sorted(missing))}")
         for corner, path, (pins, flops) in sorted(views):
             for state, next_state in flops:
-                name = f"{master} {corner}"
                 if next_state is None:
-                    report(False, name, f"ff ({state}) in {os.path.basename(path)} has no next_state")
+                    report(False, f"{master} {corner}", f"ff ({state}) in {os.path.basename(path)} has no next_state")
                     continue
-                try:
-                    passed, detail = prove(next_state, pins)
-                except ValueError as error:
-                    passed, detail = False, str(error)
-                report(passed, name, f"next_state \"{next_state}\": {detail}")
+                for deselected, enable in DESELECTED:
+                    try:
+                        passed, detail = prove(next_state, pins, deselected, enable)
+                    except ValueError as error:
+                        passed, detail = False, str(error)
+                    report(passed, f"{master} {corner} {deselected}", f"next_state \"{next_state}\": {detail}")
 
     if not scan_masters:
         report(False, "masters", "no scan flip-flop found in the netlists")

@@ -1,6 +1,6 @@
 #!/bin/bash
 # ===========================================================================
-# scan_d_proof.sh  Proof that shift mode leaves every D input unused
+# scan_d_proof.sh  Proof that scan flip-flops ignore deselected inputs
 # ===========================================================================
 
 set -uo pipefail
@@ -61,29 +61,69 @@ for level in $LEVELS; do
 done
 
 # ---------------------------------------------------------------------------
-# Cell functions with SE = 1
+# Cell functions with SE = 1 and SE = 0
 # ---------------------------------------------------------------------------
 
 python3 "$here/scan_d_proof.py" "${netlist_arguments[@]}" "${liberty_arguments[@]}" \
   --masters "$OUT/scan_masters.txt" > "$OUT/liberty.txt" 2>&1
 liberty_status=$?
 grep -E "^(FAIL|INFO)|^SCAN D PROOF" "$OUT/liberty.txt"
-echo "$(grep -c '^PASS' "$OUT/liberty.txt") cell views proven, see $OUT/liberty.txt"
+echo "$(grep -c '^PASS' "$OUT/liberty.txt") cell proofs passed, see $OUT/liberty.txt"
+
+reasons=()
+grep -q "^FAIL .*: with SE = 1 " "$OUT/liberty.txt" \
+  && reasons+=("with SE = 1 a scan flip-flop's next state depends on D or does not follow SI")
+grep -q "^FAIL .*: with SE = 0 " "$OUT/liberty.txt" \
+  && reasons+=("with SE = 0 a scan flip-flop's next state depends on SI or does not follow D")
+if grep "^FAIL " "$OUT/liberty.txt" | grep -qv ": with SE = [01] " \
+    || { [ $liberty_status -ne 0 ] && [ ${#reasons[@]} -eq 0 ]; }; then
+  reasons+=("a scan flip-flop's Liberty view could not be proven, see $OUT/liberty.txt")
+fi
 
 # ---------------------------------------------------------------------------
-# Scan enable of every scan flip-flop under the shift constraints
+# Scan enables and scan inputs under each mode's constraints
 # ---------------------------------------------------------------------------
 
-case_status=0
-for level in $LEVELS; do
-  SCAN_LEVEL=$level SCAN_LANE_NETLIST=$LANE_NETLIST SCAN_TOP_NETLIST=$TOP_NETLIST \
-    SCAN_MASTERS="$OUT/scan_masters.txt" \
-    sta -no_init -no_splash -exit "$here/scan_enable_case.tcl" > "$OUT/$level.case.log" 2>&1 || case_status=1
-  grep -E "^(PASS|FAIL) |^     " "$OUT/$level.case.log" \
-    || { tail -5 "$OUT/$level.case.log"; fail "no result for $level, see $OUT/$level.case.log"; }
-  grep -q "^PASS $level.scan_enable " "$OUT/$level.case.log" || case_status=1
+declare -A check_reasons=(
+  [scan_enable]="a scan enable is not held at 1 in shift mode"
+  [scan_enable_func]="a scan enable is not held at 0 in functional mode"
+  [scan_in_func]="a scan_in port reaches a pin other than the SI pin of a scan flip-flop"
+)
+for mode in shift func; do
+  case $mode in
+    shift) checks="scan_enable" ;;
+    func)  checks="scan_enable_func scan_in_func" ;;
+  esac
+  for level in $LEVELS; do
+    log=$OUT/$level.$mode.log
+    SCAN_MODE=$mode SCAN_LEVEL=$level SCAN_LANE_NETLIST=$LANE_NETLIST SCAN_TOP_NETLIST=$TOP_NETLIST \
+      SCAN_MASTERS="$OUT/scan_masters.txt" \
+      sta -no_init -no_splash -exit "$here/scan_enable_case.tcl" > "$log" 2>&1
+    grep -E "^(PASS|FAIL) |^     " "$log" \
+      || { tail -5 "$log"; fail "no result for $level in $mode mode, see $log"; }
+    if grep -q "^FAIL $level.setup " "$log"; then
+      reasons+=("$level: the $mode mode check could not run, see $log")
+      continue
+    fi
+    for check in $checks; do
+      if grep -q "^FAIL $level.$check " "$log"; then
+        reasons+=("$level: ${check_reasons[$check]}")
+      elif ! grep -q "^PASS $level.$check " "$log"; then
+        reasons+=("$level: no $check result, see $log")
+      fi
+    done
+  done
 done
 
-[ $liberty_status -eq 0 ] || fail "a scan flip-flop's next state depends on D with SE = 1"
-[ $case_status -eq 0 ]    || fail "a scan enable is not held at 1 in shift mode"
+# ---------------------------------------------------------------------------
+# Verdict
+# ---------------------------------------------------------------------------
+
+if [ ${#reasons[@]} -gt 0 ]; then
+  for reason in "${reasons[@]}"; do
+    echo "FAIL scan_d_proof: $reason"
+  done
+  echo "SCAN D PROOF FAIL"
+  exit 1
+fi
 echo "SCAN D PROOF PASS"

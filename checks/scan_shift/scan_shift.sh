@@ -10,7 +10,9 @@ BUILD=${BUILD:-build}
 OUT=${OUT:-$BUILD/checks/scan_shift/$level}
 LANE_NETLIST=${LANE_NETLIST:-$BUILD/iller_lane/6_final.v}
 TOP_NETLIST=${TOP_NETLIST:-$BUILD/iller_gpd/6_final.v}
-SCAN_SHIFT_TIMEOUT=${SCAN_SHIFT_TIMEOUT:-1800}
+# The top's gate-level simulation took 1,674 s in run top-route-10 with
+# other checks beside it, so the guard leaves twice that
+SCAN_SHIFT_TIMEOUT=${SCAN_SHIFT_TIMEOUT:-3600}
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 
 here=$(cd "$(dirname "$0")" && pwd)
