@@ -124,8 +124,13 @@ for {set chain 0} {$chain < 18} {incr chain} {
 # the resizer still repairs the scan_in nets, which shift mode times. make
 # scan-d-proof shows, on the netlists and the library, that each scan_in
 # port reaches only scan inputs of scan flip-flops whose scan enable is 0
-# in this mode, and that those flip-flops then ignore it.
-set_false_path -from [get_ports scan_in*]
+# in this mode, and that those flip-flops then ignore it. The early check
+# reads the netlist before the scan swap, in which no scan_in reaches a
+# flip-flop, so the exception would match no path there.
+set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"]
+if {[llength $scan_flops] > 0} {
+  set_false_path -from [get_ports scan_in*]
+}
 
 # The scan clock reaches only deselected mux inputs in this mode
 set_input_delay {*}$core_outside -max 100.0 [get_ports scan_clk]
