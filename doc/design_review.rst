@@ -290,9 +290,10 @@ sign-off's unless the flow is named. Classes still open are also listed in
      - Flow's final extraction +23.30 ps at SS (run top-route-9; +7.99 ps in
        run top-route-5). Sign-off: setup passes in both modes at every
        corner, outputs included (runs top-route-5 to -9); +24.6 ps in the
-       record of run top-route-9. Run top-route-10: +4.1 ps at sign-off
-       (``runs/signoff.csv``); flat func setup -17.9 ps on ``scan_in``
-       paths (Flat timing row, open).
+       record of run top-route-9. Run top-route-10: +4.1 ps at sign-off;
+       flat func setup -17.9 ps on ``scan_in`` paths (Flat timing row).
+       Run top-route-12: flow +17.53 ps, sign-off's setup items pass
+       (``runs/signoff.csv``).
    * - Hold, every mode and corner
      - Hold repair at every stage with margins on the slow and fast
        corners; the final ECO repairs hold on the extracted wires of the
@@ -304,7 +305,9 @@ sign-off's unless the flow is named. Classes still open are also listed in
        run top-route-5). Sign-off: hold passes in both modes at every
        corner, +3.8 ps in the record of run top-route-9.
        Run top-route-10: flow +6.02 ps; sign-off's shift output hold at FF
-       -1.5 ps at ``scan_out[2]`` after the final ECO's new route (open).
+       -1.5 ps at ``scan_out[2]``. Run top-route-12: flow +6.62 ps, the same
+       -1.5 ps at sign-off on the partition's view, while flat timing of
+       the path passes (open).
    * - Shift mode across the partition's halves
      - The scan flip-flop's D input is unused while ``scan_en`` is high;
        both levels' shift constraints exempt it, with a proof (section
@@ -318,8 +321,10 @@ sign-off's unless the flow is named. Classes still open are also listed in
        shift hold at the chain's first core flip-flop (section 6.2).
      - Partition ``scan_out`` hold in shift mode passes at sign-off from run
        top-route-4 on. ``make scan-d-proof`` passes on the netlists of runs
-       lane-route-4 and top-route-9. Flat shift hold at FF +3.8 ps in run
-       top-route-9 (-11.2 ps in run top-route-7).
+       lane-route-4 and top-route-9, and with the scan input part below on
+       those of run top-route-12. Flat shift hold at FF +3.8 ps in run
+       top-route-9 (-11.2 ps in run top-route-7), +6.6 ps in run
+       top-route-12.
    * - Electrical
      - High-fanout controls are buffered at placement, and repair against
        the Liberty's limits runs at every stage. ``repair_design`` left
@@ -353,7 +358,12 @@ sign-off's unless the flow is named. Classes still open are also listed in
        against 44.4, and 78.4 ps against 60, in run top-route-5). Run
        top-route-10, whose final ECO routed the whole design again, clock
        nets included: 474.0 ps and 61.7 ps on the top's registers at SS, and
-       port skew 48.7 ps against 44.4 (20 port registers, open).
+       port skew 48.7 ps against 44.4 (20 port registers). Run top-route-11
+       kept the clock wires and read 472.7 ps and 60.8 ps: the cause is a
+       branch buffer 31 um from its six leaves by the replay port
+       registers. Run top-route-12 swaps the clock buffers of late core
+       flip-flops to the faster flavour in the last ECO: 457.1 ps and 46.4
+       ps at SS, latest core flip-flop 33.4 ps after the mean.
    * - IR drop
      - Denser straps above the SRAM rows and vias down to their supply pins.
      - Top 1.31 % VDD and 1.27 % VSS against 2.0 % (run top-route-3). Sign-off's ir group passes on run top-route-5.
@@ -363,6 +373,10 @@ sign-off's unless the flow is named. Classes still open are also listed in
      - LVS passed from run top-route-3 on. LVS and DRC pass on run top-route-5, and the levels check finds the lane signed off in the same build folder.
    * - Constraints
      - Scan ports constrained in both modes; each exception commented.
+       In ``func`` the top cuts the paths from ``scan_in`` with a false
+       path, as the partition holds its ``scan_in`` at 0, and ``make
+       scan-d-proof`` proves that they reach only scan inputs whose scan
+       enable is 0 (commit 6b2c425).
      - ``sdc`` passes on both levels. ``sdc``, ``constrained`` and ``exceptions`` pass on run top-route-5.
    * - Flat timing and clocks
      - Both levels' final netlists and parasitics, both modes, SS and FF.
@@ -386,12 +400,17 @@ sign-off's unless the flow is named. Classes still open are also listed in
        17.9 ps from ``scan_in[14]`` and ``scan_in[12]`` to the scan input of a
        partition's first chain-0 flip-flop, which the top's func SDC times
        and the partition's holds at 0, so neither level's repair or
-       sign-off sees it (open, ``flat_timing.scan_in_func``).
+       sign-off sees it. Run top-route-12 (flow commit 114a526): the same
+       two paths at -14.9 ps, everything else passes in both modes at SS
+       and FF, clocks 466.8 ps and 54.4 ps at SS, 293.7 ps and 55.1 ps at
+       FF. With commit 6b2c425's false path, a probe on the same databases
+       passes (func setup +8.0 ps at SS); the top has not been through the
+       flow at that commit (open, ``flat_timing.scan_in_func``).
    * - Gray crossings
      - Each Gray register placed beside its first synchronizer stage, with
        a 200 ps bound of the project's own (section 6.3).
-     - Runs top-route-9 and top-route-10 (``runs/gray_crossings.txt``, run
-       top-route-10): 50 crossings of both levels, worst 148.0 ps delay and
+     - Runs top-route-9, -10 and -12 (``runs/gray_crossings.txt``, run
+       top-route-12): 50 crossings of both levels, worst 148.0 ps delay and
        55.7 ps skew at SS, 77.6 ps and 31.8 ps at FF, against 450 and 100.
    * - Partition port budgets
      - The lane's external delays give it exactly its share of section 8.5.

@@ -320,6 +320,10 @@ The following items are open in this revision.
   func setup at SS misses by 17.9 ps on the ``scan_in`` paths of the next
   item (``runs/top-route-10.rst``). ``make handoff RUN=top-route-10``
   builds its views; this document's figures stay those of run top-route-9.
+  Run top-route-12 closes port skew (latest core flip-flop 33.4 ps after
+  the mean at SS, against 44.4 ps) by a faster flavour for nine clock
+  buffers in the last ECO; the shift-mode output hold at ``scan_out[2]``
+  remains (``runs/top-route-12.rst``).
 - Release 1.0 (``make signoff`` from a clean checkout of commit 495ade3,
   and ``signoff run --release``) rebuilt both levels bit for bit as runs
   lane-route-4 and top-route-9 (the top's final database and netlist) and
@@ -332,6 +336,9 @@ The following items are open in this revision.
   the chain-1 inputs (section 6) was sized from flat timing. In ``func``
   the top's SDC times ``scan_in`` while the partition's holds it at 0, and
   flat timing of run top-route-10 misses setup at SS by 17.9 ps from
-  ``scan_in[14]`` to the first chain-0 flip-flop of ``u_lane7``.
+  ``scan_in[14]`` to the first chain-0 flip-flop of ``u_lane7``. From
+  commit 6b2c425 the top's func SDC cuts those paths with a false path
+  (specification, section 6.2), which no routed top has been built with
+  yet.
 - The TT models are written like the others but are not compared with flat
   timing.

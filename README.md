@@ -29,41 +29,44 @@ pins no electrical limit, and its own extraction has 39 loaded partition
 input pins over 320 ps (610 ps at `u_lane7/scan_in[0]`), which no check of
 its sign-off saw.
 
-Run top-route-10 (`runs/top-route-10.rst`) is the top on the views that
-carry the pin limits; its final ECO ran at commit aebe9c0 (earlier
-stages at 142112a and b1d74ec), and its sign-off and scripts at commit
-ed07548. It closes that
-electrical miss: the worst loaded partition input reads 248.4 ps against
-its 250 ps (pin probe), and flat timing on parasitics stitched across the
-partition pins finds no slew or capacitance over the limit at SS or FF.
-Its final ECO's routing stopped on a pin without access point (DRT-1231);
-clearing wires locally did not converge, and a full route in the same
-session stalled at 576 violations, so the ECO now routes the whole design
-again in a session of its own (commit aebe9c0), which ended clean. That
-new route also laid the clock nets again, and the run is not signed off:
+The latest top is run top-route-12 (`runs/top-route-12.rst`), the flow of
+commit 114a526 on the views that carry the pin limits. Run top-route-10
+closed the electrical miss (worst loaded partition input 248.4 ps against
+250 ps; 249.2 ps in run top-route-12) but failed port skew. Run
+top-route-11 (`runs/top-route-11.rst`) kept the clock nets' wires through
+the final ECO's new route and showed that the route was not the cause: a
+branch buffer of the core tree stands 31 um from its six leaves, beside
+the replay port registers of slot 0. Run top-route-12 swaps the leaves and
+branch buffers of late core flip-flops to the faster flavour in the last
+ECO (no cell or wire moves), and the latest core flip-flop now comes 33.4
+ps after the mean at SS, against the 44.4 ps allowed (core tree 457.1 ps
+and 46.4 ps at SS).
 
-- `signoff run --record` on the top: `SIGNOFF FAIL iller_gpd: 27 passed;
-  failed: slack, clocks` (setup +4.1 ps, DRC, LVS, IR and electrical
-  pass; `runs/signoff.csv` now holds this run's figures). It fails port skew in
-  functional mode at SS (48.7 ps against 44.4 ps, 20 of 1,061 port
-  registers, worst `u_sequencer.slot_data_reg[0][40]`) and shift-mode
-  output hold at FF by 1.5 ps (`u_lane1/scan_out[0]` to `scan_out[2]`).
-  Both are in `signoff/pending`.
-- Flat timing: func setup at SS misses by 17.9 ps on two paths from
+- `signoff run --record` on run top-route-12 (commit 114a526):
+  `SIGNOFF FAIL iller_gpd: 27 passed; failed: clocks; open: slack`. Port
+  skew passes (33.4 ps against 44.4 ps, 0 of 1,061 port registers over);
+  the clocks group failed only on the pending row that the commit still
+  held for it, which is removed since. DRC, LVS, IR, routing and
+  electrical pass. The one miss is shift-mode output hold at FF, by 1.5
+  ps from `u_lane1/scan_out[0]` to `scan_out[2]` as in run top-route-10,
+  on the partition's timing view (flat timing of the same path passes).
+  It is in `signoff/pending`.
+- Flat timing at the flow's commit: func setup at SS misses by 14.9 ps on
   `scan_in[14]` and `scan_in[12]` to the scan input of a partition's first
-  chain-0 flip-flop. The top's func SDC times `scan_in`, the partition's
-  holds it at 0, so neither the top's repair nor its sign-off sees these
-  paths (`signoff/pending`, `flat_timing.scan_in_func`). Hold, shift mode,
-  slew and capacitance pass in both modes at SS and FF.
-- Flat clocks pass (`core_clk` 474.0 ps and 61.7 ps at SS, 293.9 ps and
-  54.8 ps at FF, against 600 and 100), and so does the Gray-crossing report
-  (`runs/gray_crossings.txt`, run top-route-10).
-- The project's scripts on these databases: `signoff: 13 passed, 1 failed`
-  (flat timing fails as above; flat clocks, Gray report, targets, scan
-  shift, four-state, scan-D proof and all seven self-tests pass). The scan
-  shift simulation of the top took 1,674 s against its 1,800 s time-out.
-  `make handoff RUN=top-route-10` passes at commit 244aff4, which made it
-  stitch the TT parasitics that its typical model reads.
+  chain-0 flip-flop; everything else passes at SS and FF in both modes.
+  Commit 6b2c425 takes those paths out of the top's func constraints with a
+  false path, as the partition's constraints already do, and `make
+  scan-d-proof` now proves that `scan_in` reaches only scan inputs whose
+  scan enable is 0 in that mode. A probe of flat timing with those
+  constraints on run top-route-12's databases passes (func setup +8.0 ps
+  at SS, hold +6.6 ps at FF). The top has not yet been run through the
+  flow at that commit (run top-route-13 has reached detailed routing), so
+  the item stays in `signoff/pending`.
+- The project's scripts at the flow's commit: flat clocks, Gray report
+  (`runs/gray_crossings.txt`, run top-route-12), four-state and the scan D
+  proof pass; flat timing fails as above; the top's scan shift simulation
+  hit its 1,800 s time-out on a loaded machine and runs again with the
+  3,600 s of commit 86704f3. Targets follow sign-off.
 
 Figures below come from the runs named in `runs/runs.rst`, at the commits
 named there and in each run's record.
@@ -73,13 +76,13 @@ figure measured so far, with the run that measured it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5 % OCV, 3 % uncertainty | slack >= 0 | lane +13.6 ps; top +24.6 ps at sign-off in both modes (flow +23.30 ps), flat +22.1 ps (top-route-9); top-route-10: flow +4.12 ps, sign-off's setup items pass, flat func **-17.9 ps** on two `scan_in` paths (open) | lane-route-4, top-route-9, top-route-10 |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | lane +7.6 ps (shift +8.6 ps); top met at sign-off in both modes (flow +3.81 ps), flat func and shift +3.8 ps (top-route-9); top-route-10: flow +6.02 ps, flat +6.0 ps in both modes, sign-off's shift output hold at FF **-1.5 ps** at `scan_out[2]` (open) | lane-route-4, top-route-9, top-route-10 |
-| Port registers within 5 % of the mean clock arrival | 44.4 ps | lane met; top met at sign-off in top-route-6 to -9 (55.7 ps in top-route-5); top-route-10 **48.7 ps** at SS, 20 of 1,061 port registers (open) | lane-route-4, top-route-9, top-route-10 |
+| Setup at SS, 5 % OCV, 3 % uncertainty | slack >= 0 | lane +13.6 ps; top +24.6 ps at sign-off in both modes (flow +23.30 ps), flat +22.1 ps (top-route-9); top-route-12: flow +17.53 ps, sign-off's setup items pass, flat func **-14.9 ps** on two `scan_in` paths that commit 6b2c425 cuts (probe with it: +8.0 ps; open) | lane-route-4, top-route-9, top-route-12 |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | lane +7.6 ps (shift +8.6 ps); top met at sign-off in both modes (flow +3.81 ps), flat func and shift +3.8 ps (top-route-9); top-route-12: flow +6.62 ps, flat +6.6 ps in both modes, sign-off's shift output hold at FF **-1.5 ps** at `scan_out[2]` on the partition's view (open) | lane-route-4, top-route-9, top-route-12 |
+| Port registers within 5 % of the mean clock arrival | 44.4 ps | lane met; top met at sign-off in top-route-6 to -9 and top-route-12 (latest core flip-flop 33.4 ps after the mean at SS); 48.7 ps in top-route-10 | lane-route-4, top-route-9, top-route-12 |
 | Lane clock insertion and skew | 350 ps, 80 ps | 252.3 ps, 10.9 ps (SS) | lane-route-4 |
-| Core clock insertion and skew, all levels | 600 ps, 100 ps | 474.0 ps, 61.7 ps (SS, flat over both levels, stitched parasitics); 293.9 ps, 54.8 ps (FF); top-route-9 471.9 ps, 64.5 ps and 289.5 ps, 51.7 ps | top-route-10, top-route-9 |
-| Gray crossings, delay and skew at SS and FF | 450 ps, 100 ps | worst of both levels 148.0 ps and 55.7 ps at SS, 77.6 ps and 31.8 ps at FF; 50 crossings, all pass (`runs/gray_crossings.txt`); the same worst figures in top-route-9 | top-route-10 |
-| Slew | 0.32 ns | lane met; top-route-10: sign-off's electrical group passes, flat timing on stitched parasitics finds no pin over the limit at SS or FF, worst loaded partition input 248.4 ps against its view's 250 ps; in top-route-9, 39 loaded partition inputs were over 320 ps (610 ps), which no check then saw | lane-route-4, top-route-10 |
+| Core clock insertion and skew, all levels | 600 ps, 100 ps | 466.8 ps, 54.4 ps (SS, flat over both levels, stitched parasitics); 293.7 ps, 55.1 ps (FF); top-route-10 474.0 ps, 61.7 ps and 293.9 ps, 54.8 ps | top-route-12, top-route-10 |
+| Gray crossings, delay and skew at SS and FF | 450 ps, 100 ps | worst of both levels 148.0 ps and 55.7 ps at SS, 77.6 ps and 31.8 ps at FF; 50 crossings, all pass (`runs/gray_crossings.txt`); the same worst figures in top-route-9 and -10 | top-route-12 |
+| Slew | 0.32 ns | lane met; top-route-12: sign-off's electrical group passes, flat timing on stitched parasitics finds no pin over the limit at SS or FF, worst loaded partition input 249.2 ps against its view's 250 ps; in top-route-9, 39 loaded partition inputs were over 320 ps (610 ps), which no check then saw | lane-route-4, top-route-12 |
 | Lane inputs, valid 350 ps, held 40 ps | slack >= 0 | met in the lane's sign-off timing | lane-route-4 |
 | Partition port share (specification 8.5) | 150 ps, 2.0 ns | constrained exactly, met | lane-route-4 |
 | SLVT share | 28 % of cells | lane 1.8 %, top 2.4 % | lane-route-4, top-route-10 |
@@ -93,7 +96,7 @@ figure measured so far, with the run that measured it.
 | Coverage, lines and branches | 90 % | top 99.7 %, 98.6 %; lane 100 %, 99.1 % | signoff coverage |
 | Mutants caught | 85 % all, 70 % control | top 27 of 30, 19 of 20 control; lane 93.3 %, 70 % control | signoff mutants |
 | Scan shift through every chain | all chains | 2 lane chains (1,110 and 1,930 flip-flops), 18 top chains (up to 2,446) | lane-route-4, top-route-9 |
-| Scan D inputs unused in shift mode | proof | next state ignores D at SE = 1 on every scan master; SE = 1 on 3,040 lane and 29,210 flat top flip-flops | scan-d-proof on lane-route-4, top-route-9 |
+| Scan D inputs unused in shift mode, SI in func mode | proof | next state ignores D at SE = 1 and SI at SE = 0 on every scan master; SE = 1 in shift and 0 in func on 3,040 lane and 29,210 flat top flip-flops; each `scan_in` reaches only SI pins | scan-d-proof on lane-route-4, top-route-12 |
 | Control outputs known after each reset | all | all, both levels | four-state simulation |
 | Lane size | about 20,000 cells | 13,743 at depth 48, the largest accepted | synthesis |
 | Top size of its own | about 16,000 cells | 30,784 | synthesis |
@@ -151,7 +154,7 @@ N failed`.
 | `make flat-timing`, `make flat-clocks` | flat timing (setup, hold, slew and capacitance) and clock figures of the whole design, on parasitics of the top stitched across the partition pins (`make flat-stitch`); `FLAT_JOBS` sessions at a time (2) |
 | `make gray-crossings` | the Gray-crossing report of both levels |
 | `make targets` | SLVT share, utilization, channels, M7 reservation, IR-drop shares |
-| `make scan-d-proof` | proof that scan D inputs are unused in shift mode |
+| `make scan-d-proof` | proof that scan D inputs are unused in shift mode and scan inputs in func mode |
 | `make handoff` | hand-off views of both levels with manifests and checks (`RUN=`, `LANE_COMMIT=`, `TOP_COMMIT=`) |
 | `make gray-crossings-record` | the Gray-crossing report as a generated file under runs/ |
 | `make cases` | regenerates the testbench cases from the reference model |
