@@ -11,7 +11,7 @@ It is built in ASAP7 at a 1.125 GHz core clock as a lane partition
 
 ![Top level after routing](runs/iller_gpd_final.png)
 
-The picture shows the routed top level (run `top-route-10`): the eight
+The picture shows the routed top level (run `top-route-12`): the eight
 partitions along the north edge, the sixteen SRAMs in facing pairs along
 the south, the top's logic between them coloured by unit, and the M7
 stripes reserved for the cross-die fabric.
