@@ -118,8 +118,10 @@ The scan shift simulation ran beside sign-off (7 cores), flat timing (4)
 and another run's routing (8) on 15 cores and hit the commit's 1,800 s
 time-out. Commit 86704f3 raised the time-out to 3,600 s; the simulation
 was started again at that commit on this run's netlists (see below).
-The targets script, which reads sign-off's IR results, was run after
-sign-off.
+The targets script, which reads sign-off's IR results, ran after
+sign-off and passes: top SLVT share 2.5 %, utilization 51.8 % at the
+start and 52.7 % at the end, channels 9.61 um, M7 33.7 % reserved, IR
+drop 1.64 % (VDD) and 1.62 % (VSS) over both levels.
 
 With the constraints and checks of commit 6b2c425 on the same databases
 (probes, from that commit's checkout):
@@ -127,6 +129,8 @@ With the constraints and checks of commit 6b2c425 on the same databases
 - ``make scan-d-proof``: PASS, including the new functional-mode part
   (29,210 flat top flip-flops with SE = 0; 18 ``scan_in`` ports through
   216 buffers reach 18 SI pins and nothing else).
+- ``make scan-shift-top`` with the 3,600 s time-out: PASS, every chain
+  shifts as traced, simulated in 1,661 s.
 - ``make flat-timing FLAT_LEVELS=iller_gpd``: PASS in both modes at SS
   and FF; func setup at SS +8.0 ps (``rep_ready`` to
   ``u_sequencer.occupancy_reg[1]``), the ``scan_in`` paths cut.

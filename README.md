@@ -65,8 +65,9 @@ and 46.4 ps at SS).
 - The project's scripts at the flow's commit: flat clocks, Gray report
   (`runs/gray_crossings.txt`, run top-route-12), four-state and the scan D
   proof pass; flat timing fails as above; the top's scan shift simulation
-  hit its 1,800 s time-out on a loaded machine and runs again with the
-  3,600 s of commit 86704f3. Targets follow sign-off.
+  hit its 1,800 s time-out on a loaded machine, and passes with the
+  3,600 s of commit 86704f3 (1,661 s). The targets script passes (top SLVT share
+  2.5 %, IR drop 1.64 % and 1.62 % in all).
 
 Figures below come from the runs named in `runs/runs.rst`, at the commits
 named there and in each run's record.
@@ -85,17 +86,17 @@ figure measured so far, with the run that measured it.
 | Slew | 0.32 ns | lane met; top-route-12: sign-off's electrical group passes, flat timing on stitched parasitics finds no pin over the limit at SS or FF, worst loaded partition input 249.2 ps against its view's 250 ps; in top-route-9, 39 loaded partition inputs were over 320 ps (610 ps), which no check then saw | lane-route-4, top-route-12 |
 | Lane inputs, valid 350 ps, held 40 ps | slack >= 0 | met in the lane's sign-off timing | lane-route-4 |
 | Partition port share (specification 8.5) | 150 ps, 2.0 ns | constrained exactly, met | lane-route-4 |
-| SLVT share | 28 % of cells | lane 1.8 %, top 2.4 % | lane-route-4, top-route-10 |
+| SLVT share | 28 % of cells | lane 1.8 %, top 2.5 % | lane-route-4, top-route-12 |
 | Outline (goal on die area) | lane 3,850 um2, top 92,300 um2 | lane 3,844 um2, top 92,278 um2 | lane-route-4, top-route-3 |
-| Starting utilization | lane 58 %, top 52 % | lane 57.7 %, top 51.8 % (targets script; final 63.2 % and 52.7 %) | lane-route-4, top-route-10 |
-| Channels between partitions | 10 um | 9.61 um (targets script) | top-route-10 |
-| M7 reserved for the fabric | a third of the tracks | 33.7 % in 55 stripes (targets script) | top-route-10 |
-| Static IR drop, shares of 2.5 % | lane 0.5 %, top 2.0 % | lane 0.33 % / 0.34 %; top 1.31 % VDD, 1.29 % VSS; total 1.64 % / 1.62 % | lane-route-4, top-route-10 |
+| Starting utilization | lane 58 %, top 52 % | lane 57.7 %, top 51.8 % (targets script; final 63.2 % and 52.7 %) | lane-route-4, top-route-12 |
+| Channels between partitions | 10 um | 9.61 um (targets script) | top-route-12 |
+| M7 reserved for the fabric | a third of the tracks | 33.7 % in 55 stripes (targets script) | top-route-12 |
+| Static IR drop, shares of 2.5 % | lane 0.5 %, top 2.0 % | lane 0.33 % / 0.34 %; top 1.31 % VDD, 1.29 % VSS; total 1.64 % / 1.62 % | lane-route-4, top-route-12 |
 | Replay latency | 11 cycles | 8 cycles | bench, workload |
 | Replay gap cycles | 0 | 0 | bench, workload |
 | Coverage, lines and branches | 90 % | top 99.7 %, 98.6 %; lane 100 %, 99.1 % | signoff coverage |
 | Mutants caught | 85 % all, 70 % control | top 27 of 30, 19 of 20 control; lane 93.3 %, 70 % control | signoff mutants |
-| Scan shift through every chain | all chains | 2 lane chains (1,110 and 1,930 flip-flops), 18 top chains (up to 2,446) | lane-route-4, top-route-9 |
+| Scan shift through every chain | all chains | 2 lane chains (1,110 and 1,930 flip-flops), 18 top chains (up to 2,446) | lane-route-4, top-route-12 |
 | Scan D inputs unused in shift mode, SI in func mode | proof | next state ignores D at SE = 1 and SI at SE = 0 on every scan master; SE = 1 in shift and 0 in func on 3,040 lane and 29,210 flat top flip-flops; each `scan_in` reaches only SI pins | scan-d-proof on lane-route-4, top-route-12 |
 | Control outputs known after each reset | all | all, both levels | four-state simulation |
 | Lane size | about 20,000 cells | 13,743 at depth 48, the largest accepted | synthesis |
