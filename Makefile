@@ -336,15 +336,18 @@ $(TOP)/5_3_eco.odb: $(BUILD)/%/5_3_eco.odb: $(BUILD)/%/5_3_eco.hash
 	$(call run_logged,openroad,INPUT=$(@D)/5_2_eco.odb SPEF=$(@D)/5_3_eco_input.spef RESULT=$@ REROUTE=$(@D)/5_3_eco_reroute.odb $(OPENROAD_RUN) flow/$*/eco_final.tcl)
 	$(call eco_reroute,$(@D)/5_3_eco_reroute.odb)
 
-# The last ECO swaps drivers near the slew limit on the final ECO's
-# extraction to a faster flavour of the same cell, which moves no cell and
-# no wire
+# The last ECO swaps cells to another flavour of the same cell on the final
+# ECO's extraction, which moves no cell and no wire: in functional mode
+# late clock buffers and drivers near the slew limit to a faster one
+# (eco_vt.tcl), then in shift mode the buffers of output ports short of
+# hold to a slower one (eco_scan_hold.tcl), each in a session of its mode
 $(TOP)/5_4_eco.hash: $(BUILD)/%/5_4_eco.hash: $(BUILD)/%/5_3_eco.odb FORCE
-	$(call stage_hash,$< $(call stage_scripts,flow/$*/eco_extract.tcl flow/$*/eco_vt.tcl),$(LEVEL_THREADS),$(OPENROAD) -version)
+	$(call stage_hash,$< $(call stage_scripts,flow/$*/eco_extract.tcl flow/$*/eco_vt.tcl flow/$*/eco_scan_hold.tcl),$(LEVEL_THREADS),$(OPENROAD) -version)
 
 $(TOP)/5_4_eco.odb: $(BUILD)/%/5_4_eco.odb: $(BUILD)/%/5_4_eco.hash
 	$(call run_logged,openroad,INPUT=$(@D)/5_3_eco.odb RESULT=$(@D)/5_4_eco_input.spef $(OPENROAD_RUN) flow/$*/eco_extract.tcl,5_4_eco_extract)
-	$(call run_logged,openroad,INPUT=$(@D)/5_3_eco.odb SPEF=$(@D)/5_4_eco_input.spef RESULT=$@ $(OPENROAD_RUN) flow/$*/eco_vt.tcl)
+	$(call run_logged,openroad,INPUT=$(@D)/5_3_eco.odb SPEF=$(@D)/5_4_eco_input.spef RESULT=$(@D)/5_4_eco_vt.odb $(OPENROAD_RUN) flow/$*/eco_vt.tcl,5_4_eco_vt)
+	$(call run_logged,openroad,INPUT=$(@D)/5_4_eco_vt.odb SPEF=$(@D)/5_4_eco_input.spef RESULT=$@ $(OPENROAD_RUN) flow/$*/eco_scan_hold.tcl,5_4_eco_scan_hold)
 
 $(TOP)/6_final.hash: $(TOP)/5_4_eco.odb FORCE
 	$(call stage_hash,$< $(TOP_FINAL_SCRIPTS),$(iller_gpd_THREADS),$(OPENROAD) -version)
