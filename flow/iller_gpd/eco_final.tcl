@@ -206,6 +206,23 @@ set scan_in_delay  30.0
 set scan_in_count  3
 set scan_in_buffer BUFx2_ASAP7_75t_R
 
+# The functional constraints cut every path from the scan_in ports with a
+# false path once scan flip-flops exist (specification section 6.2), and
+# the timer then propagates no arrival from those ports, so no delay to the
+# partition pin could be read (run top-route-13 stopped here: "no arrival
+# at eco_scan_in_buffer11964/A"). The exception is lifted for the reading
+# and set again after it, as the constraints set it. OpenROAD's Tcl has no
+# reset_path command, so the timer's own call is used; a trial on run
+# top-route-13's ECO database read the path to u_lane0/scan_in[1] with the
+# exception lifted, and none with it set again.
+set scan_in_cut [expr {[llength [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"]] > 0}]
+if {$scan_in_cut} {
+  set keys(-from) [get_ports scan_in*]
+  set arg_error 0
+  sta::reset_path_cmd [sta::parse_from_arg keys arg_error] {} NULL all
+  unset keys
+}
+
 for {set lane 0} {$lane < 8} {incr lane} {
   set iterm [[$block findInst u_lane$lane] findITerm "scan_in\[1\]"]
   if {$iterm eq "NULL"} {
@@ -213,6 +230,10 @@ for {set lane 0} {$lane < 8} {incr lane} {
   }
   delay_pin $iterm "u_lane$lane/scan_in\[1\]" $scan_in_buffer $scan_in_count $scan_in_delay 8 \
     -to pin eco_scan_in
+}
+
+if {$scan_in_cut} {
+  set_false_path -from [get_ports scan_in*]
 }
 
 # ---------------------------------------------------------------------------
