@@ -293,7 +293,9 @@ sign-off's unless the flow is named. Classes still open are also listed in
        record of run top-route-9. Run top-route-10: +4.1 ps at sign-off;
        flat func setup -17.9 ps on ``scan_in`` paths (Flat timing row).
        Run top-route-12: flow +17.53 ps, sign-off's setup items pass
-       (``runs/signoff.csv``).
+       (``runs/signoff.csv``). Closed on run top-route-13: +17.5 ps at
+       sign-off in both modes (``SIGNOFF PASS iller_gpd`` at commit
+       6211948), flat func setup +8.0 ps at SS.
    * - Hold, every mode and corner
      - Hold repair at every stage with margins on the slow and fast
        corners; the final ECO repairs hold on the extracted wires of the
@@ -307,7 +309,11 @@ sign-off's unless the flow is named. Classes still open are also listed in
        Run top-route-10: flow +6.02 ps; sign-off's shift output hold at FF
        -1.5 ps at ``scan_out[2]``. Run top-route-12: flow +6.62 ps, the same
        -1.5 ps at sign-off on the partition's view, while flat timing of
-       the path passes (open).
+       the path passes. Closed on run top-route-13: the last ECO's
+       shift-mode session takes the buffers that carry an output port's
+       path alone to the RVT flavour until hold at FF reaches 14 ps on the
+       flow's extraction (four at ``scan_out[2]``, one at ``scan_out[0]``);
+       sign-off reads +8.9 ps there and +6.6 ps over all hold items.
    * - Shift mode across the partition's halves
      - The scan flip-flop's D input is unused while ``scan_en`` is high;
        both levels' shift constraints exempt it, with a proof (section
@@ -322,9 +328,9 @@ sign-off's unless the flow is named. Classes still open are also listed in
      - Partition ``scan_out`` hold in shift mode passes at sign-off from run
        top-route-4 on. ``make scan-d-proof`` passes on the netlists of runs
        lane-route-4 and top-route-9, and with the scan input part below on
-       those of run top-route-12. Flat shift hold at FF +3.8 ps in run
-       top-route-9 (-11.2 ps in run top-route-7), +6.6 ps in run
-       top-route-12.
+       those of runs top-route-12 and -13. Flat shift hold at FF +3.8 ps in
+       run top-route-9 (-11.2 ps in run top-route-7), +6.6 ps in runs
+       top-route-12 and -13.
    * - Electrical
      - High-fanout controls are buffered at placement, and repair against
        the Liberty's limits runs at every stage. ``repair_design`` left
@@ -363,7 +369,10 @@ sign-off's unless the flow is named. Classes still open are also listed in
        branch buffer 31 um from its six leaves by the replay port
        registers. Run top-route-12 swaps the clock buffers of late core
        flip-flops to the faster flavour in the last ECO: 457.1 ps and 46.4
-       ps at SS, latest core flip-flop 33.4 ps after the mean.
+       ps at SS, latest core flip-flop 33.4 ps after the mean. Closed on
+       run top-route-13 (the same step): sign-off's clocks group passes,
+       port skew 33.4 ps at SS and 34.0 ps at FF; flat 466.8 ps and 54.4
+       ps at SS, 293.7 ps and 55.1 ps at FF.
    * - IR drop
      - Denser straps above the SRAM rows and vias down to their supply pins.
      - Top 1.31 % VDD and 1.27 % VSS against 2.0 % (run top-route-3). Sign-off's ir group passes on run top-route-5.
@@ -404,13 +413,14 @@ sign-off's unless the flow is named. Classes still open are also listed in
        two paths at -14.9 ps, everything else passes in both modes at SS
        and FF, clocks 466.8 ps and 54.4 ps at SS, 293.7 ps and 55.1 ps at
        FF. With commit 6b2c425's false path, a probe on the same databases
-       passes (func setup +8.0 ps at SS); the top has not been through the
-       flow at that commit (open, ``flat_timing.scan_in_func``).
+       passes (func setup +8.0 ps at SS). Closed on run top-route-13, the
+       top built with that false path: flat timing passes in both modes at
+       SS and FF (func setup +8.0 ps, hold +6.6 ps).
    * - Gray crossings
      - Each Gray register placed beside its first synchronizer stage, with
        a 200 ps bound of the project's own (section 6.3).
-     - Runs top-route-9, -10 and -12 (``runs/gray_crossings.txt``, run
-       top-route-12): 50 crossings of both levels, worst 148.0 ps delay and
+     - Runs top-route-9, -10, -12 and -13 (``runs/gray_crossings.txt``, run
+       top-route-13): 50 crossings of both levels, worst 148.0 ps delay and
        55.7 ps skew at SS, 77.6 ps and 31.8 ps at FF, against 450 and 100.
    * - Partition port budgets
      - The lane's external delays give it exactly its share of section 8.5.
@@ -420,4 +430,5 @@ sign-off's unless the flow is named. Classes still open are also listed in
      - SLVT share, utilization, channels, M7 reservation, IR shares.
      - All pass on run top-route-9: SLVT 2.9 % (top), utilization 51.8 %
        starting, channels 9.61 um, M7 33.7 %, IR 1.31 % / 1.29 % at the top
-       and 1.64 % / 1.63 % in total.
+       and 1.64 % / 1.63 % in total. All pass again on run top-route-13:
+       SLVT 2.4 % (top), IR 1.64 % / 1.62 % in total.

@@ -14,11 +14,15 @@ described here. The ports, formats and registers are given in the Iller-GPD
 interface, and the units and budgets in the Iller-GPD specification. Neither
 is repeated here.
 
-Both levels end with ``SIGNOFF PASS`` of the project's sign-off command:
-the partition in run lane-route-4 and the top in run top-route-9. Figures
-marked with a run name come from that run. The hand-off of this revision is
-built from runs lane-route-4 and top-route-9 (``make handoff
-RUN=top-route-9``); section 10 lists what stays open.
+Both levels end with ``SIGNOFF PASS`` of the project's sign-off command
+on one commit (6211948): the partition in run lane-route-4 and the top in
+run top-route-13, whose flat timing, flat clocks, Gray-crossing report and
+target scripts pass on the same databases. Earlier, the top was signed off
+in run top-route-9 (release 1.0). Figures marked with a run name come from
+that run; those of run top-route-9 are kept where no later run measured
+them again. The hand-off of this revision is built from runs lane-route-4
+and top-route-13 (``make handoff RUN=top-route-13``); section 10 lists
+what stays open.
 
 1 Hand-off views
 ================
@@ -121,8 +125,8 @@ Clock        Port          Period    Source        Tree (SS, insertion and skew)
 lane clock   lane_rclk[n]  999.7 ps  PHY           252.3 ps and 10.9 ps from the partition pin
                                                    (lane-route-4), 254.6 ps and 10.9 ps flat
                                                    (top-route-9), limits 350 ps and 80 ps
-core clock   core_clk      888.9 ps  die clock     471.9 ps and 64.5 ps flat over both levels
-                                     generator     at SS, 289.5 ps and 51.7 ps at FF (top-route-9),
+core clock   core_clk      888.9 ps  die clock     466.8 ps and 54.4 ps flat over both levels
+                                     generator     at SS, 293.7 ps and 55.1 ps at FF (top-route-13),
                                                    limits 600 ps and 100 ps
 APB clock    apb_clk       10 ns     control       359.7 ps latest and 99.1 ps of skew on the top's
                                      fabric        registers at SS (top-route-9), no limit
@@ -233,15 +237,15 @@ as given in the following table.
 Level           Share        Measured
 ==============  ===========  =====================================
 partition       0.5 %        0.33 % VDD, 0.34 % VSS (lane-route-4)
-top             2.0 %        VDD 1.31 %, VSS 1.29 % (top-route-9)
-total           2.5 %        VDD 1.64 %, VSS 1.63 % (top-route-9)
+top             2.0 %        VDD 1.31 %, VSS 1.29 % (top-route-13)
+total           2.5 %        VDD 1.64 %, VSS 1.62 % (top-route-13)
 ==============  ===========  =====================================
 
 The drops add, so a partition's own drop comes on top of the top's at its
 supply pins. Each SRAM is taken to draw 3 mW more than its Liberty view
 gives, about 10.3 mW in all, which sign-off adds to each SRAM's own
-Liberty power; the top drew 182.55 mW in sign-off's power group
-(top-route-9). An SRAM that draws more needs the grid
+Liberty power; the top drew 182.47 mW in sign-off's power group
+(top-route-13). An SRAM that draws more needs the grid
 checked again.
 
 8 Routing over the block
@@ -251,7 +255,7 @@ The block routes on M1 to M7, and M8 and M9 carry its power. A third of the
 M7 tracks is kept free for the chip's cross-die fabric, in 55 vertical
 stripes of 50 tracks (3.2 um) every 150 tracks (9.6 um) over the whole
 height of the outline. The stripes hold 33.7 % of the tracks with no wire
-inside them (top-route-9, ``make targets``). The integrator may route the
+inside them (top-route-13, ``make targets``). The integrator may route the
 fabric in these
 stripes on M7 and nowhere else over the block. The abstract blocks the
 whole outline on M1 to M6, M8 and M9 and blocks M7 outside the stripes,
@@ -322,8 +326,10 @@ The following items are open in this revision.
   builds its views; this document's figures stay those of run top-route-9.
   Run top-route-12 closes port skew (latest core flip-flop 33.4 ps after
   the mean at SS, against 44.4 ps) by a faster flavour for nine clock
-  buffers in the last ECO; the shift-mode output hold at ``scan_out[2]``
-  remains (``runs/top-route-12.rst``).
+  buffers in the last ECO (``runs/top-route-12.rst``), and run
+  top-route-13 the shift-mode output hold at ``scan_out[2]`` (+8.9 ps at
+  FF) by a slower flavour for five buffers of the ``scan_out`` paths; it
+  is signed off (``runs/top-route-13.rst``). This item is closed.
 - Release 1.0 (``make signoff`` from a clean checkout of commit 495ade3,
   and ``signoff run --release``) rebuilt both levels bit for bit as runs
   lane-route-4 and top-route-9 (the top's final database and netlist) and
@@ -338,7 +344,7 @@ The following items are open in this revision.
   flat timing of run top-route-10 misses setup at SS by 17.9 ps from
   ``scan_in[14]`` to the first chain-0 flip-flop of ``u_lane7``. From
   commit 6b2c425 the top's func SDC cuts those paths with a false path
-  (specification, section 6.2), which no routed top has been built with
-  yet.
+  (specification, section 6.2), and run top-route-13, built with it,
+  passes flat timing in both modes. This item is closed.
 - The TT models are written like the others but are not compared with flat
   timing.

@@ -801,12 +801,21 @@ The top's routed database passes through three ECO stages. The ECO stage
 repairs the extracted layout and routes the whole design again; the final
 ECO stage repairs the ECO's routed database against its own extraction and
 routes only the nets that it changed; and a last stage (``5_4_eco``) swaps
-each driver whose extracted slew lies within 16 ps of the 320 ps limit to
-the SLVT flavour of the same cell. The three flavours of an ASAP7 cell have
-the same outline and pins, so that stage moves no cell and no wire. It was
-added when the final ECO's detailed route moved two wires that the stage had
-not changed beside the partition pins where it had placed buffers, and left
-them at 334.1 and 320.5 ps (run top-route-8).
+cells to another flavour of the same cell on the final ECO's extraction. The
+three flavours of an ASAP7 cell have the same outline and pins, so that
+stage moves no cell and no wire. In a session with the functional
+constraints it swaps each driver whose extracted slew lies within 16 ps of
+the 320 ps limit to the SLVT flavour, added when the final ECO's detailed
+route moved two wires that the stage had not changed beside the partition
+pins where it had placed buffers, and left them at 334.1 and 320.5 ps (run
+top-route-8); before that, the leaf and then the branch buffer of each core
+flip-flop more than 30 ps after the mean clock arrival at SS go to a faster
+flavour (run top-route-12, for port skew). In a second session with the
+shift constraints, each output port whose hold slack at FF lies under 14 ps
+has the buffers that carry its path alone swapped, one at a time from the
+source, to the RVT flavour until it reaches 14 ps. The flow's extraction read
+5.8 ps more hold slack at ``scan_out[2]`` than sign-off's did in run
+top-route-12, where sign-off found that port 1.5 ps short.
 
 The SRAM row draws over half of the top's power. Over it the top's grid has
 M7 straps in every free stretch between the fabric stripes, 9.6 um apart,

@@ -11,63 +11,51 @@ It is built in ASAP7 at a 1.125 GHz core clock as a lane partition
 
 ![Top level after routing](runs/iller_gpd_final.png)
 
-The picture shows the routed top level (run `top-route-12`): the eight
+The picture shows the routed top level (run `top-route-13`): the eight
 partitions along the north edge, the sixteen SRAMs in facing pairs along
 the south, the top's logic between them coloured by unit, and the M7
 stripes reserved for the cross-die fabric.
 
 ## Status
 
-The last commit with `SIGNOFF PASS` on both levels is the flow of commit
-a348562: `SIGNOFF PASS iller_lane: 28 passed` (run lane-route-4's
-databases, again at commit c544dc1 in the top's build folder, lock
-compared) and `SIGNOFF PASS iller_gpd: 29 passed` (run top-route-9, setup +24.6 ps
-and hold +3.8 ps; 30 passed with `--release` in release 1.0,
-`runs/release-1.0.rst`). Run top-route-9
-is not signed off in full: the partitions' Liberty views then gave their
-pins no electrical limit, and its own extraction has 39 loaded partition
-input pins over 320 ps (610 ps at `u_lane7/scan_in[0]`), which no check of
-its sign-off saw.
+Both levels are signed off on commit 6211948, and every target of the
+requirements is met (issue 8, closure):
 
-The latest top is run top-route-12 (`runs/top-route-12.rst`), the flow of
-commit 114a526 on the views that carry the pin limits. Run top-route-10
-closed the electrical miss (worst loaded partition input 248.4 ps against
-250 ps; 249.2 ps in run top-route-12) but failed port skew. Run
-top-route-11 (`runs/top-route-11.rst`) kept the clock nets' wires through
-the final ECO's new route and showed that the route was not the cause: a
-branch buffer of the core tree stands 31 um from its six leaves, beside
-the replay port registers of slot 0. Run top-route-12 swaps the leaves and
-branch buffers of late core flip-flops to the faster flavour in the last
-ECO (no cell or wire moves), and the latest core flip-flop now comes 33.4
-ps after the mean at SS, against the 44.4 ps allowed (core tree 457.1 ps
-and 46.4 ps at SS).
+- `SIGNOFF PASS iller_gpd: 29 passed` on run top-route-13, the flow of
+  commit 03cf54d (`runs/top-route-13.rst`; `signoff run --record`, lock
+  compared; commit 6211948 only drops the pending row that the run
+  closed). Setup +17.5 ps at SS, hold +6.6 ps at FF in both modes, port
+  skew 33.4 ps against 44.4 ps, DRC, LVS, IR, routing, electrical and
+  the function checks pass.
+- `SIGNOFF PASS iller_lane: 27 passed` on run lane-route-4's databases in
+  the same build folder, at commits 98d473b and 6211948 (the partition's
+  inputs are unchanged since commit c544dc1).
+- The project's scripts on the same databases: flat timing passes in both
+  modes at SS and FF (func setup +8.0 ps, hold +6.6 ps), flat clocks
+  (`core_clk` 466.8 ps and 54.4 ps at SS, 293.7 ps and 55.1 ps at FF),
+  the Gray report (`runs/gray_crossings.txt`, run top-route-13), the
+  four-state and scan shift simulations, the scan D proof, the targets
+  (top SLVT 2.4 %, IR 1.64 % and 1.62 % in all) and the self-tests of
+  each.
+- `signoff/pending` is empty.
 
-- `signoff run --record` on run top-route-12 (commit 114a526):
-  `SIGNOFF FAIL iller_gpd: 27 passed; failed: clocks; open: slack`. Port
-  skew passes (33.4 ps against 44.4 ps, 0 of 1,061 port registers over);
-  the clocks group failed only on the pending row that the commit still
-  held for it, which is removed since. DRC, LVS, IR, routing and
-  electrical pass. The one miss is shift-mode output hold at FF, by 1.5
-  ps from `u_lane1/scan_out[0]` to `scan_out[2]` as in run top-route-10,
-  on the partition's timing view (flat timing of the same path passes).
-  It is in `signoff/pending`.
-- Flat timing at the flow's commit: func setup at SS misses by 14.9 ps on
-  `scan_in[14]` and `scan_in[12]` to the scan input of a partition's first
-  chain-0 flip-flop; everything else passes at SS and FF in both modes.
-  Commit 6b2c425 takes those paths out of the top's func constraints with a
-  false path, as the partition's constraints already do, and `make
-  scan-d-proof` now proves that `scan_in` reaches only scan inputs whose
-  scan enable is 0 in that mode. A probe of flat timing with those
-  constraints on run top-route-12's databases passes (func setup +8.0 ps
-  at SS, hold +6.6 ps at FF). The top has not yet been run through the
-  flow at that commit (run top-route-13 has reached detailed routing), so
-  the item stays in `signoff/pending`.
-- The project's scripts at the flow's commit: flat clocks, Gray report
-  (`runs/gray_crossings.txt`, run top-route-12), four-state and the scan D
-  proof pass; flat timing fails as above; the top's scan shift simulation
-  hit its 1,800 s time-out on a loaded machine, and passes with the
-  3,600 s of commit 86704f3 (1,661 s). The targets script passes (top SLVT share
-  2.5 %, IR drop 1.64 % and 1.62 % in all).
+Run top-route-13 is the top with the func constraints' false path on
+`scan_in` (commit 6b2c425), which closed the flat func setup miss of runs
+top-route-10 and -12 on those paths, and with a second session in the
+last ECO (commit 98d473b): in shift mode, the buffers that carry an output
+port's path alone go to the RVT flavour until hold at FF reaches 14 ps on
+the flow's extraction. Four buffers at `scan_out[2]` and one at
+`scan_out[0]` took sign-off's shift output hold at FF from -1.5 ps to +8.9
+ps, with no cell or wire moved. Commit 03cf54d lets the final ECO read the
+partition scan inputs' delay with that false path in force. The run's
+databases up to `5_3_eco` equal those of runs top-route-10 and -11 bit for
+bit. One routing session of the final ECO (78 minutes) was taken from run
+top-route-11 on an equal input and then run again here, to the same bits.
+
+Open, outside issue 8: case 6 of the second plan review (a core reset of
+one die alone while the peers run) stays open in the specification
+(section 6.5). The hand-off notes (`doc/handoff.rst`) keep some figures of
+run top-route-9, each marked with its run.
 
 Figures below come from the runs named in `runs/runs.rst`, at the commits
 named there and in each run's record.
@@ -77,27 +65,27 @@ figure measured so far, with the run that measured it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5 % OCV, 3 % uncertainty | slack >= 0 | lane +13.6 ps; top +24.6 ps at sign-off in both modes (flow +23.30 ps), flat +22.1 ps (top-route-9); top-route-12: flow +17.53 ps, sign-off's setup items pass, flat func **-14.9 ps** on two `scan_in` paths that commit 6b2c425 cuts (probe with it: +8.0 ps; open) | lane-route-4, top-route-9, top-route-12 |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | lane +7.6 ps (shift +8.6 ps); top met at sign-off in both modes (flow +3.81 ps), flat func and shift +3.8 ps (top-route-9); top-route-12: flow +6.62 ps, flat +6.6 ps in both modes, sign-off's shift output hold at FF **-1.5 ps** at `scan_out[2]` on the partition's view (open) | lane-route-4, top-route-9, top-route-12 |
-| Port registers within 5 % of the mean clock arrival | 44.4 ps | lane met; top met at sign-off in top-route-6 to -9 and top-route-12 (latest core flip-flop 33.4 ps after the mean at SS); 48.7 ps in top-route-10 | lane-route-4, top-route-9, top-route-12 |
-| Lane clock insertion and skew | 350 ps, 80 ps | 252.3 ps, 10.9 ps (SS) | lane-route-4 |
-| Core clock insertion and skew, all levels | 600 ps, 100 ps | 466.8 ps, 54.4 ps (SS, flat over both levels, stitched parasitics); 293.7 ps, 55.1 ps (FF); top-route-10 474.0 ps, 61.7 ps and 293.9 ps, 54.8 ps | top-route-12, top-route-10 |
-| Gray crossings, delay and skew at SS and FF | 450 ps, 100 ps | worst of both levels 148.0 ps and 55.7 ps at SS, 77.6 ps and 31.8 ps at FF; 50 crossings, all pass (`runs/gray_crossings.txt`); the same worst figures in top-route-9 and -10 | top-route-12 |
-| Slew | 0.32 ns | lane met; top-route-12: sign-off's electrical group passes, flat timing on stitched parasitics finds no pin over the limit at SS or FF, worst loaded partition input 249.2 ps against its view's 250 ps; in top-route-9, 39 loaded partition inputs were over 320 ps (610 ps), which no check then saw | lane-route-4, top-route-12 |
+| Setup at SS, 5 % OCV, 3 % uncertainty | slack >= 0 | lane +13.6 ps; top +17.5 ps at sign-off in both modes (flow +17.53 ps), flat +8.0 ps over both levels (func, SS) | lane-route-4, top-route-13 |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | lane +7.6 ps (shift +8.6 ps); top +6.6 ps at sign-off in both modes, shift output hold +8.9 ps at `scan_out[2]` (-1.5 ps in top-route-10 and -12); flat +6.6 ps in both modes | lane-route-4, top-route-13 |
+| Port registers within 5 % of the mean clock arrival | 44.4 ps | lane met; top 33.4 ps at SS, 33.3 ps at TT, 34.0 ps at FF, 0 of 1,061 port registers over (48.7 ps in top-route-10) | lane-route-4, top-route-13 |
+| Lane clock insertion and skew | 350 ps, 80 ps | 252.3 ps, 10.9 ps (SS, from the partition pin); 252.4 ps, 10.9 ps flat in the top | lane-route-4, top-route-13 |
+| Core clock insertion and skew, all levels | 600 ps, 100 ps | 466.8 ps, 54.4 ps (SS, flat over both levels, stitched parasitics); 293.7 ps, 55.1 ps (FF); the top's own registers 457.1 ps, 46.4 ps (SS) | top-route-13 |
+| Gray crossings, delay and skew at SS and FF | 450 ps, 100 ps | worst of both levels 148.0 ps and 55.7 ps at SS, 77.6 ps and 31.8 ps at FF; 50 crossings, all pass (`runs/gray_crossings.txt`) | top-route-13 |
+| Slew | 0.32 ns | lane met; top: sign-off's electrical group passes, flat timing on stitched parasitics finds no pin over the limit at SS or FF, worst loaded partition input 249.2 ps against its view's 250 ps; in top-route-9, 39 loaded partition inputs were over 320 ps (610 ps), which no check then saw | lane-route-4, top-route-13 |
 | Lane inputs, valid 350 ps, held 40 ps | slack >= 0 | met in the lane's sign-off timing | lane-route-4 |
 | Partition port share (specification 8.5) | 150 ps, 2.0 ns | constrained exactly, met | lane-route-4 |
-| SLVT share | 28 % of cells | lane 1.8 %, top 2.5 % | lane-route-4, top-route-12 |
-| Outline (goal on die area) | lane 3,850 um2, top 92,300 um2 | lane 3,844 um2, top 92,278 um2 | lane-route-4, top-route-3 |
-| Starting utilization | lane 58 %, top 52 % | lane 57.7 %, top 51.8 % (targets script; final 63.2 % and 52.7 %) | lane-route-4, top-route-12 |
-| Channels between partitions | 10 um | 9.61 um (targets script) | top-route-12 |
-| M7 reserved for the fabric | a third of the tracks | 33.7 % in 55 stripes (targets script) | top-route-12 |
-| Static IR drop, shares of 2.5 % | lane 0.5 %, top 2.0 % | lane 0.33 % / 0.34 %; top 1.31 % VDD, 1.29 % VSS; total 1.64 % / 1.62 % | lane-route-4, top-route-12 |
+| SLVT share | 28 % of cells | lane 1.8 %, top 2.4 % | lane-route-4, top-route-13 |
+| Outline (goal on die area) | lane 3,850 um2, top 92,300 um2 | lane 3,844 um2, top 92,278 um2 | lane-route-4, top-route-13 |
+| Starting utilization | lane 58 %, top 52 % | lane 57.7 %, top 51.8 % (targets script; final 63.2 % and 52.7 %) | lane-route-4, top-route-13 |
+| Channels between partitions | 10 um | 9.61 um (targets script) | top-route-13 |
+| M7 reserved for the fabric | a third of the tracks | 33.7 % in 55 stripes (targets script) | top-route-13 |
+| Static IR drop, shares of 2.5 % | lane 0.5 %, top 2.0 % | lane 0.33 % / 0.34 %; top 1.31 % VDD, 1.29 % VSS; total 1.64 % / 1.62 % | lane-route-4, top-route-13 |
 | Replay latency | 11 cycles | 8 cycles | bench, workload |
 | Replay gap cycles | 0 | 0 | bench, workload |
 | Coverage, lines and branches | 90 % | top 99.7 %, 98.6 %; lane 100 %, 99.1 % | signoff coverage |
 | Mutants caught | 85 % all, 70 % control | top 27 of 30, 19 of 20 control; lane 93.3 %, 70 % control | signoff mutants |
-| Scan shift through every chain | all chains | 2 lane chains (1,110 and 1,930 flip-flops), 18 top chains (up to 2,446) | lane-route-4, top-route-12 |
-| Scan D inputs unused in shift mode, SI in func mode | proof | next state ignores D at SE = 1 and SI at SE = 0 on every scan master; SE = 1 in shift and 0 in func on 3,040 lane and 29,210 flat top flip-flops; each `scan_in` reaches only SI pins | scan-d-proof on lane-route-4, top-route-12 |
+| Scan shift through every chain | all chains | 2 lane chains (1,110 and 1,930 flip-flops), 18 top chains (up to 2,446) | lane-route-4, top-route-13 |
+| Scan D inputs unused in shift mode, SI in func mode | proof | next state ignores D at SE = 1 and SI at SE = 0 on every scan master; SE = 1 in shift and 0 in func on 3,040 lane and 29,210 flat top flip-flops; each `scan_in` reaches only SI pins | scan-d-proof on lane-route-4, top-route-13 |
 | Control outputs known after each reset | all | all, both levels | four-state simulation |
 | Lane size | about 20,000 cells | 13,743 at depth 48, the largest accepted | synthesis |
 | Top size of its own | about 16,000 cells | 30,784 | synthesis |
