@@ -296,7 +296,9 @@ check arcs are written at nominal delay, so the chip's derate reaches only
 their delay arcs. Each output arc holds the delay of the latest path, so
 the model gives no earliest arrival, and hold at the registers that take
 the block's outputs would read optimistic. The model check's report
-(``build/handoff/checks/model.iller_gpd.txt``) gives the largest difference.
+(``build/handoff/checks/model.iller_gpd.txt``) gives the largest difference
+(13.8 ps over 3,560 port figures in run top-route-13, within the check's 20
+ps).
 Hold at the block's outputs and sign-off of the whole chip must therefore
 use the netlists and parasitics, as the project's flat timing does.
 

@@ -163,5 +163,9 @@ flat clocks, Gray crossings)
 
 The targets script first ran while the second sign-off was still writing
 its folder, and failed for want of its IR results; it passed when run
-again after that sign-off. ``make handoff RUN=top-route-13`` was started
-on this build folder; its result is given in the README.
+again after that sign-off. ``make handoff RUN=top-route-13`` on this build folder (20:01 to
+20:53 UTC) wrote both levels' views and passed its checks::
+
+    PASS model timing: 624 port figures within 20 ps of flat timing, largest difference 6.1 ps
+    PASS pin order of iller_gpd: 930 ports agree with iller_gpd.odb
+    PASS model timing: 3560 port figures within 20 ps of flat timing, largest difference 13.8 ps

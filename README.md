@@ -38,6 +38,9 @@ requirements is met (issue 8, closure):
   (top SLVT 2.4 %, IR 1.64 % and 1.62 % in all) and the self-tests of
   each.
 - `signoff/pending` is empty.
+- `make handoff RUN=top-route-13` writes both levels' views, and its
+  checks pass (the top's timing model within 13.8 ps of flat timing on
+  3,560 port figures).
 
 Run top-route-13 is the top with the func constraints' false path on
 `scan_in` (commit 6b2c425), which closed the flat func setup miss of runs
@@ -138,6 +141,7 @@ N failed`.
 | `make top` | top level to GDS, on the lane's views |
 | `make top-eco` | the top's ECO stage alone (repair on the routed database, then a fresh route of the whole design) |
 | `make top-eco-final` | the top's final ECO stage alone (repair on the ECO's routed database against its own extraction, then a route of the changed nets only); `make top` runs both before the final stage |
+| `make top-eco-vt` | the top's last ECO stage alone: flavour swaps on the final ECO's extraction, in a functional session (late clock buffers and drivers near the slew limit to a faster flavour) and a shift-mode one (buffers of output ports short of hold to a slower one); no cell or wire moves |
 | `make signoff` | both levels from a clean checkout, `signoff` on each, then the scripts below |
 | `make four-state`, `make scan-shift` | four-state reset and scan shift simulations |
 | `make flat-timing`, `make flat-clocks` | flat timing (setup, hold, slew and capacitance) and clock figures of the whole design, on parasitics of the top stitched across the partition pins (`make flat-stitch`); `FLAT_JOBS` sessions at a time (2) |
