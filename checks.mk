@@ -118,6 +118,12 @@ cases:
 # CI. The lane's signoff run goes beside the top's flow, which needs only
 # the lane's views, and the scripts run side by side, each in a make of its
 # own (-j1, so that the flow's stages inside a step stay in order).
+#
+# The run is longer than a working session. Started again in the same
+# folder on the same commit, tree and flags, it keeps each step that passed
+# and runs the rest; the flow's own stages are kept by their content
+# hashes. Another commit or a changed tree starts the steps afresh.
+# times.txt has a line for each part's start and end and for each step.
 
 SIGNOFF_DIR         := $(BUILD)/signoff
 SIGNOFF_OUT_LANE    := $(SIGNOFF_DIR)/iller_lane
@@ -133,11 +139,21 @@ SIGNOFF_FLAGS       ?=
 
 define full_step
 	@mkdir -p $(FULL_DIR)
-	@echo "signoff: $(1)"
-	@if $(2) > $(FULL_DIR)/$(1).log 2>&1; then echo PASS > $(FULL_DIR)/$(1).result; \
-	  else echo FAIL > $(FULL_DIR)/$(1).result; tail -25 $(FULL_DIR)/$(1).log; fi
-	@echo "signoff: $(1) $$(cat $(FULL_DIR)/$(1).result)"
+	@if grep -qx PASS $(FULL_DIR)/$(1).result 2>/dev/null; then \
+	  echo "signoff: $(1) PASS, kept from an earlier part of this run"; \
+	else \
+	  rm -f $(FULL_DIR)/$(1).result; \
+	  echo "signoff: $(1)"; \
+	  date -u "+step $(1) start %F %T" >> $(FULL_DIR)/times.txt; \
+	  if $(2) > $(FULL_DIR)/$(1).log 2>&1; then echo PASS > $(FULL_DIR)/$(1).result; \
+	    else echo FAIL > $(FULL_DIR)/$(1).result; tail -25 $(FULL_DIR)/$(1).log; fi; \
+	  date -u "+step $(1) end %F %T $$(cat $(FULL_DIR)/$(1).result)" >> $(FULL_DIR)/times.txt; \
+	  echo "signoff: $(1) $$(cat $(FULL_DIR)/$(1).result)"; \
+	fi
 endef
+
+# The commit, the state of the tree and the flags that a run's steps belong to
+FULL_STAMP = { git rev-parse HEAD; git status --porcelain --untracked-files=no | sha256sum; echo "$(SIGNOFF_FLAGS)"; } 2>/dev/null
 
 # The project's own scripts, each with the self-test that shows its check
 # failing once
@@ -147,9 +163,10 @@ SIGNOFF_SELFTESTS := four-state-selftest scan-shift-selftest scan-d-proof-selfte
 .PHONY: signoff signoff-lane signoff-lane-build signoff-lane-check signoff-top signoff-scripts signoff-summary
 
 signoff:
-	@rm -rf $(FULL_DIR)
-	@mkdir -p $(FULL_DIR)
-	@date -u '+start %F %T' > $(FULL_DIR)/times.txt
+	@if ! $(FULL_STAMP) | cmp -s - $(FULL_DIR)/stamp; then \
+	  rm -rf $(FULL_DIR); mkdir -p $(FULL_DIR); $(FULL_STAMP) > $(FULL_DIR)/stamp; \
+	else echo "signoff: same commit and tree as the run in $(FULL_DIR), whose passed steps are kept"; fi
+	@date -u '+start %F %T' >> $(FULL_DIR)/times.txt
 	@$(MAKE) --no-print-directory signoff-lane-build
 	@$(MAKE) --no-print-directory -j 2 signoff-lane-check signoff-top
 	@$(MAKE) --no-print-directory signoff-scripts
