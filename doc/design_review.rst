@@ -16,9 +16,10 @@ Iller-GPD interface.
 Severity is high for a fault that loses or misorders data, or stops the
 replay, in normal operation or after one error. It is medium for lost
 throughput, a fault confined to shift mode, or an unusual sequence of events.
-The last column of each table names the runs that cover the finding. Their
-results are kept in the project's run records, and this table claims none of
-them.
+The last column of each table names the tests and checks that cover the
+finding, and the run on which they last passed. The testbench runs are those
+of sign-off's bench on RTL and netlists. Their results are kept in the
+project's run records, and this table claims none of them.
 
 1 First review
 ==============
@@ -44,7 +45,7 @@ The findings of the first review are given in the following table.
      - The deskew control pops all lanes together in every cycle against
        each lane's registered occupancy, less the pops in flight. Alignment
        asks every lane to drop words until a marker is at its head.
-     - ``+test=workload``, ``+test=skew_ppm``
+     - ``+test=workload``, ``+test=skew_ppm`` (run top-route-13)
    * - R2
      - Local batch 0 of die 0 is late. Die 1 sends batches 1, 5 and so on to
        29, then 33 with flit credit to spare. Entry 33 mod 32 = 1 still holds
@@ -56,7 +57,8 @@ The findings of the first review are given in the following table.
        ``crd_*``. Each source owns the eight entries whose index modulo 4 is
        its die number. The window runs from ``N`` to ``N+31``, and the local
        writer waits for its own entry.
-     - ``+test=late_local``, protocol models (``make model``)
+     - ``+test=late_local`` (run top-route-13), protocol models (``make
+       model``, commit a966f84)
    * - R3
      - The replay reads a complete local batch while the link writer streams
        at 0.862 flits per cycle. Both walk the banks in turn and the replay
@@ -68,7 +70,7 @@ The findings of the first review are given in the following table.
        writer now goes first, and the replay may wait while a write holds its
        bank, as the requirements allow. Such cycles are not replay gaps.
      - ``+test=replay_stream``, ``+test=workload`` (``FIGURE
-       replay_gap_cycles``, goal 0)
+       replay_gap_cycles``, goal 0), run top-route-13
    * - R4
      - A bit error turns the sequence number of batch 5 into 21. Entry 5
        never completes and the replay stops, and the real batch 21 finds its
@@ -81,7 +83,7 @@ The findings of the first review are given in the following table.
        word flagged by ``rep_lost``. Headers carry the source's running count
        of flits sent. Software can mark the next number lost.
      - ``+test=link_errors`` (header error, lost trailer, lock loss),
-       ``+test=mark_lost``
+       ``+test=mark_lost`` (run top-route-13)
    * - R5
      - ``apb_rst_n`` is pulsed alone on die 2 during replay. The core copy of
        the die number returns to 0, so the local writer fills ring 0 with die
@@ -90,7 +92,7 @@ The findings of the first review are given in the following table.
      - The die number and the enables are held in core and lane registers
        that only their own domain's reset clears, loaded from APB by request
        and acknowledgement.
-     - ``+test=apb_reset``
+     - ``+test=apb_reset`` (run top-route-13)
    * - R6
      - Lane 3 is disabled with both elastic pointers at 29, and ``core_rst_n``
        is pulsed alone. The lane half keeps 29 behind its closed gate, so the
@@ -102,7 +104,7 @@ The findings of the first review are given in the following table.
        half of each elastic buffer stays in reset until a synchronized
        acknowledgement shows that the lane half has been reset.
      - ``+test=core_reset``, ``+test=lane_reset``, four-state reset
-       simulation
+       simulation (run top-route-13)
    * - R7
      - At a depth of 16 the tolerated skew is 12 words. The pop round trip
        adds 3.6 words on an early lane and one idle block 2 words on a late
@@ -110,7 +112,7 @@ The findings of the first review are given in the following table.
      - high
      - The depth is at least 24, and the cell count chooses it between 24
        and 48.
-     - ``+test=skew_ppm``
+     - ``+test=skew_ppm`` (run top-route-13)
    * - R8
      - In shift mode the APB flip-flops of lane 0 get ``scan_clk`` through
        the APB mux at the west edge, and its core flip-flops through the core
@@ -121,8 +123,8 @@ The findings of the first review are given in the following table.
      - medium
      - A chain that holds both domains takes all core flip-flops first, then
        one lockup latch, then all APB flip-flops.
-     - flat timing of shift mode at the fast corner (not yet run), scan
-       shift simulation
+     - flat timing of shift mode at the fast corner (+6.6 ps of hold) and
+       the scan shift simulation through every chain, run top-route-13
 
 2 Second review
 ===============
@@ -150,7 +152,7 @@ given in the following table. Case 6 is still open.
        (interface 3.1). The link writer never waits, and the skid and the
        stop of the pops are gone. The requirements let the replay wait while
        a write holds its bank.
-     - ``+test=replay_stream``, ``+test=workload``
+     - ``+test=replay_stream``, ``+test=workload`` (run top-route-13)
    * - 2
      - A lock loss swallows a header with its payload, so its flit credits
        can come back only with the source's next header. A peer that has
@@ -159,7 +161,8 @@ given in the following table. Case 6 is still open.
      - high
      - A source that is short of credit sends a credit sync flit (type
        0xC5). It carries the running flits sent count and uses no credit.
-     - ``+test=link_errors`` (lock loss), protocol models
+     - ``+test=link_errors`` (lock loss, run top-route-13), protocol
+       models (commit a966f84)
    * - 3
      - The plan accepts a header only when its number is four above its
        source's last. After one lost header the next is eight above and is
@@ -169,7 +172,8 @@ given in the following table. Case 6 is still open.
      - A header is accepted when its number lies after its source's last
        and within the window, and the skipped numbers are entered as lost
        (interface 3.2).
-     - ``+test=link_errors`` (header error), protocol models
+     - ``+test=link_errors`` (header error, run top-route-13), protocol
+       models (commit a966f84)
    * - 4
      - A ``MARK_LOST`` request handled beside the link writer can meet the
        header of the same batch in the same cycle. The entry is then set lost
@@ -181,7 +185,8 @@ given in the following table. Case 6 is still open.
        that a batch marked lost before its source sent it returns a batch
        credit too many. The source now takes that credit as notice to skip
        the number.
-     - ``+test=mark_lost``, protocol models
+     - ``+test=mark_lost`` (run top-route-13), protocol models (commit
+       a966f84)
    * - 5
      - After a link loss the deskew buffer of lane 2 overflows and drops
        marker ``m``, while the other lanes hold ``m`` at their heads. Lane 2
@@ -194,7 +199,7 @@ given in the following table. Case 6 is still open.
        lanes report a marker within ``ALIGN_TIMEOUT`` after the first. Marker
        spacing is 64 to 16,384 blocks.
      - ``+test=skew_ppm``, ``+test=lane_reset``, ``+test=link_errors``
-       (lock loss)
+       (lock loss), run top-route-13
    * - 6
      - A core reset alone restarts the block at sequence 0 with full credits
        assumed, while the peers keep running from their own numbers and
@@ -206,7 +211,8 @@ given in the following table. Case 6 is still open.
        that the restart must drain the link and restart every source's
        numbers, flit count and credits. The specification states the state
        after the reset.
-     - ``+test=core_reset`` (state after the reset only)
+     - ``+test=core_reset`` (state after the reset only, run
+       top-route-13)
 
 3 Closure review
 ================
@@ -234,7 +240,8 @@ covers it, are given in the following table.
      - The D input of a scan flip-flop is not used while ``scan_en`` is
        high, and the shift constraints of both levels exempt it (section
        6.2), so no hold buffer goes on those paths.
-     - ``make scan-d-proof``, flat shift timing, Gray-crossing report
+     - ``make scan-d-proof``, flat shift timing, Gray-crossing report, run
+       top-route-13
    * - C2
      - The lane's constraints left it about 269 ps of the ``dsk_*`` path
        where section 8.5 gives it 150 ps. Its timing view then shows the top
@@ -245,7 +252,8 @@ covers it, are given in the following table.
      - The lane's external delays are 712.2 ps and 7.7 ns, so the lane
        meets its own share and its view leaves the top what section 8.5
        promises.
-     - flat functional timing, lane sign-off
+     - flat functional timing (run top-route-13), lane sign-off (run
+       lane-route-4)
    * - C3
      - The Gray crossings are bounded only at 450 ps. With the first stages
        placed where the placer puts them, the bit-to-bit skew is left to the
@@ -254,7 +262,7 @@ covers it, are given in the following table.
      - medium
      - Each Gray register and its first stage are placed together, and the
        crossing is bounded at 200 ps (section 6.3).
-     - Gray-crossing report at SS and FF
+     - Gray-crossing report at SS and FF, run top-route-13
    * - C4
      - The outlines are fixed at the RTL freeze. A later change of cell area
        (the per-SRAM write selects, an ECO) can no longer move them, so it
@@ -264,7 +272,7 @@ covers it, are given in the following table.
      - The floorplan prints the utilization by the specification's
        definition, and a change that needs more must report it. The write
        selects added 13.2 um2 at the top.
-     - floorplan check, ``make top-check``
+     - floorplan check, ``make top-check`` (run top-route-13)
 
 4 Closure by class
 ==================

@@ -350,3 +350,19 @@ The following items are open in this revision.
   passes flat timing in both modes. This item is closed.
 - The TT models are written like the others but are not compared with flat
   timing.
+- The partitions leave ``reg_wdata[31:3]`` unread, and 29 of the top's
+  BUFx5 cells that drive those pins stay over the 320 ps slew limit on the
+  flow's extraction of run top-route-13 (430 ps to 1,439 ps at SS, after
+  the last ECO). The pins have no load inside the partition and no limit
+  in its view, so sign-off's electrical group passes. They are left in
+  this revision, because a change would alter the signed-off layout.
+- The final ECO's detailed route stops on a pin without access point
+  (DRT-1231) in every top run from run top-route-10 on, and the stage then
+  routes the whole design again from the guides in a session of its own.
+  That session takes 57 to 80 minutes and about 22.5 GB (runs top-route-10,
+  -11 and -13), and it is the longest single step of the top's flow.
+- The margins are small. The top's setup slack is +17.5 ps at SS and its
+  hold slack +6.6 ps at FF at sign-off, and flat timing over both levels
+  reads +8.0 ps of func setup at SS and +6.6 ps of hold at FF (run
+  top-route-13). The partition has +13.6 ps and +7.6 ps (run
+  lane-route-4).

@@ -41,6 +41,26 @@ top-route-13       top       GDS          +17.53     0         +6.62      0     
 The cell area of the top includes its partitions and SRAMs. The figures of
 run top-route-2 are the flow's own, and those of run top-route-3 sign-off's.
 Run top-route-4's setup and hold are sign-off's, its hold at TT (sign-off
-was cut off before it reported FF; the flow read -30.5 ps at FF). Run
-The figures of runs top-route-5 to -7 are the final stage's own extraction; run top-route-7 is the first with SIGNOFF PASS at the top (+24.6 / +3.9 ps in sign-off's record); run top-route-8 failed sign-off's slew on two pins, and run top-route-9 passes sign-off with flat timing met in both modes (+24.6 / +3.8 ps). Run release-1.0 rebuilt both levels from a clean checkout of commit 495ade3 and reproduced the databases of runs lane-route-4 and top-route-9 bit for bit up to the top's last ECO stage; its figures are theirs. Both levels' sign-off and ``--release`` runs and the project's scripts passed, the scripts in a second session (``runs/release-1.0.rst``). Run top-route-10's figures are the final stage's own extraction, after the final ECO's route in a session of its own; flat func setup at SS misses by 17.9 ps on two scan-input paths that the partition's view does not constrain (``runs/top-route-10.rst``). Runs top-route-11 and -12 give the final stage's own extraction; run top-route-11 kept the clock nets' wires through the final ECO's new route, and run top-route-12 swapped nine clock buffers of late core flip-flops to the faster flavour in the last ECO. Run top-route-13 (the top's func constraints with the ``scan_in`` false path, flow commit 03cf54d) gives the final stage's own extraction; its databases up to ``5_route`` equal run top-route-10's and its ECO stages' databases up to ``5_3_eco`` run top-route-11's, and its last ECO adds the shift-mode hold flavours (``runs/top-route-13.rst``). The lane's
-figures after routing come from sign-off's own extraction (run lane-route-1).
+was cut off before it reported FF; the flow read -30.5 ps at FF). The
+figures of runs top-route-5 to -7 are the final stage's own extraction; run
+top-route-7 is the first with SIGNOFF PASS at the top (+24.6 / +3.9 ps in
+sign-off's record); run top-route-8 failed sign-off's slew on two pins, and
+run top-route-9 passes sign-off with flat timing met in both modes (+24.6 /
++3.8 ps). Run release-1.0 rebuilt both levels from a clean checkout of
+commit 495ade3 and reproduced the databases of runs lane-route-4 and
+top-route-9 bit for bit up to the top's last ECO stage; its figures are
+theirs. Both levels' sign-off and ``--release`` runs and the project's
+scripts passed, the scripts in a second session (``runs/release-1.0.rst``).
+Run top-route-10's figures are the final stage's own extraction, after the
+final ECO's route in a session of its own; flat func setup at SS misses by
+17.9 ps on two scan-input paths that the partition's view does not constrain
+(``runs/top-route-10.rst``). Runs top-route-11 and -12 give the final
+stage's own extraction; run top-route-11 kept the clock nets' wires through
+the final ECO's new route, and run top-route-12 swapped nine clock buffers
+of late core flip-flops to the faster flavour in the last ECO. Run
+top-route-13 (the top's func constraints with the ``scan_in`` false path,
+flow commit 03cf54d) gives the final stage's own extraction; its databases
+up to ``5_route`` equal run top-route-10's and its ECO stages' databases up
+to ``5_3_eco`` run top-route-11's, and its last ECO adds the shift-mode hold
+flavours (``runs/top-route-13.rst``). The lane's figures after routing come
+from sign-off's own extraction (run lane-route-1).

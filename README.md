@@ -18,8 +18,16 @@ stripes reserved for the cross-die fabric.
 
 ## Status
 
-Both levels are signed off on commit 6211948, and every target of the
-requirements is met (issue 8, closure):
+Release 1.0 (commit 495ade3, `doc/release.rst`) is the last design that one
+`make signoff` rebuilt and signed off from a clean checkout. Its open item
+was the partitions' loaded input pins, which took up to 610 ps of
+transition at SS from the top's wires (39 pins over 320 ps).
+
+Today's design is signed off in development runs on commit 6211948, and
+every target of the requirements is met there. Release 1.1 is the `make
+signoff SIGNOFF_FLAGS=--release` of this design from a clean checkout, and
+until its run has ended the design counts as signed off in development runs
+only. Development runs:
 
 - `SIGNOFF PASS iller_gpd: 29 passed` on run top-route-13, the flow of
   commit 03cf54d (`runs/top-route-13.rst`; `signoff run --record`, lock
@@ -55,7 +63,7 @@ databases up to `5_3_eco` equal those of runs top-route-10 and -11 bit for
 bit. One routing session of the final ECO (78 minutes) was taken from run
 top-route-11 on an equal input and then run again here, to the same bits.
 
-Open, outside issue 8: case 6 of the second plan review (a core reset of
+Open: case 6 of the second plan review (a core reset of
 one die alone while the peers run) stays open in the specification
 (section 6.5). The hand-off notes (`doc/handoff.rst`) keep some figures of
 run top-route-9, each marked with its run.
@@ -155,9 +163,13 @@ N failed`.
 | `make model` | the protocol models (outside CI) |
 
 Each script has a `-selftest` target that must fail on a bad input. `make
-signoff` takes about 7.5 hours on this machine (the partition 46 minutes to
-GDS, the top's flow 5 h 25 min, the top's sign-off 71 minutes, then the
-scripts; `runs/release-1.0.rst`). For a release, run `make signoff
+signoff` took about 7.5 hours on this machine for release 1.0 (the
+partition 46 minutes to GDS, the top's flow 5 h 25 min, the top's sign-off
+71 minutes, then the scripts; `runs/release-1.0.rst`), and the final ECO's
+second route has added about 80 minutes since. Started again in the same
+folder on the same commit, it keeps the steps that passed and the flow
+stages whose inputs are unchanged, and `build/full/times.txt` gives each
+part's and each step's start and end. For a release, run `make signoff
 SIGNOFF_FLAGS=--release` from a checkout in which `signoff lock` finds the
 locked limits, so that each level's sign-off in it is its release verdict.
 
