@@ -1815,6 +1815,43 @@ module iller_gpd_tb;
     end
   endtask
 
+  // A disabled lane shows neither lock nor enable, also to an access in the
+  // first cycle after an APB reset
+  task automatic check_disabled_status();
+    logic [31:0] value;
+    logic        error;
+    realtime     deadline;
+
+    // Every lane disabled
+    for (int lane = 0; lane < 8; lane++) begin
+      lane_write(lane, LANE_CONTROL, 32'h0);
+    end
+    deadline = $realtime + 2000.0;
+    for (int lane = 0; lane < 8; lane++) begin
+      forever begin
+        lane_read(lane, LANE_STATUS, value);
+        if (value[2:0] === 3'b000) begin
+          break;
+        end
+        if ($realtime > deadline) begin
+          fail($sformatf("lane %0d LANE_STATUS %h after disabling it", lane, value));
+        end
+      end
+    end
+
+    // One APB reset per lane read
+    for (int lane = 0; lane < 8; lane++) begin
+      @(negedge apb_clk);
+      apb_rst_n = 1'b0;
+      repeat (8) @(negedge apb_clk);
+      apb_rst_n = 1'b1;
+      apb_access(1'b0, lane_address(lane, LANE_STATUS), 32'd0, value, error);
+      if (value[4:0] !== 5'b00000 || error !== 1'b0) begin
+        fail($sformatf("disabled lane %0d LANE_STATUS %h, pslverr %b, in the first cycle after an APB reset", lane, value, error));
+      end
+    end
+  endtask
+
   task automatic run_apb_reset();
     logic [31:0] value;
     logic        error;
@@ -1944,6 +1981,7 @@ module iller_gpd_tb;
       fail($sformatf("ID reads %h after a write", value));
     end
     finish_segment(40000.0);
+    check_disabled_status();
   endtask
 
   task automatic run_core_reset();
@@ -2046,6 +2084,24 @@ module iller_gpd_tb;
     check_lanes(1'b1);
   endtask
 
+  // Lane reset requests on an idle link. Alignment starts again once the
+  // lane has locked, and the next marker set completes it, so the link is
+  // back within a few marker spacings. Six are allowed, which covers the
+  // hunt for block lock and a restart while the lane still hunts.
+  task automatic check_request_realignment();
+    realtime start;
+    realtime limit;
+    limit = 6 * MARKER_PERIOD * 2.0625 * pacer_ns;
+    for (int trial = 0; trial < 4; trial++) begin
+      start = $realtime;
+      lane_write(0, LANE_CONTROL, 32'h5);
+      poll_status(0, 1'b0, 1000.0, "link stayed up through a lane reset request");
+      poll_status(0, 1'b1, limit - ($realtime - start),
+                  $sformatf("link not realigned within %0.0f ns of lane reset request %0d", limit, trial));
+      wait_ns(100.0 + 50.0 * trial);
+    end
+  endtask
+
   task automatic run_lane_reset();
     logic [31:0] value;
     logic        error;
@@ -2094,6 +2150,42 @@ module iller_gpd_tb;
     end
     finish_segment(40000.0);
     check_lanes(1'b0);
+    check_request_realignment();
+  endtask
+
+  // A disabled lane's clock is gated, so bit errors still waiting to be
+  // counted stay in the lane and PRBS_ERROR_BITS holds still. PRBS mode on
+  // a stream of 64b/66b blocks fails about half the bits of every word,
+  // which fills that store before the lane is disabled.
+  task automatic check_disabled_counters();
+    logic [31:0] value;
+    logic [31:0] first;
+    realtime     deadline;
+    for (int lane = 0; lane < 8; lane++) begin
+      // PRBS mode, then disabled
+      for (int step = 0; step < 2; step++) begin
+        lane_write(lane, LANE_CONTROL, (step == 0) ? 32'h3 : 32'h0);
+        deadline = $realtime + 2000.0;
+        forever begin
+          lane_read(lane, LANE_STATUS, value);
+          if (value[2:1] === ((step == 0) ? 2'b01 : 2'b00)) begin
+            break;
+          end
+          if ($realtime > deadline) begin
+            fail($sformatf("lane %0d LANE_STATUS %h, LANE_CONTROL update never applied", lane, value));
+          end
+        end
+      end
+
+      // Count held while the clock is gated
+      lane_read(lane, LANE_PRBS_BITS, first);
+      wait_ns(250.0);
+      lane_read(lane, LANE_PRBS_BITS, value);
+      if (value !== first) begin
+        fail($sformatf("PRBS_ERROR_BITS of disabled lane %0d moved from %0d to %0d", lane, first, value));
+      end
+      lane_write(lane, LANE_CONTROL, 32'h1);
+    end
   endtask
 
   task automatic run_prbs();
@@ -2187,6 +2279,7 @@ module iller_gpd_tb;
     gate_open[2] = 1'b1;
     finish_segment(40000.0);
     check_lanes(1'b0);
+    check_disabled_counters();
   endtask
 
   task automatic mark_lost(input int number, input logic refused);
