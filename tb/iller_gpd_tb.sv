@@ -19,6 +19,10 @@ module iller_gpd_tb;
   // Three quarters of DESKEW_DEPTH, so it must follow the depth of the RTL
   localparam int TOLERATED_SKEW = 36;
 
+  // DESKEW_DEPTH less the pop round trip and one idle block, 48 - 3.6 - 2
+  // words, rounded down
+  localparam int DEEP_SKEW      = 42;
+
   localparam logic [3:0] RECORD_UNIT    = 4'd1;
   localparam logic [3:0] RECORD_FLIT    = 4'd2;
   localparam logic [3:0] RECORD_PAYLOAD = 4'd3;
@@ -183,7 +187,18 @@ module iller_gpd_tb;
         lane_ppm[1]  = 150;
       end
       "late_local":    begin die = 0; ready_percent = -1; end
-      "replay_stream": begin die = 3; ready_percent = -1; local_gap_percent = 20; end
+      "replay_stream": begin
+        die               = 3;
+        ready_percent     = -1;
+        local_gap_percent = 20;
+
+        // Lane 3 trails by the most that the deskew depth holds, so the
+        // other lanes' words pass through the deepest deskew entries while
+        // the top pops
+        for (int lane = 0; lane < 8; lane++) begin
+          lane_skew[lane] = (lane == 3) ? DEEP_SKEW : 0;
+        end
+      end
       "link_errors":   begin die = 0; ready_percent = 90; end
       "apb_reset":     begin die = 2; ready_percent = 90; end
       "core_reset":    begin die = 0; ready_percent = 90; end
@@ -1585,6 +1600,7 @@ module iller_gpd_tb;
     check_lanes(1'b1);
     check_skew(1, idles_before);
     check_overflow(3);
+    check_elastic_overflow();
   endtask
 
   // Seven lanes fall back beyond the deskew depth, so the early lane fills
@@ -1714,6 +1730,40 @@ module iller_gpd_tb;
     end
   endtask
 
+  // A core clock at a quarter of its rate drains 0.28 entries per ns
+  // against the 0.97 that each lane pushes, and every elastic buffer fills
+  task automatic check_elastic_overflow();
+    logic [31:0] value;
+    real         nominal_ns;
+    nominal_ns  = core_period_ns;
+    link_filler = 1'b1;
+
+    // Lane 0 is read before the next marker set reaches the top. A failed
+    // set check restarts alignment, which may fill a deskew buffer and set
+    // the same status bit.
+    while (delivered_slot[0] % MARKER_PERIOD != 8) begin
+      @(delivered_slot[0]);
+    end
+    core_period_ns = 4.0 * nominal_ns;
+    wait_ns(60.0);
+    core_period_ns = nominal_ns;
+
+    // Sticky overflow on every lane
+    lane_read(0, LANE_STATUS, value);
+    if (value[5] !== 1'b1) begin
+      fail($sformatf("lane 0 LANE_STATUS %h after its elastic buffer filled", value));
+    end
+
+    link_filler = 1'b0;
+    poll_status(0, 1'b1, 10000.0, "link never realigned after the elastic buffers filled");
+    for (int lane = 1; lane < 8; lane++) begin
+      lane_read(lane, LANE_STATUS, value);
+      if (value[5] !== 1'b1) begin
+        fail($sformatf("lane %0d LANE_STATUS %h after its elastic buffer filled", lane, value));
+      end
+    end
+  endtask
+
   task automatic run_late_local();
     logic [31:0] value;
     realtime     deadline;
@@ -1748,6 +1798,7 @@ module iller_gpd_tb;
     poll_status(0, 1'b1, 10000.0, "link never aligned");
     begin_segment();
     finish_segment(40000.0);
+    check_lanes(1'b1);
   endtask
 
   task automatic run_link_errors();
