@@ -19,6 +19,10 @@ module iller_gpd_tb;
   // Three quarters of DESKEW_DEPTH, so it must follow the depth of the RTL
   localparam int TOLERATED_SKEW = 36;
 
+  // DESKEW_DEPTH less the pop round trip and one idle block, 48 - 3.6 - 2
+  // words, rounded down
+  localparam int DEEP_SKEW      = 42;
+
   localparam logic [3:0] RECORD_UNIT    = 4'd1;
   localparam logic [3:0] RECORD_FLIT    = 4'd2;
   localparam logic [3:0] RECORD_PAYLOAD = 4'd3;
@@ -183,7 +187,18 @@ module iller_gpd_tb;
         lane_ppm[1]  = 150;
       end
       "late_local":    begin die = 0; ready_percent = -1; end
-      "replay_stream": begin die = 3; ready_percent = -1; local_gap_percent = 20; end
+      "replay_stream": begin
+        die               = 3;
+        ready_percent     = -1;
+        local_gap_percent = 20;
+
+        // Lane 3 trails by the most that the deskew depth holds, so the
+        // other lanes' words pass through the deepest deskew entries while
+        // the top pops
+        for (int lane = 0; lane < 8; lane++) begin
+          lane_skew[lane] = (lane == 3) ? DEEP_SKEW : 0;
+        end
+      end
       "link_errors":   begin die = 0; ready_percent = 90; end
       "apb_reset":     begin die = 2; ready_percent = 90; end
       "core_reset":    begin die = 0; ready_percent = 90; end
@@ -1585,6 +1600,7 @@ module iller_gpd_tb;
     check_lanes(1'b1);
     check_skew(1, idles_before);
     check_overflow(3);
+    check_elastic_overflow();
   endtask
 
   // Seven lanes fall back beyond the deskew depth, so the early lane fills
@@ -1714,6 +1730,40 @@ module iller_gpd_tb;
     end
   endtask
 
+  // A core clock at a quarter of its rate drains 0.28 entries per ns
+  // against the 0.97 that each lane pushes, and every elastic buffer fills
+  task automatic check_elastic_overflow();
+    logic [31:0] value;
+    real         nominal_ns;
+    nominal_ns  = core_period_ns;
+    link_filler = 1'b1;
+
+    // Lane 0 is read before the next marker set reaches the top. A failed
+    // set check restarts alignment, which may fill a deskew buffer and set
+    // the same status bit.
+    while (delivered_slot[0] % MARKER_PERIOD != 8) begin
+      @(delivered_slot[0]);
+    end
+    core_period_ns = 4.0 * nominal_ns;
+    wait_ns(60.0);
+    core_period_ns = nominal_ns;
+
+    // Sticky overflow on every lane
+    lane_read(0, LANE_STATUS, value);
+    if (value[5] !== 1'b1) begin
+      fail($sformatf("lane 0 LANE_STATUS %h after its elastic buffer filled", value));
+    end
+
+    link_filler = 1'b0;
+    poll_status(0, 1'b1, 10000.0, "link never realigned after the elastic buffers filled");
+    for (int lane = 1; lane < 8; lane++) begin
+      lane_read(lane, LANE_STATUS, value);
+      if (value[5] !== 1'b1) begin
+        fail($sformatf("lane %0d LANE_STATUS %h after its elastic buffer filled", lane, value));
+      end
+    end
+  endtask
+
   task automatic run_late_local();
     logic [31:0] value;
     realtime     deadline;
@@ -1748,6 +1798,7 @@ module iller_gpd_tb;
     poll_status(0, 1'b1, 10000.0, "link never aligned");
     begin_segment();
     finish_segment(40000.0);
+    check_lanes(1'b1);
   endtask
 
   task automatic run_link_errors();
@@ -1812,6 +1863,43 @@ module iller_gpd_tb;
     read_counters(crc_base, lost_base, header_base, link_base);
     if (link_base != link || header_base != header) begin
       fail("unknown control blocks caused a link loss or a header error");
+    end
+  endtask
+
+  // A disabled lane shows neither lock nor enable, also to an access in the
+  // first cycle after an APB reset
+  task automatic check_disabled_status();
+    logic [31:0] value;
+    logic        error;
+    realtime     deadline;
+
+    // Every lane disabled
+    for (int lane = 0; lane < 8; lane++) begin
+      lane_write(lane, LANE_CONTROL, 32'h0);
+    end
+    deadline = $realtime + 2000.0;
+    for (int lane = 0; lane < 8; lane++) begin
+      forever begin
+        lane_read(lane, LANE_STATUS, value);
+        if (value[2:0] === 3'b000) begin
+          break;
+        end
+        if ($realtime > deadline) begin
+          fail($sformatf("lane %0d LANE_STATUS %h after disabling it", lane, value));
+        end
+      end
+    end
+
+    // One APB reset per lane read
+    for (int lane = 0; lane < 8; lane++) begin
+      @(negedge apb_clk);
+      apb_rst_n = 1'b0;
+      repeat (8) @(negedge apb_clk);
+      apb_rst_n = 1'b1;
+      apb_access(1'b0, lane_address(lane, LANE_STATUS), 32'd0, value, error);
+      if (value[4:0] !== 5'b00000 || error !== 1'b0) begin
+        fail($sformatf("disabled lane %0d LANE_STATUS %h, pslverr %b, in the first cycle after an APB reset", lane, value, error));
+      end
     end
   endtask
 
@@ -1944,6 +2032,7 @@ module iller_gpd_tb;
       fail($sformatf("ID reads %h after a write", value));
     end
     finish_segment(40000.0);
+    check_disabled_status();
   endtask
 
   task automatic run_core_reset();
@@ -2046,6 +2135,24 @@ module iller_gpd_tb;
     check_lanes(1'b1);
   endtask
 
+  // Lane reset requests on an idle link. Alignment starts again once the
+  // lane has locked, and the next marker set completes it, so the link is
+  // back within a few marker spacings. Six are allowed, which covers the
+  // hunt for block lock and a restart while the lane still hunts.
+  task automatic check_request_realignment();
+    realtime start;
+    realtime limit;
+    limit = 6 * MARKER_PERIOD * 2.0625 * pacer_ns;
+    for (int trial = 0; trial < 4; trial++) begin
+      start = $realtime;
+      lane_write(0, LANE_CONTROL, 32'h5);
+      poll_status(0, 1'b0, 1000.0, "link stayed up through a lane reset request");
+      poll_status(0, 1'b1, limit - ($realtime - start),
+                  $sformatf("link not realigned within %0.0f ns of lane reset request %0d", limit, trial));
+      wait_ns(100.0 + 50.0 * trial);
+    end
+  endtask
+
   task automatic run_lane_reset();
     logic [31:0] value;
     logic        error;
@@ -2094,6 +2201,42 @@ module iller_gpd_tb;
     end
     finish_segment(40000.0);
     check_lanes(1'b0);
+    check_request_realignment();
+  endtask
+
+  // A disabled lane's clock is gated, so bit errors still waiting to be
+  // counted stay in the lane and PRBS_ERROR_BITS holds still. PRBS mode on
+  // a stream of 64b/66b blocks fails about half the bits of every word,
+  // which fills that store before the lane is disabled.
+  task automatic check_disabled_counters();
+    logic [31:0] value;
+    logic [31:0] first;
+    realtime     deadline;
+    for (int lane = 0; lane < 8; lane++) begin
+      // PRBS mode, then disabled
+      for (int step = 0; step < 2; step++) begin
+        lane_write(lane, LANE_CONTROL, (step == 0) ? 32'h3 : 32'h0);
+        deadline = $realtime + 2000.0;
+        forever begin
+          lane_read(lane, LANE_STATUS, value);
+          if (value[2:1] === ((step == 0) ? 2'b01 : 2'b00)) begin
+            break;
+          end
+          if ($realtime > deadline) begin
+            fail($sformatf("lane %0d LANE_STATUS %h, LANE_CONTROL update never applied", lane, value));
+          end
+        end
+      end
+
+      // Count held while the clock is gated
+      lane_read(lane, LANE_PRBS_BITS, first);
+      wait_ns(250.0);
+      lane_read(lane, LANE_PRBS_BITS, value);
+      if (value !== first) begin
+        fail($sformatf("PRBS_ERROR_BITS of disabled lane %0d moved from %0d to %0d", lane, first, value));
+      end
+      lane_write(lane, LANE_CONTROL, 32'h1);
+    end
   endtask
 
   task automatic run_prbs();
@@ -2187,6 +2330,7 @@ module iller_gpd_tb;
     gate_open[2] = 1'b1;
     finish_segment(40000.0);
     check_lanes(1'b0);
+    check_disabled_counters();
   endtask
 
   task automatic mark_lost(input int number, input logic refused);
