@@ -94,7 +94,7 @@ figure measured so far, with the run that measured it.
 | Replay latency | 11 cycles | 8 cycles | bench, workload |
 | Replay gap cycles | 0 | 0 | bench, workload |
 | Coverage, lines and branches | 90 % | top 99.7 %, 98.6 %; lane 100 %, 99.1 % | signoff coverage |
-| Mutants caught | 85 % all, 70 % control | top 27 of 30, 19 of 20 control; lane 93.3 %, 70 % control | signoff mutants |
+| Mutants caught | 85 % all, 70 % control | top 28 of 30, 20 of 20 control; lane 29 of 30, 19 of 20 control; the four survivors and why no check catches them in `doc/testbench.rst` | signoff mutants, commit 37a17d3 |
 | Scan shift through every chain | all chains | 2 lane chains (1,110 and 1,930 flip-flops), 18 top chains (up to 2,446) | lane-route-4, top-route-13 |
 | Scan D inputs unused in shift mode, SI in func mode | proof | next state ignores D at SE = 1 and SI at SE = 0 on every scan master; SE = 1 in shift and 0 in func on 3,040 lane and 29,210 flat top flip-flops; each `scan_in` reaches only SI pins | scan-d-proof on lane-route-4, top-route-13 |
 | Control outputs known after each reset | all | all, both levels | four-state simulation |
@@ -118,7 +118,7 @@ so the D inputs are not timed on `scan_clk` in any mode.
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog of both levels (`lane/`, `top/`) and the clock, gate and synchronizer wrappers (`common/`) |
-| `tb/`, `model/`, `tests/cases/` | self-checking testbench, Python reference model and the cases it generates |
+| `tb/`, `model/`, `tests/cases/` | self-checking testbench (`doc/testbench.rst`), Python reference model and the cases it generates |
 | `models/` | Murphi models of the ordering and replay rules (`make model`) |
 | `constraints/` | SDC of each level in modes `func` and `shift` |
 | `flow/` | the Tcl flow library: common stages, per-level setup, floorplan, clock and ECO files, the floorplan check |
