@@ -1,13 +1,75 @@
 .. ===========================================================================
-.. release.rst  Release 1.0 of Iller-GPD
+.. release.rst  Releases of Iller-GPD
 .. ===========================================================================
 
 ======================
-Iller-GPD release 1.0
+Iller-GPD releases
 ======================
 
-1 Release
-=========
+1 Releases
+==========
+
+A release is one ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone
+of its commit, with a new build folder: both levels rebuilt to GDS, each
+level's ``signoff run --release`` with the locked limits compared, and the
+project's scripts on the databases that the run built. The releases are
+given in the following table.
+
+=======  ========  ====================  ============================================
+Release  Commit    Run                   State
+=======  ========  ====================  ============================================
+1.0      495ade3   ``release-1.0``       Signed off, with one open item (section 3)
+1.1      160576c   ``release-1.1``       Run in progress (``runs/release-1.1.rst``)
+=======  ========  ====================  ============================================
+
+2 Release 1.1
+=============
+
+Release 1.1 is commit 160576c. It rebuilds the design that runs lane-route-4
+and top-route-13 signed off in development on commit 6211948, with the
+testbench checks that were added since. No layout change was made for it.
+
+2.1 Changes since release 1.0
+-----------------------------
+
+- The partition's timing views give each loaded input pin a 250 ps
+  transition limit and each output its port driver's capacitance limit
+  less the partition's own load (commit 142112a), so the top's repair and
+  sign-off hold the wires to the partition pins to a limit. This closes
+  release 1.0's open item.
+- Flat timing reads one stitched SPEF of the top for each corner, with each
+  net that crosses a partition pin joined into one net, and checks slew and
+  capacitance at every pin (commits a1d5c0f and e249533).
+- The top's functional constraints cut the paths from ``scan_in`` with a
+  false path, since the partition holds its ``scan_in`` at 0, and ``make
+  scan-d-proof`` proves that these ports reach only scan inputs whose scan
+  enable is 0 in that mode (commits 93127d7, 86704f3 and 6b2c425).
+- The final ECO stage routes the whole design again from its guides, in a
+  session of its own and with the clock wires kept, when its detailed
+  route stops on a pin without access point (commits aebe9c0 and 15cfdb3).
+- The last ECO stage swaps flavours only, with no cell or wire moved: late
+  clock buffers and drivers near the slew limit to a faster flavour in
+  functional mode, and buffers of output ports short of hold to a slower
+  one in shift mode (commits 114a526 and 98d473b).
+- The testbench checks the lane status after an APB reset, realignment
+  after lane reset requests, the counters of a disabled lane, elastic
+  buffer overflow and the deepest deskew entries (``doc/testbench.rst``).
+- ``make signoff`` keeps the steps that passed when it is started again in
+  the same folder on the same commit.
+
+2.2 Open items
+--------------
+
+- A core reset of one die alone while its peers run is not covered
+  (specification, section 6.5).
+- The partitions leave ``reg_wdata[31:3]`` unread, and 29 of the top's
+  drivers of those pins stay over 320 ps of transition, with no load and no
+  limit (``doc/handoff.rst``, section 10).
+- The final ECO's second route takes 57 to 80 minutes, and the whole run
+  takes longer than a working session.
+
+3 Release 1.0
+=============
 
 Release 1.0 is commit 495ade3 (flow commit a348562), the commit at which
 both levels ended with ``SIGNOFF PASS`` in runs lane-route-4 and
@@ -16,10 +78,7 @@ top-route-9. Its record is ``runs/release-1.0.rst``, run release-1.0:
 --release`` on both levels. The ``make signoff`` did not run in one piece:
 a session's stop ended it after both levels' sign-off, and its project
 scripts and summary ran in the next session in the same folder, on the
-same databases.
-
-2 What is signed off
-====================
+same databases. Its results are given in the following table.
 
 =====================================  ============================================
 Part                                   State
@@ -36,10 +95,7 @@ Project scripts and self-tests         PASS, 14 of 14 (``signoff: 18 passed, 0
                                        failed`` with the four steps above)
 =====================================  ============================================
 
-3 Open items
-============
-
-These items are open in release 1.0:
+These items were open in release 1.0:
 
 - The ``make signoff`` of the release ran in two parts (above). In one
   piece it takes about 7.5 hours on this machine.

@@ -141,3 +141,11 @@ top    18     Lane 2's core reset synchronizer    The reset is released one lane
                                                   specification bounds only in
                                                   marker spacings.
 =====  =====  ==================================  ================================
+
+Two limits of these checks were seen in probe runs. The deep-deskew check
+of ``replay_stream`` reaches deskew entry 45 of lane 0 only from some start
+states: from an all-zero start the change at that entry went uncaught, and
+sign-off's draws start from ones and from random states. A skew of 43 words
+overflowed the deskew buffer in 2 of 4 random starts, so 42 words is the
+deepest that the run can use, against the 42.4 words that section 8.3's
+arithmetic leaves.
