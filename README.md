@@ -25,9 +25,14 @@ transition at SS from the top's wires (39 pins over 320 ps).
 
 Today's design is signed off in development runs on commit 6211948, and
 every target of the requirements is met there. Release 1.1 is the `make
-signoff SIGNOFF_FLAGS=--release` of this design from a clean checkout, and
-until its run has ended the design counts as signed off in development runs
-only. Development runs:
+signoff SIGNOFF_FLAGS=--release` of this design from a clean clone of
+commit 160576c, which adds testbench checks and no layout change
+(`runs/release-1.1.rst`). Its run started at 22:53 UTC on 2026-12-25. The
+partition was rebuilt bit for bit as run lane-route-4 and signed off
+(`SIGNOFF PASS iller_lane: 28 passed`, `--release`, lock compared), and the
+top's flow was still running when this revision landed. Until the run has
+ended, the design counts as signed off in development runs only.
+Development runs:
 
 - `SIGNOFF PASS iller_gpd: 29 passed` on run top-route-13, the flow of
   commit 03cf54d (`runs/top-route-13.rst`; `signoff run --record`, lock
