@@ -77,5 +77,9 @@ Stage              Ended       Minutes   GB        Note
 5_route            00:48:37    56.8      22.5      equal to run top-route-13's
 5_2_eco            01:49:55    61.3      24.0      equal to run top-route-13's
 5_3_eco_extract    01:53:04    3.1       1.1
+5_3_eco            02:07:17    14.2      22.6      detailed route stopped on DRT-1231 at
+                                                   ``u_apb.u_next_sequence.gray_count_reg[14]/SE``;
+                                                   its stripped database equals run
+                                                   top-route-13's
 =================  ==========  ========  ========  ======================================
 
