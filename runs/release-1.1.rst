@@ -20,14 +20,16 @@ beside it.
 =======
 
 The steps, from ``build/full/times.txt`` of the release folder (times UTC,
-2026-12-25), are given in the following table.
+on 2026-12-25 until midnight and on 2026-12-26 after it), are given in the
+following table.
 
 =====================  ======  ==========  ==========  ============================================
 Step                   Result  Start       End         Note
 =====================  ======  ==========  ==========  ============================================
 build_iller_lane       PASS    22:53:35    23:24:22    31 minutes; detailed route 21 minutes
 signoff_iller_lane     PASS    23:24:22    23:46:09    ``SIGNOFF PASS iller_lane: 28 passed``
-build_iller_gpd        --      23:24:22    --          running at the end of this part
+build_iller_gpd        PASS    23:24:22    03:37:59    4 h 14 min; final ECO's second route 66 min
+signoff_iller_gpd      --      03:37:59    --          running when this record was written
 =====================  ======  ==========  ==========  ============================================
 
 The partition's ``signoff run --release`` ended with ``SIGNOFF PASS
@@ -51,17 +53,20 @@ mutant scores (29 of 30 and 19 of 20, against 28 of 30 and 14 of 20) and
 the bench's simulation time (10.7 s, against 10.1 s). Setup is +13.6 ps,
 hold +7.6 ps and power 8.248 mW, as before.
 
-The top's databases from ``1_synth`` to ``5_2_eco`` equal those of run
+The top's databases from ``1_synth`` to ``6_final`` equal those of run
 top-route-13 by checksum, except ``4_1_cts.odb``, which differs while
-``4_cts.odb`` and every later database so far are equal.
+``4_cts.odb`` and every later database are equal. The final database,
+netlist and DEF are equal, the SPEF differs only in its ``*DATE`` line, and
+the GDS has another checksum, which was not looked into. The flow's final
+report reads what run top-route-13's read: setup +17.53 ps at SS and hold
++6.62 ps at FF, with no negative slack.
 
 3 Top flow stages
 =================
 
 The duration of each stage of the top's flow, from the ``logs/*.time``
 files of its build folder (wall time and peak memory), is given in the
-following table. Stages not listed had not ended when this record was
-written.
+following table. The last ECO stage's two sessions are listed apart.
 
 =================  ==========  ========  ========  ======================================
 Stage              Ended       Minutes   GB        Note
@@ -81,5 +86,20 @@ Stage              Ended       Minutes   GB        Note
                                                    ``u_apb.u_next_sequence.gray_count_reg[14]/SE``;
                                                    its stripped database equals run
                                                    top-route-13's
+5_3_eco_reroute    03:12:47    65.5      22.5      second route in a session of its own,
+                                                   0 violations; ``5_3_eco.odb`` equals
+                                                   run top-route-13's
+5_4_eco_extract    03:16:23    3.6       1.1
+5_4_eco_vt         03:20:03    3.7       1.5       9 clock buffers and 35 drivers to a
+                                                   faster flavour
+5_4_eco_scan_hold  03:21:03    1.0       1.5       5 buffers to a slower flavour; ``5_4_eco.odb``
+                                                   equals run top-route-13's
+6_final            03:31:28    10.4      4.2       setup +17.53 ps at SS, hold +6.62 ps at FF
+                                                   (the flow's extraction)
+6_final_gds        03:32:06    0.6       1.4
 =================  ==========  ========  ========  ======================================
+
+The views, clock figures and checks after the GDS took the step to 03:37:59.
+The three routing sessions (``5_route``, ``5_2_eco`` and the final ECO's
+second route) took 3 h 4 min of the flow's 4 h 14 min.
 
