@@ -29,12 +29,23 @@ Step                   Result  Start       End         Note
 build_iller_lane       PASS    22:53:35    23:24:22    31 minutes; detailed route 21 minutes
 signoff_iller_lane     PASS    23:24:22    23:46:09    ``SIGNOFF PASS iller_lane: 28 passed``
 build_iller_gpd        PASS    23:24:22    03:37:59    4 h 14 min; final ECO's second route 66 min
-signoff_iller_gpd      --      03:37:59    --          running when this record was written
+signoff_iller_gpd      PASS    03:37:59    04:23:25    ``SIGNOFF PASS iller_gpd: 30 passed``
+project scripts        --      04:23:25    --          running when the session stopped
 =====================  ======  ==========  ==========  ============================================
 
 The partition's ``signoff run --release`` ended with ``SIGNOFF PASS
 iller_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt,
 levels, faults``, with ``lock`` passed (no locked file missing or changed).
+The top's ended with ``SIGNOFF PASS iller_gpd: 30 passed; not applicable:
+frozen, antenna, rebuilt, faults``, with ``lock`` and ``levels`` passed, in
+45 minutes. Its figures equal those of run top-route-13's sign-off at
+commit 6211948 in every figure of ``report.json`` except the mutant scores
+(28 of 30 and 20 of 20, against 27 of 30 and 19 of 20) and the bench's
+simulation time: setup +17.5 ps at SS, hold +6.6 ps at FF, 182.47 mW.
+
+The project's scripts and self-tests had started when the session stopped,
+which ends them. The next part runs the same ``make signoff`` in the same
+folder, which keeps the four passed steps above.
 
 2 Comparisons
 =============

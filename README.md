@@ -30,10 +30,12 @@ commit 160576c, which adds testbench checks and no layout change
 (`runs/release-1.1.rst`). Its run started at 22:53 UTC on 2026-12-25. The
 partition was rebuilt bit for bit as run lane-route-4 and signed off
 (`SIGNOFF PASS iller_lane: 28 passed`, `--release`, lock compared). The
-top's flow passed in 4 h 14 min, and its final database and netlist equal
-those of run top-route-13 by checksum. The top's sign-off and the
-project's scripts were still to end when this revision landed. Until they
-have, the design counts as signed off in development runs only.
+top's flow passed in 4 h 14 min, its final database and netlist equal
+those of run top-route-13 by checksum, and its release sign-off passed
+(`SIGNOFF PASS iller_gpd: 30 passed`, lock compared, the figures of run
+top-route-13). The project's scripts on the release's databases were still
+to run when this revision landed. Until they have, release 1.1 is not
+complete.
 Development runs:
 
 - `SIGNOFF PASS iller_gpd: 29 passed` on run top-route-13, the flow of
