@@ -19,7 +19,7 @@ given in the following table.
 Release  Commit    Run                   State
 =======  ========  ====================  ============================================
 1.0      495ade3   ``release-1.0``       Signed off, with one open item (section 3)
-1.1      160576c   ``release-1.1``       Run in progress (``runs/release-1.1.rst``)
+1.1      160576c   ``release-1.1``       Signed off, with the open items of section 2.2
 =======  ========  ====================  ============================================
 
 2 Release 1.1
@@ -28,6 +28,32 @@ Release  Commit    Run                   State
 Release 1.1 is commit 160576c. It rebuilds the design that runs lane-route-4
 and top-route-13 signed off in development on commit 6211948, with the
 testbench checks that were added since. No layout change was made for it.
+Its record is ``runs/release-1.1.rst``, run release-1.1: ``make signoff
+SIGNOFF_FLAGS=--release`` on a clean clone of that commit, started at
+22:53 UTC on 2026-12-25. A session's stop ended it while the project's
+scripts ran; the same command in the same folder kept the passed steps and
+ended at 05:05 UTC on 2026-12-26 with ``signoff: 18 passed, 0 failed``.
+Its results are given in the following table.
+
+=====================================  ============================================
+Part                                   State
+=====================================  ============================================
+Partition flow from a clean checkout   PASS in 31 minutes; final database, netlist
+                                       and DEF equal run lane-route-4's by checksum
+Partition, ``--release``               ``SIGNOFF PASS iller_lane: 28 passed``, lock
+                                       compared; setup +13.6 ps, hold +7.6 ps
+Top flow from a clean checkout         PASS in 4 h 14 min; final database, netlist
+                                       and DEF equal run top-route-13's by checksum
+Top, ``--release``                     ``SIGNOFF PASS iller_gpd: 30 passed``, lock
+                                       and levels compared; setup +17.5 ps, hold
+                                       +6.6 ps, 182.47 mW
+Project scripts and self-tests         PASS, 14 of 14, with the figures of run
+                                       top-route-13 (flat func setup +8.0 ps, hold
+                                       +6.6 ps)
+``make handoff``                       PASS; each manifest names run release-1.1
+                                       and commit 160576c; the top's model within
+                                       13.8 ps of flat timing on 3,560 port figures
+=====================================  ============================================
 
 2.1 Changes since release 1.0
 -----------------------------
@@ -65,8 +91,15 @@ testbench checks that were added since. No layout change was made for it.
 - The partitions leave ``reg_wdata[31:3]`` unread, and 29 of the top's
   drivers of those pins stay over 320 ps of transition, with no load and no
   limit (``doc/handoff.rst``, section 10).
-- The final ECO's second route takes 57 to 80 minutes, and the whole run
-  takes longer than a working session.
+- The final ECO's second route takes 57 to 80 minutes (66 in the
+  release), and the whole run takes longer than a working session: the
+  release's first part ran 5 h 31 min and was ended by a session's stop
+  while the scripts ran, and the second part took 29 minutes.
+- The margins are small: setup +17.5 ps at the top and +13.6 ps in the
+  partition at sign-off, +8.0 ps in flat func timing; hold +6.6 ps at the
+  top and in flat timing, +7.6 ps in the partition.
+- Four mutants survive the testbench (two of each level), listed with
+  their reasons in ``doc/testbench.rst``.
 
 3 Release 1.0
 =============

@@ -36,6 +36,7 @@ top-route-10       top       GDS          +4.12      0         +6.02      0     
 top-route-11       top       GDS          +17.53     0         +6.62      0         0            47,224 um2
 top-route-12       top       GDS          +17.53     0         +6.62      0         0            47,224 um2
 top-route-13       top       GDS          +17.53     0         +6.62      0         0            47,224 um2
+release-1.1        both      GDS          +17.53     0         +6.62      0         0            47,224 um2
 =================  ========  ===========  =========  ========  =========  ========  ===========  ===========
 
 The cell area of the top includes its partitions and SRAMs. The figures of
@@ -62,5 +63,11 @@ top-route-13 (the top's func constraints with the ``scan_in`` false path,
 flow commit 03cf54d) gives the final stage's own extraction; its databases
 up to ``5_route`` equal run top-route-10's and its ECO stages' databases up
 to ``5_3_eco`` run top-route-11's, and its last ECO adds the shift-mode hold
-flavours (``runs/top-route-13.rst``). The lane's figures after routing come
-from sign-off's own extraction (run lane-route-1).
+flavours (``runs/top-route-13.rst``). Run release-1.1 rebuilt both levels
+from a clean clone of commit 160576c with ``make signoff
+SIGNOFF_FLAGS=--release``; its final databases, netlists and DEFs equal
+those of runs lane-route-4 and top-route-13 by checksum and its figures are
+theirs. Both levels' release sign-off and the project's scripts passed, the
+scripts in a second part of the run (``runs/release-1.1.rst``). The lane's
+figures after routing come from sign-off's own extraction (run
+lane-route-1).
