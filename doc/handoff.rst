@@ -20,9 +20,12 @@ run top-route-13, whose flat timing, flat clocks, Gray-crossing report and
 target scripts pass on the same databases. Earlier, the top was signed off
 in run top-route-9 (release 1.0). Figures marked with a run name come from
 that run; those of run top-route-9 are kept where no later run measured
-them again. The hand-off of this revision is built from runs lane-route-4
-and top-route-13 (``make handoff RUN=top-route-13``); section 10 lists
-what stays open.
+them again. The hand-off of this revision is built from run release-1.1
+(``make handoff RUN=release-1.1``), the clean rebuild of commit 160576c
+whose databases equal those of runs lane-route-4 and top-route-13 by
+checksum, and whose views equal that run's hand-off but for the dates in
+the GDS and SPEF (``runs/release-1.1.rst``); section 10 lists what stays
+open.
 
 1 Hand-off views
 ================
@@ -337,6 +340,12 @@ The following items are open in this revision.
   lane-route-4 and top-route-9 (the top's final database and netlist) and
   signed off both; its scripts ran in a second session on the same
   databases (``runs/release-1.0.rst``).
+- Release 1.1 (``make signoff SIGNOFF_FLAGS=--release`` from a clean
+  clone of commit 160576c) rebuilt both levels as runs lane-route-4 and
+  top-route-13 (final databases, netlists and timing views equal by
+  checksum; GDS and SPEF differ in their dates),
+  and signed off both; the run went in two parts, its scripts in the
+  second (``runs/release-1.1.rst``).
 - The lane's Liberty files hold its functional timing only, so its scan
   ports carry no arcs, and the top's own timing and sign-off end
   unconstrained at the partition's ``scan_in`` pins. Flat timing and the
