@@ -28,8 +28,11 @@ sdc  = ["constraints/iller_lane.shift.sdc"]
 # ---------------------------------------------------------------------------
 # Port budgets
 # ---------------------------------------------------------------------------
-# A flip-flop stands on both sides of the deskew and register buses. The top's
-# wire and register take two thirds of the period, the lane one third.
+# A flip-flop stands on both sides of the deskew and register buses. Of the
+# core period less 26.7 ps of uncertainty and 100 ps of skew, the lane keeps
+# 150 ps and the external delay is 712.2 ps; of the APB period less 300 ps of
+# uncertainty, the lane keeps 2.0 ns and the external delay is 7.7 ns
+# (specification, section 8.5).
 [[timing.port]]
 name     = ["lane_rxd*"]                # valid 350 ps after lane_rclk at the pin, held 40 ps
 modes    = ["func"]
@@ -39,14 +42,14 @@ against  = "pin"
 [[timing.port]]
 name      = ["dsk_*", "core_rst_n"]
 modes     = ["func"]
-input_ns  = [0.0, 0.593]
-output_ns = [0.0, 0.593]
+input_ns  = [0.0, 0.7122]
+output_ns = [0.0, 0.7122]
 
 [[timing.port]]
 name      = ["reg_*", "apb_rst_n"]
 modes     = ["func"]
-input_ns  = [0.0, 6.667]
-output_ns = [0.0, 6.667]
+input_ns  = [0.0, 7.7]
+output_ns = [0.0, 7.7]
 
 # The tester reads the scan outputs in shift mode only. In the functional
 # mode they need only settle within the cycle of their chain's last clock.
