@@ -175,6 +175,7 @@ module iller_lane #(
 
   lane_deskew #(.DEPTH(DESKEW_DEPTH)) u_deskew (
     .core_clk        (core_clk),
+    .core_port_rst_n (core_rst_n),
     .core_rst_n      (core_domain_rst_n),
     .core_half_rst_n (core_half_rst_n),
     .push_valid      (pop_valid),
@@ -197,6 +198,7 @@ module iller_lane #(
 
   lane_registers u_registers (
     .apb_clk            (apb_clk),
+    .apb_port_rst_n     (apb_rst_n),
     .apb_rst_n          (apb_domain_rst_n),
     .reg_sel            (reg_sel),
     .reg_write          (reg_write),

@@ -32,7 +32,7 @@ module lane_clock (
   logic       core_lane_rst_n;
   logic       apb_lane_rst_n;
   logic       reset_source;
-  logic [2:0] reset_hold;
+  logic [3:0] reset_hold;
   logic [3:0] write_reset_delay;
   logic       enable_delayed;
   logic       gate_enable;
@@ -119,17 +119,20 @@ module lane_clock (
                       | !core_lane_rst_n
                       | lane_reset_request;
 
-  // Hold the lane half in reset for eight cycles after the last source, so
-  // the core clock sees it reliably and the write pointer clears in time.
+  // Hold the lane half in reset for sixteen cycles after the last source.
+  // An edge of apb_clk (10 ns) then falls at least 3 ns inside every such
+  // reset, however short its source, so the APB halves of the lane counters
+  // are reset with their lane halves. The core clock sees it reliably too,
+  // and the write pointer clears in time.
   always_ff @(posedge lane_clk) begin
     if (reset_source) begin
-      reset_hold      <= 3'd7;
+      reset_hold      <= 4'd15;
       lane_half_rst_n <= 1'b0;
     end else begin
-      if (reset_hold != 3'd0) begin
-        reset_hold <= reset_hold - 3'd1;
+      if (reset_hold != 4'd0) begin
+        reset_hold <= reset_hold - 4'd1;
       end
-      lane_half_rst_n <= (reset_hold == 3'd0);
+      lane_half_rst_n <= (reset_hold == 4'd0);
     end
   end
 

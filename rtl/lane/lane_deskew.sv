@@ -6,6 +6,7 @@ module lane_deskew #(
   parameter int DEPTH = 32
 ) (
   input  logic        core_clk,
+  input  logic        core_port_rst_n,
   input  logic        core_rst_n,
   input  logic        core_half_rst_n,
   input  logic        push_valid,
@@ -33,13 +34,17 @@ module lane_deskew #(
   logic             head_delivered;
   logic             full;
   logic             push_accepted;
+  logic             clear;
 
   // -------------------------------------------------------------------------
   // Pin capture
   // -------------------------------------------------------------------------
 
+  // The pins are captured under the pin's own reset, one stage ahead of the
+  // domain reset of the buffer, so a request in the first cycle after a
+  // core reset reaches a buffer that has just left reset.
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!core_port_rst_n) begin
       pop_request   <= 1'b0;
       align_request <= 1'b0;
     end else begin
@@ -52,14 +57,19 @@ module lane_deskew #(
   // Head
   // -------------------------------------------------------------------------
 
+  // The buffer is emptied while the lane is not locked, so that no word from
+  // before a lane reset, a disable or a loss of block lock is delivered
+  // after the lane locks again.
+  assign clear = !core_rst_n | !dsk_locked;
+
   // While aligning, a head that is not a marker is dropped, and a marker
   // head is dropped only on a pop.
-  assign head_valid     = occupied[0];
+  assign head_valid     = occupied[0] & dsk_locked;
   assign head_marker    = entry[0][32];
   assign head_leaves    = head_valid & (pop_request | (align_request & !head_marker));
   assign head_delivered = head_valid & pop_request & !align_request;
   assign full           = occupied[DEPTH-1];
-  assign push_accepted  = push_valid & !full;
+  assign push_accepted  = push_valid & !full & dsk_locked;
 
   // -------------------------------------------------------------------------
   // Entries
@@ -92,7 +102,7 @@ module lane_deskew #(
                                                     : !occupied[index] & occupied_below);
 
     always_ff @(posedge core_clk) begin
-      if (!core_rst_n) begin
+      if (clear) begin
         occupied[index] <= 1'b0;
       end else if (head_leaves & !push_accepted) begin
         occupied[index] <= occupied_above;
@@ -128,7 +138,7 @@ module lane_deskew #(
         dsk_marker <= entry[0][32];
       end
       dsk_valid   <= head_delivered;
-      dsk_count   <= dsk_count + 6'(push_accepted) - 6'(head_leaves);
+      dsk_count   <= dsk_locked ? dsk_count + 6'(push_accepted) - 6'(head_leaves) : 6'd0;
       dsk_aligned <= align_request & head_valid & head_marker & !pop_request;
       overflow    <= overflow | (push_valid & full);
     end

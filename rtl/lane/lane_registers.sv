@@ -4,6 +4,7 @@
 
 module lane_registers (
   input  logic        apb_clk,
+  input  logic        apb_port_rst_n,
   input  logic        apb_rst_n,
   input  logic        reg_sel,
   input  logic        reg_write,
@@ -68,8 +69,11 @@ module lane_registers (
   // Register bus
   // -------------------------------------------------------------------------
 
+  // The request is captured under the pin's own reset, one stage ahead of
+  // the domain reset of the registers, so a request in the first cycle
+  // after an APB reset reaches registers that have just left reset.
   always_ff @(posedge apb_clk) begin
-    if (!apb_rst_n) begin
+    if (!apb_port_rst_n) begin
       request_valid <= 1'b0;
     end else begin
       request_valid <= reg_sel;

@@ -229,11 +229,12 @@ module gpd_link_writer (
                       && stage_in_window && stage_after_last && stage_room;
   assign hunt_now      = stage_valid && stage_header && !stage_check;
 
-  // A header with a wrong check code starts a hunt for the next good header,
-  // and the flits discarded meanwhile are not counted.
+  // A header with a wrong check code starts a hunt for the next header with
+  // a right check code, and the flits discarded meanwhile are not counted.
+  // That header is judged as usual, and counted when it is refused.
   assign stage_error = stage_stray
                     || (stage_valid
-                        && stage_counted
+                        && (stage_counted || (stage_header && stage_check))
                         && !header_accept
                         && !(!stage_header && stage_check && stage_peer));
 

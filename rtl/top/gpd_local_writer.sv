@@ -329,7 +329,9 @@ module gpd_local_writer (
     close_stored    <= accept ? 9'd0 : batch_words;
   end
 
-  // The flits discarded after a refused header are not counted
+  // The flits discarded after a refused header are not counted, up to the
+  // next header with the die's source fields and a right check code, which
+  // is judged as usual and counted when it is refused.
   logic stray;
 
   assign stray = head_examine && !head_header && counting;
@@ -338,7 +340,7 @@ module gpd_local_writer (
     if (!rst_n) begin
       header_error_event <= 1'b0;
     end else begin
-      header_error_event <= stray || ((reject || stage_bad) && stage_counted);
+      header_error_event <= stray || reject || (stage_bad && stage_counted);
     end
   end
 
