@@ -183,8 +183,8 @@ Reset              Minimum length                          Clears
                                                            lane halves of the elastic
                                                            buffers
 ``apb_rst_n``      8 cycles of ``apb_clk`` (80 ns)         APB registers
-``lane_rst_n[n]``  16 cycles of ``lane_rclk[n]`` (16 ns)   lane ``n`` and its elastic
-                                                           buffer
+``lane_rst_n[n]``  16 cycles of ``lane_rclk[n]`` (16 ns)   lane ``n``, its elastic
+                                                           buffer and its deskew buffer
 =================  ======================================  ============================
 
 The resets may be asserted together and released in any order. The logic

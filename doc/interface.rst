@@ -138,8 +138,9 @@ common ``crc32`` of those flits written as little-endian byte strings.
 The local port carries header flits and payload flits only, with no trailer
 and no CRC. The header has the format of 2.1 and its source must be the die
 number of this block. A local header that fails the acceptance rules of 3.2 is
-discarded and counted, and local flits are then discarded up to the next valid
-header.
+discarded and counted. Local flits are then discarded, uncounted, up to the
+next header with the die's source fields and a right check code, which is
+judged as usual.
 
 2.3 Lane coding
 ---------------
@@ -191,7 +192,10 @@ number lies after the last number accepted from that source and within the
 window. The numbers of that source skipped between the last one and the new
 one are entered as lost batches, and the new one becomes the last. Any other
 header is discarded, counted as a header error, and its payload is discarded.
-After a core reset the last number of source ``k`` is ``k - 4`` and ``N`` is 0.
+A link header whose source is this die is refused. After a link header with a
+wrong check code, the flits up to the next header with a right check code
+are discarded and not counted. After a core reset the last number of source
+``k`` is ``k - 4`` and ``N`` is 0.
 ``N`` moves on in the cycle in which the replay of batch ``N`` ends, and a
 header judged in the following cycle sees the new window.
 
@@ -317,6 +321,10 @@ Address            Block
 0x400 + 0x40n      lane ``n`` registers, ``n`` = 0 to 7
 =================  =============================================
 
+Addresses that 5.2 and 5.3 do not list, words 5 to 15 of each lane block
+among them, are unmapped. Over ``reg_*`` a lane answers an unlisted word
+with 0.
+
 5.2 Global registers
 --------------------
 
@@ -325,29 +333,31 @@ domain, wrap and are read through Gray-coded crossings, so a read can lag the
 event by up to four APB cycles. A reset of the APB domain alone does not
 change ``CONTROL`` in the core domain.
 
-======  ===============  ====  =======  ================================================
-Offset  Name             Type  Reset    Fields
-======  ===============  ====  =======  ================================================
+======  ===============  ====  ===========  ================================================
+Offset  Name             Type  Reset        Fields
+======  ===============  ====  ===========  ================================================
 0x000   ID               ro    0x16D0_0001  design identifier
-0x004   CONTROL          rw    0        [1:0] die number; applied to the core by
-                                        request and acknowledgement
-0x008   STATUS           ro    0        [0] link aligned, [1] control update pending,
-                                        [2] mark pending, [3] last mark refused
-0x00C   IRQ_STATUS       w1c   0        [0] CRC error, [1] lost batch, [2] link loss,
-                                        [3] header error
-0x010   IRQ_ENABLE       rw    0        enables of ``IRQ_STATUS`` bits onto ``apb_irq``
-0x014   CRC_ERRORS       ro    0        batches with a CRC error
-0x018   LOST_BATCHES     ro    0        batches entered as lost
-0x01C   LINK_LOSSES      ro    0        losses of lane lock or alignment
-0x020   HEADER_ERRORS    ro    0        discarded headers and stray flits
-0x024   NEXT_SEQUENCE    ro    0        [15:0] ``N``, the next batch to replay
-0x028   MARK_LOST        wo    -        [15:0] sequence number to mark lost
-0x02C   LATENCY          ro    0        [7:0] last, [15:8] largest replay latency
-======  ===============  ====  =======  ================================================
+0x004   CONTROL          rw    0            [1:0] die number; applied to the core by
+                                            request and acknowledgement
+0x008   STATUS           ro    0            [0] link aligned, [1] control update pending,
+                                            [2] mark pending, [3] last mark refused,
+                                            cleared by an APB reset, kept by a core reset
+0x00C   IRQ_STATUS       w1c   0            [0] CRC error, [1] lost batch, [2] link loss,
+                                            [3] header error
+0x010   IRQ_ENABLE       rw    0            enables of ``IRQ_STATUS`` bits onto ``apb_irq``
+0x014   CRC_ERRORS       ro    0            batches with a CRC error
+0x018   LOST_BATCHES     ro    0            batches entered as lost
+0x01C   LINK_LOSSES      ro    0            losses of lane lock or alignment
+0x020   HEADER_ERRORS    ro    0            discarded headers and stray flits
+0x024   NEXT_SEQUENCE    ro    0            [15:0] ``N``, the next batch to replay
+0x028   MARK_LOST        wo    -            [15:0] sequence number to mark lost
+0x02C   LATENCY          ro    0            [7:0] last, [15:8] largest replay latency
+======  ===============  ====  ===========  ================================================
 
-``IRQ_STATUS`` bits are set when the matching counter changes. ``apb_irq`` is
-the OR of ``IRQ_STATUS`` and ``IRQ_ENABLE``, bit by bit. A write of 1 that meets
-a new event on the same bit in the same cycle leaves the bit set.
+``IRQ_STATUS`` bits are set when the matching counter changes. A counter that
+a reset returns to 0 sets no bit. ``apb_irq`` is high while some bit is set in
+both ``IRQ_STATUS`` and ``IRQ_ENABLE``. A write of 1 that meets a new event on
+the same bit in the same cycle leaves the bit set.
 
 ``CONTROL`` and ``MARK_LOST`` writes are taken over by the core domain through a
 request and acknowledgement. A write to either while its pending bit is set
@@ -357,7 +367,7 @@ is ignored, and software polls ``STATUS`` first.
 which a batch's trailer words leave the partitions to the cycle in which its
 first word is on ``rep_data``. It is recorded for a batch that is the next to
 replay when its trailer arrives, while the output has no other batch to
-deliver.
+deliver. A batch of 0 primitives is not recorded.
 
 5.3 Lane registers
 ------------------
@@ -367,7 +377,8 @@ the lane's base. ``LANE_CONTROL`` is applied in the lane domain by request and
 acknowledgement, and a reset of the APB domain alone does not change it there.
 A write to ``LANE_CONTROL`` while its last update is pending is ignored. An
 update stays pending while the lane clock is stopped, and the lane applies it
-once its clock runs.
+once its clock runs. A write with bit 2 set resets the lane half and applies
+bits 1:0 of the same write.
 
 ======  ==================  ====  =====  ===============================================
 Word    Name                Type  Reset  Fields
@@ -377,10 +388,13 @@ Word    Name                Type  Reset  Fields
 0x1     LANE_STATUS         ro    0      [0] block lock, [1] enable applied,
                                          [2] control update pending, [3] PRBS lock,
                                          [4] lane half in reset, [5] deskew or elastic
-                                         buffer overflow
+                                         buffer overflow, cleared by a core reset and
+                                         its elastic buffer part also by a lane reset
 0x2     PRBS_ERROR_WORDS    ro    0      words with a PRBS31 error
 0x3     PRBS_ERROR_BITS     ro    0      PRBS31 bit errors
 0x4     BAD_BLOCKS          ro    0      bad sync headers and unknown control blocks
 ======  ==================  ====  =====  ===============================================
 
-The counters are 16 bits, count in the lane domain and wrap.
+The counters are 16 bits, count in the lane domain and wrap. While the lane
+clock is stopped, bits 0, 1, 3 and 4 of ``LANE_STATUS`` keep their last
+values, and a core reset reaches the lane half when the clock runs.

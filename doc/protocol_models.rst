@@ -237,15 +237,20 @@ interface hold in the models with these rules.
    count covers only flits sent before it, so nothing is returned twice.
 
 5.3 Trailer position (2.1, 3.2)
-   The flit after the ``ceil(P/256)`` payload flits of a header, accepted or
-   refused, is taken as its trailer whatever its type. The batch is good
-   only if that flit has type 0xE7 and the CRC matches. A link loss ends the
-   batch in progress as bad, and the flits after it are parsed afresh.
+   The flit after the ``ceil(P/256)`` payload flits of a header with a right
+   check code, accepted or refused, is taken as its trailer whatever its
+   type. The batch is good only if that flit has type 0xE7 and the CRC
+   matches. After a header with a wrong check code the flits up to the next
+   header with a right check code are discarded, uncounted, and that header
+   is judged as usual. A link loss ends the batch in progress as bad, and
+   the flits after it are parsed afresh.
 
 5.4 Local header (3.2)
-   A local header waits for its entry and ring space before it is checked.
-   A local header whose entry is free is always inside the window and after
-   the last local number, so a local header is never discarded for being
+   A local header's type, primitive count, source fields and check code are
+   checked at once, and a header that fails them is discarded. A header that
+   passes waits for its entry and ring space, and is refused if its number
+   is not after the last local number. A local header whose entry is free is
+   always inside the window, so a local header is never discarded for being
    early.
 
 5.5 Core reset (1.3, 3.2)

@@ -99,9 +99,12 @@ entries pushes at most one entry per lane cycle into the elastic buffer.
 The PRBS checker works on the raw 32-bit word while PRBS mode is set in
 ``LANE_CONTROL``. It predicts each bit of x^31 + x^28 + 1 from the bits
 received before it, so it locks to any phase of the sequence. It reports PRBS
-lock after 32 error-free words, and any error clears it. Bit errors go
-through a small saturating accumulator that drains one count per lane cycle,
-because a Gray-coded counter may move only one step per source cycle.
+lock after 32 error-free words, and any error clears it. Errors are counted
+from the third word after PRBS mode is applied, before lock as well. Bit
+errors go through a saturating accumulator of 255 counts that drains one
+count per lane cycle, because a Gray-coded counter may move only one step
+per source cycle. ``PRBS_ERROR_BITS`` therefore falls short when bit errors
+arrive faster than one per lane cycle.
 
 2.3 Elastic buffer
 ------------------
@@ -134,7 +137,10 @@ core clock. The top pops it through ``dsk_pop`` and searches for markers
 through ``dsk_align``, as interface 4.1 gives. Every ``dsk_*`` output comes
 from a flip-flop and every input is captured in a flip-flop, so the top's
 wires get most of the period. An entry that reaches a full buffer is dropped
-and sets the sticky overflow bit of ``LANE_STATUS``.
+and sets the sticky overflow bit of ``LANE_STATUS``. While the lane's
+``dsk_locked`` is low the buffer is emptied (entries and ``dsk_count``) and
+takes no entry, so after a lane reset, a disable or a loss of block lock it
+delivers only words that arrived after the lane locked again.
 
 ``DESKEW_DEPTH`` is the sizing parameter of the lane. The accepted range is 24
 to 48 (section 8.3), and the value is chosen at the first synthesis to bring
@@ -160,7 +166,8 @@ clock.
 ``lane_clock`` holds the scan mux at the ``lane_rclk`` pin, the clock gate of
 a disabled lane and the lane's reset synchronizers. The gate is closed when
 the applied lane enable is 0. It is forced open in shift mode and held open
-while the lane half of a crossing is in reset.
+while the lane half of a crossing is in reset. A disabled lane's datapath is
+held in reset, so it hunts for block lock afresh when it is enabled.
 
 3 Top
 =====
@@ -223,8 +230,9 @@ equal. A marker set must have type 0x4B in bits 7:0 of every word, lane number
 lanes. Marker sets are dropped after the check and form no flit. A data set
 becomes a flit in the flit register. A failed check, or ``dsk_locked`` falling
 on any lane while the link is up, is a link loss. The link goes down, the
-loss is counted in ``LINK_LOSSES`` and alignment starts again. The words of a
-partial set never reach the flit register.
+loss is counted in ``LINK_LOSSES`` and alignment starts again. A failed check
+of the marker set that ends an alignment restarts the search and is not
+counted. The words of a partial set never reach the flit register.
 
 Markers are sent at least every 64 and at most every 16,384 blocks
 (interface 2.3). Alignment normally completes at the first marker after the
@@ -250,18 +258,26 @@ the entry of its sequence number, and the payload flits that follow are
 written into consecutive slots of the source's ring. The flit after the
 ``ceil(P/256)`` payload flits is taken as the trailer whatever its type, and
 the batch is good only if that flit has type 0xE7 and its CRC matches. A
-refused header is followed in the same way, and its payload and trailer are
-discarded. After a link loss the flits that follow are parsed afresh. The writer also takes ``MARK_LOST`` requests
-between two flits (interface 3.3) and keeps each peer's running count of
-flits stored or returned for the credits (interface 3.4).
+header with a right check code that is refused is followed in the same way,
+and its payload and trailer are discarded. A header with a wrong check code
+is discarded and counted, and its primitive count is not used. The writer
+discards the flits after it, uncounted, up to the next header whose check
+code is right, and judges that header as usual. The writer starts in this
+state after a core reset. After a link loss the flits that follow are parsed
+afresh, and strays among them count as header errors. The writer also takes
+``MARK_LOST`` requests between two flits (interface 3.3) and keeps each
+peer's running count of flits stored or returned for the credits
+(interface 3.4).
 
-The local writer takes header and payload flits from ``loc_*``. It holds
-``loc_ready`` low at a header until the header's entry is free and the local
-ring has room for the payload, and only then checks the header. A local
-header whose entry is free always lies in the window and after the last
-local number, so a local header is never refused for being early. The
-writer also holds ``loc_ready`` low at a payload flit while its bank is
-taken by a higher-priority request. A local batch is complete with its last payload
+The local writer takes header and payload flits from ``loc_*``. It checks a
+header's type, primitive count, source fields and check code at once and
+discards a header that fails them. A header that passes waits, with
+``loc_ready`` low, until its entry is free and the local ring has room for
+its payload, and is refused if its number is not after the last local
+number. A local header whose entry is free always lies in the window, so a
+local header is never refused for being early. The writer also holds
+``loc_ready`` low at a payload flit while its bank is taken by a
+higher-priority request. A local batch is complete with its last payload
 flit, or with its header when it has no primitives.
 
 3.5 Batch table
@@ -442,9 +458,11 @@ actions taken are given in the following table, with the counter and the
    * - Link loss (lock loss or failed set check)
      - The open batch is cut short and is bad. Alignment starts again, and
        stray payload or trailer flits after it are discarded.
-     - ``LINK_LOSSES``, bit 2
+     - ``LINK_LOSSES``, bit 2, and ``HEADER_ERRORS``, bit 3, for the strays
    * - Header with a wrong check code, source or number
-     - The header and its payload are discarded.
+     - The header and its payload are discarded. After a wrong check code
+       the flits up to the next header with a right check code are
+       discarded and not counted.
      - ``HEADER_ERRORS``, bit 3
    * - Flit of another type outside a batch
      - The flit is discarded.
@@ -454,8 +472,9 @@ actions taken are given in the following table, with the counter and the
        ``rep_lost`` high.
      - ``LOST_BATCHES``, bit 1
    * - Local header that fails interface 3.2
-     - The header is discarded, and local flits are discarded up to the next
-       valid header.
+     - The header is discarded. Local flits are then discarded, uncounted,
+       up to the next header with the die's source fields and a right check
+       code, which is judged as usual.
      - ``HEADER_ERRORS``, bit 3
    * - Bad sync header or unknown control block
      - The block is dropped. Sixteen bad headers within 64 blocks drop lock.
@@ -595,7 +614,11 @@ its APB half, which reads ``N`` again within four APB cycles. The core half of
 an elastic buffer stays in reset until a synchronized acknowledgement shows
 that the lane half has been reset, so a gated or stopped lane reads as empty.
 The lane clock gate is held open while the lane half is in reset, so the
-synchronous resets see clock edges.
+synchronous resets see clock edges. The lane half is held in reset for 16
+lane cycles after the last of its sources (``lane_rst_n``, the core reset
+and a reset requested through ``LANE_CONTROL``), so an ``apb_clk`` edge falls
+at least 3 ns inside it and the APB halves of the lane counters are reset
+with their lane halves.
 
 In shift mode the partition's lane reset synchronizer is clocked by
 ``scan_clk`` at the partition pin, and the top's shift constraints give each
@@ -651,12 +674,14 @@ Core reset alone
    the core half in reset, whatever the reset's length, until the clock runs
    again. The link then aligns again. The core copy of ``CONTROL`` returns
    to 0, and ``CONTROL`` reads back that value, so software writes ``CONTROL``
-   again before traffic resumes. A ``CONTROL`` or
-   ``MARK_LOST`` request that the core has not acknowledged when the reset
-   arrives is lost, and its pending bit in ``STATUS`` clears. The counters of
-   the top read 0, because the APB halves of their crossings are reset with
-   the core halves. The lane counters read 0 as well, because the lane halves
-   are reset. ``LANE_CONTROL`` keeps its value in every lane.
+   again before traffic resumes. A ``CONTROL`` or ``MARK_LOST`` request that
+   the core has not acknowledged when the reset arrives is lost, and its
+   pending bit in ``STATUS`` clears. A ``CONTROL`` or ``MARK_LOST`` write made
+   while the core is in reset stays pending and is carried out when the core
+   leaves reset. The counters of the top read 0, because the APB halves of
+   their crossings are reset with the core halves. The lane counters read 0
+   as well, because the lane halves are reset. ``LANE_CONTROL`` keeps its
+   value in every lane.
 
 APB reset alone
    The APB registers return to their reset values and ``apb_irq`` falls. An
@@ -665,18 +690,24 @@ APB reset alone
    configuration changes. The core copy of ``CONTROL`` and the lane copies of
    ``LANE_CONTROL`` keep their values. ``CONTROL`` reads back the die number
    that the core applies, so it keeps its value, while ``LANE_CONTROL`` reads
-   its reset value over APB until it is written again. ``LANE_STATUS`` bit 1 shows the enable that a lane applies. The
-   event counters read 0, and traffic and replay are unchanged.
+   its reset value over APB until it is written again. ``LANE_STATUS`` bit 1
+   shows the enable that a lane applies. The event counters read 0, and
+   traffic and replay are unchanged. An APB reset clears only the APB copy of
+   ``LATENCY``, which reads the core's figures again within four APB cycles.
+   ``LANE_STATUS`` may read 0 in a transfer begun within two APB cycles after
+   ``apb_rst_n`` rises, until its synchronizers refill.
 
 Lane reset alone
    That lane loses block lock and ``dsk_locked`` falls, so the link goes down
    and the loss is counted. The batch being received is cut short and is
    replayed as all ones. Both halves of the lane's elastic buffer are reset,
-   and the lane's counters read 0.
+   the lane's deskew buffer is emptied, and the lane's counters read 0.
    The lane copy of ``LANE_CONTROL`` returns to its reset value (lane
    enabled, PRBS mode off), so software writes ``LANE_CONTROL`` again if the
    lane was disabled. Alignment starts again once the lane locks. A lane reset
-   requested through ``LANE_CONTROL`` has the same effect.
+   requested through ``LANE_CONTROL`` has the same effect, except that the
+   lane copy of ``LANE_CONTROL`` takes bits 1:0 of the write that requested
+   it.
 
 The resets may be asserted together, in any order and in any cycle of a
 transfer between clocks. Each must be held for its minimum length, and the
@@ -991,12 +1022,26 @@ failing test, and is entered in the table below with that reason.
 
 The following table lists the RTL changes made after the freeze.
 
-=======  ==========================================  ===========================
-Commit   Change                                      Reason
-=======  ==========================================  ===========================
-8b72dc7  The link writer registers its bank write    Setup miss of -9.2 ps at SS
-         select once for each SRAM (16 flip-flops,   in run top-route-2, from
-         kept apart in synthesis), and each SRAM     ``batch_open_reg`` to the
-         takes its enable, write, row and write      write data of banks 2 and 3
+=======  ============================================  ======================================
+Commit   Change                                        Reason
+=======  ============================================  ======================================
+8b72dc7  The link writer registers its bank write      Setup miss of -9.2 ps at SS in run
+         select once for each SRAM (16 flip-flops,     top-route-2, from ``batch_open_reg``
+         kept apart in synthesis), and each SRAM       to the write data of banks 2 and 3
+         takes its enable, write, row and write
          data select from its own copy.
-=======  ==========================================  ===========================
+f4cb1d3  ``lane_deskew`` empties its entries and       A lane reset with a marker in the
+         ``dsk_count`` and takes no word while         lane's deskew buffer cost a second
+         ``dsk_locked`` is low.                        link loss
+f4cb1d3  ``lane_registers`` and ``lane_deskew``        A register request in the first APB
+         capture their request pins (``reg_sel``,      cycle after ``apb_rst_n`` rose was
+         ``dsk_pop``, ``dsk_align``) under the pin's   never answered
+         own reset.
+f4cb1d3  ``lane_clock`` holds the lane half in reset   A reset requested while the lane
+         for 16 lane cycles after its last source      clock was stopped could fall between
+         (was 8).                                      two ``apb_clk`` edges and miss the APB
+                                                       halves of the lane counters
+f4cb1d3  ``gpd_link_writer`` and ``gpd_local_writer``  ``HEADER_ERRORS`` missed such a header
+         count a refused header with a right check     after a wrong check code
+         code in any mode.
+=======  ============================================  ======================================
