@@ -175,7 +175,6 @@ module iller_lane #(
 
   lane_deskew #(.DEPTH(DESKEW_DEPTH)) u_deskew (
     .core_clk        (core_clk),
-    .core_port_rst_n (core_rst_n),
     .core_rst_n      (core_domain_rst_n),
     .core_half_rst_n (core_half_rst_n),
     .push_valid      (pop_valid),

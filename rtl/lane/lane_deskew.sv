@@ -6,7 +6,6 @@ module lane_deskew #(
   parameter int DEPTH = 32
 ) (
   input  logic        core_clk,
-  input  logic        core_port_rst_n,
   input  logic        core_rst_n,
   input  logic        core_half_rst_n,
   input  logic        push_valid,
@@ -40,17 +39,14 @@ module lane_deskew #(
   // Pin capture
   // -------------------------------------------------------------------------
 
-  // The pins are captured under the pin's own reset, one stage ahead of the
-  // domain reset of the buffer, so a request in the first cycle after a
-  // core reset reaches a buffer that has just left reset.
+  // The pins are captured without reset. The buffer's own reset comes one
+  // stage later, so it ignores what is captured during a core reset, and a
+  // request in the first cycle after the reset reaches a buffer that has
+  // just left it. A reset here would load core_rst_n, whose external delay
+  // leaves no room for the hold buffers of its synchronizer.
   always_ff @(posedge core_clk) begin
-    if (!core_port_rst_n) begin
-      pop_request   <= 1'b0;
-      align_request <= 1'b0;
-    end else begin
-      pop_request   <= dsk_pop;
-      align_request <= dsk_align;
-    end
+    pop_request   <= dsk_pop;
+    align_request <= dsk_align;
   end
 
   // -------------------------------------------------------------------------
