@@ -1033,10 +1033,10 @@ Commit   Change                                        Reason
 f4cb1d3  ``lane_deskew`` empties its entries and       A lane reset with a marker in the
          ``dsk_count`` and takes no word while         lane's deskew buffer cost a second
          ``dsk_locked`` is low.                        link loss
-f4cb1d3  ``lane_registers`` and ``lane_deskew``        A register request in the first APB
-         capture their request pins (``reg_sel``,      cycle after ``apb_rst_n`` rose was
-         ``dsk_pop``, ``dsk_align``) under the pin's   never answered
-         own reset.
+f4cb1d3  ``lane_registers`` captures ``reg_sel``       A register request in the first APB
+60ae0dc  under the pin's own ``apb_rst_n``, and        cycle after ``apb_rst_n`` rose was
+         ``lane_deskew`` captures ``dsk_pop`` and      never answered
+         ``dsk_align`` without reset.
 f4cb1d3  ``lane_clock`` holds the lane half in reset   A reset requested while the lane
          for 16 lane cycles after its last source      clock was stopped could fall between
          (was 8).                                      two ``apb_clk`` edges and miss the APB
