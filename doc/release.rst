@@ -19,7 +19,8 @@ given in the following table.
 Release  Commit    Run                   State
 =======  ========  ====================  ============================================
 1.0      495ade3   ``release-1.0``       Signed off, with one open item (section 3)
-1.1      160576c   ``release-1.1``       Signed off, with the open items of section 2.2
+1.1      160576c   ``release-1.1``       Signed off, with the open items of section 2.2;
+                                         its RTL has four defects (section 2.3)
 =======  ========  ====================  ============================================
 
 2 Release 1.1
@@ -100,6 +101,26 @@ Project scripts and self-tests         PASS, 14 of 14, with the figures of run
   top and in flat timing, +7.6 ps in the partition.
 - Four mutants survive the testbench (two of each level), listed with
   their reasons in ``doc/testbench.rst``.
+
+2.3 Defects found after the release
+-----------------------------------
+
+Release 1.1 was signed off on RTL with the following four defects. They are
+mended at commits f4cb1d3 and 60ae0dc (specification, section 10), and no
+release has yet been signed off on the mended RTL.
+
+- A lane reset, a disable or a loss of block lock left the lane's words in
+  its deskew buffer. A marker among them aligned the link on a stale word,
+  and the next marker set failed its check: a second link loss, with the
+  batches between the two alignments lost or replayed as all ones.
+- ``HEADER_ERRORS`` did not count a header with a right check code that
+  was refused after a header with a wrong check code, at the link and at
+  the local port.
+- The partition dropped a register request made in the first APB cycle
+  after its ``apb_rst_n`` rose. The top never makes such a request.
+- A lane reset requested through ``LANE_CONTROL`` while the lane clock was
+  stopped could hold the lane half in reset between two ``apb_clk`` edges,
+  so the APB halves of the lane counters were not reset with it.
 
 3 Release 1.0
 =============

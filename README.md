@@ -20,7 +20,15 @@ stripes reserved for the cross-die fabric.
 ## Status
 
 Release 1.1 (commit 160576c; `doc/release.rst`, `runs/release-1.1.rst`) is
-signed off. One `make signoff SIGNOFF_FLAGS=--release` on a clean clone of
+signed off, on RTL with four defects that were found after it: a lane reset
+with a marker in the lane's deskew buffer costs a second link loss,
+`HEADER_ERRORS` misses a refused header after a wrong check code, the
+partition drops a register request in the first APB cycle after its reset,
+and a lane reset requested while the lane clock is stopped can miss the APB
+halves of the lane counters (`doc/release.rst`, section 2.3). They are
+mended at commits f4cb1d3 and 60ae0dc, and both levels are being laid out
+again on the mended RTL; no release is signed off on it yet. The figures
+below are release 1.1's. One `make signoff SIGNOFF_FLAGS=--release` on a clean clone of
 that commit, with a new build folder, rebuilt both levels to GDS and ended
 with `SIGNOFF PASS iller_lane: 28 passed` and `SIGNOFF PASS iller_gpd: 30
 passed` (lock compared at both levels) and `signoff: 18 passed, 0 failed`.
