@@ -107,7 +107,7 @@ reason = "elastic buffer pointers, Gray-coded, each into a two-flop synchronizer
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_registers.u_prbs_error_words.gray_count_reg", "u_registers.u_prbs_error_bits.gray_count_reg", "u_registers.u_bad_blocks.gray_count_reg", "u_registers.u_prbs_error_words.binary_count_reg[15]"]
+from   = ["u_registers.u_prbs_error_words.gray_count_reg", "u_registers.u_prbs_error_bits.gray_count_reg", "u_registers.u_bad_blocks.gray_count_reg", "u_registers.u_bad_blocks.binary_count_reg[15]"]
 gated_by = ["u_registers.u_lane_status_sync.stage2_reg[3]"]
 reason = "lane error counters, Gray-coded on the lane clock, into two-flop synchronizers on the APB clock; the top bit of a Gray count equals that of its binary count, and synthesis kept the binary register for it in one counter"
 

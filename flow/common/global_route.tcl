@@ -25,7 +25,11 @@ source [file join $flow_dir common report_timing.tcl]
 
 # Cells that repair adds or moves are routed again incrementally
 global_route -start_incremental
-repair_design
+if {[info exists grt_repair_margin]} {
+  repair_design -slew_margin $grt_repair_margin -cap_margin $grt_repair_margin
+} else {
+  repair_design
+}
 repair_timing -setup -setup_margin $setup_margin -verbose
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
 global_connect

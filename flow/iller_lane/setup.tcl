@@ -22,17 +22,27 @@ set core_utilization 0.58
 set core_margin      1.08
 
 # ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
+
+# Global route repair works to 85 % of the slew and capacitance limits. The
+# elastic buffer's read address nets drive about 94 read mux inputs each,
+# and detailed routing took one from 315 ps on the global route's estimate
+# to 346 ps at SS, over the 320 ps limit.
+set grt_repair_margin 15
+
+# ---------------------------------------------------------------------------
 # Crossings
 # ---------------------------------------------------------------------------
 
-# Synthesis keeps the top bit of the PRBS word counter's Gray code in the
+# Synthesis keeps the top bit of the bad block counter's Gray code in the
 # binary count, so that counter's cluster takes both registers.
 set crossing_clusters {
-  u_elastic.write_gray_reg*                    u_elastic.u_write_pointer_sync.stage1_reg*
-  u_elastic.read_gray_reg*                     u_elastic.u_read_pointer_sync.stage1_reg*
-  u_registers.u_prbs_error_words.*count_reg*   u_registers.u_prbs_error_words.u_sync.stage1_reg*
-  u_registers.u_prbs_error_bits.gray_count_reg* u_registers.u_prbs_error_bits.u_sync.stage1_reg*
-  u_registers.u_bad_blocks.gray_count_reg*     u_registers.u_bad_blocks.u_sync.stage1_reg*
+  u_elastic.write_gray_reg*                      u_elastic.u_write_pointer_sync.stage1_reg*
+  u_elastic.read_gray_reg*                       u_elastic.u_read_pointer_sync.stage1_reg*
+  u_registers.u_prbs_error_words.gray_count_reg* u_registers.u_prbs_error_words.u_sync.stage1_reg*
+  u_registers.u_prbs_error_bits.gray_count_reg*  u_registers.u_prbs_error_bits.u_sync.stage1_reg*
+  u_registers.u_bad_blocks.*count_reg*           u_registers.u_bad_blocks.u_sync.stage1_reg*
 }
 
 # ---------------------------------------------------------------------------
