@@ -60,7 +60,7 @@ class Segment:
     """Batches from sequence 0 after a core reset, with their link and local timing."""
 
     def __init__(self, die, sizes, faults=None, link_pause=None, link_gate=None,
-                 local_delay=None, local_gate=None, marks=(), fault_lane=2):
+                 local_delay=None, local_gate=None, marks=(), fault_lane=2, refused=None):
         self.die = die
         self.batches = []
         faults = faults or {}
@@ -76,6 +76,7 @@ class Segment:
         self.local_gate = local_gate or {}
         self.marks = set(marks)
         self.fault_lane = fault_lane
+        self.refused = refused or {}
 
 
 class Unit:
@@ -138,6 +139,57 @@ class Unit:
 
 
 # ---------------------------------------------------------------------------
+# Refused headers ahead of a batch
+# ---------------------------------------------------------------------------
+# On the link, a header of the batch's source with a wrong check code and no
+# primitives, then a header with a right check code that is refused for its
+# source field, for a number beyond the window or for a number that is not
+# after the source's last. On the local port, a header with a wrong check
+# code or another die's source field, with or without payload, then a header
+# of the last local number. Each header carries its trailer on the link, and
+# both headers of a pair are counted as header errors.
+
+WINDOW_OVERSHOOT = 400
+
+
+def trailer_of(flit):
+    return model.trailer_flit(model.batch_crc([flit]))
+
+
+def refused_link_flits(batch, segment, sent):
+    reason = segment.refused.get(batch.sequence)
+    if reason is None:
+        return []
+    source = batch.source
+    wrong_check = model.header_flit(batch.sequence, source, 0, sent[source]) ^ (1 << 84)
+    if reason == "source":
+        other = next(peer for peer in range(4) if peer not in (source, segment.die))
+        refused = model.header_flit(batch.sequence, other, 0, sent[other])
+    elif reason == "window":
+        refused = model.header_flit(batch.sequence + 32 + WINDOW_OVERSHOOT, source, 0, sent[source])
+    else:
+        refused = model.header_flit(batch.sequence - 4, source, 0, sent[source])
+    return [wrong_check, trailer_of(wrong_check), refused, trailer_of(refused)]
+
+
+def refused_local_flits(batch, segment):
+    reason = segment.refused.get(batch.sequence)
+    if reason is None:
+        return []
+    first, payload = reason.split("_")
+    primitives = 300 if payload == "payload" else 0
+    if first == "check":
+        flits = [model.header_flit(batch.sequence, segment.die, primitives, batch.flits_sent) ^ (1 << 84)]
+    else:
+        other = (segment.die + 1) % 4
+        flits = [model.header_flit(batch.sequence, other, primitives, batch.flits_sent)]
+    flits += [model.payload_flit(batch.seed ^ 0xFFFF, index, primitives)
+              for index in range(model.payload_flit_count(primitives))]
+    flits.append(model.header_flit(batch.sequence - 4, segment.die, 0, batch.flits_sent))
+    return flits
+
+
+# ---------------------------------------------------------------------------
 # Link and local streams
 # ---------------------------------------------------------------------------
 
@@ -151,6 +203,8 @@ def link_units(segment):
         unit = Unit(batch.source, batch)
         unit.batch_credit = 1
         unit.flit_credits = batch.payload_count
+        for flit in refused_link_flits(batch, segment, sent):
+            unit.add_flit(flit)
         header = batch.header()
         if batch.fault == "header":
             header ^= 1 << 84
@@ -211,6 +265,8 @@ def local_units(segment):
             continue
         batch.flits_sent = sent
         unit = Unit(batch.source, batch)
+        for flit in refused_local_flits(batch, segment):
+            unit.add_flit(flit)
         header = batch.header()
         if batch.fault == "header":
             header ^= 1 << 84
@@ -406,6 +462,7 @@ def write_case(folder, name, segments):
 # ---------------------------------------------------------------------------
 
 FULL = 65536
+MARKER_TRIALS = 5
 
 
 def small(sequence, spread=7):
@@ -439,7 +496,7 @@ def cases():
     found["replay_stream"] = [Segment(3, sizes)]
 
     # Header error, CRC error, missing and lost trailers, lock loss, whole batch lost
-    sizes = [small(sequence, 3) for sequence in range(52)]
+    sizes = [small(sequence, 3) for sequence in range(65)]
     for sequence in (6, 13, 21):
         sizes[sequence] = 128 * 256
 
@@ -452,7 +509,15 @@ def cases():
               28: ("header", 0), 30: ("header", 0), 32: ("header", 0), 33: ("header", 0),
               35: ("header", 0), 36: ("header", 0), 40: ("header", 0), 41: ("header", 0)}
     pauses = {17: 80}
-    found["link_errors"] = [Segment(0, sizes, faults=faults, link_pause=pauses)]
+
+    # Refused headers after a batch of their source, each pair behind its
+    # own gate once the link is quiet
+    refused = {61: "source", 62: "window", 63: "number",
+               52: "check_none", 56: "check_payload", 60: "source_none", 64: "source_payload"}
+    link_gates = {61: 1, 62: 2, 63: 3}
+    local_gates = {52: 4, 56: 5, 60: 6, 64: 7}
+    found["link_errors"] = [Segment(0, sizes, faults=faults, link_pause=pauses, link_gate=link_gates,
+                                    local_gate=local_gates, refused=refused)]
 
     # APB reset alone under traffic
     sizes = [small(sequence, 12) for sequence in range(24)]
@@ -468,7 +533,12 @@ def cases():
     for sequence in (2, 9, 14):
         sizes[sequence] = 200 * 256
     faults = {2: ("lane_reset", 40, 4), 9: ("lane_disable", 20, 1), 14: ("reset_request", 20, 6)}
-    found["lane_reset"] = [Segment(3, sizes, faults=faults)]
+
+    # Lane 0 reset or disabled while a marker waits in its deskew buffer,
+    # with the peer batches of each trial behind the trial's gate
+    later = [48 * 256 + small(sequence, 16) for sequence in range(4 * MARKER_TRIALS)]
+    gates = {sequence: sequence // 4 + 1 for sequence in range(4 * MARKER_TRIALS) if sequence % 4 != 3}
+    found["lane_reset"] = [Segment(3, sizes, faults=faults), Segment(3, later, link_gate=gates)]
 
     # PRBS mode between two bursts of traffic
     sizes = [small(sequence, 4) for sequence in range(16)]

@@ -133,8 +133,11 @@ class Receiver:
         self.header_errors = 0
         self.link_losses = 0
         self.open = None
-        self.discarding = False
+        self.hunting = False
+        self.skipping = None
         self.local_discarding = False
+        self.local_open = None
+        self.local_payload = 0
         self.expected_payload = 0
         self.crc_flits = []
 
@@ -148,9 +151,21 @@ class Receiver:
             return None
         if local != (source == self.die):
             return None
+        if not local and sequence >= self.replay_bound() + 32:
+            return None
         for skipped in range(self.last[source] + 4, sequence, 4):
             self.enter_lost(skipped)
         self.last[source] = sequence
+        return sequence
+
+    def replay_bound(self):
+        # The replay cannot have passed the first peer batch still missing or
+        # open, so a number 32 or more above it lies beyond any window
+        # reached. Local batches are taken as present, because the model
+        # sees them after the link.
+        sequence = 0
+        while sequence % 4 == self.die or (sequence in self.entries and self.entries[sequence]["state"] != "open"):
+            sequence += 1
         return sequence
 
     def enter_lost(self, sequence):
@@ -181,22 +196,34 @@ class Receiver:
                 return
             entry["state"] = "bad"
             self.crc_errors += 1
-        kind = field(flit, 0, 8)
-        if kind == TYPE_SYNC and field(flit, 80, 16) == header_check(field(flit, 0, 80)):
-            self.reconcile(field(flit, 8, 2), field(flit, 64, 16))
+        if self.skipping is not None:
+            # Payload and trailer of a refused header, discarded uncounted
+            if self.skipping == 0:
+                self.skipping = None
+            else:
+                self.skipping -= 1
             return
+        kind = field(flit, 0, 8)
+        check = field(flit, 80, 16) == header_check(field(flit, 0, 80))
+        source = field(flit, 8, 2)
+        if kind == TYPE_SYNC and check:
+            self.reconcile(source, field(flit, 64, 16))
+            return
+        if kind != TYPE_HEADER or not check:
+            # A header with a wrong check code starts a hunt for the next
+            # header with a right one, and the flits up to it are not counted
+            if not self.hunting:
+                self.header_errors += 1
+            self.hunting = self.hunting or kind == TYPE_HEADER
+            return
+        self.hunting = False
+        if source != self.die:
+            self.reconcile(source, field(flit, 64, 16))
         sequence = self.accept(flit, local=False)
         if sequence is None:
-            # The payload of a discarded header is dropped with it. Counting
-            # each of its flits as a stray flit is also within the rules, so
-            # the header error count is a lower bound.
-            if not self.discarding:
-                self.header_errors += 1
-            self.discarding = self.discarding or kind == TYPE_HEADER
+            self.header_errors += 1
+            self.skipping = payload_flit_count(field(flit, 32, 17))
             return
-        self.discarding = False
-        source = sequence % 4
-        self.reconcile(source, field(flit, 64, 16))
         primitives = field(flit, 32, 17)
         self.entries[sequence] = {"state": "open", "primitives": primitives, "flits": [], "source": source}
         self.open = sequence
@@ -205,7 +232,8 @@ class Receiver:
 
     def link_loss(self):
         self.link_losses += 1
-        self.discarding = False
+        self.hunting = False
+        self.skipping = None
         if self.open is not None:
             self.entries[self.open]["state"] = "bad"
             self.open = None
@@ -220,19 +248,37 @@ class Receiver:
         return True
 
     # Local side
-    def local_batch(self, flits):
-        sequence = self.accept(flits[0], local=True)
+    def local_flit(self, flit):
+        if self.local_payload > 0:
+            entry = self.entries[self.local_open]
+            entry["flits"].append(flit)
+            self.local_payload -= 1
+            if self.local_payload == 0:
+                entry["state"] = "complete"
+            return
+        framed = (field(flit, 0, 8) == TYPE_HEADER and field(flit, 8, 2) == self.die
+                  and field(flit, 16, 2) == self.die)
+        check = field(flit, 80, 16) == header_check(field(flit, 0, 80))
+
+        # After a refused header, local flits are dropped uncounted up to the
+        # next header with the die's source fields and a right check code
+        if self.local_discarding and not (framed and check):
+            return
+        sequence = self.accept(flit, local=True)
         if sequence is None:
-            # Local flits are dropped up to the next valid header, so a bad
-            # header among them is not counted again.
-            if not self.local_discarding:
-                self.header_errors += 1
+            self.header_errors += 1
             self.local_discarding = True
             return
         self.local_discarding = False
-        primitives = field(flits[0], 32, 17)
-        self.entries[sequence] = {"state": "complete", "primitives": primitives,
-                                  "flits": flits[1:], "source": self.die}
+        primitives = field(flit, 32, 17)
+        self.local_open = sequence
+        self.local_payload = payload_flit_count(primitives)
+        self.entries[sequence] = {"state": "complete" if self.local_payload == 0 else "open",
+                                  "primitives": primitives, "flits": [], "source": self.die}
+
+    def local_batch(self, flits):
+        for flit in flits:
+            self.local_flit(flit)
 
     # Replay in sequence order
     def replay(self):

@@ -362,6 +362,7 @@ module iller_gpd_tb;
   int          resync_requests [8];
   int          unknown_block_requests [8];
   int          reset_requests [8];
+  int          reset_length [8];
   int          corrupt_from [8];
   int          corrupt_until [8];
   int          reset_slot [8];
@@ -392,6 +393,7 @@ module iller_gpd_tb;
       resync_requests[lane]  = 0;
       unknown_block_requests[lane] = 0;
       reset_requests[lane]   = 0;
+      reset_length[lane]     = 16;
       corrupt_from[lane]     = NEVER;
       corrupt_until[lane]    = NEVER;
       reset_slot[lane]       = -1;
@@ -442,6 +444,7 @@ module iller_gpd_tb;
       .resync_requests     (resync_requests[lane]),
       .unknown_block_requests (unknown_block_requests[lane]),
       .reset_requests      (reset_requests[lane]),
+      .reset_cycles        (reset_length[lane]),
       .released_slots      (released_slots),
       .slot_kind           (lane_slot_kind[lane]),
       .slot_payload        (lane_slot_payload[lane]),
@@ -1216,6 +1219,202 @@ module iller_gpd_tb;
   endtask
 
   // ===========================================================================
+  // Lane partition at its own pins
+  // ===========================================================================
+  // The top releases a partition's resets and its own reg_sel flip-flop from
+  // one synchronized reset, so it never sends a request in the first cycle
+  // after them, nor reads a lane register in a cycle that the bench chooses.
+  // A second partition, whose pins the bench drives at their clock timing,
+  // is therefore checked against its own interface. Its core clock is gated
+  // off while no check uses it, to keep the runs short.
+  logic        partition_core_run;
+  logic        partition_core_clk;
+  logic        partition_core_hold;
+  logic        partition_core_rst_n;
+  logic        partition_apb_rst_n;
+  logic        partition_lane_run;
+  logic        partition_lane_rclk;
+  logic        partition_lane_rst_n;
+  logic [31:0] partition_lane_rxd;
+  logic [31:0] partition_dsk_data;
+  logic        partition_dsk_marker;
+  logic        partition_dsk_valid;
+  logic [5:0]  partition_dsk_count;
+  logic        partition_dsk_aligned;
+  logic        partition_dsk_locked;
+  logic        partition_reg_sel;
+  logic        partition_reg_write;
+  logic [3:0]  partition_reg_addr;
+  logic [31:0] partition_reg_wdata;
+  logic [31:0] partition_reg_rdata;
+  logic        partition_reg_ack;
+  logic [1:0]  partition_scan_out;
+  int          partition_next_slot;
+  int          partition_delivered_slot;
+  int          partition_bad_headers;
+  int          partition_idles;
+  logic        partition_check_done;
+
+  initial begin
+    partition_core_run   = 1'b0;
+    partition_core_hold  = 1'b0;
+    partition_apb_rst_n  = 1'b1;
+    partition_lane_run   = 1'b0;
+    partition_reg_sel    = 1'b0;
+    partition_reg_write  = 1'b0;
+    partition_reg_addr   = '0;
+    partition_reg_wdata  = '0;
+    partition_check_done = 1'b0;
+  end
+
+  assign partition_core_clk = core_clk & partition_core_run;
+
+  // The partition's core reset follows the top's as well, because sign-off
+  // measures the resets of the lane partition on the first copy that it
+  // finds, which is this one.
+  assign partition_core_rst_n = core_rst_n & !partition_core_hold;
+
+  // Idle blocks only, on which the lane locks
+  iller_gpd_tb_lane u_partition_phy (
+    .lane_index          (3'd0),
+    .ppm                 (0),
+    .skew_words          (0),
+    .clock_run           (partition_lane_run),
+    .prbs_mode           (1'b0),
+    .prbs_error_requests (0),
+    .prbs_error_spacing  (64),
+    .resync_requests     (0),
+    .unknown_block_requests (0),
+    .reset_requests      (0),
+    .reset_cycles        (16),
+    .released_slots      (0),
+    .slot_kind           (SLOT_IDLE),
+    .slot_payload        (64'h1E),
+    .corrupt_from        (NEVER),
+    .corrupt_until       (NEVER),
+    .reset_slot          (-1),
+    .marker_fault_from   (NEVER),
+    .marker_fault_until  (NEVER),
+    .marker_fault_drop   (1'b0),
+    .next_slot           (partition_next_slot),
+    .delivered_slot      (partition_delivered_slot),
+    .bad_headers_sent    (partition_bad_headers),
+    .idles_sent          (partition_idles),
+    .lane_clk            (partition_lane_rclk),
+    .lane_rst_n          (partition_lane_rst_n),
+    .lane_word           (partition_lane_rxd)
+  );
+
+  iller_lane u_partition (
+    .lane_rclk   (partition_lane_rclk),
+    .lane_rst_n  (partition_lane_rst_n),
+    .lane_rxd    (partition_lane_rxd),
+    .core_clk    (partition_core_clk),
+    .core_rst_n  (partition_core_rst_n),
+    .dsk_pop     (1'b0),
+    .dsk_align   (1'b0),
+    .dsk_data    (partition_dsk_data),
+    .dsk_marker  (partition_dsk_marker),
+    .dsk_valid   (partition_dsk_valid),
+    .dsk_count   (partition_dsk_count),
+    .dsk_aligned (partition_dsk_aligned),
+    .dsk_locked  (partition_dsk_locked),
+    .apb_clk     (apb_clk),
+    .apb_rst_n   (partition_apb_rst_n),
+    .reg_sel     (partition_reg_sel),
+    .reg_write   (partition_reg_write),
+    .reg_addr    (partition_reg_addr),
+    .reg_wdata   (partition_reg_wdata),
+    .reg_rdata   (partition_reg_rdata),
+    .reg_ack     (partition_reg_ack),
+    .scan_clk    (scan_clk),
+    .scan_mode   (scan_mode),
+    .scan_en     (scan_en),
+    .scan_in     (2'b00),
+    .scan_out    (partition_scan_out)
+  );
+
+  // The pins change 50 ps after the rising edge of their clock, as from the
+  // top's flip-flops.
+  localparam real PIN_DELAY_NS = 0.05;
+
+  // Called on a rising edge of apb_clk, which starts the request cycle c.
+  // Gives the cycle of reg_ack counted from c, or -1 after 40 cycles
+  // without one, and returns on the rising edge that follows it.
+  task automatic partition_access(input logic write, input logic [3:0] address, input logic [31:0] data,
+                                  output logic [31:0] read_data, output int ack_cycle);
+    #(PIN_DELAY_NS);
+    partition_reg_sel   = 1'b1;
+    partition_reg_write = write;
+    partition_reg_addr  = address;
+    partition_reg_wdata = data;
+    @(posedge apb_clk);
+    #(PIN_DELAY_NS);
+    partition_reg_sel = 1'b0;
+    ack_cycle = -1;
+    read_data = '0;
+    for (int cycle = 1; cycle <= 40 && ack_cycle < 0; cycle++) begin
+      @(negedge apb_clk);
+      if (partition_reg_ack === 1'b1) begin
+        ack_cycle = cycle;
+        read_data = partition_reg_rdata;
+      end
+    end
+    @(posedge apb_clk);
+  endtask
+
+  task automatic partition_request(input logic write, input logic [3:0] address, input logic [31:0] data,
+                                   output logic [31:0] read_data);
+    int ack_cycle;
+    partition_access(write, address, data, read_data, ack_cycle);
+    if (ack_cycle != 2) begin
+      fail($sformatf("partition request to word %0d answered in cycle %0d, expected 2", address, ack_cycle));
+    end
+  endtask
+
+  // All three resets at their minimum lengths, then block lock
+  task automatic partition_power_up();
+    logic [31:0] value;
+    realtime     deadline;
+    @(negedge core_clk);
+    partition_core_run   = 1'b1;
+    partition_core_hold  = 1'b1;
+    partition_apb_rst_n  = 1'b0;
+
+    // The PHY model holds lane_rst_n low for the first 16 cycles of its clock.
+    partition_lane_run = 1'b1;
+    fork
+      begin
+        repeat (33) @(posedge partition_core_clk);
+        #(PIN_DELAY_NS);
+        partition_core_hold = 1'b0;
+      end
+      begin
+        repeat (9) @(posedge apb_clk);
+        #(PIN_DELAY_NS);
+        partition_apb_rst_n = 1'b1;
+      end
+    join
+    @(posedge apb_clk);
+    deadline = $realtime + 5000.0;
+    forever begin
+      partition_request(1'b0, LANE_STATUS, 32'd0, value);
+      if (value[2:0] === 3'b011) begin
+        break;
+      end
+      if ($realtime > deadline) begin
+        fail($sformatf("partition LANE_STATUS %h, no block lock", value));
+      end
+    end
+  endtask
+
+  task automatic partition_power_down();
+    @(negedge core_clk);
+    partition_core_run = 1'b0;
+    partition_lane_run = 1'b0;
+  endtask
+
+  // ===========================================================================
   // Test steps
   // ===========================================================================
   int          crc_base;
@@ -1499,6 +1698,18 @@ module iller_gpd_tb;
       lane_read(lane, LANE_BAD_BLOCKS, value);
       if (clean && value !== 32'h0) begin
         fail($sformatf("lane %0d BAD_BLOCKS %0d without a bad block sent", lane, value));
+      end
+
+      // Only the prbs run sets PRBS mode, and no word is checked without it
+      if (test_name != "prbs") begin
+        lane_read(lane, LANE_PRBS_WORDS, value);
+        if (value !== 32'h0) begin
+          fail($sformatf("lane %0d PRBS_ERROR_WORDS %0d outside PRBS mode", lane, value));
+        end
+        lane_read(lane, LANE_PRBS_BITS, value);
+        if (value !== 32'h0) begin
+          fail($sformatf("lane %0d PRBS_ERROR_BITS %0d outside PRBS mode", lane, value));
+        end
       end
     end
   endtask
@@ -1801,6 +2012,86 @@ module iller_gpd_tb;
     check_lanes(1'b1);
   endtask
 
+  // Every unit still to send waits behind a closed gate
+  function automatic logic units_gated();
+    int gate;
+    if (link_unit_left != 0 || loc_valid || local_unit_left != 0) begin
+      return 1'b0;
+    end
+    for (int peer = 0; peer < 4; peer++) begin
+      if (unit_next[peer] < unit_count[peer]) begin
+        gate = record_field(link_records[unit_pointer[peer][unit_next[peer]]], 272, 4);
+        if (gate == 0 || gate_open[gate]) begin
+          return 1'b0;
+        end
+      end
+    end
+    if (record_kind(local_records[local_pointer]) == RECORD_UNIT) begin
+      gate = record_field(local_records[local_pointer], 272, 4);
+      if (gate == 0 || gate_open[gate]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // Sequence number of the unit behind a gate, or -1
+  function automatic int gated_sequence(input int gate);
+    for (int peer = 0; peer < 4; peer++) begin
+      for (int index = 0; index < unit_count[peer]; index++) begin
+        if (record_field(link_records[unit_pointer[peer][index]], 272, 4) == gate) begin
+          return record_field(link_records[unit_pointer[peer][index]], 48, 16);
+        end
+      end
+    end
+    for (int pointer = local_pointer; record_kind(local_records[pointer]) == RECORD_UNIT ||
+         record_kind(local_records[pointer]) == RECORD_FLIT || record_kind(local_records[pointer]) == RECORD_PAYLOAD; pointer++) begin
+      if (record_kind(local_records[pointer]) == RECORD_UNIT && record_field(local_records[pointer], 272, 4) == gate) begin
+        return record_field(local_records[pointer], 48, 16);
+      end
+    end
+    return -1;
+  endfunction
+
+  // Each gate releases a header that is counted and then a refused header
+  // with a right check code, ahead of a batch that is accepted. The first
+  // is a link header with a wrong check code, or a local header with a
+  // wrong check code or another die's source field. The second ends the
+  // discard that the first starts, so it is judged and counted as well.
+  task automatic check_refused_headers();
+    logic [31:0] value;
+    int          errors;
+    int          number;
+    realtime     deadline;
+
+    // Quiet link and local port
+    deadline = $realtime + 20000.0;
+    while (!units_gated()) begin
+      if ($realtime > deadline) begin
+        fail("traffic ahead of the gated headers never ended");
+      end
+      wait_ns(20.0);
+    end
+    wait_ns(1500.0);
+
+    // One gate at a time
+    for (int gate = 1; gate < 16; gate++) begin
+      number = gated_sequence(gate);
+      if (number < 0) begin
+        continue;
+      end
+      reg_read(REG_HEADER_ERRORS, value);
+      errors = int'(value[15:0]);
+      gate_open[gate] = 1'b1;
+      wait_ns(1500.0);
+      reg_read(REG_HEADER_ERRORS, value);
+      errors = (int'(value[15:0]) - errors) & 32'hFFFF;
+      if (errors != 2) begin
+        fail($sformatf("HEADER_ERRORS rose by %0d for the two refused headers ahead of batch %0d, expected 2", errors, number));
+      end
+    end
+  endtask
+
   task automatic run_link_errors();
     logic [31:0] value;
     logic [31:0] bad_blocks [8];
@@ -1812,6 +2103,7 @@ module iller_gpd_tb;
     configure(32'h0);
     poll_status(0, 1'b1, 10000.0, "link never aligned");
     begin_segment();
+    check_refused_headers();
     finish_segment(40000.0);
 
     // Interrupts
@@ -1901,6 +2193,84 @@ module iller_gpd_tb;
         fail($sformatf("disabled lane %0d LANE_STATUS %h, pslverr %b, in the first cycle after an APB reset", lane, value, error));
       end
     end
+  endtask
+
+  // Requests to the partition in the first APB cycle after its apb_rst_n
+  // rises, with the lane locked and enabled: reads of LANE_CONTROL and
+  // BAD_BLOCKS, then a write of 0 to LANE_CONTROL. Every request is made
+  // before the first miss is reported.
+  task automatic check_partition_first_cycle();
+    logic [31:0] value;
+    logic [31:0] expected;
+    int          ack_cycle;
+    int          misses;
+    string       miss;
+    string       name;
+    string       answer;
+    realtime     deadline;
+    partition_power_up();
+    misses = 0;
+    miss   = "";
+    for (int trial = 0; trial < 3; trial++) begin
+
+      // apb_rst_n low for 9 cycles, rising just after edge E0
+      @(posedge apb_clk);
+      #(PIN_DELAY_NS);
+      partition_apb_rst_n = 1'b0;
+      repeat (9) @(posedge apb_clk);
+      fork
+        #(PIN_DELAY_NS) partition_apb_rst_n = 1'b1;
+      join_none
+
+      // Request from E0 to E1
+      case (trial)
+        0: begin
+          name     = "read of LANE_CONTROL";
+          expected = 32'h1;
+          partition_access(1'b0, LANE_CONTROL, 32'd0, value, ack_cycle);
+        end
+        1: begin
+          name     = "read of BAD_BLOCKS";
+          expected = 32'h0;
+          partition_access(1'b0, LANE_BAD_BLOCKS, 32'd0, value, ack_cycle);
+        end
+        default: begin
+          name     = "write of 0 to LANE_CONTROL";
+          expected = 32'h0;
+          partition_access(1'b1, LANE_CONTROL, 32'd0, value, ack_cycle);
+        end
+      endcase
+      answer = (ack_cycle < 0) ? "no reg_ack in 40 cycles"
+                               : $sformatf("reg_ack in cycle c+%0d, reg_rdata %h", ack_cycle, value);
+      $display("partition %0s in the first cycle after apb_rst_n: %0s", name, answer);
+      if ((ack_cycle != 2 || value !== expected) && miss == "") begin
+        miss = $sformatf("%0s in the first cycle after apb_rst_n: %0s, expected reg_ack in cycle c+2 and %h",
+                         name, answer, expected);
+      end
+      misses += (ack_cycle != 2 || value !== expected);
+    end
+
+    // The write is applied and the lane disabled
+    partition_request(1'b0, LANE_CONTROL, 32'd0, value);
+    if (value !== 32'h0 && miss == "") begin
+      miss = $sformatf("partition LANE_CONTROL reads %h after a write of 0 in the first cycle after apb_rst_n", value);
+    end
+    misses += (value !== 32'h0);
+    deadline = $realtime + 1000.0;
+    forever begin
+      partition_request(1'b0, LANE_STATUS, 32'd0, value);
+      if (value[2:0] === 3'b000 || $realtime > deadline) begin
+        break;
+      end
+    end
+    if (value[2:0] !== 3'b000 && miss == "") begin
+      miss = $sformatf("partition LANE_STATUS %h after a write of 0 to LANE_CONTROL in the first cycle after apb_rst_n", value);
+    end
+    misses += (value[2:0] !== 3'b000);
+    if (miss != "") begin
+      fail($sformatf("%0d misses, the first: %0s", misses, miss));
+    end
+    partition_power_down();
   endtask
 
   task automatic run_apb_reset();
@@ -2033,6 +2403,7 @@ module iller_gpd_tb;
     end
     finish_segment(40000.0);
     check_disabled_status();
+    check_partition_first_cycle();
   endtask
 
   task automatic run_core_reset();
@@ -2153,6 +2524,76 @@ module iller_gpd_tb;
     end
   endtask
 
+  // Lane 0 runs 30 words ahead of the other lanes, so each marker waits in
+  // its deskew buffer for about 30 ns before their copies arrive. In each
+  // trial lane 0 is reset from the PHY, or disabled and enabled again over
+  // APB, while a marker waits there. The link must come back in step at
+  // the first marker set after the lane locks, with a single loss, and
+  // carry the trial's batches, which wait behind the trial's gate until
+  // the link is up.
+  localparam int EARLY_LEAD = 30;
+
+  task automatic marker_reset_trial(input int trial, input logic disable_lane, input real delay_ns, input int cycles);
+    logic [31:0] value;
+    int          losses;
+    real         spacing_ns;
+    spacing_ns = MARKER_PERIOD * 2.0625 * pacer_ns;
+    reg_read(REG_LINK_LOSSES, value);
+    losses = int'(value[15:0]);
+
+    // Marker block at the pins of lane 0
+    @(delivered_slot[0]);
+    while (delivered_slot[0] % MARKER_PERIOD != 0) begin
+      @(delivered_slot[0]);
+    end
+    wait_ns(delay_ns);
+
+    // Lane 0 out and back
+    if (disable_lane) begin
+      lane_write(0, LANE_CONTROL, 32'h0);
+      poll_status(0, 1'b0, 1000.0, $sformatf("link up with lane 0 disabled in trial %0d", trial));
+      lane_write(0, LANE_CONTROL, 32'h1);
+    end else begin
+      reset_length[0] = cycles;
+      reset_requests[0]++;
+      poll_status(0, 1'b0, 1000.0, $sformatf("link up through a reset of lane 0 in trial %0d", trial));
+    end
+    poll_status(0, 1'b1, 6 * spacing_ns, $sformatf("link not realigned after trial %0d", trial));
+
+    // Batches after the realignment, and a single loss
+    gate_open[trial + 1] = 1'b1;
+    wait_ns(3 * spacing_ns);
+    reg_read(REG_LINK_LOSSES, value);
+    losses = (int'(value[15:0]) - losses) & 32'hFFFF;
+    if (losses != 1) begin
+      fail($sformatf("LINK_LOSSES rose by %0d in trial %0d with a marker in the deskew buffer of lane 0, expected 1", losses, trial));
+    end
+    poll_status(0, 1'b1, 100.0, $sformatf("link lost again after trial %0d", trial));
+    wait_batches(4 * (trial + 1), 5000.0);
+  endtask
+
+  task automatic check_marker_resets();
+    for (int lane = 0; lane < 8; lane++) begin
+      lane_skew[lane] = (lane == 0) ? 0 : EARLY_LEAD;
+    end
+    core_reset();
+    configure(32'hF);
+    poll_status(0, 1'b1, 10000.0, "link never aligned with lane 0 early");
+    begin_segment();
+
+    // Lane resets of 16 to 23 cycles, 15 to 25 ns after the marker
+    marker_reset_trial(0, 1'b0, 15.0, 16);
+    marker_reset_trial(1, 1'b0, 20.0, 19);
+    marker_reset_trial(2, 1'b0, 25.0, 23);
+
+    // A LANE_CONTROL write reaches the lane a few APB cycles after it
+    // starts, so the disables start 20 and 8 ns before the next marker
+    marker_reset_trial(3, 1'b1, MARKER_PERIOD * 2.0625 * pacer_ns - 20.0, 16);
+    marker_reset_trial(4, 1'b1, MARKER_PERIOD * 2.0625 * pacer_ns - 8.0, 16);
+    extra_link_losses = 5;
+    finish_segment(20000.0);
+  endtask
+
   task automatic run_lane_reset();
     logic [31:0] value;
     logic        error;
@@ -2202,6 +2643,7 @@ module iller_gpd_tb;
     finish_segment(40000.0);
     check_lanes(1'b0);
     check_request_realignment();
+    check_marker_resets();
   endtask
 
   // A disabled lane's clock is gated, so bit errors still waiting to be
@@ -2239,12 +2681,88 @@ module iller_gpd_tb;
     end
   endtask
 
+  // A lane reset requested while the partition's lane clock is stopped is
+  // applied when the clock restarts, 20 to 30 ns after the write at phases
+  // 0.514 ns apart. LANE_STATUS bit 4 must then read 1 in some APB cycle,
+  // since the APB halves of the counters are held in reset with the lane
+  // halves. A read samples one cycle in three, so each restart is repeated
+  // three times with the reads one cycle later each time.
+  task automatic check_partition_reset_phases();
+    logic [31:0] value;
+    realtime     deadline;
+    real         restart_ns;
+    logic        seen;
+    int          misses;
+    string       miss;
+    partition_power_up();
+    misses = 0;
+    miss   = "";
+    for (int phase = 0; phase < 20; phase++) begin
+      restart_ns = 20.05 + 0.514 * phase;
+      seen       = 1'b0;
+      for (int offset = 0; offset < 3; offset++) begin
+
+        // PRBS mode on idle blocks fails about half the bits of every word,
+        // so the error counters run.
+        partition_request(1'b1, LANE_CONTROL, 32'h3, value);
+        deadline = $realtime + 1000.0;
+        do begin
+          partition_request(1'b0, LANE_STATUS, 32'd0, value);
+          if ($realtime > deadline) begin
+            fail($sformatf("partition LANE_STATUS %h, PRBS mode never applied", value));
+          end
+        end while (value[2:1] !== 2'b01);
+        partition_request(1'b0, LANE_PRBS_WORDS, 32'd0, value);
+        if (value[15:0] == 16'd0) begin
+          fail("partition PRBS_ERROR_WORDS still 0 in PRBS mode on idle blocks");
+        end
+
+        // Reset request, clock restart and LANE_STATUS reads
+        partition_lane_run = 1'b0;
+        @(posedge apb_clk);
+        fork
+          begin
+            #(restart_ns);
+            partition_lane_run = 1'b1;
+          end
+          begin
+            partition_request(1'b1, LANE_CONTROL, 32'h7, value);
+            repeat (offset) @(posedge apb_clk);
+            for (int read = 0; read < 2; read++) begin
+              partition_request(1'b0, LANE_STATUS, 32'd0, value);
+              seen |= value[4];
+            end
+          end
+        join
+      end
+      if (!seen && miss == "") begin
+        miss = $sformatf("LANE_STATUS bit 4 never read 1 after a lane clock restart %0.3f ns after a reset request",
+                         restart_ns);
+      end
+      misses += !seen;
+    end
+    $display("partition lane reset requests with the lane clock stopped: %0d of 20 restarts unseen in LANE_STATUS", misses);
+    if (miss != "") begin
+      fail($sformatf("%0d of 20 restarts missed, the first: %0s", misses, miss));
+    end
+    partition_power_down();
+  endtask
+
   task automatic run_prbs();
     logic [31:0] value;
     logic [31:0] words [8];
     logic [31:0] bits [8];
     realtime     deadline;
     power_up();
+
+    // The partition check runs beside the rest of the run, since it shares
+    // only apb_clk with it.
+    fork
+      begin
+        check_partition_reset_phases();
+        partition_check_done = 1'b1;
+      end
+    join_none
     configure(32'hF);
     poll_status(0, 1'b1, 10000.0, "link never aligned");
     begin_segment();
@@ -2331,6 +2849,7 @@ module iller_gpd_tb;
     finish_segment(40000.0);
     check_lanes(1'b0);
     check_disabled_counters();
+    wait (partition_check_done);
   endtask
 
   task automatic mark_lost(input int number, input logic refused);

@@ -15,6 +15,7 @@ module iller_gpd_tb_lane (
   input  int          resync_requests,
   input  int          unknown_block_requests,
   input  int          reset_requests,
+  input  int          reset_cycles,
   input  int          released_slots,
   input  logic [1:0]  slot_kind,
   input  logic [63:0] slot_payload,
@@ -202,7 +203,7 @@ module iller_gpd_tb_lane (
     // Reset from the PHY
     if (resets_done < reset_requests) begin
       resets_done = resets_done + 1;
-      reset_count = RESET_CYCLES;
+      reset_count = reset_cycles;
     end
     lane_rst_n <= (reset_count == 0);
     if (reset_count > 0) begin
