@@ -22,7 +22,12 @@ and a watchdog ends a run that stalls.
 
 The lane partition has no bench of its own. Its sign-off runs the same
 testbench with the design instance ``dut.u_lane0`` as the partition, so the
-lane is judged through the top's ports.
+lane is judged through the top's ports. Through the top, no register request
+can be sent in the first APB cycle after the partition's reset, nor a lane
+register be read in a chosen APB cycle. The testbench therefore also holds a
+second partition (``u_partition``), fed with idle blocks by a PHY model of
+its own, whose resets and ``reg_*`` pins it drives 50 ps after the rising
+edge of their clock. Its core clock runs only while a check uses it.
 
 2 Runs
 ======
@@ -45,19 +50,51 @@ late_local      0      Local batch 0 held back until the peers run out of batch
 replay_stream   3      Replay of local batches while the link writer streams,
                        with a consumer that stalls in runs of 1 to 16 cycles
 link_errors     0      Bad sync headers and lock losses, header and trailer
-                       errors, unknown control blocks, interrupts and counters
+                       errors, unknown control blocks, interrupts and counters.
+                       Then seven gated groups on a quiet link, each a header
+                       that is counted, a refused header with a right check
+                       code and an accepted batch, which raise
+                       ``HEADER_ERRORS`` by exactly 2. On the link the first
+                       header has a wrong check code, and the second names
+                       another peer as source, lies 400 above the window or is
+                       not after its peer's last number. On the local port the
+                       first has a wrong check code or another die's source
+                       field, with or without payload, and the second repeats
+                       the last local number.
 apb_reset       2      APB reset alone and in each step of a CONTROL update and
-                       of a lane register read or write; unmapped addresses
+                       of a lane register read or write; unmapped addresses;
+                       on the second partition, reads of ``LANE_CONTROL`` and
+                       ``BAD_BLOCKS`` and a write that disables the lane, each
+                       sent in the first APB cycle after its ``apb_rst_n``
+                       rises and answered in cycle c+2 (interface, section 4.2)
 core_reset      0      Core reset in mid-traffic, in each cycle of a CONTROL
                        update, with lanes disabled and with lane clocks stopped
 lane_reset      3      Lane reset from the PHY and by request, and a lane
-                       disabled and enabled again, in mid-batch
-prbs            0      PRBS31 on every lane, bit error counts, lock rules
+                       disabled and enabled again, in mid-batch. Then five
+                       trials on an idle link with lane 0 30 words ahead of
+                       the others, so that each marker waits in its deskew
+                       buffer. Lane 0 is reset for 16, 19 and 23 lane cycles
+                       15, 20 and 25 ns after a marker leaves the PHY, and is
+                       disabled by writes that start 20 and 8 ns before the
+                       next marker leaves it. Each trial raises
+                       ``LINK_LOSSES`` by exactly 1, and the batches sent once
+                       the link is up are replayed complete.
+prbs            0      PRBS31 on every lane, bit error counts, lock rules; on
+                       the second partition in PRBS mode, 20 lane reset
+                       requests written while its lane clock is stopped and
+                       applied when the clock restarts 20 to 30 ns later, at
+                       phases 0.514 ns apart, each shown by ``LANE_STATUS``
+                       bit 4. A read samples one APB cycle in three, so each
+                       restart is repeated with the reads one cycle later.
 mark_lost       2      ``MARK_LOST`` refused and accepted, batches replayed lost
 reset_mix       1      All resets together and in pairs, lane 2 released around
                        the core reset
 window_edge     0      Headers on both sides of the window's advance
 ==============  =====  ==========================================================
+
+A pop or align request in the first core cycle after a partition's
+``core_rst_n`` rises is not checked. The deskew buffer is empty then, so the
+pins show no effect of the request.
 
 3 Coverage and mutants
 ======================
@@ -88,15 +125,19 @@ replay_stream   Lane 3 trails the others by 42 words, the deskew depth less
                 the pop round trip and one idle block (specification, section
                 8.3), so the other lanes' words pass through the deepest
                 entries while the top pops
+every run but   Every lane's ``PRBS_ERROR_WORDS`` and ``PRBS_ERROR_BITS`` read
+prbs            0 wherever the lanes are checked, since no other run sets PRBS
+                mode
 ==============  ==============================================================
 
 With these checks the lane catches 29 of 30 mutants and 19 of 20 in
-control logic, and the top 28 of 30 and 20 of 20 (sign-off's function
-checks on commit 37a17d3). The four survivors are given in the following
+control logic (sign-off's function checks on commit 007043f), and the top
+28 of 30 and 20 of 20 (on the same tree without the check of the PRBS
+counters in every run). The four survivors are given in the following
 table with the reason why no check catches them. Mutant 13 is equivalent at
-the ports by proof and mutant 104 by the top's reset order. For mutants 8
-and 18 no port difference was found, by reasoning and by probe runs, but
-none was proved absent.
+the ports by proof and mutant 103 by the pipeline of the register bus. For
+mutants 8 and 18 no port difference was found, by reasoning and by probe
+runs, but none was proved absent.
 
 =====  =====  ==================================  ================================
 Level  No.    Change                              Reason
@@ -111,13 +152,12 @@ lane   8      The core half's copy of the lane    With the lane clock running, t
                                                   and the lane half's reset stops
                                                   the core half again when the
                                                   clock returns.
-lane   104    The lane's APB reset no longer      ``reg_sel`` comes from a register
-              clears a pending register request   that the top's APB reset clears
-                                                  one cycle before the lane's copy
-                                                  of that reset, so the request is
-                                                  already 0 whenever the lane's
-                                                  reset acts. A partition used
-                                                  outside this top would show it.
+lane   103    The pin's ``apb_rst_n`` no longer   A request captured while
+              clears the captured register        ``apb_rst_n`` is low reaches the
+              request                             registers behind it in the next
+                                                  cycle, which the registered
+                                                  domain reset still holds, so it
+                                                  is dropped either way.
 top    13     Lane 0's descrambler takes the      ``descrambled_lock`` is read only
               lock flag in cycles without a       in the cycle after a valid block.
               valid block                         The gearbox never gives valid
