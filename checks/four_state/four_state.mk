@@ -18,12 +18,12 @@ four-state-top:
 # The copy is made from the current RTL, and exactly one line must go.
 four-state-selftest:
 	@mkdir -p $(FOUR_STATE_DIR)/selftest_rtl
-	sed -f tests/cases/four_state_no_count_reset.sed rtl/lane/lane_deskew.sv > $(FOUR_STATE_DIR)/selftest_rtl/lane_deskew.sv
+	sed -f tests/cases/four_state_no_overflow_reset.sed rtl/lane/lane_deskew.sv > $(FOUR_STATE_DIR)/selftest_rtl/lane_deskew.sv
 	@removed=$$(diff rtl/lane/lane_deskew.sv $(FOUR_STATE_DIR)/selftest_rtl/lane_deskew.sv | grep -c '^<' || true); \
-	  test "$$removed" -eq 1 || { echo "the count reset was not found in rtl/lane/lane_deskew.sv"; exit 1; }
+	  test "$$removed" -eq 1 || { echo "the overflow reset was not found in rtl/lane/lane_deskew.sv"; exit 1; }
 	@if BUILD=$(BUILD) OUT=$(FOUR_STATE_DIR)/selftest SUBSTITUTE=$(FOUR_STATE_DIR)/selftest_rtl/lane_deskew.sv \
 	    bash checks/four_state/four_state.sh iller_lane > $(FOUR_STATE_DIR)/selftest.log 2>&1; then \
-	  echo "four-state check passed a deskew buffer without its count reset"; exit 1; fi
-	@grep -q "^UNKNOWN .* dsk_count" $(FOUR_STATE_DIR)/selftest.log || { tail -20 $(FOUR_STATE_DIR)/selftest.log; exit 1; }
+	  echo "four-state check passed a deskew buffer without its overflow reset"; exit 1; fi
+	@grep -q "^UNKNOWN .* reg_rdata" $(FOUR_STATE_DIR)/selftest.log || { tail -20 $(FOUR_STATE_DIR)/selftest.log; exit 1; }
 	@grep "^UNKNOWN" $(FOUR_STATE_DIR)/selftest.log | head -4
-	@echo "four-state check fails the deskew buffer without its count reset, as it must"
+	@echo "four-state check fails the deskew buffer without its overflow reset, as it must"

@@ -1,5 +1,5 @@
 # ===========================================================================
-# four_state_no_count_reset.sed  Deskew buffer without its count reset
+# four_state_no_overflow_reset.sed  Deskew buffer without its overflow reset
 # ===========================================================================
 
-/^ *dsk_count *<= *6'd0;$/d
+/^ *overflow *<= *1'b0;$/d
