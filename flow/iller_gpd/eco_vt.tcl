@@ -98,6 +98,48 @@ dict for {iterm excess} $late {
 puts [format "ECO: %d clock buffers swapped; latest core flip-flop %.1f ps after the mean at SS" $clock_swaps $worst]
 
 # ---------------------------------------------------------------------------
+# APB clock branch to the partitions
+# ---------------------------------------------------------------------------
+
+# The APB tree gives the partitions' apb_clk pins a branch of their own,
+# which reaches them well after the top's own APB registers. In run
+# top-route-14 flat timing read hold at FF 2.9 ps short from
+# u_apb.reg_sel_reg[0] (clocked at 159 ps) to lane 0's request register
+# (286 ps), a skew that no hold buffer of the top's flow saw through the
+# partition's timing view. Every buffer that drives the partitions' pins
+# alone, up to where the branch leaves the registers' tree, goes to the
+# faster flavour. The APB period leaves ample setup margin on both sides.
+# A buffer joins once every load of its output is a partition pin or a
+# buffer that has joined, so the walks repeat until the branch stops growing.
+set apb_branch [dict create]
+set apb_size   -1
+while {[dict size $apb_branch] != $apb_size} {
+  set apb_size [dict size $apb_branch]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "fakeram_256x64"} continue
+    set buffer [[[$inst findITerm apb_clk] getNet] getFirstDriverInst]
+    while {$buffer ne "NULL" && [regexp {^BUF} [[$buffer getMaster] getName]]} {
+      set own 1
+      foreach load [[[$buffer findITerm Y] getNet] getITerms] {
+        if {[$load isOutputSignal]} continue
+        set load_inst [$load getInst]
+        if {[[$load_inst getMaster] isBlock] && [[$load getMTerm] getName] eq "apb_clk"} continue
+        if {[dict exists $apb_branch [$load_inst getName]]} continue
+        set own 0
+      }
+      if {!$own} break
+      dict set apb_branch [$buffer getName] $buffer
+      set buffer [[[$buffer findITerm A] getNet] getFirstDriverInst]
+    }
+  }
+}
+set apb_swaps 0
+dict for {name buffer} $apb_branch {
+  incr apb_swaps [swap_faster $buffer $clock_faster]
+}
+puts "ECO: $apb_swaps of [dict size $apb_branch] buffers of the APB branch to the partitions swapped"
+
+# ---------------------------------------------------------------------------
 # Drivers near the slew limit
 # ---------------------------------------------------------------------------
 
