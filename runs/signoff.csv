@@ -1,19 +1,19 @@
 name,figure,value
 iller_gpd,bench_replay_gap_cycles,0
 iller_gpd,bench_replay_latency_cycles,8
-iller_gpd,cell_area_um2,5043.37
+iller_gpd,cell_area_um2,5070.63
 iller_gpd,core_area_um2,89280.9
 iller_gpd,die_area_um2,92278.1
 iller_gpd,excepted_endpoints,5181
 iller_gpd,exceptions,26
-iller_gpd,hold_slack_ns,0.006617
+iller_gpd,hold_slack_ns,0.007752
 iller_gpd,max_delays_ns,12.0886
 iller_gpd,period_ns,0.8889
-iller_gpd,power_mw,182.471
-iller_gpd,setup_slack_ns,0.017535
-iller_gpd,synth_cells,30760
+iller_gpd,power_mw,181.651
+iller_gpd,setup_slack_ns,0.017192
+iller_gpd,synth_cells,30723
 iller_gpd,timed_endpoints,18424
-iller_gpd,wire_length_um,619907
+iller_gpd,wire_length_um,622618
 iller_lane,bench_replay_gap_cycles,0
 iller_lane,bench_replay_latency_cycles,8
 iller_lane,cell_area_um2,2252.58
