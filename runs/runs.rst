@@ -38,6 +38,7 @@ top-route-12       top       GDS          +17.53     0         +6.62      0     
 top-route-13       top       GDS          +17.53     0         +6.62      0         0            47,224 um2
 release-1.1        both      GDS          +17.53     0         +6.62      0         0            47,224 um2
 lane-route-5       lane      GDS          +15.1      0         +8.6       0         0            2,253 um2
+top-route-14       top       GDS          +17.19     0         +7.14      0         0            47,252 um2
 =================  ========  ===========  =========  ========  =========  ========  ===========  ===========
 
 The cell area of the top includes its partitions and SRAMs. The figures of
@@ -70,6 +71,10 @@ SIGNOFF_FLAGS=--release``; its final databases, netlists and DEFs equal
 those of runs lane-route-4 and top-route-13 by checksum and its figures are
 theirs. Both levels' release sign-off and the project's scripts passed, the
 scripts in a second part of the run (``runs/release-1.1.rst``). Run lane-route-5 is the partition on the RTL that mends release 1.1's
-defects, in its third build (``runs/lane-route-5.rst``). The lane's
+defects, in its third build (``runs/lane-route-5.rst``). Run top-route-14
+is the top on the same RTL and that partition's views, with the APB clock
+branch to the partitions taken to the faster flavour in the last ECO
+(``runs/top-route-14.rst``); its figures are the final stage's own
+extraction. The lane's
 figures after routing come from sign-off's own extraction (run
 lane-route-1).
