@@ -26,8 +26,15 @@ with a marker in the lane's deskew buffer costs a second link loss,
 partition drops a register request in the first APB cycle after its reset,
 and a lane reset requested while the lane clock is stopped can miss the APB
 halves of the lane counters (`doc/release.rst`, section 2.3). They are
-mended at commits f4cb1d3 and 60ae0dc, and both levels are being laid out
-again on the mended RTL; no release is signed off on it yet. The figures
+mended at commits f4cb1d3 and 60ae0dc. Both levels were laid out again on
+the mended RTL as runs lane-route-5 and top-route-14 (flow commits abb0d39
+and 4fca585), and each level's sign-off on them passed: `SIGNOFF PASS
+iller_lane: 28 passed` (lane setup +15.1 ps, hold +8.6 ps) and `SIGNOFF
+PASS iller_gpd: 29 passed` (top setup +17.2 ps, hold +7.8 ps, 181.65 mW).
+One `make signoff SIGNOFF_FLAGS=--release` over both levels and the
+project's scripts on commit eb1f47c, in the build folder of those runs, was
+started at 23:11 UTC on 2026-12-26 and had not ended at this commit; no
+release is signed off on the mended RTL yet. The figures and picture
 below are release 1.1's. One `make signoff SIGNOFF_FLAGS=--release` on a clean clone of
 that commit, with a new build folder, rebuilt both levels to GDS and ended
 with `SIGNOFF PASS iller_lane: 28 passed` and `SIGNOFF PASS iller_gpd: 30
