@@ -116,8 +116,9 @@ cases:
 # scripts on what they built. Every step runs even when one before it
 # fails, and the summary line counts them. It takes hours and runs outside
 # CI. The lane's signoff run goes beside the top's flow, which needs only
-# the lane's views, and the scripts run side by side, each in a make of its
-# own (-j1, so that the flow's stages inside a step stay in order).
+# the lane's views, and the top's signoff run follows both. The scripts run
+# side by side, each in a make of its own (-j1, so that the flow's stages
+# inside a step stay in order).
 #
 # The run is longer than a working session. Started again in the same
 # folder on the same commit, tree and flags, it keeps each step that passed
@@ -160,7 +161,7 @@ FULL_STAMP = { git rev-parse HEAD; git status --porcelain --untracked-files=no |
 SIGNOFF_SCRIPTS := four-state scan-shift scan-d-proof flat-timing flat-clocks gray-crossings targets
 SIGNOFF_SELFTESTS := four-state-selftest scan-shift-selftest scan-d-proof-selftest flat-timing-selftest flat-clocks-selftest gray-crossings-selftest targets-selftest
 
-.PHONY: signoff signoff-lane signoff-lane-build signoff-lane-check signoff-top signoff-scripts signoff-summary
+.PHONY: signoff signoff-lane signoff-lane-build signoff-lane-check signoff-top signoff-top-build signoff-top-check signoff-scripts signoff-summary
 
 signoff:
 	@if ! $(FULL_STAMP) | cmp -s - $(FULL_DIR)/stamp; then \
@@ -168,7 +169,8 @@ signoff:
 	else echo "signoff: same commit and tree as the run in $(FULL_DIR), whose passed steps are kept"; fi
 	@date -u '+start %F %T' >> $(FULL_DIR)/times.txt
 	@$(MAKE) --no-print-directory signoff-lane-build
-	@$(MAKE) --no-print-directory -j 2 signoff-lane-check signoff-top
+	@$(MAKE) --no-print-directory -j 2 signoff-lane-check signoff-top-build
+	@$(MAKE) --no-print-directory signoff-top-check
 	@$(MAKE) --no-print-directory signoff-scripts
 	@date -u '+end %F %T' >> $(FULL_DIR)/times.txt
 	@$(MAKE) --no-print-directory signoff-summary
@@ -184,7 +186,16 @@ signoff-lane-check:
 	$(call full_step,signoff_iller_lane,$(SIGNOFF) run signoff/iller_lane.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS_LANE) --out $(SIGNOFF_OUT_LANE))
 
 signoff-top:
+	@$(MAKE) --no-print-directory signoff-top-build
+	@$(MAKE) --no-print-directory signoff-top-check
+
+signoff-top-build:
 	$(call full_step,build_iller_gpd,$(MAKE) -j1 --no-print-directory top)
+
+# The top's levels and power checks read the partition's finished run, so
+# the top's sign-off starts only once the partition's has ended, also when
+# the top's flow has nothing left to build.
+signoff-top-check:
 	$(call full_step,signoff_iller_gpd,$(SIGNOFF) run signoff/iller_gpd.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS_TOP) --out $(SIGNOFF_OUT_TOP))
 
 signoff-scripts:
