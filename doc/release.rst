@@ -106,8 +106,11 @@ Project scripts and self-tests         PASS, 14 of 14, with the figures of run
 -----------------------------------
 
 Release 1.1 was signed off on RTL with the following four defects. They are
-mended at commits f4cb1d3 and 60ae0dc (specification, section 10), and no
-release has yet been signed off on the mended RTL.
+mended at commits f4cb1d3 and 60ae0dc (specification, section 10). The
+mended RTL was laid out as runs lane-route-5 and top-route-14 and signed
+off there in development (``runs/top-route-14.rst``, section 4). No release
+has yet been signed off on it, which needs one ``make signoff
+SIGNOFF_FLAGS=--release`` on a clean clone.
 
 - A lane reset, a disable or a loss of block lock left the lane's words in
   its deskew buffer. A marker among them aligned the link on a stale word,

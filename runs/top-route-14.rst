@@ -102,3 +102,32 @@ swap``), against 430 to 1,439 ps in release 1.1.
 
 The picture is the final database of this run, drawn by
 ``flow/common/picture.py``; ``lane-route-5.png`` is the partition's.
+
+4 make signoff on both levels
+=============================
+
+``make signoff SIGNOFF_FLAGS=--release`` on commit eb1f47c, in the build
+folder of runs lane-route-5 and top-route-14, found every flow stage built
+and ran the two levels' sign-off and the project's scripts, in two parts.
+The times are UTC on 2026-12-26 and 2026-12-27.
+
+In the first part (23:11 to 00:04), the partition's sign-off and the top's
+ran side by side, because the top's flow had nothing to build. The top's
+run read the partition's folder while the partition's run was rewriting
+it, and failed two checks that the earlier ``--record`` run had passed::
+
+    fail iller_lane: no run of its own has judged this GDS
+    fail power_mw: 116.01, recorded as 181.65 (within 3.63)
+
+The 116.01 mW are the top without the eight partitions' 8.26 mW each. The
+partition's sign-off (``SIGNOFF PASS iller_lane: 28 passed``) and all 14
+scripts and self-tests passed, so the part ended with ``signoff: 17
+passed, 1 failed``. The second part is the same command in the same folder,
+started at 00:04. It kept the passed steps and ran the top's sign-off
+again, with the partition's run finished beside it. It ended at 00:36
+with ``SIGNOFF PASS iller_gpd: 30 passed`` (lock, levels and record
+compared) and ``signoff: 18 passed, 0 failed``. Its figures equal those of
+the ``--record`` run in section 3.
+
+Commit e5a86c4 makes ``make signoff`` start the top's sign-off only after
+the partition's has ended.

@@ -9,120 +9,102 @@ the batches of all four dies in sequence order, 256 primitives per core cycle.
 It is built in ASAP7 at a 1.125 GHz core clock as a lane partition
 (`iller_lane`, placed eight times) and a top level (`iller_gpd`).
 
-![Top level after routing](runs/iller_gpd_final.png)
+![Top level after routing](runs/top-route-14.png)
 
-The picture shows the routed top level (run `top-route-13`, whose final
-database release 1.1 rebuilt bit for bit): the eight
+The picture shows the routed top level of run `top-route-14`: the eight
 partitions along the north edge, the sixteen SRAMs in facing pairs along
 the south, the top's logic between them coloured by unit, and the M7
 stripes reserved for the cross-die fabric.
 
 ## Status
 
-Release 1.1 (commit 160576c; `doc/release.rst`, `runs/release-1.1.rst`) is
-signed off, on RTL with four defects that were found after it: a lane reset
-with a marker in the lane's deskew buffer costs a second link loss,
-`HEADER_ERRORS` misses a refused header after a wrong check code, the
-partition drops a register request in the first APB cycle after its reset,
-and a lane reset requested while the lane clock is stopped can miss the APB
-halves of the lane counters (`doc/release.rst`, section 2.3). They are
-mended at commits f4cb1d3 and 60ae0dc. Both levels were laid out again on
-the mended RTL as runs lane-route-5 and top-route-14 (flow commits abb0d39
-and 4fca585), and each level's sign-off on them passed: `SIGNOFF PASS
-iller_lane: 28 passed` (lane setup +15.1 ps, hold +8.6 ps) and `SIGNOFF
-PASS iller_gpd: 29 passed` (top setup +17.2 ps, hold +7.8 ps, 181.65 mW).
-One `make signoff SIGNOFF_FLAGS=--release` over both levels and the
-project's scripts on commit eb1f47c, in the build folder of those runs, was
-started at 23:11 UTC on 2026-12-26 and had not ended at this commit; no
-release is signed off on the mended RTL yet. The figures and picture
-below are release 1.1's. One `make signoff SIGNOFF_FLAGS=--release` on a clean clone of
-that commit, with a new build folder, rebuilt both levels to GDS and ended
-with `SIGNOFF PASS iller_lane: 28 passed` and `SIGNOFF PASS iller_gpd: 30
-passed` (lock compared at both levels) and `signoff: 18 passed, 0 failed`.
-It ran from 22:53 UTC on 2026-12-25 to 05:05 UTC on 2026-12-26, in two
-parts: a session's stop ended the first while the project's scripts ran,
-and the same command in the same folder kept the passed steps and ran the
-rest. Every target of the requirements is met in it (table below).
+The design of this revision is the RTL that mends four defects found after
+release 1.1 (commits f4cb1d3 and 60ae0dc, specification section 10), laid
+out as runs lane-route-5 and top-route-14 (flow commits abb0d39 and
+4fca585). `make signoff SIGNOFF_FLAGS=--release` on commit eb1f47c, in the
+build folder of those runs, ended with `SIGNOFF PASS iller_lane: 28
+passed`, `SIGNOFF PASS iller_gpd: 30 passed` (lock compared at both
+levels) and `signoff: 18 passed, 0 failed` in two parts, from 23:11 UTC on
+2026-12-26 to 00:36 UTC on 2026-12-27 (`runs/top-route-14.rst`, section 4). Every target of the requirements is
+met in it (table below). It is not a release: the flows were built before
+the run, partly on earlier commits whose flow inputs are equal by content,
+and no clean clone rebuilt them. No release is signed off on the mended
+RTL yet.
 
-- The partition: setup +13.6 ps at SS, hold +7.6 ps at FF, 8.25 mW. Its
-  final database, netlist and DEF equal run lane-route-4's by checksum.
-- The top: setup +17.5 ps at SS and hold +6.6 ps at FF in both modes, port
-  skew 33.4 ps against 44.4 ps, 182.47 mW; DRC, LVS, IR, routing,
-  electrical and the function checks pass. Its final database, netlist and
-  DEF equal run top-route-13's by checksum, and every sign-off figure
-  equals that run's but for the mutant scores.
-- The project's scripts on the release's databases: flat timing passes in
-  both modes at SS and FF (func setup +8.0 ps, hold +6.6 ps), flat clocks
-  (`core_clk` 466.8 ps and 54.4 ps at SS, 293.7 ps and 55.1 ps at FF),
-  the Gray report (50 crossings, `runs/gray_crossings.txt`), the
-  four-state and scan shift simulations, the scan D proof, the targets
-  (top SLVT 2.4 %, IR 1.64 % and 1.62 % in all) and the self-tests of
-  each.
+- The partition: setup +15.1 ps at SS, hold +8.6 ps at FF, 8.26 mW
+  (`runs/lane-route-5.rst`).
+- The top: setup +17.2 ps at SS and hold +7.8 ps at FF in both modes, port
+  skew 32.8 ps against 44.4 ps, 181.65 mW; DRC, LVS, IR, routing,
+  electrical and the function checks pass.
+- The project's scripts: flat timing passes in both modes at SS and FF
+  (func setup +15.1 ps, hold +5.6 ps), flat clocks (`core_clk` 477.1 ps
+  and 68.3 ps at SS, 302.9 ps and 65.8 ps at FF), the Gray report (50
+  crossings), the four-state and scan shift simulations, the scan D proof,
+  the targets (top SLVT 2.5 %, IR 2.00 % and 1.63 % in all) and the
+  self-tests of each.
 - `signoff/pending` is empty.
-- `make handoff RUN=release-1.1` wrote both levels' views from the
-  release's databases, each manifest naming commit 160576c, and its checks
-  pass (the top's timing model within 13.8 ps of flat timing on 3,560 port
-  figures). Every view equals run top-route-13's but for the dates in the
-  GDS and SPEF.
 
-Release 1.1 rebuilds the design of runs lane-route-4 and top-route-13,
-which were signed off in development on commit 6211948 (flow commit
-03cf54d), with testbench checks added and no layout change. That design
-closed release 1.0's open item (commit 495ade3): the partitions' loaded
-input pins, which took up to 610 ps of transition at SS from the top's
-wires, are held to 250 ps by the partition views' pin limits.
+Release 1.1 (commit 160576c; `doc/release.rst`, `runs/release-1.1.rst`) is
+signed off, on RTL with the four defects: a lane reset with a marker in the
+lane's deskew buffer costs a second link loss, `HEADER_ERRORS` misses a
+refused header after a wrong check code, the partition drops a register
+request in the first APB cycle after its reset, and a lane reset requested
+while the lane clock is stopped can miss the APB halves of the lane
+counters (`doc/release.rst`, section 2.3). Its hand-off views
+(`doc/handoff.rst`) are still release 1.1's, and `make handoff` has not
+been run on runs lane-route-5 and top-route-14.
 
-Run top-route-13 is the top with the func constraints' false path on
-`scan_in` (commit 6b2c425), which closed the flat func setup miss of runs
-top-route-10 and -12 on those paths, and with a second session in the
-last ECO (commit 98d473b): in shift mode, the buffers that carry an output
-port's path alone go to the RVT flavour until hold at FF reaches 14 ps on
-the flow's extraction. Four buffers at `scan_out[2]` and one at
-`scan_out[0]` took sign-off's shift output hold at FF from -1.5 ps to +8.9
-ps, with no cell or wire moved.
+Run top-route-14's last ECO swaps the APB clock tree's branch to the
+partitions to the faster flavour (commit 4fca585). On the first final
+database flat timing had read hold at FF 2.9 ps short from the top's
+`reg_sel` register to lane 0's request register, a path that the top's
+flow and sign-off read as met through the partition's timing view. The ECO
+scripts of release 1.1 all run in the new layout.
 
 Open (`doc/release.rst`, section 2.2): case 6 of the second plan review (a
 core reset of one die alone while the peers run) stays open in the
 specification (section 6.5); 29 of the top's drivers of the partitions'
-unread `reg_wdata[31:3]` pins stay over 320 ps of transition, with no load
-and no limit; the whole `make signoff` takes about six hours, longer than a
-working session; the timing margins are small; four mutants survive, with
-their reasons in `doc/testbench.rst`. The hand-off notes
+unread `reg_wdata[31:3]` pins stay over 320 ps of transition (427.7 to
+1,627.1 ps), with no load and no limit; the whole `make signoff` takes
+about six hours from a clean checkout, longer than a working session; the
+timing margins are small (flat func hold +5.6 ps); four mutants survive,
+with their reasons in `doc/testbench.rst`. The hand-off notes
 (`doc/handoff.rst`) keep some figures of run top-route-9, each marked with
 its run.
 
-Figures below come from run release-1.1 at commit 160576c unless the table
-names another run; the runs are listed in `runs/runs.rst`.
+Figures below come from runs lane-route-5 and top-route-14 and the make
+signoff run on commit eb1f47c (named `eb1f47c` in the table) unless the
+table names another run; the runs are listed in `runs/runs.rst`.
 
 The following table gives each target of the requirements against the
 figure measured, with the run that measured it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5 % OCV, 3 % uncertainty | slack >= 0 | lane +13.6 ps; top +17.5 ps at sign-off in both modes (flow +17.53 ps), flat +8.0 ps over both levels (func, SS) | release-1.1 |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | lane +7.6 ps (shift +8.6 ps); top +6.6 ps at sign-off in both modes, shift output hold +8.9 ps at `scan_out[2]` (-1.5 ps in top-route-10 and -12); flat +6.6 ps in both modes | release-1.1 |
-| Port registers within 5 % of the mean clock arrival | 44.4 ps | lane met; top 33.4 ps at SS, 33.3 ps at TT, 34.0 ps at FF, 0 of 1,061 port registers over (48.7 ps in top-route-10) | release-1.1 |
-| Lane clock insertion and skew | 350 ps, 80 ps | 252.3 ps, 10.9 ps (SS, from the partition pin); 252.4 ps, 10.9 ps flat in the top | release-1.1 |
-| Core clock insertion and skew, all levels | 600 ps, 100 ps | 466.8 ps, 54.4 ps (SS, flat over both levels, stitched parasitics); 293.7 ps, 55.1 ps (FF); the top's own registers 457.1 ps, 46.4 ps (SS) | release-1.1 |
-| Gray crossings, delay and skew at SS and FF | 450 ps, 100 ps | worst of both levels 148.0 ps and 55.7 ps at SS, 77.6 ps and 31.8 ps at FF; 50 crossings, all pass; `runs/gray_crossings.txt` was written on run top-route-13, and the release's report equals it but for the files it names | release-1.1 |
-| Slew | 0.32 ns | lane met; top: sign-off's electrical group passes, flat timing on stitched parasitics finds no pin over the limit at SS or FF, worst loaded partition input 249.2 ps against its view's 250 ps; in top-route-9, 39 loaded partition inputs were over 320 ps (610 ps), which no check then saw | release-1.1 |
-| Lane inputs, valid 350 ps, held 40 ps | slack >= 0 | met in the lane's sign-off timing | release-1.1 |
-| Partition port share (specification 8.5) | 150 ps, 2.0 ns | constrained exactly, met | release-1.1 |
-| SLVT share | 28 % of cells | lane 1.8 %, top 2.4 % | release-1.1 |
-| Outline (goal on die area) | lane 3,850 um2, top 92,300 um2 | lane 3,844 um2, top 92,278 um2 | release-1.1 |
-| Starting utilization | lane 58 %, top 52 % | lane 57.7 %, top 51.8 % (targets script; final 63.2 % and 52.7 %) | release-1.1 |
-| Channels between partitions | 10 um | 9.61 um (targets script) | release-1.1 |
-| M7 reserved for the fabric | a third of the tracks | 33.7 % in 55 stripes (targets script) | release-1.1 |
-| Static IR drop, shares of 2.5 % | lane 0.5 %, top 2.0 % | lane 0.33 % / 0.34 %; top 1.31 % VDD, 1.29 % VSS; total 1.64 % / 1.62 % | release-1.1 |
-| Replay latency | 11 cycles | 8 cycles | release-1.1 (sign-off bench, workload) |
-| Replay gap cycles | 0 | 0 | release-1.1 (sign-off bench, workload) |
-| Coverage, lines and branches | 90 % | top 99.7 %, 98.6 %; lane 100 %, 99.1 % | release-1.1 (sign-off coverage) |
-| Mutants caught | 85 % all, 70 % control | top 28 of 30, 20 of 20 control; lane 29 of 30, 19 of 20 control; the four survivors and why no check catches them in `doc/testbench.rst` | release-1.1 (sign-off mutants) |
-| Scan shift through every chain | all chains | 2 lane chains (1,110 and 1,930 flip-flops), 18 top chains (up to 2,446) | release-1.1 |
-| Scan D inputs unused in shift mode, SI in func mode | proof | next state ignores D at SE = 1 and SI at SE = 0 on every scan master; SE = 1 in shift and 0 in func on 3,040 lane and 29,210 flat top flip-flops; each `scan_in` reaches only SI pins | release-1.1 (scan-d-proof) |
-| Control outputs known after each reset | all | all, both levels | release-1.1 (four-state simulation) |
-| Lane size | about 20,000 cells | 13,743 at depth 48, the largest accepted | release-1.1 (synthesis) |
-| Top size of its own | about 16,000 cells | 30,784 | release-1.1 (synthesis) |
+| Setup at SS, 5 % OCV, 3 % uncertainty | slack >= 0 | lane +15.1 ps; top +17.2 ps at sign-off in both modes (flow +17.19 ps), flat +15.1 ps over both levels (func, SS) | eb1f47c |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | lane +8.6 ps (shift +8.6 ps); top +7.8 ps at sign-off in both modes, shift output hold +11.0 ps at `scan_out[2]`; flat +5.6 ps func (-2.9 ps before the APB branch swap), +7.8 ps shift | eb1f47c |
+| Port registers within 5 % of the mean clock arrival | 44.4 ps | lane met; top 32.8 ps at SS, 31.7 ps at TT, 32.3 ps at FF, 0 of 1,061 port registers over | eb1f47c |
+| Lane clock insertion and skew | 350 ps, 80 ps | 248.4 ps, 13.4 ps (SS, from the partition pin); 248.6 ps, 13.4 ps flat in the top | eb1f47c |
+| Core clock insertion and skew, all levels | 600 ps, 100 ps | 477.1 ps, 68.3 ps (SS, flat over both levels, stitched parasitics); 302.9 ps, 65.8 ps (FF) | eb1f47c |
+| Gray crossings, delay and skew at SS and FF | 450 ps, 100 ps | worst of both levels 152.8 ps and 61.8 ps at SS, 80.1 ps and 34.8 ps at FF; 50 crossings, all pass; `runs/gray_crossings.txt` is still run top-route-13's record | eb1f47c |
+| Slew | 0.32 ns | lane met, worst 235.6 ps; top: sign-off's electrical group passes, flat timing on stitched parasitics finds no pin over the limit at SS or FF, worst loaded partition input 247.1 ps against its view's 250 ps | eb1f47c |
+| Lane inputs, valid 350 ps, held 40 ps | slack >= 0 | met in the lane's sign-off timing | eb1f47c |
+| Partition port share (specification 8.5) | 150 ps, 2.0 ns | constrained exactly, and sign-off's port bars hold the same split (712.2 ps, 7.7 ns of external delay); met | eb1f47c |
+| SLVT share | 28 % of cells | lane 1.8 %, top 2.5 % | eb1f47c |
+| Outline (goal on die area) | lane 3,850 um2, top 92,300 um2 | lane 3,844 um2, top 92,278 um2 | eb1f47c |
+| Starting utilization | lane 58 %, top 52 % | lane 57.4 %, top 51.8 % (targets script; final 62.9 % and 52.7 %) | eb1f47c |
+| Channels between partitions | 10 um | 9.61 um (targets script) | eb1f47c |
+| M7 reserved for the fabric | a third of the tracks | 33.7 % in 55 stripes (targets script) | eb1f47c |
+| Static IR drop, shares of 2.5 % | lane 0.5 %, top 2.0 % | lane 0.29 % VDD / 0.34 % VSS; top 1.71 % VDD, 1.29 % VSS; total 2.00 % / 1.63 % | eb1f47c |
+| Replay latency | 11 cycles | 8 cycles | eb1f47c (sign-off bench, workload) |
+| Replay gap cycles | 0 | 0 | eb1f47c (sign-off bench, workload) |
+| Coverage, lines and branches | 90 % | top 99.7 %, 98.6 %; lane 100 %, 99.1 % | eb1f47c (sign-off coverage) |
+| Mutants caught | 85 % all, 70 % control | top 28 of 30, 20 of 20 control; lane 29 of 30, 19 of 20 control; the four survivors and why no check catches them in `doc/testbench.rst` | eb1f47c (sign-off mutants) |
+| Scan shift through every chain | all chains | 2 lane chains (1,111 and 1,930 flip-flops), 18 top chains (up to 2,446) | eb1f47c |
+| Scan D inputs unused in shift mode, SI in func mode | proof | next state ignores D at SE = 1 and SI at SE = 0 on every scan master; SE = 1 in shift and 0 in func on 3,041 lane and 29,218 flat top flip-flops; each `scan_in` reaches only SI pins | eb1f47c (scan-d-proof) |
+| Control outputs known after each reset | all | all, both levels | eb1f47c (four-state simulation) |
+| Lane size | about 20,000 cells | 13,509 at depth 48, the largest accepted | eb1f47c (synthesis) |
+| Top size of its own | about 16,000 cells | 30,723 | eb1f47c (synthesis) |
 
 The IR check of `signoff` adds the specification's 3 mW to each SRAM's
 own Liberty power, and it gives the partitions no current at the top. An
