@@ -109,15 +109,16 @@ module gpd_link_writer (
   logic       payload_now;
   logic       trailer_now;
 
-  assign framing     = flit_in && (mode != BATCH);
-  assign payload_now = flit_in && (mode == BATCH) && (remaining != 9'd0);
-  assign trailer_now = flit_in && (mode == BATCH) && (remaining == 9'd0);
-
   // A header is framed on its type and primitive count alone, so that its
   // payload and trailer are skipped by count when it is refused. Its check
   // code is only known in the stage cycle, where a bad one sends the
-  // writer hunting. The flits after a link loss are parsed afresh, and
-  // stray ones are counted.
+  // writer hunting: the flit of that cycle is framed afresh, never taken
+  // as the failed header's payload or trailer. The flits after a link
+  // loss are parsed afresh, and stray ones are counted.
+  assign framing     = flit_in && ((mode != BATCH) || hunt_now);
+  assign payload_now = flit_in && (mode == BATCH) && !hunt_now && (remaining != 9'd0);
+  assign trailer_now = flit_in && (mode == BATCH) && !hunt_now && (remaining == 9'd0);
+
   assign header_frame = framing && header_type && primitives_good;
   assign sync_frame   = framing && sync_type;
   assign batch_start  = header_frame;
@@ -129,10 +130,10 @@ module gpd_link_writer (
       mode <= HUNT;
     end else if (link_loss_event) begin
       mode <= IDLE;
-    end else if (hunt_now) begin
-      mode <= HUNT;
     end else if (header_frame) begin
       mode <= BATCH;
+    end else if (hunt_now) begin
+      mode <= HUNT;
     end else if (trailer_now) begin
       mode <= IDLE;
     end else if (framing && header_type) begin
