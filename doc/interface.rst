@@ -346,7 +346,7 @@ Offset  Name             Type  Reset        Fields
                                             [3] header error
 0x010   IRQ_ENABLE       rw    0            enables of ``IRQ_STATUS`` bits onto ``apb_irq``
 0x014   CRC_ERRORS       ro    0            batches with a CRC error
-0x018   LOST_BATCHES     ro    0            batches entered as lost
+0x018   LOST_BATCHES     ro    0            lost batches, counted as they are replayed
 0x01C   LINK_LOSSES      ro    0            losses of lane lock or alignment
 0x020   HEADER_ERRORS    ro    0            discarded headers and stray flits
 0x024   NEXT_SEQUENCE    ro    0            [15:0] ``N``, the next batch to replay
