@@ -1044,4 +1044,8 @@ f4cb1d3  ``lane_clock`` holds the lane half in reset   A reset requested while t
 f4cb1d3  ``gpd_link_writer`` and ``gpd_local_writer``  ``HEADER_ERRORS`` missed such a header
          count a refused header with a right check     after a wrong check code
          code in any mode.
+f138ead  ``gpd_link_writer`` frames the flit of a      That flit was taken as the failed
+         wrong-check-code header's stage cycle as a    header's payload or trailer, so a
+         new flit, and a header framed there takes     header or credit sync right behind
+         the writer back to ``BATCH``.                 it was never judged
 =======  ============================================  ======================================
