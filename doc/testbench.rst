@@ -51,16 +51,32 @@ replay_stream   3      Replay of local batches while the link writer streams,
                        with a consumer that stalls in runs of 1 to 16 cycles
 link_errors     0      Bad sync headers and lock losses, header and trailer
                        errors, unknown control blocks, interrupts and counters.
-                       Then seven gated groups on a quiet link, each a header
-                       that is counted, a refused header with a right check
-                       code and an accepted batch, which raise
-                       ``HEADER_ERRORS`` by exactly 2. On the link the first
-                       header has a wrong check code, and the second names
-                       another peer as source, lies 400 above the window or is
-                       not after its peer's last number. On the local port the
-                       first has a wrong check code or another die's source
-                       field, with or without payload, and the second repeats
-                       the last local number.
+                       Then 15 gated groups on a quiet link, each judged 1 us
+                       after its gate opens against the model's rise of
+                       ``HEADER_ERRORS``, the replay of its batch and the
+                       flits returned by pulses with ``crd_batch`` low.
+                       Groups 1 to 7 each hold a header that is counted, a
+                       refused header with a right check code and an accepted
+                       batch, which raise ``HEADER_ERRORS`` by exactly 2. On
+                       the link the first header has a wrong check code, and
+                       the second names another peer as source, lies 400
+                       above the window or is not after its peer's last
+                       number. On the local port the first has a wrong check
+                       code or another die's source field, with or without
+                       payload, and the second repeats the last local number.
+                       In groups 8 to 13 a header of peer 1, 2 or 3 with a
+                       wrong check code and 0 or 300 primitives is followed in
+                       the same block by the right header of that peer's next
+                       batch (2 payload flits), so the two reach the link
+                       writer in consecutive core cycles on most clock
+                       phases. The batch must be accepted and replayed with
+                       its data, and each group raises ``HEADER_ERRORS`` by
+                       exactly 1. Group 14 holds batch 74 of peer 2 with a
+                       wrong check code and 3 payload flits. In group 15 a
+                       header of peer 2 with a wrong check code is followed
+                       in the same block by a credit sync of peer 2, which
+                       must return the 3 flits by a pulse with ``crd_batch``
+                       low.
 apb_reset       2      APB reset alone and in each step of a CONTROL update and
                        of a lane register read or write; unmapped addresses;
                        on the second partition, reads of ``LANE_CONTROL`` and

@@ -60,7 +60,8 @@ class Segment:
     """Batches from sequence 0 after a core reset, with their link and local timing."""
 
     def __init__(self, die, sizes, faults=None, link_pause=None, link_gate=None,
-                 local_delay=None, local_gate=None, marks=(), fault_lane=2, refused=None):
+                 local_delay=None, local_gate=None, marks=(), fault_lane=2, refused=None,
+                 fillers=None, late_syncs=None):
         self.die = die
         self.batches = []
         faults = faults or {}
@@ -77,6 +78,8 @@ class Segment:
         self.marks = set(marks)
         self.fault_lane = fault_lane
         self.refused = refused or {}
+        self.fillers = fillers or {}
+        self.late_syncs = late_syncs or {}
 
 
 class Unit:
@@ -95,6 +98,8 @@ class Unit:
         self.fault_flits = 0
         self.trailer_offset = NO_OFFSET
         self.notice = None
+        self.header_errors = 0
+        self.flit_returns = 0
 
     def add_flit(self, value):
         self.items.append(("flit", value))
@@ -119,6 +124,10 @@ class Unit:
         sequence = self.batch.sequence if self.batch is not None else 0
         data = pack((0, 16, self.pause_before), (16, 16, offset), (32, 16, value),
                     (48, 16, sequence), (64, 16, self.trailer_offset), (80, 16, self.pause_after))
+
+        # The testbench checks these as the unit's gate opens
+        if self.gate:
+            data |= pack((96, 16, self.flit_returns), (112, 8, self.header_errors))
         lines = [record(control, data)]
         for item in self.items:
             if item[0] == "flit":
@@ -148,6 +157,11 @@ class Unit:
 # code or another die's source field, with or without payload, then a header
 # of the last local number. Each header carries its trailer on the link, and
 # both headers of a pair are counted as header errors.
+#
+# A bare header is a link header of the batch's own number with a wrong check
+# code and 0 or 300 primitives, sent with no payload or trailer. The batch's
+# header follows it in the same block, so it reaches the link writer in the
+# next core cycle unless the core clock's idle cycle falls between them.
 
 WINDOW_OVERSHOOT = 400
 
@@ -161,6 +175,9 @@ def refused_link_flits(batch, segment, sent):
     if reason is None:
         return []
     source = batch.source
+    if reason.startswith("bare"):
+        primitives = 300 if reason == "bare_payload" else 0
+        return [model.header_flit(batch.sequence, source, primitives, sent[source]) ^ (1 << 84)]
     wrong_check = model.header_flit(batch.sequence, source, 0, sent[source]) ^ (1 << 84)
     if reason == "source":
         other = next(peer for peer in range(4) if peer not in (source, segment.die))
@@ -199,6 +216,15 @@ def link_units(segment):
     for batch in segment.batches:
         if batch.source == segment.die:
             continue
+
+        # A bare header and a credit sync of the source, alone behind a gate
+        if batch.sequence in segment.late_syncs:
+            unit = Unit(batch.source)
+            unit.add_flit(model.header_flit(batch.sequence, batch.source, 0, sent[batch.source]) ^ (1 << 84))
+            unit.add_flit(model.sync_flit(batch.source, sent[batch.source]))
+            unit.gate = segment.late_syncs[batch.sequence]
+            units.append(unit)
+
         batch.flits_sent = sent[batch.source]
         unit = Unit(batch.source, batch)
         unit.batch_credit = 1
@@ -218,7 +244,8 @@ def link_units(segment):
             unit.add_flit(trailer)
         sent[batch.source] += batch.payload_count
         if unit.length % 2:
-            unit.add_flit(model.sync_flit(batch.source, sent[batch.source]))
+            filler = segment.fillers.get(batch.sequence, batch.source)
+            unit.add_flit(model.sync_flit(filler, sent[filler]))
         unit.gate = segment.link_gate.get(batch.sequence, 0)
         unit.pause_before = segment.link_pause.get(batch.sequence, 0)
         if batch.fault in ("lock_loss", "lane_reset", "lane_disable", "reset_request", "lost_whole"):
@@ -297,8 +324,12 @@ def expected(segment, links, locals_, sent):
         stop = len(flits)
         if unit.fault is not None:
             stop = unit.fault_offset
+        header_errors = receiver.header_errors
+        flit_returns = receiver.flit_returns[unit.source]
         for flit in flits[:stop]:
             receiver.link_flit(flit)
+        unit.header_errors = receiver.header_errors - header_errors
+        unit.flit_returns = receiver.flit_returns[unit.source] - flit_returns
         if unit.fault is not None:
             if receiver.open is not None:
                 cut.add(receiver.open)
@@ -306,7 +337,9 @@ def expected(segment, links, locals_, sent):
     for sequence in marks:
         assert receiver.mark_lost(sequence)
     for unit in locals_:
+        header_errors = receiver.header_errors
         receiver.local_batch(list(unit.flits()))
+        unit.header_errors = receiver.header_errors - header_errors
 
     words, credits = receiver.replay()
     assert len(credits) + len([b for b in segment.batches if b.source == segment.die]) == len(segment.batches), \
@@ -444,13 +477,15 @@ def write_case(folder, name, segments):
         else:
             links, sent = link_units(segment)
             locals_ = local_units(segment)
+
+        # The model runs first, since the records of gated units carry its counts
+        expect_lines += expected(segment, links, locals_, sent)
         for unit in links:
             link_lines += unit.records()
         for unit in locals_:
             local_lines += unit.records()
         link_lines.append(record(RECORD_SEGMENT))
         local_lines.append(record(RECORD_SEGMENT))
-        expect_lines += expected(segment, links, locals_, sent)
     for lines in (link_lines, local_lines, expect_lines):
         lines.append(record(RECORD_END))
     for suffix, lines in (("link", link_lines), ("local", local_lines), ("expect", expect_lines)):
@@ -496,7 +531,7 @@ def cases():
     found["replay_stream"] = [Segment(3, sizes)]
 
     # Header error, CRC error, missing and lost trailers, lock loss, whole batch lost
-    sizes = [small(sequence, 3) for sequence in range(65)]
+    sizes = [small(sequence, 3) for sequence in range(79)]
     for sequence in (6, 13, 21):
         sizes[sequence] = 128 * 256
 
@@ -516,8 +551,25 @@ def cases():
                52: "check_none", 56: "check_payload", 60: "source_none", 64: "source_payload"}
     link_gates = {61: 1, 62: 2, 63: 3}
     local_gates = {52: 4, 56: 5, 60: 6, 64: 7}
+
+    # A bare header right ahead of a batch of its source, for each peer
+    # and both primitive counts, one gate each
+    for gate, sequence in enumerate((65, 66, 67, 69, 70, 71), 8):
+        sizes[sequence] = 255 + small(sequence, 1)
+        refused[sequence] = "bare_payload" if gate % 2 else "bare_none"
+        link_gates[sequence] = gate
+
+    # Peer 2's batch 74 loses its header and its three payload flits, and
+    # the filler after it carries peer 1's count. A bare header and a credit
+    # sync of peer 2 then return the flits behind their own gate, and batch
+    # 78 waits until the check of that return is over.
+    sizes[74] = 512 + small(74, 1)
+    faults[74] = ("header", 0)
+    link_gates.update({73: 14, 74: 14, 75: 14})
+    pauses[78] = 700
     found["link_errors"] = [Segment(0, sizes, faults=faults, link_pause=pauses, link_gate=link_gates,
-                                    local_gate=local_gates, refused=refused)]
+                                    local_gate=local_gates, refused=refused, fillers={74: 1},
+                                    late_syncs={78: 15})]
 
     # APB reset alone under traffic
     sizes = [small(sequence, 12) for sequence in range(24)]

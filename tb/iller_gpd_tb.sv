@@ -15,6 +15,7 @@ module iller_gpd_tb;
   localparam int NEVER          = 32'h7FFF_FFFF;
   localparam int TRAILERS       = 256;
   localparam int SEQUENCES      = 1024;
+  localparam real GATE_WAIT_NS  = 1000.0;
 
   // Three quarters of DESKEW_DEPTH, so it must follow the depth of the RTL
   localparam int TOLERATED_SKEW = 36;
@@ -332,7 +333,8 @@ module iller_gpd_tb;
   //            271:263 flits    275:272 gate     276 fault      279:277 fault kind
   //            282:280 lane     283 has trailer
   //            15:0 pause before, 31:16 fault offset, 63:48 sequence,
-  //            79:64 trailer offset, 95:80 pause after
+  //            79:64 trailer offset, 95:80 pause after, and behind a gate
+  //            111:96 flits returned, 119:112 header errors
   //   payload  31:0 seed, 63:48 flits, 80:64 primitives
   //   expect   261:260 source   262 peer   263 cut short   272:264 flits
   //            31:0 seed, 47:32 sequence, 64:48 primitives
@@ -1005,6 +1007,7 @@ module iller_gpd_tb;
   int returned_batches [4];
   int returned_flits [4];
   int flit_pulses;
+  int pulse_flits [4];
 
   // Words still to be taken before batch record pointer, which the output
   // buffer of the design may already hold
@@ -1046,6 +1049,7 @@ module iller_gpd_tb;
         batch_credit[source]++;
       end else begin
         flit_pulses++;
+        pulse_flits[source] += int'(crd_flits);
       end
       returned_flits[source] += int'(crd_flits);
       flit_credit[source]    += int'(crd_flits);
@@ -1526,6 +1530,7 @@ module iller_gpd_tb;
       credit_next[peer]      = 0;
       returned_batches[peer] = 0;
       returned_flits[peer]   = 0;
+      pulse_flits[peer]      = 0;
       batch_credit[peer]     = 8;
       flit_credit[peer]      = 256;
     end
@@ -2035,11 +2040,11 @@ module iller_gpd_tb;
     return 1'b1;
   endfunction
 
-  // Sequence number of the unit behind a gate, or -1
+  // Sequence number of a batch behind a gate, or -1
   function automatic int gated_sequence(input int gate);
     for (int peer = 0; peer < 4; peer++) begin
       for (int index = 0; index < unit_count[peer]; index++) begin
-        if (record_field(link_records[unit_pointer[peer][index]], 272, 4) == gate) begin
+        if (record_field(link_records[unit_pointer[peer][index]], 272, 4) == gate && link_records[unit_pointer[peer][index]][283]) begin
           return record_field(link_records[unit_pointer[peer][index]], 48, 16);
         end
       end
@@ -2053,14 +2058,80 @@ module iller_gpd_tb;
     return -1;
   endfunction
 
-  // Each gate releases a header that is counted and then a refused header
-  // with a right check code, ahead of a batch that is accepted. The first
-  // is a link header with a wrong check code, or a local header with a
-  // wrong check code or another die's source field. The second ends the
+  // Model's header errors and flit returns of every unit behind a gate
+  task automatic gate_expectations(input int gate, output int units, output int header_errors, output int flits [4]);
+    logic [287:0] entry;
+    units         = 0;
+    header_errors = 0;
+    for (int peer = 0; peer < 4; peer++) begin
+      flits[peer] = 0;
+    end
+    for (int peer = 0; peer < 4; peer++) begin
+      for (int index = 0; index < unit_count[peer]; index++) begin
+        entry = link_records[unit_pointer[peer][index]];
+        if (record_field(entry, 272, 4) == gate) begin
+          units++;
+          header_errors += record_field(entry, 112, 8);
+          flits[peer]   += record_field(entry, 96, 16);
+        end
+      end
+    end
+    for (int pointer = local_pointer; record_kind(local_records[pointer]) != RECORD_SEGMENT &&
+         record_kind(local_records[pointer]) != RECORD_END; pointer++) begin
+      entry = local_records[pointer];
+      if (record_kind(entry) == RECORD_UNIT && record_field(entry, 272, 4) == gate) begin
+        units++;
+        header_errors += record_field(entry, 112, 8);
+      end
+    end
+  endtask
+
+  // A batch can be replayed once its gate is open when no batch ahead of it
+  // waits behind a later gate
+  function automatic logic replay_released(input int gate, input int number);
+    logic [287:0] entry;
+    for (int peer = 0; peer < 4; peer++) begin
+      for (int index = 0; index < unit_count[peer]; index++) begin
+        entry = link_records[unit_pointer[peer][index]];
+        if (record_field(entry, 272, 4) > gate && entry[283] && record_field(entry, 48, 16) < number) begin
+          return 1'b0;
+        end
+      end
+    end
+    for (int pointer = local_pointer; record_kind(local_records[pointer]) != RECORD_SEGMENT &&
+         record_kind(local_records[pointer]) != RECORD_END; pointer++) begin
+      entry = local_records[pointer];
+      if (record_kind(entry) == RECORD_UNIT && record_field(entry, 272, 4) > gate && record_field(entry, 48, 16) < number) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // Gates are opened one at a time on a quiet link, and each is judged
+  // 1 us later by the model's counts for its units: HEADER_ERRORS, the
+  // replay of its batch where nothing ahead of it is still gated, and the
+  // flits returned by pulses with crd_batch low.
+  //
+  // Gates 1 to 7 each release a header that is counted and then a refused
+  // header with a right check code, ahead of a batch that is accepted. The
+  // first is a link header with a wrong check code, or a local header with
+  // a wrong check code or another die's source field. The second ends the
   // discard that the first starts, so it is judged and counted as well.
-  task automatic check_refused_headers();
+  //
+  // Gates 8 to 13 each release a bare header with a wrong check code and
+  // the header of its peer's next batch in the same block, so that it is
+  // judged in the wrong header's stage cycle on most phases of the core
+  // clock. Gate 14 releases a batch whose header has a wrong check code,
+  // and gate 15 a bare header and a credit sync that must return its
+  // payload flits.
+  task automatic check_gated_groups();
     logic [31:0] value;
     int          errors;
+    int          expected_errors;
+    int          expected_flits [4];
+    int          pulses_before [4];
+    int          units;
     int          number;
     realtime     deadline;
 
@@ -2076,18 +2147,31 @@ module iller_gpd_tb;
 
     // One gate at a time
     for (int gate = 1; gate < 16; gate++) begin
-      number = gated_sequence(gate);
-      if (number < 0) begin
+      gate_expectations(gate, units, expected_errors, expected_flits);
+      if (units == 0) begin
         continue;
       end
+      number = gated_sequence(gate);
       reg_read(REG_HEADER_ERRORS, value);
       errors = int'(value[15:0]);
+      pulses_before = pulse_flits;
       gate_open[gate] = 1'b1;
-      wait_ns(1500.0);
+      wait_ns(GATE_WAIT_NS);
+
       reg_read(REG_HEADER_ERRORS, value);
       errors = (int'(value[15:0]) - errors) & 32'hFFFF;
-      if (errors != 2) begin
-        fail($sformatf("HEADER_ERRORS rose by %0d for the two refused headers ahead of batch %0d, expected 2", errors, number));
+      if (errors != expected_errors) begin
+        fail($sformatf("HEADER_ERRORS rose by %0d behind gate %0d, expected %0d", errors, gate, expected_errors));
+      end
+      if (number >= 0 && replay_released(gate, number) && expect_pointer - segment_first <= number) begin
+        fail($sformatf("batch %0d behind gate %0d not replayed: replay at batch %0d", number, gate,
+                       expect_pending() ? expect_sequence() : -1));
+      end
+      for (int peer = 0; peer < 4; peer++) begin
+        if (pulse_flits[peer] - pulses_before[peer] != expected_flits[peer]) begin
+          fail($sformatf("flit credit pulses of source %0d returned %0d flits behind gate %0d, expected %0d", peer,
+                         pulse_flits[peer] - pulses_before[peer], gate, expected_flits[peer]));
+        end
       end
     end
   endtask
@@ -2103,7 +2187,7 @@ module iller_gpd_tb;
     configure(32'h0);
     poll_status(0, 1'b1, 10000.0, "link never aligned");
     begin_segment();
-    check_refused_headers();
+    check_gated_groups();
     finish_segment(40000.0);
 
     // Interrupts
@@ -3155,6 +3239,7 @@ module iller_gpd_tb;
     for (int peer = 0; peer < 4; peer++) begin
       credit_count[peer] = 0;
       credit_next[peer]  = 0;
+      pulse_flits[peer]  = 0;
     end
     #1;
     case (test_name)
