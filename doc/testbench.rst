@@ -205,3 +205,13 @@ sign-off's draws start from ones and from random states. A skew of 43 words
 overflowed the deskew buffer in 2 of 4 random starts, so 42 words is the
 deepest that the run can use, against the 42.4 words that section 8.3's
 arithmetic leaves.
+
+Two limits of ``link_errors`` were seen while its gated groups were
+written. A group of 8 to 13 catches the framing of the flit after a header
+with a wrong check code only when the two flits reach the link writer in
+consecutive core cycles; where the core clock's idle cycle falls between
+them, the group passes on the faulty writer too. The run fails on the link
+writer of commit e913677 because some of the six groups reach it in
+consecutive cycles, not each of them. The run ends at about 34 us of simulated time,
+against a watchdog of 40 us, so a longer gate wait or more groups needs a
+longer watchdog.
