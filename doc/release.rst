@@ -20,7 +20,7 @@ Release  Commit    Run                   State
 =======  ========  ====================  ============================================
 1.0      495ade3   ``release-1.0``       Signed off, with one open item (section 3)
 1.1      160576c   ``release-1.1``       Signed off, with the open items of section 2.2;
-                                         its RTL has four defects (section 2.3)
+                                         its RTL has five defects (section 2.3)
 =======  ========  ====================  ============================================
 
 2 Release 1.1
@@ -105,12 +105,15 @@ Project scripts and self-tests         PASS, 14 of 14, with the figures of run
 2.3 Defects found after the release
 -----------------------------------
 
-Release 1.1 was signed off on RTL with the following four defects. They are
-mended at commits f4cb1d3 and 60ae0dc (specification, section 10). The
-mended RTL was laid out as runs lane-route-5 and top-route-14 and signed
-off there in development (``runs/top-route-14.rst``, section 4). No release
-has yet been signed off on it, which needs one ``make signoff
-SIGNOFF_FLAGS=--release`` on a clean clone.
+Release 1.1 was signed off on RTL with the following five defects. They are
+mended at commits f4cb1d3, 60ae0dc and f138ead (specification, section
+10). The partition's RTL is that of run lane-route-5. The top was laid out
+and signed off in development on the first four mends (run top-route-14)
+and has not yet been laid out on the fifth, the link writer's. No release
+has yet been signed off on the mended RTL. Run release-1.2, ``make signoff
+SIGNOFF_FLAGS=--release`` on a clean clone of commit 52a07e7, is its first
+try; its record, ``runs/release-1.2.rst``, gives the steps that have
+ended.
 
 - A lane reset, a disable or a loss of block lock left the lane's words in
   its deskew buffer. A marker among them aligned the link on a stale word,
@@ -124,6 +127,10 @@ SIGNOFF_FLAGS=--release`` on a clean clone.
 - A lane reset requested through ``LANE_CONTROL`` while the lane clock was
   stopped could hold the lane half in reset between two ``apb_clk`` edges,
   so the APB halves of the lane counters were not reset with it.
+- The link writer took the flit right after a header with a wrong check
+  code as that header's payload or trailer. A right header or a credit
+  sync in that flit was never judged: the batch was entered as lost and
+  replayed as all ones, or the sync's flits-sent count was not used.
 
 3 Release 1.0
 =============

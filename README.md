@@ -18,18 +18,26 @@ stripes reserved for the cross-die fabric.
 
 ## Status
 
-The design of this revision is the RTL that mends four defects found after
-release 1.1 (commits f4cb1d3 and 60ae0dc, specification section 10), laid
-out as runs lane-route-5 and top-route-14 (flow commits abb0d39 and
-4fca585). `make signoff SIGNOFF_FLAGS=--release` on commit eb1f47c, in the
-build folder of those runs, ended with `SIGNOFF PASS iller_lane: 28
-passed`, `SIGNOFF PASS iller_gpd: 30 passed` (lock compared at both
-levels) and `signoff: 18 passed, 0 failed` in two parts, from 23:11 UTC on
-2026-12-26 to 00:36 UTC on 2026-12-27 (`runs/top-route-14.rst`, section 4). Every target of the requirements is
-met in it (table below). It is not a release: the flows were built before
-the run, partly on earlier commits whose flow inputs are equal by content,
-and no clean clone rebuilt them. No release is signed off on the mended
-RTL yet.
+The RTL of this revision mends five defects found after release 1.1
+(commits f4cb1d3, 60ae0dc and f138ead, specification section 10). The
+partition is laid out on it as run lane-route-5. The top was laid out as
+run top-route-14 (flow commits abb0d39 and 4fca585) on the first four
+mends only: the fifth, commit f138ead, changes the top's link writer, and
+the top has not yet been laid out on it. The figures of this page are
+those of runs lane-route-5 and top-route-14 and of `make signoff
+SIGNOFF_FLAGS=--release` on commit eb1f47c in their build folder, which
+ended with `SIGNOFF PASS iller_lane: 28 passed`, `SIGNOFF PASS iller_gpd:
+30 passed` (lock compared at both levels) and `signoff: 18 passed, 0
+failed` (`runs/top-route-14.rst`, section 4). Every target of the
+requirements is met there (table below). That is not a release, and the
+top of it is not the top of this RTL.
+
+Run release-1.2, `make signoff SIGNOFF_FLAGS=--release` on a clean clone
+of commit 52a07e7, is the first try at a release of the mended RTL. It
+rebuilt the partition with the flow figures of run lane-route-5 and
+passed its release sign-off (`SIGNOFF PASS iller_lane: 28 passed`); the
+top's flow, the top's sign-off and the project's scripts have not ended
+(`runs/release-1.2.rst`).
 
 - The partition: setup +15.1 ps at SS, hold +8.6 ps at FF, 8.26 mW
   (`runs/lane-route-5.rst`).
@@ -45,12 +53,14 @@ RTL yet.
 - `signoff/pending` is empty.
 
 Release 1.1 (commit 160576c; `doc/release.rst`, `runs/release-1.1.rst`) is
-signed off, on RTL with the four defects: a lane reset with a marker in the
+signed off, on RTL with the five defects: a lane reset with a marker in the
 lane's deskew buffer costs a second link loss, `HEADER_ERRORS` misses a
 refused header after a wrong check code, the partition drops a register
-request in the first APB cycle after its reset, and a lane reset requested
+request in the first APB cycle after its reset, a lane reset requested
 while the lane clock is stopped can miss the APB halves of the lane
-counters (`doc/release.rst`, section 2.3). Its hand-off views
+counters, and the link writer takes the flit after a header with a wrong
+check code as that header's payload or trailer (`doc/release.rst`, section
+2.3). Its hand-off views
 (`doc/handoff.rst`) are still release 1.1's, and `make handoff` has not
 been run on runs lane-route-5 and top-route-14.
 
@@ -61,12 +71,16 @@ database flat timing had read hold at FF 2.9 ps short from the top's
 flow and sign-off read as met through the partition's timing view. The ECO
 scripts of release 1.1 all run in the new layout.
 
-Open (`doc/release.rst`, section 2.2): case 6 of the second plan review (a
+Open: the top is not laid out on commit f138ead, and no release of the
+mended RTL is signed off (run release-1.2 has not ended). Open from
+release 1.1 (`doc/release.rst`, section 2.2): case 6 of the second plan review (a
 core reset of one die alone while the peers run) stays open in the
 specification (section 6.5); 29 of the top's drivers of the partitions'
 unread `reg_wdata[31:3]` pins stay over 320 ps of transition (427.7 to
 1,627.1 ps), with no load and no limit; the whole `make signoff` takes
-about six hours from a clean checkout, longer than a working session; the
+longer than a working session from a clean checkout (about six hours for
+release 1.1, and about nine hours on the machine of run release-1.2 by an
+estimate from the stages that have run there); the
 timing margins are small (flat func hold +5.6 ps); four mutants survive,
 with their reasons in `doc/testbench.rst`. The hand-off notes
 (`doc/handoff.rst`) keep some figures of run top-route-9, each marked with
@@ -168,10 +182,15 @@ N failed`.
 | `make model` | the protocol models (outside CI) |
 
 Each script has a `-selftest` target that must fail on a bad input. `make
-signoff` took about six hours on this machine for release 1.1 (the
-partition 31 minutes to GDS, the top's flow 4 h 14 min with 66 minutes in
-the final ECO's second route, the top's sign-off 45 minutes, the scripts
-29 minutes; `runs/release-1.1.rst`), and about 7.5 hours for release 1.0. Started again in the same
+signoff` took about six hours for release 1.1 (the partition 31 minutes
+to GDS, the top's flow 4 h 14 min with 66 minutes in the final ECO's
+second route, the top's sign-off 45 minutes, the scripts 29 minutes;
+`runs/release-1.1.rst`), and about 7.5 hours for release 1.0. On the machine of run release-1.2 (15
+cores at 2.0 GHz) the partition took 40 minutes to GDS and each of the
+top's first two detailed routes about 98 minutes, 2.6 times as long as in
+run top-route-14 with the same 8 threads (`runs/release-1.2.rst`), so the
+whole run takes longer than a working session there and runs in parts.
+Started again in the same
 folder on the same commit, it keeps the steps that passed and the flow
 stages whose inputs are unchanged, and `build/full/times.txt` gives each
 part's and each step's start and end. For a release, run `make signoff
