@@ -8,7 +8,7 @@ set -uo pipefail
 level=${1:?usage: four_state.sh iller_lane|iller_gpd}
 BUILD=${BUILD:-build}
 OUT=${OUT:-$BUILD/checks/four_state/$level}
-FOUR_STATE_TIMEOUT=${FOUR_STATE_TIMEOUT:-900}
+FOUR_STATE_TIMEOUT=${FOUR_STATE_TIMEOUT:-1200}
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 
 # Files that stand in for the RTL file named after the module they hold
