@@ -406,6 +406,122 @@ dict for {name net} $changed {
 }
 puts "ECO: [dict size $changed] nets changed, their wires removed"
 
+# A kept wire that lies on a pin of its own net across a gcell line can
+# stop the route of the changed nets. A worker of the detailed router takes
+# as its terms the pins that its wires touch inside its box, and stops on a
+# term none of whose access points lies inside the box (DRT-1231). In run
+# release-1.2's second try this stage's route stopped so in its third
+# iteration: net _08545_ ran on M2 from x = 304.029 to 304.380 um, split at
+# the gcell line x = 304.380, and then to the access point at 304.389, on
+# the M2 shape of u_sequencer.buffer_data_reg[2][96]/D (304.358 to 304.510);
+# the worker whose box ended at x = 304.380 held the wire on the pin and no
+# access point. The wire had come unchanged from 5_route through the ECO's
+# route, whose workers had not had that box edge near a violation. Every
+# net whose wire, via or segment, overlaps a pin shape of its own net on the
+# same layer at a gcell line has its wires removed here and is routed with
+# the changed nets from its fresh guide (on that run's database: 280 nets,
+# one of them a clock net, found in 75 s).
+proc gcell_line_within {lines low high} {
+  set index [lsearch -bisect -integer -sorted $lines $high]
+  return [expr {$index >= 0 && [lindex $lines $index] >= $low}]
+}
+
+proc gcell_line_pin_nets {} {
+  set block [ord::get_db_block]
+  set grid [$block getGCellGrid]
+  set xs [lsort -integer -unique [$grid getGridX]]
+  set ys [lsort -integer -unique [$grid getGridY]]
+  set decoder [odb::dbWireDecoder]
+  set found [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    # Each point of the wire, and each straight run between two points of
+    # one path, as {layer xlo ylo xhi yhi}
+    set runs {}
+    set previous {}
+    $decoder begin $wire
+    while {1} {
+      set op [$decoder next]
+      if {$op == $::odb::dbWireDecoder_END_DECODE} break
+      if {$op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT} {
+        lassign [$decoder getPoint] x y
+        set layer [[$decoder getLayer] getName]
+        lappend runs [list $layer $x $y $x $y]
+        if {$previous ne {}} {
+          lassign $previous px py
+          if {$px == $x || $py == $y} {
+            lappend runs [list $layer [expr {min($px, $x)}] [expr {min($py, $y)}] [expr {max($px, $x)}] [expr {max($py, $y)}]]
+          }
+        }
+        set previous [list $x $y]
+      } elseif {$op == $::odb::dbWireDecoder_PATH || $op == $::odb::dbWireDecoder_JUNCTION
+                || $op == $::odb::dbWireDecoder_SHORT || $op == $::odb::dbWireDecoder_VWIRE} {
+        set previous {}
+      }
+    }
+    # The net's pin shapes as {pin layer xlo ylo xhi yhi}
+    set shapes {}
+    foreach iterm [$net getITerms] {
+      set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      foreach shape [$iterm getGeometries] {
+        lassign $shape layer rect
+        lappend shapes [list $pin [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          lappend shapes [list "PIN/[$bterm getName]" [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    set hit ""
+    foreach shape $shapes {
+      lassign $shape pin layer sxl syl sxh syh
+      foreach run $runs {
+        lassign $run run_layer xl yl xh yh
+        if {$run_layer ne $layer} continue
+        set oxl [expr {max($xl, $sxl)}]
+        set oxh [expr {min($xh, $sxh)}]
+        set oyl [expr {max($yl, $syl)}]
+        set oyh [expr {min($yh, $syh)}]
+        if {$oxl > $oxh || $oyl > $oyh} continue
+        if {[gcell_line_within $xs $oxl $oxh] || [gcell_line_within $ys $oyl $oyh]} {
+          set hit $pin
+          break
+        }
+      }
+      if {$hit ne ""} break
+    }
+    if {$hit ne ""} {
+      dict set found [$net getName] [list $net $hit]
+    }
+  }
+  return $found
+}
+
+set line_nets [gcell_line_pin_nets]
+set line_clocks 0
+set line_report [file join $report_dir 5_3_eco_gcell_line_nets.txt]
+set handle [open $line_report w]
+puts $handle "# Nets whose kept wire overlaps a pin of its own at a gcell line; their wires are removed and routed again"
+dict for {name entry} $line_nets {
+  lassign $entry net pin
+  set kind [$net getSigType]
+  if {$kind eq "CLOCK"} {
+    incr line_clocks
+  }
+  puts $handle "$name $kind $pin"
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+close $handle
+puts "ECO: [dict size $line_nets] nets with a wire on a pin of their own at a gcell line ($line_clocks clock nets), their wires removed, see [file tail $line_report]"
+
 # The detailed router keeps every other wire and routes the changed nets
 # from fresh guides, in a session of its own (eco_reroute.tcl). Routed in
 # the session that made the edits, such routes stopped on a pin without
