@@ -202,4 +202,26 @@ dict for {name slew} $after {
 }
 puts "ECO: [dict size $after] drivers over $slew_limit ps after the swap"
 
+# The functional setup slack at SS of each output port after the swaps,
+# for the shift session (eco_scan_hold.tcl), which slows a port's own
+# buffers only as far as this slack allows. A port timed by more than one
+# clock has a line for each.
+set outputs [all_outputs]
+tee -variable output_report -quiet [list report_checks -path_delay max -to $outputs -corner slow \
+  -group_path_count [expr {[llength $outputs] + 10}] -format end -digits 3]
+set output_setup_file [file join $report_dir 5_4_eco_output_setup.txt]
+set handle [open $output_setup_file w]
+set output_count 0
+foreach line [split $output_report "\n"] {
+  if {[regexp {^\s*(\S+) \(output\)\s+[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+) \((MET|VIOLATED)\)} $line -> port slack]} {
+    puts $handle "$port $slack"
+    incr output_count
+  }
+}
+close $handle
+if {!$output_count} {
+  error "eco: no output port in the functional setup report"
+}
+puts "ECO: functional setup slack at SS of $output_count output port paths, see [file tail $output_setup_file]"
+
 write_stage $::env(RESULT)
