@@ -383,6 +383,58 @@ dict for {net_name iterms} $violators {
 }
 puts "ECO: $split_nets wide nets split"
 
+# A partition input takes at most 250 ps of transition (its timing view's
+# limit, specification section 8.5), and repair_design leaves some of the
+# top's port buffers that drive those pins over it: in run release-1.2 the
+# ECO stage's routed extraction read 274.6 ps at u_lane2/lane_rxd[16]
+# (input290, a BUFx2 with 70 um of wire to the pin) and five more partition
+# inputs from 252 to 262 ps, this stage left them as they were, and the
+# last ECO's faster flavour left u_lane2/lane_rxd[16] at 257.4 ps, which
+# sign-off failed. Each buffer that drives a partition input alone and
+# leaves it over 90 % of the limit (the repair's own slew margin) is taken
+# one size up at a time, to at most partition_pin_largest, until the pin is
+# under it; the changed cell is legalized and its nets routed with the rest.
+set partition_pin_limit   250.0
+set partition_pin_target  [expr {0.9 * $partition_pin_limit}]
+set partition_pin_sizes   {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f}
+proc pin_slew {pin_name} {
+  tee -variable text -quiet [list report_slews [get_pins $pin_name]]
+  set worst 0.0
+  foreach {match value} [regexp -all -inline {[0-9.]+:([0-9.]+)} $text] {
+    set worst [expr {max($worst, $value)}]
+  }
+  return $worst
+}
+set resized_pins 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "iller_lane"} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 2} continue
+    set driver [$net getFirstDriverInst]
+    if {$driver eq "NULL" || [$driver isDoNotTouch]} continue
+    if {![regexp {^(BUFx[0-9]+f?)(_ASAP7_75t_[A-Z]+)$} [[$driver getMaster] getName] -> size flavour]} continue
+    set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+    set slew [pin_slew $pin_name]
+    if {$slew <= $partition_pin_target} continue
+    set before $slew
+    set from [[$driver getMaster] getName]
+    set index [lsearch -exact $partition_pin_sizes $size]
+    while {$slew > $partition_pin_target && $index >= 0 && $index < [llength $partition_pin_sizes] - 1} {
+      incr index
+      set master [$db findMaster [lindex $partition_pin_sizes $index]$flavour]
+      if {$master eq "NULL"} continue
+      $driver swapMaster $master
+      set slew [pin_slew $pin_name]
+    }
+    incr resized_pins
+    puts [format "ECO: %s %.1f ps, its driver %s from %s to %s, now %.1f ps" \
+      [$inst getName]/[[$iterm getMTerm] getName] $before [$driver getName] $from [[$driver getMaster] getName] $slew]
+  }
+}
+puts "ECO: $resized_pins partition inputs over [format %.0f $partition_pin_target] ps had their driver sized up"
+
 repair_timing -setup -setup_margin 5.0 -verbose
 repair_timing -hold -setup_margin 5.0 -hold_margin 8.0 -verbose
 
