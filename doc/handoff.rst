@@ -371,10 +371,11 @@ The following items are open in this revision.
   ECO's route in the stage's own session did in every top run from run
   top-route-10 to run top-route-14, is followed by a route of the whole
   design from its guides in one more session. The layout of this document
-  (release 1.1) was built before that change; in run release-1.2 the ECO
-  stage's route of its 389 changed nets took 44.7 minutes and ended with
-  0 violations, and the final ECO's route of its 109 stopped on DRT-1231
-  in its third iteration.
+  (release 1.1) was built before that change. In run release-1.2 the
+  final ECO's route stopped so on a kept wire that ended on its pin at a
+  gcell line; from commit 2ce77c0 the final ECO also routes again every net
+  with such a wire (288 on that layout), and its route then ended with 0
+  violations (``runs/release-1.2.rst``, section 1.1).
 - The margins are small. The top's setup slack is +17.5 ps at SS and its
   hold slack +6.6 ps at FF at sign-off, and flat timing over both levels
   reads +8.0 ps of func setup at SS and +6.6 ps of hold at FF (run

@@ -108,13 +108,16 @@ Project scripts and self-tests         PASS, 14 of 14, with the figures of run
 Release 1.1 was signed off on RTL with the following five defects. They are
 mended at commits f4cb1d3, 60ae0dc and f138ead (specification, section
 10). The partition's RTL is that of run lane-route-5. The top was laid out
-and signed off in development on the first four mends (run top-route-14)
-and has not yet been laid out on the fifth, the link writer's. No release
-has yet been signed off on the mended RTL. Run release-1.2, ``make signoff
-SIGNOFF_FLAGS=--release`` on a clean clone, is its release; two tries, on
-commit 52a07e7 and on commits 1536428 to 2c6dca0, each ended with their
-session before the top's flow had ended, and its record,
-``runs/release-1.2.rst``, gives the steps and stages that ran.
+and signed off in development on the first four mends (run top-route-14).
+No release has yet been signed off on the mended RTL. Run release-1.2,
+``make signoff SIGNOFF_FLAGS=--release`` on a clean clone, is its release;
+its first two tries ended with their session before the top's flow had
+ended, and its third laid the top out on all five mends and ran every step
+on commit 2ce77c0, where the top's sign-off failed on one output's setup
+and one partition input's slew, and again from the final ECO on commit
+0a12ccd, whose final database still misses setup by 3.9 ps and the slew
+limit at two partition resets. Its record, ``runs/release-1.2.rst``, gives
+the steps, stages and causes.
 
 - A lane reset, a disable or a loss of block lock left the lane's words in
   its deskew buffer. A marker among them aligned the link on a stale word,

@@ -832,7 +832,14 @@ The top's routed database passes through three ECO stages. The ECO stage
 repairs the extracted layout and routes only the nets that it changed; the
 final ECO stage repairs the ECO's routed database against its own
 extraction and again routes only the nets that it changed; and a last stage (``5_4_eco``) swaps
-cells to another flavour of the same cell on the final ECO's extraction. The
+cells to another flavour of the same cell on the final ECO's extraction.
+The final ECO also takes each buffer that drives a partition input alone
+one size up at a time until the pin's transition is under 90 % of the
+partition view's 250 ps (run release-1.2: 274.6 ps at
+``u_lane2/lane_rxd[16]`` after the ECO stage), and it routes again, with
+the nets that it changed, every net whose kept wire overlaps a pin of its
+own net at a gcell line, since the detailed router stops on such a pin
+when a worker's box edge falls on that line (DRT-1231, run release-1.2). The
 three flavours of an ASAP7 cell have the same outline and pins, so that
 stage moves no cell and no wire. In a session with the functional
 constraints it swaps each driver whose extracted slew lies within 16 ps of
@@ -843,8 +850,12 @@ top-route-8); before that, the leaf and then the branch buffer of each core
 flip-flop more than 30 ps after the mean clock arrival at SS go to a faster
 flavour (run top-route-12, for port skew). In a second session with the
 shift constraints, each output port whose hold slack at FF lies under 14 ps
-has the buffers that carry its path alone swapped, one at a time from the
-source, to the RVT flavour until it reaches 14 ps. The flow's extraction read
+has the buffers that carry its path alone swapped to a slower flavour
+until it reaches 14 ps, each step taking the swap that gains the most hold
+at FF for each picosecond of delay at SS, and no further than leaves 5 ps
+of the port's functional setup slack at SS: the same buffers carry the
+port's functional path, and in run release-1.2 twelve swaps took
+``scan_out[0]`` from +125.8 to -18.9 ps of functional setup. The flow's extraction read
 5.8 ps more hold slack at ``scan_out[2]`` than sign-off's did in run
 top-route-12, where sign-off found that port 1.5 ps short.
 

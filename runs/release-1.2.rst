@@ -8,13 +8,196 @@ Run release-1.2
 
 Run release-1.2 is ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone
 of the project under ``/work``, so that ``signoff lock`` finds the locked
-limits, with a new build folder under ``/var/cache``. It is the release of
-the RTL that mends the five defects of release 1.1. It has not ended: two
+limits, with a build folder under ``/var/cache``. It is the release of the
+RTL that mends the five defects of release 1.1. It has not ended: three
 tries were made, each in a session of its own on a machine of 15 cores at
-2.0 GHz with 47 GB, and each session's stop ended its try. Nothing of the
-first try's folder was used in the second, whose machine was a new one.
+2.0 GHz with 47 GB. Nothing of the first try's folder was used in the
+second. The third try used the second try's folder, which had survived on
+the same machine, and kept its stages by their content hashes.
 
-1 Second try
+1 Third try
+===========
+
+The third try ran on 2026-12-27 from 16:18 UTC in a clean clone of the
+project's head under ``/work``, with ``build`` linked by hand to the
+second try's folder. Its flow stages up to ``5_1_grt`` and the partition's
+stages were kept by their content hashes. The ECO stage ``5_2_eco`` ran
+again, since its hash covers ``eco_reroute.tcl``, which commit 5c7398e had
+changed, and its database equals the second try's bit for bit (MD5
+``5bdfd06a12d7c89d3c8480aada57baf7`` both times). The run went in three
+parts, each restarted in the same folder on a new commit (times UTC).
+
+====  =======  ========  ========  ===================================================
+Part  Commit   Start     End       What ended it
+====  =======  ========  ========  ===================================================
+1     d482997  16:18:50  17:10:39  stopped by a script at the start of ``5_3_eco``, to
+                                   take the final ECO's mend of DRT-1231 (2ce77c0,
+                                   section 1.1); ``5_2_eco`` had ended (0 violations)
+2     2ce77c0  17:10:48  19:46:48  ended: ``signoff: 17 passed, 1 failed``, the top's
+                                   sign-off failing on slack, electrical and record
+                                   (section 1.2)
+3     0a12ccd  19:47:55  22:05     stopped by the session's landing, after the top's
+                                   sign-off (``SIGNOFF FAIL iller_gpd``: slack,
+                                   electrical, record; section 1.3) and in flat
+                                   timing, flat clocks and the Gray report
+====  =======  ========  ========  ===================================================
+
+1.1 The final ECO's route and DRT-1231
+--------------------------------------
+
+In the second try the final ECO's route of its 109 changed nets stopped on
+``[ERROR DRT-1231] Pin u_sequencer.buffer_data_reg\[2\]\[96\]/D does not
+have access point`` in its third iteration. The router raises DRT-1231 in a
+worker when a pin is one of the worker's terms and none of the pin's
+access points lies inside the worker's route box (``initNet_term_helper``
+of the detailed router, read in its source). That run's databases show the
+cause: net ``_08545_`` ran on M2 from x = 304.029 to 304.380 um, was split
+at x = 304.380 um, which is a gcell line (gcells of 0.570 um from 0), and
+went on to the pin's one access point at 304.389 um; the pin's M2 shape
+spans 304.358 to 304.510 um. The worker whose box ended at the line held
+the first piece, which ends on the pin, and so took the pin as a term, but
+no access point. The wire was the same in ``5_route`` and ``5_2_eco``; in
+those routes no worker with that box edge had had a violation near it.
+
+From commit 2ce77c0 the final ECO also removes the wires of every net
+whose kept wire, via or segment, overlaps a pin shape of its own net on the
+same layer at a gcell line, and routes them with the changed nets
+(``reports/5_3_eco_gcell_line_nets.txt``). On the second try's database
+the check found 288 such nets, one a clock net (``sram_clock_12_net``),
+``_08545_`` among them, in about 80 s. In part 2 the final ECO made the same
+repair as in the second try (109 changed nets), removed the wires of 288
+more, and its route in a session of its own ended with 0 violations after
+four iterations (5,239, 186, 103 and 0 violations) in 38.0 minutes, of
+which the router's own run was 32.0 minutes.
+
+1.2 Part 2: stages and sign-off
+-------------------------------
+
+The duration of each stage of part 2 and the stage before it, from the
+``logs/*.time`` files (wall time and peak memory), is given in the
+following table.
+
+=================  ========  ========  ======  ==============================================
+Stage              Ended     Minutes   GB      Note
+=================  ========  ========  ======  ==============================================
+5_2_eco_extract    16:23:01  4.1       1.1     part 1
+5_2_eco            16:29:02  6.0       2.5     389 nets changed, as in the second try
+5_2_eco_reroute    17:10:29  41.4      25.6    2,836, 154, 105, 1 and 0 violations
+5_3_eco_extract    17:14:41  3.8       1.1     part 2: setup +15.9 ps, hold -0.7 ps
+5_3_eco            17:20:59  6.3       2.6     109 nets changed and 288 at gcell lines
+5_3_eco_reroute    17:58:59  38.0      25.2    0 violations
+5_4_eco_extract    18:02:14  3.2       1.1
+5_4_eco_vt         18:05:42  3.5       1.5
+5_4_eco_scan_hold  18:06:47  1.1       1.5
+6_final            18:15:24  8.6       4.2     setup -18.9 ps, hold +7.4 ps
+6_final_gds        18:15:54  0.4       1.4
+=================  ========  ========  ======  ==============================================
+
+The partition's ``signoff run --release`` passed again (17:10:51 to
+17:40:57, ``SIGNOFF PASS iller_lane: 28 passed``). The top's ran from
+18:20:53 to 19:20:32 and ended with::
+
+    SIGNOFF FAIL iller_gpd (not signed off): 27 passed; failed: slack, electrical, record;
+      not applicable: frozen, antenna, rebuilt, faults
+    fail output_setup/func/SS: -0.018918 ns (at least 0), u_lane0/scan_out[0] to scan_out[0]
+    fail slew/func/SS: 1 pins over; worst u_lane2/lane_rxd[16] 0.2574 ns (at most 0.25)
+    fail slew/shift/SS: 1 pins over; worst u_lane2/lane_rxd[16] 0.2574 ns (at most 0.25)
+    fail setup_slack_ns: -0.018918, recorded as 0.017192 (within 0.0178)
+
+Its other groups passed, DRC, routing, IR, power (181.52 mW), the
+function checks and mutants among them. Beside it and after it the
+project's scripts all passed on that layout: the four-state and scan shift
+simulations, the scan D proof, every self-test, flat timing (func setup at
+SS +2.8 ps, hold at FF +7.4 ps), flat clocks, the Gray report and the
+targets (top SLVT 2.3 %, IR 1.60 % and 1.62 % in all).
+
+The two failures have these causes.
+
+- ``scan_out[0]``: the last ECO's shift-mode session found the port 20.3
+  ps short of hold at FF and took 12 buffers of its path to the slower
+  flavour, to +14.4 ps. The same buffers carry the port's functional path,
+  whose setup at SS went from +125.8 ps (read on the final ECO's routed
+  extraction) to -18.9 ps: a BUFx2 from SLVT to RVT adds about 12.9 ps at
+  SS for 3.8 ps at FF. From commit e263640 ``eco_vt.tcl`` writes each
+  output port's functional setup slack at SS, and ``eco_scan_hold.tcl``
+  tries every slower flavour of every buffer of the port's own path at each
+  step, keeps the swap that gains the most hold at FF for each picosecond
+  of delay at SS, and stops at the hold target (14 ps) or where the setup
+  slack would drop under 5 ps. Run on part 2's database in a folder of its
+  own, it gave ``scan_out[0]`` +8.4 ps of hold (20 swaps, 5.6 ps short of
+  the target) and +8.1 ps of functional setup by a separate functional
+  timing session, and ``scan_out[2]`` +14.2 and +6.2 ps.
+- ``u_lane2/lane_rxd[16]``: the port buffer ``input290`` (BUFx2) drives
+  the partition pin over 70 um of wire, 274.6 ps against the partition
+  view's 250 ps already on the ECO stage's routed extraction, with five
+  more partition inputs between 252 and 262 ps; the final ECO's
+  ``repair_design`` left them, and the last ECO's faster flavour brought
+  it to 257.4 ps. From commit 0a12ccd the final ECO takes each buffer that
+  drives a partition input alone one size up at a time until the pin is
+  under 225 ps (90 % of the limit). Run on the second ECO's database in a
+  folder of its own, it sized 34 drivers from BUFx2 to BUFx3 (the worst
+  pin then 218.3 ps on the extraction), and the stage changed 177 nets.
+
+The core paths were also thin after the final ECO's route: on its routed
+extraction, before the last ECO, ``u_local_writer.head_reg[134]/D`` read
+-17.5 ps at SS, against +34.8 ps before the final ECO. The final ECO's
+slew repair had put a BUFx24 (``wire12495``) into that path, and its
+estimate from the placement read the path as met (+16.15 ps in all). The
+last ECO's faster flavour for drivers near the slew limit took that
+buffer to SLVT, and the final stage read +2.8 ps. This is left as it is
+and listed in section 4.
+
+1.3 Part 3
+----------
+
+Part 3 ran on commit 0a12ccd from 19:47:55. The partition's stages were
+kept, and its ``signoff run --release`` passed again (19:47:58 to
+20:18:54, ``SIGNOFF PASS iller_lane: 28 passed``). The top's flow started
+again at ``5_3_eco``:
+
+- The final ECO made part 2's repair, sized 34 port buffers of partition
+  inputs from BUFx2 to BUFx3 (``u_lane2/lane_rxd[16]`` from 274.6 ps to
+  216.1 ps on the routed extraction that followed), changed 177 nets and
+  removed the wires of the same 288 nets at gcell lines (setup +16.15 ps
+  and hold +8.32 ps after the repair, on the extraction with the new nets
+  estimated from the placement). Its route in a session of its own ended
+  with 0 violations (8,447, 280, 169 and 0 after each iteration) in 41.1
+  minutes (19:59 to 20:40:09).
+- The last ECO's shift session took ``scan_out[0]`` from -20.3 to +8.4 ps
+  of hold at FF with 20 swaps, stopping 5.6 ps short of its 14 ps target
+  where the port's functional setup at SS reached +7.5 ps (from +125.5),
+  and ``scan_out[2]`` from -1.4 to +13.6 ps (setup +53.6 to +7.0 ps).
+- The final stage (ended 20:58:04) reads hold +7.42 ps at FF and setup
+  -3.94 ps at SS (TNS -12.2 ps), on seven paths from
+  ``u_local_writer.buffer_count_reg[1]`` to ``u_local_writer.head_reg[192]``
+  to ``[202]``, through the BUFx24 that the final ECO's slew repair puts
+  into them (section 1.2, where the same paths read +2.8 ps).
+- The last ECO's functional session leaves ``u_lane7/lane_rst_n`` and
+  ``u_lane2/lane_rst_n`` at 254.9 and 253.7 ps against the partition's
+  250 ps after their drivers' faster flavour. Those drivers are the last
+  of the five delay buffers that the final ECO puts on each partition's
+  reset: its estimate from the placement read 56.3 ps at both pins, which
+  the 225 ps of the new sizing step does not reach, and the routed
+  extraction read 302.1 and 305.3 ps before the swap.
+
+The top's ``signoff run --release`` ran from 21:05:06 to 21:57:06 and ended
+with::
+
+    SIGNOFF FAIL iller_gpd (not signed off): 27 passed; failed: slack, electrical, record;
+      not applicable: frozen, antenna, rebuilt, faults
+    fail slew/func/SS: 2 pins over; worst u_lane7/lane_rst_n 0.2549 ns (at most 0.25),
+      u_lane2/lane_rst_n 0.2537 ns (at most 0.25)
+    fail setup/func/SS: -0.003936 ns (at least 0), u_local_writer.buffer_count_reg[1]/QN
+      to u_local_writer.head_reg[198]/D; 6 of 11334 endpoints miss, by 0.01216 ns in all
+    fail setup_slack_ns: -0.003936, recorded as 0.017192 (within 0.0178)
+
+Output setup and shift-mode output hold passed in it, and so did every other
+group, DRC, LVS, routing, IR and power among them. The simulations, the
+scan D proof, the targets and every self-test passed beside and after it;
+flat timing, flat clocks and the Gray report were still running when the
+session's landing stopped the run.
+
+2 Second try
 ============
 
 The second try started at 10:18:20 UTC on 2026-12-27 on a clean clone of
@@ -49,7 +232,7 @@ Part  Commit   Start     Stopped   What stopped it
                                    of clock net ``clknet_6_55_0_core_clock``
 6     2c6dca0  14:13:52  15:58     ``5_3_eco``: its route stopped on DRT-1231 in the
                                    third iteration; the fall-back to a whole-design
-                                   route failed at once (section 1.3)
+                                   route failed at once (section 2.3)
 ====  =======  ========  ========  ===================================================
 
 Parts 2 to 5 share one cause, which ``eco_extract.tcl`` already names for
@@ -64,9 +247,9 @@ same database in the same way as parts 2 to 5 (the same 389 changed nets),
 and its route stood at 541 violations at 20 % of its first iteration,
 against 580,865 in part 4. The partition's database, with one net in a
 hundred stripped of its wire and no extraction, also routed as expected
-in a session of its own (section 1.4).
+in a session of its own (section 2.4).
 
-1.1 Steps
+2.1 Steps
 ---------
 
 The steps of part 6, from ``build/full/times.txt`` of the release folder
@@ -78,7 +261,7 @@ Step                        Result   Start     End       Note
 ==========================  =======  ========  ========  ========================================
 build_iller_lane            PASS     14:13:53  14:13:56  every stage kept from part 1
 signoff_iller_lane          PASS     14:13:56  14:45:10  ``SIGNOFF PASS iller_lane: 28 passed``
-build_iller_gpd             FAIL     14:13:56  15:57     ``5_3_eco_reroute``, section 1.3; the
+build_iller_gpd             FAIL     14:13:56  15:57     ``5_3_eco_reroute``, section 2.3; the
                                                          run was stopped at 15:58
 ==========================  =======  ========  ========  ========================================
 
@@ -93,7 +276,7 @@ part 1 took 29 minutes (10:18:20 to 10:47:38, detailed route 20.4
 minutes) and reports setup +15.15 ps and hold +8.56 ps on its own
 extraction, as in run lane-route-5.
 
-1.2 Top flow stages
+2.2 Top flow stages
 -------------------
 
 The duration of each stage of the top's flow, from the ``logs/*.time``
@@ -127,9 +310,9 @@ On 14 threads the top's detailed route took 53.1 minutes against 97.9 on
 minutes, of which the router's own run was 37.9 minutes in five iterations
 (2,836, 154, 105, 1 and 0 violations after each). A route of a few
 nets costs nearly as much as a route of all of them, since the router's
-first iteration visits the whole design (section 1.4).
+first iteration visits the whole design (section 2.4).
 
-1.3 ECO stage
+2.3 ECO stage
 -------------
 
 The ECO stage's figures in part 6, from its log and reports (parts 2, 4
@@ -172,7 +355,7 @@ the changed nets in a session of its own thus still stops on DRT-1231 in
 the final ECO, as the same route in the stage's own session did from run
 top-route-10 on, only later in the route.
 
-1.4 Route of a few nets on the partition
+2.4 Route of a few nets on the partition
 ----------------------------------------
 
 On the partition's routed database (``5_route``), one signal net in a
@@ -184,7 +367,7 @@ full route took 32 CPU minutes in its first iteration (``5_route``). A
 route of a few nets thus costs about as much in its first iteration as a
 route of all of them, since that iteration visits the whole design.
 
-2 First try
+3 First try
 ===========
 
 The first try was started at 04:10:32 UTC on 2026-12-27 on a clean clone
@@ -200,27 +383,37 @@ earlier tries on commits 2ef4543 and 52a07e7, in the session before, were
 stopped by memory (two top flows in detailed route) and by the end of
 their machine.
 
-3 Not run
-=========
+4 Not run and open
+==================
 
-- The top's flow from the final ECO's whole-design route on, the top's sign-off, the project's
-  scripts on the top, ``make handoff`` and ``make gray-crossings-record``.
+- No top of the mended RTL is signed off. Part 3's final database misses
+  setup at SS by 3.9 ps on the ``u_local_writer.head_reg`` paths through
+  the final ECO's slew buffer ``wire12495`` (its estimate read +16.15 ps;
+  the routed extraction -17.5 ps in part 2), and leaves
+  ``u_lane7/lane_rst_n`` and ``u_lane2/lane_rst_n`` over the partition's
+  250 ps, driven by the final ECO's reset delay buffers, whose nets its
+  placement estimate reads at 56 ps and the route at over 300 ps. Neither
+  is mended.
+- ``scan_out[0]`` reaches +8.4 ps of shift hold at FF on the flow's
+  extraction, against the last ECO's target of 14 ps, which allows for
+  sign-off's extraction reading up to 5.8 ps less (run top-route-12).
+- ``make handoff`` and ``make gray-crossings-record`` were not run on
+  the mended top. ``runs/release-1.2.png`` is part 3's final database,
+  which is not signed off.
 - ``make model`` (the protocol models) is not part of ``make signoff``; it
   last passed at commit a966f84, and the models are unchanged since.
 
-4 Time of the whole run on this machine
+5 Time of the whole run on this machine
 =======================================
 
-From the stages of this try and the durations of release 1.1's later
-steps scaled by this machine's 1.4 times longer partition sign-off (31
-minutes against 22), a whole
-``make signoff`` on commit 2c6dca0 takes about six hours here: the
-partition 29 minutes, the top's flow to its detailed route 83, the ECO
-stage 55, the final ECO about 55 if its route takes as long as the ECO
-stage's, the last ECO, the final stage and the GDS about 20, the top's
-sign-off about 65 with the simulations beside it, and flat timing, flat
-clocks, the Gray report and the targets about 40 after it. That is an
-estimate, not a measurement: no part of the run has reached the top's
-sign-off on this machine. ``make handoff`` comes on top. The build folder
-has not survived from one session to the next since the machine was
-replaced, so the run has to end within one session.
+The run's steps have now each run on this machine, in parts: the
+partition 29 minutes to GDS (second try) and its sign-off 30 minutes
+beside the top's flow; the top's flow 83 minutes to the end of its
+detailed route (second try), the ECO stage 52 minutes, the final ECO 48 to
+52, the last ECO, the final stage, the GDS and the clock figures about 22;
+the top's sign-off 60 minutes with the simulations, the scan D proof and
+the self-tests beside it; and flat timing, flat clocks, the Gray report
+and the targets 26 minutes after it (part 2). That is about 5 h 20 min in
+all on one commit, not counting ``make handoff``. The second try's build
+folder survived into the third try's session on the same machine, so a
+later part can keep the stages whose inputs have not changed.

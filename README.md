@@ -23,7 +23,8 @@ The RTL of this revision mends five defects found after release 1.1
 partition is laid out on it as run lane-route-5. The top was laid out as
 run top-route-14 (flow commits abb0d39 and 4fca585) on the first four
 mends only: the fifth, commit f138ead, changes the top's link writer, and
-the top has not yet been laid out on it. The figures of this page are
+the top has been laid out on it only in run release-1.2, which is not
+signed off. The figures of this page are
 those of runs lane-route-5 and top-route-14 and of `make signoff
 SIGNOFF_FLAGS=--release` on commit eb1f47c in their build folder, which
 ended with `SIGNOFF PASS iller_lane: 28 passed`, `SIGNOFF PASS iller_gpd:
@@ -33,18 +34,25 @@ requirements is met there (table below). That is not a release, and the
 top of it is not the top of this RTL.
 
 Run release-1.2, `make signoff SIGNOFF_FLAGS=--release` on a clean clone,
-is the release of the mended RTL and has not ended. Its first try (commit
-52a07e7) and its second (a clean clone of commit 1536428, taken on in the
-same folder to commit 2c6dca0 as the top's ECO stages were mended) each
-ended with their session. Both passed the partition's release sign-off
-(`SIGNOFF PASS iller_lane: 28 passed`, with the flow figures of run
-lane-route-5); the second took the top's flow through its ECO stage (0 violations,
-then setup +15.9 ps and hold -0.7 ps on one endpoint on its extraction)
-to the final ECO's route, which stopped on a pin without access point
-(DRT-1231) and whose fall-back to a whole-design route failed on a
-script error, mended at 5c7398e and not yet run. The top's
-sign-off and the project's scripts have not run on the mended top
-(`runs/release-1.2.rst`).
+is the release of the mended RTL and has not ended (`runs/release-1.2.rst`).
+Its third try, in the second try's build folder, took the top through the
+final ECO's route for the first time (0 violations, commit 2ce77c0, which
+routes again each net whose kept wire lies on its own pin at a gcell line,
+the cause of DRT-1231) and through the whole run on commit 2ce77c0 (part
+2): `SIGNOFF PASS iller_lane: 28 passed`, `SIGNOFF FAIL iller_gpd: 27
+passed; failed: slack, electrical, record` and `signoff: 17 passed, 1
+failed`, every project script passing. The two failures were
+`scan_out[0]` at -18.9 ps of functional setup, taken there by the last
+ECO's shift-hold swaps, and `u_lane2/lane_rxd[16]` at 257.4 ps against
+the partition's 250 ps. Commits e263640 (the swaps keep 5 ps of the port's
+functional setup) and 0a12ccd (the final ECO sizes up the port buffers of
+partition inputs over 225 ps) mend them, and part 3 on commit 0a12ccd
+has both mends in its final database, which still misses: setup at SS
+-3.9 ps on core paths through a buffer of the final ECO's slew repair,
+and two partition resets at 254.9 and 253.7 ps, driven by the final
+ECO's reset delay buffers; its sign-off ended `SIGNOFF FAIL iller_gpd:
+27 passed; failed: slack, electrical, record` on exactly those, with the
+output setup and the shift hold passing.
 
 - The partition: setup +15.1 ps at SS, hold +8.6 ps at FF, 8.26 mW
   (`runs/lane-route-5.rst`).
@@ -78,19 +86,19 @@ database flat timing had read hold at FF 2.9 ps short from the top's
 flow and sign-off read as met through the partition's timing view. The ECO
 scripts of release 1.1 all run in the new layout.
 
-Open: the top is not yet laid out to GDS on the RTL of commit f138ead,
-and no release of the mended RTL is signed off (run release-1.2 has not
-ended). Open from
+Open: no top of the RTL of commit f138ead is signed off, and no release
+of the mended RTL (run release-1.2 has not ended; its last final database
+misses setup by 3.9 ps and the slew limit of two partition resets, with
+their causes in `runs/release-1.2.rst`, section 4); `scan_out[0]` reaches
++8.4 ps of shift hold on the flow's extraction there, against the last
+ECO's 14 ps target. Open from
 release 1.1 (`doc/release.rst`, section 2.2): case 6 of the second plan review (a
 core reset of one die alone while the peers run) stays open in the
 specification (section 6.5); 29 of the top's drivers of the partitions'
 unread `reg_wdata[31:3]` pins stay over 320 ps of transition (427.7 to
 1,627.1 ps), with no load and no limit; the whole `make signoff` takes
-about as long as a working session from a clean checkout (about six hours
-for release 1.1, and about six hours on the machine of run release-1.2 by
-an estimate from the stages that have run there, with no part of it yet
-through the top's sign-off), and that machine's build folder has not
-survived from one session to the next; the
+about 5 h 20 min on the machine of run release-1.2, measured in parts
+(`runs/release-1.2.rst`, section 5), most of a working session; the
 timing margins are small (flat func hold +5.6 ps); four mutants survive,
 with their reasons in `doc/testbench.rst`. The hand-off notes
 (`doc/handoff.rst`) keep some figures of run top-route-9, each marked with
@@ -198,10 +206,11 @@ second route, the top's sign-off 45 minutes, the scripts 29 minutes;
 `runs/release-1.1.rst`), and about 7.5 hours for release 1.0. On the machine of run release-1.2 (15
 cores at 2.0 GHz), with the top's flow on 14 threads (commit 1ec6626) and
 its ECO stages routing only the nets that they change in a session of
-their own (commit 2c6dca0), the partition took 29 minutes to GDS, the top's
-flow 83 minutes to the end of its detailed route and 55 minutes
-for its ECO stage; the whole run needs about six hours there by an
-estimate from those stages (`runs/release-1.2.rst`, section 4), and so
+their own (commit 2c6dca0), the steps took about 5 h 20 min in all,
+measured in parts (`runs/release-1.2.rst`, section 5): the partition 29
+minutes to GDS, the top's flow 83 minutes to the end of its detailed
+route, 52 for the ECO stage and 48 to 52 for the final ECO, the top's
+sign-off 60 and the scripts after it 26. It therefore
 runs in parts when a session is shorter. Started again in the same
 folder on the same commit, it keeps the steps that passed and the flow
 stages whose inputs are unchanged, and `build/full/times.txt` gives each
