@@ -45,10 +45,36 @@ ci-lock:
 ci-function:
 	$(call ci_step,function_iller_gpd,$(SIGNOFF) run signoff/iller_gpd.toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants -j $(CI_THREADS) --out $(CI_DIR)/iller_gpd)
 	$(call ci_step,function_iller_lane,$(SIGNOFF) run signoff/iller_lane.toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants -j $(CI_THREADS) --out $(CI_DIR)/iller_lane)
+	$(call ci_step,bench_faults,$(MAKE) --no-print-directory bench-faults)
+
+# Each tests/cases/bench_*.sed is a one-line fault in the RTL that the bench
+# must catch. Its header names the file ('# file:') and the level whose
+# bench runs ('# level:'). The fault is made in a copy of the sources, and
+# the step passes only where the copy's design check passes and its bench
+# fails.
+BENCH_FAULT_DIR := $(CI_DIR)/bench_faults
+.PHONY: bench-faults
+bench-faults:
+	@status=0; \
+	for case in tests/cases/bench_*.sed; do \
+	  file=$$(sed -n 's/^# file: *//p' $$case); level=$$(sed -n 's/^# level: *//p' $$case); \
+	  if [ -z "$$file" ] || [ ! -f "$$file" ] || [ ! -f "signoff/$$level.toml" ]; then \
+	    echo "$$case: no RTL file or level named"; status=1; continue; fi; \
+	  dir=$(BENCH_FAULT_DIR)/$$(basename $$case .sed); rm -rf $$dir; mkdir -p $$dir; \
+	  cp -r rtl tb tests designs signoff constraints doc model $$dir/; \
+	  sed -i -f $$case $$dir/$$file; \
+	  if cmp -s $$file $$dir/$$file; then echo "$$case: changes nothing in $$file"; status=1; continue; fi; \
+	  diff $$file $$dir/$$file || true; \
+	  (cd $$dir && $(SIGNOFF) run signoff/$$level.toml --only design,bench -j $(CI_THREADS) --out out) > $$dir/run.log 2>&1 || true; \
+	  if grep -q '^PASS  design' $$dir/run.log && grep -q '^FAIL  bench' $$dir/run.log; then \
+	    echo "$$case: the bench fails on it, as it must"; grep 'fail run/' $$dir/run.log || true; \
+	  else echo "$$case: the bench does not catch it"; tail -20 $$dir/run.log; status=1; fi; \
+	done; \
+	exit $$status
 
 # Committed test cases equal the reference model's output. The project's
 # check scripts keep their own bad inputs beside them.
-CASE_EXCLUDES := -x '*.tcl' -x 'four_state_*' -x 'scan_shift_*' -x 'targets_*' -x 'flat_timing_*' -x 'gray_crossings_*'
+CASE_EXCLUDES := -x '*.tcl' -x 'four_state_*' -x 'scan_shift_*' -x 'targets_*' -x 'flat_timing_*' -x 'gray_crossings_*' -x 'bench_*'
 ci-cases:
 	$(call ci_step,cases,rm -rf $(CI_DIR)/cases && python3 model/generate_cases.py --out $(CI_DIR)/cases && diff -r $(CASE_EXCLUDES) $(CI_DIR)/cases tests/cases)
 

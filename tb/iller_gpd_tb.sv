@@ -2266,6 +2266,17 @@ module iller_gpd_tb;
       end
     end
 
+    // A disabled lane's datapath is held in reset, so once every status bit
+    // has crossed it shows no PRBS lock and no lane half reset either (bit 5,
+    // the sticky overflow, is left out)
+    wait_ns(200.0);
+    for (int lane = 0; lane < 8; lane++) begin
+      lane_read(lane, LANE_STATUS, value);
+      if (value[4:0] !== 5'b00000) begin
+        fail($sformatf("lane %0d LANE_STATUS %h, disabled for 200 ns", lane, value));
+      end
+    end
+
     // One APB reset per lane read
     for (int lane = 0; lane < 8; lane++) begin
       @(negedge apb_clk);
