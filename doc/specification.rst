@@ -628,10 +628,17 @@ two stages. The partition's own constraints take that check out (its two
 stages settle the release) and its timing view has no arc for it, so only
 flat timing sees it: run top-route-5 missed it at the eighth partition by
 37.2 ps at SS. The top's final ECO stage therefore gives each of the eight
-``lane_rst_n`` nets the same delay, five BUFx2 beside its input buffer
-(about 55 ps at FF), which the functional bound of 999.7 ps on the port
-easily allows. Run top-route-7 gave each three, and its eighth partition
-passed flat by only 0.2 ps at FF.
+``lane_rst_n`` nets the same delay, at least five BUFx2 and at least 55 ps
+at FF, which the functional bound of 999.7 ps on the port easily allows.
+Run top-route-7 gave each three, and its eighth partition passed flat by
+only 0.2 ps at FF. The partition pin lies on the partition's north edge,
+where no row stands between it and the die's edge, so the cell that drives
+it sits south of the partition and its wire runs around it: the delay
+buffers stand beside that cell and feed its input, so the cell that the
+flow sized for the wire keeps driving it. Run release-1.2 put them between
+that cell and the pin, and the last BUFx2 then drove the wire: 302.1 and
+305.3 ps at two pins on the routed extraction, against the partition
+view's 250 ps.
 
 The minimum length of each reset is given in the following table. Each
 covers, with margin, the synchronizers, the opened clock gate and the
@@ -857,7 +864,16 @@ of the port's functional setup slack at SS: the same buffers carry the
 port's functional path, and in run release-1.2 twelve swaps took
 ``scan_out[0]`` from +125.8 to -18.9 ps of functional setup. The flow's extraction read
 5.8 ps more hold slack at ``scan_out[2]`` than sign-off's did in run
-top-route-12, where sign-off found that port 1.5 ps short.
+top-route-12, where sign-off found that port 1.5 ps short. After its slew
+swaps, the stage's functional session also takes each endpoint under 5 ps of setup slack
+at SS, tries each combinational cell of its worst path in the next faster
+flavour, keeps the swap that gains the endpoint the most, and repeats until
+the endpoint reaches 5 ps or no swap gains; a swap that leaves the worst
+functional hold at FF through the cell under 10 ps, and lower than before,
+is undone. The final ECO's repair reads the nets that it changes from the
+placement, and their route can read worse: in run release-1.2 a slew
+buffer that it put into ``u_local_writer`` paths read +16.15 ps there and
+-3.94 ps at SS at the final stage.
 
 The SRAM row draws over half of the top's power. Over it the top's grid has
 M7 straps in every free stretch between the fabric stripes, 9.6 um apart,

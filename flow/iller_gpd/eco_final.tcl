@@ -164,20 +164,80 @@ proc delay_pin {iterm pin_name buffer least_count least_delay most_count selecto
 # ps at FF (lane 6: +12.9 ps), which neither level sees alone: the
 # partition's model has no removal arc from the pin, and the top's own
 # timing ends at it. Each of the eight nets gets the same delay, at least
-# lane_reset_delay at the fast corner, in buffers beside its input buffer.
-# Run top-route-7 read that delay before the cut nets were estimated again
-# (64 to 94 ps for three buffers each), and flat timing then found lane 7's
-# removal passing by 0.2 ps at FF.
+# lane_reset_delay at the fast corner, in buffers ahead of the cell that
+# drives the partition pin. Run top-route-7 read that delay before the cut
+# nets were estimated again (64 to 94 ps for three buffers each), and flat
+# timing then found lane 7's removal passing by 0.2 ps at FF.
+#
+# The partition pin lies on the partition's north edge, 2.2 um below the
+# die's, where no row stands, so its driver sits south of the partition and
+# its wire runs around it. That driver was sized by the flow for the wire.
+# The delay buffers stand beside it and feed its input, so it keeps
+# driving the wire to the pin; the delay is read from the first buffer's
+# input to the driver's input, the chain alone. A chain whose last buffer
+# drives that wire instead leaves the pin far over its 250 ps limit: in run
+# release-1.2 (part 3) the last BUFx2 stood about 70 um south of the pin,
+# the placement estimate read 56.3 ps of transition at u_lane7/lane_rst_n
+# and u_lane2/lane_rst_n, and the routed extraction 302.1 and 305.3 ps.
 set lane_reset_delay  55.0
 set lane_reset_count  5
 set lane_reset_buffer BUFx2_ASAP7_75t_R
+
+# Buffers ahead of the driver of the net into one load pin, each beside
+# that driver, until both the least count and the least delay at the fast
+# corner are reached. The driver must be a one-input cell whose output
+# drives that pin alone.
+proc delay_ahead {iterm pin_name buffer least_count least_delay most_count prefix} {
+  set driver [[$iterm getNet] getFirstDriverInst]
+  if {$driver eq "NULL"} {
+    error "eco: no driver on the net into $pin_name"
+  }
+  set inputs {}
+  foreach driver_iterm [$driver getITerms] {
+    if {[$driver_iterm isInputSignal]} {
+      lappend inputs $driver_iterm
+    }
+  }
+  set loads 0
+  foreach load [[$iterm getNet] getITerms] {
+    if {[$load isInputSignal]} {
+      incr loads
+    }
+  }
+  if {[llength $inputs] != 1 || $loads != 1 || [llength [[$iterm getNet] getBTerms]] != 0
+      || ![regexp {^[A-Za-z0-9_]+$} [$driver getName]]} {
+    error "eco: the driver [$driver getName] of $pin_name is not a one-input cell driving that pin alone"
+  }
+  set input [lindex $inputs 0]
+  set input_name "[$driver getName]/[[$input getMTerm] getName]"
+  set driver_master [[$driver getMaster] getName]
+  lassign [inst_centre $driver] x y
+  set first ""
+  set added 0.0
+  set count 0
+  while {$count < $least_count || $added < $least_delay} {
+    if {[incr count] > $most_count} {
+      error "eco: $pin_name took more than $most_count buffers"
+    }
+    set net [$input getNet]
+    insert_buffer -buffer_cell $buffer -net [$net getName] -load_pins [get_pins $input_name] \
+      -location [list $x $y] -buffer_name ${prefix}_buffer -net_name ${prefix}_net
+    place_near $input $x $y
+    estimate_nets [list [$net getName] [[$input getNet] getName]]
+    if {$first eq ""} {
+      set first "[[[$input getNet] getFirstDriverInst] getName]/A"
+    }
+    set added [fast_delay [list -through [get_pins $pin_name]] $first $input_name]
+  }
+  puts [format "ECO: %s delayed by %.1f ps at the fast corner in %d buffers ahead of its driver %s (%s)" \
+    $pin_name $added $count [$driver getName] $driver_master]
+}
 
 # The reset has no hold check at the top (its release is asynchronous
 # there), so the delay is read on its latest path at the fast corner.
 for {set lane 0} {$lane < 8} {incr lane} {
   set iterm [[$block findInst u_lane$lane] findITerm lane_rst_n]
-  delay_pin $iterm u_lane$lane/lane_rst_n $lane_reset_buffer $lane_reset_count $lane_reset_delay 12 \
-    -through driver eco_lane_reset
+  delay_ahead $iterm u_lane$lane/lane_rst_n $lane_reset_buffer $lane_reset_count $lane_reset_delay 12 eco_lane_reset
 }
 
 # ---------------------------------------------------------------------------

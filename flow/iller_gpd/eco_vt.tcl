@@ -1,6 +1,7 @@
 # ===========================================================================
 # eco_vt.tcl  Last ECO on the routed top: a faster flavour for drivers whose
-#             extracted slew is near the limit
+#             extracted slew is near the limit and for cells of paths short
+#             of setup
 # ===========================================================================
 #
 # The final ECO (eco_final.tcl) repairs slew on its input's extraction and
@@ -201,6 +202,134 @@ dict for {name slew} $after {
   puts [format "ECO: %s still %.1f ps, over the limit" $name $slew]
 }
 puts "ECO: [dict size $after] drivers over $slew_limit ps after the swap"
+
+# ---------------------------------------------------------------------------
+# Setup misses on the routed extraction
+# ---------------------------------------------------------------------------
+
+# The final ECO repairs setup on its input's extraction with the nets that
+# it changes estimated from the placement, and the route of those nets can
+# read worse: in run release-1.2 (part 3) a BUFx24 that its slew repair put
+# into u_local_writer.buffer_count_reg[1] -> head_reg[192..202] read +16.15
+# ps on that estimate, -17.5 ps on the routed extraction, and after the
+# slew swaps above -3.94 ps at SS, which sign-off failed. Each endpoint
+# under setup_target at SS has the cells of its worst path tried in the
+# next faster flavour one at a time, and the swap that gains it the most
+# is kept, until the endpoint reaches the target or no swap gains. Only
+# combinational cells and buffers of the data path are tried: no register,
+# latch, clock gate, clock net driver, kept cell or block. A swap is
+# undone, and its cell not tried again, when the worst functional hold
+# through the cell's output at FF falls under hold_floor and below its
+# value before the swap. Flat timing and sign-off judge shift-mode hold.
+set setup_target  5.0
+set hold_floor    10.0
+set setup_faster  {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}
+set setup_most    200
+
+proc faster_master {master table} {
+  foreach {from to} $table {
+    if {[string match *$from $master]} {
+      return [[ord::get_db] findMaster [string range $master 0 end-[string length $from]]$to]
+    }
+  }
+  return NULL
+}
+
+# Slack in ps of the worst path of one kind through or to a pin, or the
+# paths under a slack
+proc worst_slack {kind corner args} {
+  set ends [find_timing_paths -path_delay $kind -corner $corner {*}$args]
+  if {[llength $ends] == 0} {
+    return 1e9
+  }
+  return [expr {[[lindex $ends 0] slack] * 1e12}]
+}
+
+# The data path cells of a path that a faster flavour could speed up, as
+# {inst output_pin} pairs
+proc swap_candidates {path excluded} {
+  set candidates {}
+  foreach pin [$path pins] {
+    if {[get_property $pin direction] ne "output"} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential] || [$inst isDoNotTouch]} continue
+    if {[regexp {^(ICG|DHL|DLL|SDF|DFF)} [$master getName]]} continue
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} continue
+    if {[dict exists $excluded [$inst getName]]} continue
+    if {[faster_master [$master getName] $::setup_faster] eq "NULL"} continue
+    lappend candidates [list $inst $pin]
+  }
+  return $candidates
+}
+
+set setup_swaps 0
+set setup_left  {}
+set excluded    [dict create]
+set stuck       [dict create]
+set setup_before [worst_slack max slow]
+while {$setup_swaps < $setup_most} {
+  # The worst endpoint under the target that has not stuck
+  set target_end ""
+  foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max $setup_target \
+                      -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack] {
+    set end_pin [[$path_end path] pin]
+    if {![dict exists $stuck [get_full_name $end_pin]]} {
+      set target_end $path_end
+      break
+    }
+  }
+  if {$target_end eq ""} break
+  set end_pin [[$target_end path] pin]
+  set end_name [get_full_name $end_pin]
+  set slack [expr {[$target_end slack] * 1e12}]
+
+  # Each candidate tried in turn; the best gain is kept
+  set best ""
+  set best_slack $slack
+  foreach candidate [swap_candidates [$target_end path] $excluded] {
+    lassign $candidate inst pin
+    set master [$inst getMaster]
+    $inst swapMaster [faster_master [$master getName] $setup_faster]
+    set trial [worst_slack max slow -to $end_pin]
+    $inst swapMaster $master
+    if {$trial > $best_slack + 0.05} {
+      set best $candidate
+      set best_slack $trial
+    }
+  }
+  if {$best eq ""} {
+    dict set stuck $end_name 1
+    lappend setup_left [format "%s %.2f" $end_name $slack]
+    continue
+  }
+
+  lassign $best inst pin
+  set master [$inst getMaster]
+  set hold_before [worst_slack min fast -through $pin]
+  $inst swapMaster [faster_master [$master getName] $setup_faster]
+  set hold_after [worst_slack min fast -through $pin]
+  if {$hold_after < $hold_floor && $hold_after < $hold_before} {
+    $inst swapMaster $master
+    dict set excluded [$inst getName] 1
+    puts [format "ECO: setup swap of %s (%s) undone, hold through it %.2f ps at FF (%.2f before)" \
+      [$inst getName] [$master getName] $hold_after $hold_before]
+    continue
+  }
+  incr setup_swaps
+  puts [format "ECO: setup at %s %.2f -> %.2f ps at SS: %s %s to %s, hold through it %.2f ps at FF" \
+    $end_name $slack $best_slack [$inst getName] [$master getName] [[$inst getMaster] getName] $hold_after]
+}
+if {$setup_swaps >= $setup_most} {
+  error "eco: setup swaps stopped at $setup_most with endpoints under $setup_target ps"
+}
+foreach line $setup_left {
+  puts "ECO: setup endpoint left under the target: $line ps"
+}
+puts [format "ECO: %d setup swaps; worst setup at SS %.2f ps before, %.2f ps after; worst hold at FF %.2f ps" \
+  $setup_swaps $setup_before [worst_slack max slow] [worst_slack min fast]]
 
 # The functional setup slack at SS of each output port after the swaps,
 # for the shift session (eco_scan_hold.tcl), which slows a port's own

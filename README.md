@@ -174,7 +174,8 @@ package `rumur` if it is missing.
 
 The test command is `make ci`, which `.ci/run` calls. It runs the lock check,
 the testbench, coverage and mutants of both levels under `signoff`, the
-reference model's case check, the four-state reset simulation of both levels
+bench on each one-line RTL fault in `tests/cases/bench_*.sed` (it must
+fail on each, in a copy of the sources), the reference model's case check, the four-state reset simulation of both levels
 with its failing self-test, the lane flow through global placement and scan
 stitching, the early constraint checks of both levels and the floorplan
 check with its failing self-test, and ends with a line `ci: N passed,
@@ -186,7 +187,7 @@ N failed`.
 | `make top` | top level to GDS, on the lane's views |
 | `make top-eco` | the top's ECO stage alone (repair on the routed database against its own extraction, then a route of the changed nets only) |
 | `make top-eco-final` | the top's final ECO stage alone (repair on the ECO's routed database against its own extraction, then a route of the changed nets only); `make top` runs both before the final stage |
-| `make top-eco-vt` | the top's last ECO stage alone: flavour swaps on the final ECO's extraction, in a functional session (late clock buffers and drivers near the slew limit to a faster flavour) and a shift-mode one (buffers of output ports short of hold to a slower one); no cell or wire moves |
+| `make top-eco-vt` | the top's last ECO stage alone: flavour swaps on the final ECO's extraction, in a functional session (late clock buffers, drivers near the slew limit and cells of paths under 5 ps of setup to a faster flavour) and a shift-mode one (buffers of output ports short of hold to a slower one); no cell or wire moves |
 | `make signoff` | both levels from a clean checkout, `signoff` on each, and the scripts below: the simulations, the scan D proof and the self-tests beside the top's sign-off, the rest after it |
 | `make four-state`, `make scan-shift` | four-state reset and scan shift simulations |
 | `make flat-timing`, `make flat-clocks` | flat timing (setup, hold, slew and capacitance) and clock figures of the whole design, on parasitics of the top stitched across the partition pins (`make flat-stitch`); `FLAT_JOBS` sessions at a time (2) |
