@@ -235,10 +235,11 @@ proc faster_master {master table} {
   return NULL
 }
 
-# Slack in ps of the worst path of one kind through or to a pin, or the
-# paths under a slack
+# Slack in ps of the worst path of one kind, through or to a pin if given.
+# find_timing_paths returns one path for each path group, in the groups'
+# order, so the paths are sorted by slack.
 proc worst_slack {kind corner args} {
-  set ends [find_timing_paths -path_delay $kind -corner $corner {*}$args]
+  set ends [find_timing_paths -path_delay $kind -corner $corner -sort_by_slack {*}$args]
   if {[llength $ends] == 0} {
     return 1e9
   }
