@@ -375,7 +375,7 @@ The following items are open in this revision.
   final ECO's route stopped so on a kept wire that ended on its pin at a
   gcell line; from commit 2ce77c0 the final ECO also routes again every net
   with such a wire (288 on that layout), and its route then ended with 0
-  violations (``runs/release-1.2.rst``, section 1.1).
+  violations (``runs/release-1.2.rst``, section 2.1).
 - The margins are small. The top's setup slack is +17.5 ps at SS and its
   hold slack +6.6 ps at FF at sign-off, and flat timing over both levels
   reads +8.0 ps of func setup at SS and +6.6 ps of hold at FF (run

@@ -109,15 +109,17 @@ Release 1.1 was signed off on RTL with the following five defects. They are
 mended at commits f4cb1d3, 60ae0dc and f138ead (specification, section
 10). The partition's RTL is that of run lane-route-5. The top was laid out
 and signed off in development on the first four mends (run top-route-14).
-No release has yet been signed off on the mended RTL. Run release-1.2,
-``make signoff SIGNOFF_FLAGS=--release`` on a clean clone, is its release;
-its first two tries ended with their session before the top's flow had
-ended, and its third laid the top out on all five mends and ran every step
-on commit 2ce77c0, where the top's sign-off failed on one output's setup
-and one partition input's slew, and again from the final ECO on commit
-0a12ccd, whose final database still misses setup by 3.9 ps and the slew
-limit at two partition resets. Its record, ``runs/release-1.2.rst``, gives
-the steps, stages and causes.
+Run release-1.2, ``make signoff SIGNOFF_FLAGS=--release`` on a clean
+clone, is the release of the mended RTL. Its first two tries ended with
+their session before the top's flow had ended, and its third ran every step
+on commit 2ce77c0 and again from the final ECO on commit 0a12ccd, where the
+top's sign-off failed on setup and on the slew of partition pins. Its
+fourth try, from an empty folder, ended with both levels' release sign-off
+passing (``SIGNOFF PASS iller_lane: 28 passed``, ``SIGNOFF PASS iller_gpd:
+30 passed``) and every project script passing (``signoff: 18 passed, 0
+failed``) on commit cda8b89. Its hand-off views and its Gray-crossing
+record have not been made, and this document does not yet describe it.
+Its record, ``runs/release-1.2.rst``, gives the steps, stages and causes.
 
 - A lane reset, a disable or a loss of block lock left the lane's words in
   its deskew buffer. A marker among them aligned the link on a stale word,

@@ -125,9 +125,11 @@ the following table. Each is placed at the end of an existing run.
 ==============  ==============================================================
 Run             Check
 ==============  ==============================================================
-apb_reset       Every lane disabled, then each lane's ``LANE_STATUS`` read in
-                the first cycle after an APB reset of its own (bits 4:0 read
-                0)
+apb_reset       Every lane disabled, then each lane's ``LANE_STATUS`` read
+                200 ns later (bits 4:0 read 0: no PRBS lock and no lane half
+                reset, since a disabled lane's datapath is held in reset)
+                and in the first cycle after an APB reset of its own (bits
+                4:0 read 0)
 lane_reset      Four ``LANE_CONTROL`` reset requests to lane 0 on an idle
                 link, each followed by a new alignment within six marker
                 spacings
@@ -145,6 +147,13 @@ every run but   Every lane's ``PRBS_ERROR_WORDS`` and ``PRBS_ERROR_BITS`` read
 prbs            0 wherever the lanes are checked, since no other run sets PRBS
                 mode
 ==============  ==============================================================
+
+The 200 ns read of ``apb_reset`` answers a one-line fault outside the draws:
+``lane_prbs.sv`` with its datapath reset setting ``prbs_lock`` to 1 passed
+every run before it, and now fails ``apb_reset`` (lane 0 reads ``LANE_STATUS``
+``00000008``). CI's step ``bench_faults`` keeps such faults as
+``tests/cases/bench_*.sed`` and passes only where the bench fails on each,
+made in a copy of the sources (``make bench-faults``).
 
 With these checks the lane catches 29 of 30 mutants and 19 of 20 in
 control logic (sign-off's function checks on commit 007043f), and the top

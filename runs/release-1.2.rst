@@ -9,13 +9,114 @@ Run release-1.2
 Run release-1.2 is ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone
 of the project under ``/work``, so that ``signoff lock`` finds the locked
 limits, with a build folder under ``/var/cache``. It is the release of the
-RTL that mends the five defects of release 1.1. It has not ended: three
-tries were made, each in a session of its own on a machine of 15 cores at
-2.0 GHz with 47 GB. Nothing of the first try's folder was used in the
-second. The third try used the second try's folder, which had survived on
-the same machine, and kept its stages by their content hashes.
+RTL that mends the five defects of release 1.1. Four tries were made, each
+in a session of its own on a machine of 15 cores with 47 GB. Nothing of the
+first try's folder was used in the second. The third try used the second
+try's folder, which had survived on the same machine, and kept its stages
+by their content hashes. The fourth try ran on a new machine from an empty
+folder and ended with both levels signed off and every project script
+passing on commit cda8b89 (section 1). ``make handoff`` and ``make
+gray-crossings-record`` have not been run on it.
 
-1 Third try
+1 Fourth try
+============
+
+The fourth try ran on 2026-12-28 from 05:33 UTC on a new machine (15 cores,
+AMD EPYC, 47 GB), in a clean clone of the project's head under ``/work``
+with ``build`` linked by hand to an empty folder under ``/var/cache``. It
+went in three parts, each restarted in the same folder on a new commit; the
+flow's stages were kept by their content hashes, and the steps of ``make
+signoff`` ran again on each new commit (times UTC).
+
+====  =======  ========  ========  ===================================================
+Part  Commit   Start     End       What ended it
+====  =======  ========  ========  ===================================================
+1     0cd2917  05:33:38  07:11:01  stopped by a script at the start of ``5_3_eco``, to
+                                   take the final ECO's and the last ECO's mends
+                                   (bbd3735, section 1.1); ``5_2_eco`` had ended
+2     bbd3735  07:11:38  08:02     stopped by hand in ``6_final``, to take cda8b89
+                                   (section 1.1); ``5_4_eco`` had ended
+3     cda8b89  08:04:50  09:20:35  ended: ``signoff: 18 passed, 0 failed``
+====  =======  ========  ========  ===================================================
+
+The partition was built in part 1 (05:33:38 to 05:53:08), and its
+``signoff run --release`` passed in each part (last in part 3, 08:04:52 to
+08:24:35, ``SIGNOFF PASS iller_lane: 28 passed``, setup +15.1 ps, hold +8.6
+ps, 8.21 mW). The top's ``5_2_eco.odb`` equals the third try's bit for bit
+(MD5 ``5bdfd06a12d7c89d3c8480aada57baf7``) on the other machine.
+
+1.1 Mends
+---------
+
+- Partition resets (commit bbd3735): the final ECO puts each
+  ``lane_rst_n`` delay chain (five BUFx2, at least 55 ps at FF read on the
+  chain alone) beside the cell that drives the partition pin, ahead of its
+  input, so the cell that the flow sized for the wire around the partition
+  keeps driving it. On this layout those cells are BUFx16f at six
+  partitions and BUFx12f at partitions 2 and 7 (the ECO stage's); the
+  chains read 65.2 to 69.6 ps at FF. In the third try the chain's last
+  BUFx2 drove the wire: 302.1 and 305.3 ps at ``u_lane7/lane_rst_n`` and
+  ``u_lane2/lane_rst_n`` on the routed extraction. On this try's final
+  database the eight pins read 66.1 to 177.5 ps at SS (``report_slews``
+  on ``6_final.spef``), and flat shift timing, which holds the removal of
+  each partition's reset, passes at hold +7.4 ps at FF.
+- Core setup (commit bbd3735): the final ECO's slew repair again put the
+  BUFx24 ``wire12495`` into ``u_local_writer.buffer_count_reg[1]`` to
+  ``head_reg[192..202]`` (+16.15 ps on its estimate), and the routed
+  extraction read -3.72 ps at SS there. The last ECO's functional session
+  now tries each combinational cell of the worst path of each endpoint
+  under 5 ps in the next faster flavour and keeps the swap that gains the
+  most: seven swaps (six OA211x2 and ``wire12495`` from RVT to LVT) took
+  the worst setup from -3.72 to +10.64 ps at SS, and one swap was undone
+  for its hold at FF (9.44 ps through the cell, 12.29 ps before).
+- Commit cda8b89: that session's summary had read the first path group's
+  slack, not the worst (it printed +37.67 ps before and after the swaps).
+  It now sorts by slack; the swaps are the same, and part 3 ran again
+  from ``5_4_eco``.
+
+1.2 Stages
+----------
+
+The duration of each top stage, from the ``logs/*.time`` files (wall time
+and peak memory), is given in the following table.
+
+=================  ========  ========  ======  ==============================================
+Stage              Ended     Minutes   GB      Note
+=================  ========  ========  ======  ==============================================
+5_route            06:43:02                    part 1; the top's flow from 05:53:08
+5_2_eco_extract              2.1       1.1
+5_2_eco                      3.4       2.5
+5_2_eco_reroute    07:11:01  22.5      25.5    2,836, 154, 105, 1 and 0 violations
+5_3_eco_extract              3.2       1.1     part 2: setup +15.9 ps, hold -0.7 ps
+5_3_eco                      5.6       2.6     171 nets changed, 289 at gcell lines
+5_3_eco_reroute    07:49:39  29.2      25.6    8,194, 288, 171 and 0 violations
+5_4_eco_extract              3.2       1.1     part 3 (the same in part 2)
+5_4_eco_vt                   3.0       1.5     7 setup swaps, -3.72 to +10.64 ps
+5_4_eco_scan_hold            0.9       1.5     32 swaps; ``scan_out[0]`` +8.5 ps
+6_final            08:17:39  6.9       4.2     setup +6.92 ps, hold +7.42 ps
+=================  ========  ========  ======  ==============================================
+
+1.3 Sign-off and scripts
+------------------------
+
+The top's ``signoff run --release`` ran from 08:24:35 to 09:03:29 and ended
+with ``SIGNOFF PASS iller_gpd: 30 passed; not applicable: frozen, antenna,
+rebuilt, faults``. Its figures: setup +13.5 ps at SS
+(``u_local_writer.buffer_count_reg[1]`` to ``head_reg[192]``), output
+setup +6.9 ps (``scan_out[0]``), hold +7.4 ps at FF in both modes, shift
+output hold +8.7 ps at ``scan_out[0]``, worst slew 299 ps against 320,
+IR drop 1.31 % VDD and 1.28 % VSS, 181.51 mW, record passing. Beside and
+after it the project's scripts passed (``signoff: 18 passed, 0 failed``):
+the four-state and scan shift simulations, the scan D proof, every
+self-test, flat timing (func setup +13.5 ps at SS, hold +7.4 ps at FF;
+shift hold +7.4 ps at FF), flat clocks (``core_clk`` 475.9 ps and 66.3 ps
+at SS, 302.5 ps and 65.1 ps at FF; lanes 146.0 ps and 10.0 ps at FF), the
+Gray report (every crossing within 450 ps and 100 ps at both corners) and
+the targets (top SLVT 2.3 %, IR 1.60 % and 1.62 % in all).
+
+``runs/release-1.2.png`` is this try's final database of the top.
+
+2 Third try
 ===========
 
 The third try ran on 2026-12-27 from 16:18 UTC in a clean clone of the
@@ -32,17 +133,17 @@ Part  Commit   Start     End       What ended it
 ====  =======  ========  ========  ===================================================
 1     d482997  16:18:50  17:10:39  stopped by a script at the start of ``5_3_eco``, to
                                    take the final ECO's mend of DRT-1231 (2ce77c0,
-                                   section 1.1); ``5_2_eco`` had ended (0 violations)
+                                   section 2.1); ``5_2_eco`` had ended (0 violations)
 2     2ce77c0  17:10:48  19:46:48  ended: ``signoff: 17 passed, 1 failed``, the top's
                                    sign-off failing on slack, electrical and record
-                                   (section 1.2)
+                                   (section 2.2)
 3     0a12ccd  19:47:55  22:05     stopped by the session's landing, after the top's
                                    sign-off (``SIGNOFF FAIL iller_gpd``: slack,
-                                   electrical, record; section 1.3) and in flat
+                                   electrical, record; section 2.3) and in flat
                                    timing, flat clocks and the Gray report
 ====  =======  ========  ========  ===================================================
 
-1.1 The final ECO's route and DRT-1231
+2.1 The final ECO's route and DRT-1231
 --------------------------------------
 
 In the second try the final ECO's route of its 109 changed nets stopped on
@@ -70,7 +171,7 @@ more, and its route in a session of its own ended with 0 violations after
 four iterations (5,239, 186, 103 and 0 violations) in 38.0 minutes, of
 which the router's own run was 32.0 minutes.
 
-1.2 Part 2: stages and sign-off
+2.2 Part 2: stages and sign-off
 -------------------------------
 
 The duration of each stage of part 2 and the stage before it, from the
@@ -145,9 +246,9 @@ slew repair had put a BUFx24 (``wire12495``) into that path, and its
 estimate from the placement read the path as met (+16.15 ps in all). The
 last ECO's faster flavour for drivers near the slew limit took that
 buffer to SLVT, and the final stage read +2.8 ps. This is left as it is
-and listed in section 4.
+and listed in section 5.
 
-1.3 Part 3
+2.3 Part 3
 ----------
 
 Part 3 ran on commit 0a12ccd from 19:47:55. The partition's stages were
@@ -171,7 +272,7 @@ again at ``5_3_eco``:
   -3.94 ps at SS (TNS -12.2 ps), on seven paths from
   ``u_local_writer.buffer_count_reg[1]`` to ``u_local_writer.head_reg[192]``
   to ``[202]``, through the BUFx24 that the final ECO's slew repair puts
-  into them (section 1.2, where the same paths read +2.8 ps).
+  into them (section 2.2, where the same paths read +2.8 ps).
 - The last ECO's functional session leaves ``u_lane7/lane_rst_n`` and
   ``u_lane2/lane_rst_n`` at 254.9 and 253.7 ps against the partition's
   250 ps after their drivers' faster flavour. Those drivers are the last
@@ -197,7 +298,7 @@ scan D proof, the targets and every self-test passed beside and after it;
 flat timing, flat clocks and the Gray report were still running when the
 session's landing stopped the run.
 
-2 Second try
+3 Second try
 ============
 
 The second try started at 10:18:20 UTC on 2026-12-27 on a clean clone of
@@ -232,7 +333,7 @@ Part  Commit   Start     Stopped   What stopped it
                                    of clock net ``clknet_6_55_0_core_clock``
 6     2c6dca0  14:13:52  15:58     ``5_3_eco``: its route stopped on DRT-1231 in the
                                    third iteration; the fall-back to a whole-design
-                                   route failed at once (section 2.3)
+                                   route failed at once (section 3.3)
 ====  =======  ========  ========  ===================================================
 
 Parts 2 to 5 share one cause, which ``eco_extract.tcl`` already names for
@@ -247,9 +348,9 @@ same database in the same way as parts 2 to 5 (the same 389 changed nets),
 and its route stood at 541 violations at 20 % of its first iteration,
 against 580,865 in part 4. The partition's database, with one net in a
 hundred stripped of its wire and no extraction, also routed as expected
-in a session of its own (section 2.4).
+in a session of its own (section 3.4).
 
-2.1 Steps
+3.1 Steps
 ---------
 
 The steps of part 6, from ``build/full/times.txt`` of the release folder
@@ -261,7 +362,7 @@ Step                        Result   Start     End       Note
 ==========================  =======  ========  ========  ========================================
 build_iller_lane            PASS     14:13:53  14:13:56  every stage kept from part 1
 signoff_iller_lane          PASS     14:13:56  14:45:10  ``SIGNOFF PASS iller_lane: 28 passed``
-build_iller_gpd             FAIL     14:13:56  15:57     ``5_3_eco_reroute``, section 2.3; the
+build_iller_gpd             FAIL     14:13:56  15:57     ``5_3_eco_reroute``, section 3.3; the
                                                          run was stopped at 15:58
 ==========================  =======  ========  ========  ========================================
 
@@ -276,7 +377,7 @@ part 1 took 29 minutes (10:18:20 to 10:47:38, detailed route 20.4
 minutes) and reports setup +15.15 ps and hold +8.56 ps on its own
 extraction, as in run lane-route-5.
 
-2.2 Top flow stages
+3.2 Top flow stages
 -------------------
 
 The duration of each stage of the top's flow, from the ``logs/*.time``
@@ -310,9 +411,9 @@ On 14 threads the top's detailed route took 53.1 minutes against 97.9 on
 minutes, of which the router's own run was 37.9 minutes in five iterations
 (2,836, 154, 105, 1 and 0 violations after each). A route of a few
 nets costs nearly as much as a route of all of them, since the router's
-first iteration visits the whole design (section 2.4).
+first iteration visits the whole design (section 3.4).
 
-2.3 ECO stage
+3.3 ECO stage
 -------------
 
 The ECO stage's figures in part 6, from its log and reports (parts 2, 4
@@ -355,7 +456,7 @@ the changed nets in a session of its own thus still stops on DRT-1231 in
 the final ECO, as the same route in the stage's own session did from run
 top-route-10 on, only later in the route.
 
-2.4 Route of a few nets on the partition
+3.4 Route of a few nets on the partition
 ----------------------------------------
 
 On the partition's routed database (``5_route``), one signal net in a
@@ -367,7 +468,7 @@ full route took 32 CPU minutes in its first iteration (``5_route``). A
 route of a few nets thus costs about as much in its first iteration as a
 route of all of them, since that iteration visits the whole design.
 
-3 First try
+4 First try
 ===========
 
 The first try was started at 04:10:32 UTC on 2026-12-27 on a clean clone
@@ -383,37 +484,35 @@ earlier tries on commits 2ef4543 and 52a07e7, in the session before, were
 stopped by memory (two top flows in detailed route) and by the end of
 their machine.
 
-4 Not run and open
+5 Not run and open
 ==================
 
-- No top of the mended RTL is signed off. Part 3's final database misses
-  setup at SS by 3.9 ps on the ``u_local_writer.head_reg`` paths through
-  the final ECO's slew buffer ``wire12495`` (its estimate read +16.15 ps;
-  the routed extraction -17.5 ps in part 2), and leaves
-  ``u_lane7/lane_rst_n`` and ``u_lane2/lane_rst_n`` over the partition's
-  250 ps, driven by the final ECO's reset delay buffers, whose nets its
-  placement estimate reads at 56 ps and the route at over 300 ps. Neither
-  is mended.
-- ``scan_out[0]`` reaches +8.4 ps of shift hold at FF on the flow's
-  extraction, against the last ECO's target of 14 ps, which allows for
-  sign-off's extraction reading up to 5.8 ps less (run top-route-12).
-- ``make handoff`` and ``make gray-crossings-record`` were not run on
-  the mended top. ``runs/release-1.2.png`` is part 3's final database,
-  which is not signed off.
+- ``make handoff`` and ``make gray-crossings-record`` were not run on the
+  fourth try's layout, and no release entry was written for it
+  (``doc/release.rst`` still describes release 1.1).
+- ``scan_out[0]`` reaches +8.5 ps of shift hold at FF on the flow's
+  extraction (+8.7 ps at sign-off), against the last ECO's target of 14
+  ps, which allows for sign-off's extraction reading up to 5.8 ps less
+  (run top-route-12); the last ECO stops there to keep 5 ps of the port's
+  functional setup (+6.9 ps at sign-off).
+- The 29 drivers of the partitions' unread ``reg_wdata[31:3]`` pins stay
+  over 320 ps (413.5 to 1,517.2 ps after the last ECO's faster flavour),
+  with no load and no limit.
 - ``make model`` (the protocol models) is not part of ``make signoff``; it
   last passed at commit a966f84, and the models are unchanged since.
 
-5 Time of the whole run on this machine
+6 Time of the whole run on this machine
 =======================================
 
-The run's steps have now each run on this machine, in parts: the
-partition 29 minutes to GDS (second try) and its sign-off 30 minutes
-beside the top's flow; the top's flow 83 minutes to the end of its
-detailed route (second try), the ECO stage 52 minutes, the final ECO 48 to
-52, the last ECO, the final stage, the GDS and the clock figures about 22;
-the top's sign-off 60 minutes with the simulations, the scan D proof and
-the self-tests beside it; and flat timing, flat clocks, the Gray report
-and the targets 26 minutes after it (part 2). That is about 5 h 20 min in
-all on one commit, not counting ``make handoff``. The second try's build
-folder survived into the third try's session on the same machine, so a
-later part can keep the stages whose inputs have not changed.
+On the fourth try's machine the steps took about 3 h 30 min in all,
+measured in its parts: the partition 19.5 minutes to GDS and its sign-off
+19 to 28 minutes beside the top's flow; the top's flow 50 minutes to the
+end of its detailed route, the ECO stage 28, the final ECO 38, the last
+ECO, the final stage, the GDS and the clock figures 20; the top's sign-off
+39 minutes with the simulations, the scan D proof and the self-tests
+beside it; and flat timing, flat clocks, the Gray report and the targets
+17 minutes after it. On the machines of the earlier tries the same steps
+took about 5 h 20 min (the partition 29 minutes, the top's flow 83, the
+ECO stage 52, the final ECO 48 to 52, the top's sign-off 60, the scripts
+26). A later part in the same folder keeps the stages whose inputs have
+not changed.

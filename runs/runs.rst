@@ -39,7 +39,7 @@ top-route-13       top       GDS          +17.53     0         +6.62      0     
 release-1.1        both      GDS          +17.53     0         +6.62      0         0            47,224 um2
 lane-route-5       lane      GDS          +15.1      0         +8.6       0         0            2,253 um2
 top-route-14       top       GDS          +17.19     0         +7.14      0         0            47,252 um2
-release-1.2        both      GDS          -3.94      -0.012    +7.42      0         0            47,241 um2
+release-1.2        both      GDS          +6.92      0         +7.42      0         0            47,240 um2
 =================  ========  ===========  =========  ========  =========  ========  ===========  ===========
 
 The cell area of the top includes its partitions and SRAMs. The figures of
@@ -78,7 +78,8 @@ branch to the partitions taken to the faster flavour in the last ECO
 (``runs/top-route-14.rst``); its figures are the final stage's own
 extraction. Run release-1.2, the release of the RTL that mends the
 five defects, has rebuilt and signed off the partition with run
-lane-route-5's figures in each of its three tries; its row gives the
-final stage's own extraction of the top in the third try's part 3 (commit
-0a12ccd), which is not signed off (``runs/release-1.2.rst``, section 1). The lane's figures after routing come
+lane-route-5's figures in each of its four tries; its row gives the final
+stage's own extraction of the top in the fourth try (commit cda8b89),
+where both levels' release sign-off and the project's scripts passed
+(``runs/release-1.2.rst``, section 1). The lane's figures after routing come
 from sign-off's own extraction (run lane-route-1).

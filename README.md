@@ -23,8 +23,8 @@ The RTL of this revision mends five defects found after release 1.1
 partition is laid out on it as run lane-route-5. The top was laid out as
 run top-route-14 (flow commits abb0d39 and 4fca585) on the first four
 mends only: the fifth, commit f138ead, changes the top's link writer, and
-the top has been laid out on it only in run release-1.2, which is not
-signed off. The figures of this page are
+the top has been laid out on it only in run release-1.2, whose fourth
+try is signed off (below). The figures of this page are
 those of runs lane-route-5 and top-route-14 and of `make signoff
 SIGNOFF_FLAGS=--release` on commit eb1f47c in their build folder, which
 ended with `SIGNOFF PASS iller_lane: 28 passed`, `SIGNOFF PASS iller_gpd:
@@ -34,25 +34,26 @@ requirements is met there (table below). That is not a release, and the
 top of it is not the top of this RTL.
 
 Run release-1.2, `make signoff SIGNOFF_FLAGS=--release` on a clean clone,
-is the release of the mended RTL and has not ended (`runs/release-1.2.rst`).
-Its third try, in the second try's build folder, took the top through the
-final ECO's route for the first time (0 violations, commit 2ce77c0, which
-routes again each net whose kept wire lies on its own pin at a gcell line,
-the cause of DRT-1231) and through the whole run on commit 2ce77c0 (part
-2): `SIGNOFF PASS iller_lane: 28 passed`, `SIGNOFF FAIL iller_gpd: 27
-passed; failed: slack, electrical, record` and `signoff: 17 passed, 1
-failed`, every project script passing. The two failures were
-`scan_out[0]` at -18.9 ps of functional setup, taken there by the last
-ECO's shift-hold swaps, and `u_lane2/lane_rxd[16]` at 257.4 ps against
-the partition's 250 ps. Commits e263640 (the swaps keep 5 ps of the port's
-functional setup) and 0a12ccd (the final ECO sizes up the port buffers of
-partition inputs over 225 ps) mend them, and part 3 on commit 0a12ccd
-has both mends in its final database, which still misses: setup at SS
--3.9 ps on core paths through a buffer of the final ECO's slew repair,
-and two partition resets at 254.9 and 253.7 ps, driven by the final
-ECO's reset delay buffers; its sign-off ended `SIGNOFF FAIL iller_gpd:
-27 passed; failed: slack, electrical, record` on exactly those, with the
-output setup and the shift hold passing.
+is the release of the mended RTL (`runs/release-1.2.rst`). Its fourth try,
+from an empty build folder on a new machine, ended on commit cda8b89 with
+`SIGNOFF PASS iller_lane: 28 passed`, `SIGNOFF PASS iller_gpd: 30 passed`
+(both with `--release`) and `signoff: 18 passed, 0 failed`: the top at
+sign-off has setup +13.5 ps at SS, output setup +6.9 ps, hold +7.4 ps at
+FF in both modes, worst slew 299 ps and every partition input under its
+250 ps (the eight `lane_rst_n` pins at most 177.5 ps), IR 1.31 % and
+1.28 %, 181.51 mW; flat timing reads func setup +13.5 ps and hold +7.4
+ps, and flat clocks `core_clk` 475.9 ps and 66.3 ps at SS. Two mends made
+that pass: the final ECO's lane reset delay now stands ahead of the cell
+that drives each partition pin (commit bbd3735; in the third try the
+delay's last BUFx2 drove the pin's wire, 302 and 305 ps), and the last
+ECO swaps cells of paths under 5 ps of setup on the routed extraction to
+a faster flavour (commits bbd3735 and cda8b89; seven swaps, from -3.72 to
++10.64 ps at SS). Its hand-off views (`make handoff`) and its Gray record
+(`make gray-crossings-record`) have not been made, so the release is not
+complete; `runs/release-1.2.png` is its final top.
+
+The figures below the list, and in the table, are still those of runs
+lane-route-5 and top-route-14 (commit eb1f47c):
 
 - The partition: setup +15.1 ps at SS, hold +8.6 ps at FF, 8.26 mW
   (`runs/lane-route-5.rst`).
@@ -86,19 +87,20 @@ database flat timing had read hold at FF 2.9 ps short from the top's
 flow and sign-off read as met through the partition's timing view. The ECO
 scripts of release 1.1 all run in the new layout.
 
-Open: no top of the RTL of commit f138ead is signed off, and no release
-of the mended RTL (run release-1.2 has not ended; its last final database
-misses setup by 3.9 ps and the slew limit of two partition resets, with
-their causes in `runs/release-1.2.rst`, section 4); `scan_out[0]` reaches
-+8.4 ps of shift hold on the flow's extraction there, against the last
-ECO's 14 ps target. Open from
+Open: the release of the mended RTL lacks its hand-off views, its Gray
+record and its release entry in `doc/release.rst` (run release-1.2's
+sign-off passed at commit cda8b89); `scan_out[0]` reaches +8.5 ps of
+shift hold on the flow's extraction there (+8.7 ps at sign-off), against
+the last ECO's 14 ps target, which it stops short of to keep 5 ps of the
+port's functional setup. Open from
 release 1.1 (`doc/release.rst`, section 2.2): case 6 of the second plan review (a
 core reset of one die alone while the peers run) stays open in the
 specification (section 6.5); 29 of the top's drivers of the partitions'
 unread `reg_wdata[31:3]` pins stay over 320 ps of transition (427.7 to
 1,627.1 ps), with no load and no limit; the whole `make signoff` takes
-about 5 h 20 min on the machine of run release-1.2, measured in parts
-(`runs/release-1.2.rst`, section 5), most of a working session; the
+about 3 h 30 min on the machine of run release-1.2's fourth try and about
+5 h 20 min on the earlier ones, measured in parts (`runs/release-1.2.rst`,
+section 6), most of a working session; the
 timing margins are small (flat func hold +5.6 ps); four mutants survive,
 with their reasons in `doc/testbench.rst`. The hand-off notes
 (`doc/handoff.rst`) keep some figures of run top-route-9, each marked with
@@ -204,14 +206,15 @@ Each script has a `-selftest` target that must fail on a bad input. `make
 signoff` took about six hours for release 1.1 (the partition 31 minutes
 to GDS, the top's flow 4 h 14 min with 66 minutes in the final ECO's
 second route, the top's sign-off 45 minutes, the scripts 29 minutes;
-`runs/release-1.1.rst`), and about 7.5 hours for release 1.0. On the machine of run release-1.2 (15
-cores at 2.0 GHz), with the top's flow on 14 threads (commit 1ec6626) and
-its ECO stages routing only the nets that they change in a session of
-their own (commit 2c6dca0), the steps took about 5 h 20 min in all,
-measured in parts (`runs/release-1.2.rst`, section 5): the partition 29
-minutes to GDS, the top's flow 83 minutes to the end of its detailed
-route, 52 for the ECO stage and 48 to 52 for the final ECO, the top's
-sign-off 60 and the scripts after it 26. It therefore
+`runs/release-1.1.rst`), and about 7.5 hours for release 1.0. With the
+top's flow on 14 threads (commit 1ec6626) and its ECO stages routing only
+the nets that they change in a session of their own (commit 2c6dca0), the
+steps took about 5 h 20 min in all on the machines of run release-1.2's
+first three tries (15 cores at 2.0 GHz) and about 3 h 30 min on that of its
+fourth (15 cores), measured in parts (`runs/release-1.2.rst`, section 6):
+there the partition 19.5 minutes to GDS, the top's flow 50 minutes to the
+end of its detailed route, 28 for the ECO stage and 38 for the final ECO,
+the top's sign-off 39 and the scripts after it 17. It therefore
 runs in parts when a session is shorter. Started again in the same
 folder on the same commit, it keeps the steps that passed and the flow
 stages whose inputs are unchanged, and `build/full/times.txt` gives each
