@@ -14,18 +14,14 @@ described here. The ports, formats and registers are given in the Iller-GPD
 interface, and the units and budgets in the Iller-GPD specification. Neither
 is repeated here.
 
-Both levels end with ``SIGNOFF PASS`` of the project's sign-off command
-on one commit (6211948): the partition in run lane-route-4 and the top in
-run top-route-13, whose flat timing, flat clocks, Gray-crossing report and
-target scripts pass on the same databases. Earlier, the top was signed off
-in run top-route-9 (release 1.0). Figures marked with a run name come from
-that run; those of run top-route-9 are kept where no later run measured
-them again. The hand-off of this revision is built from run release-1.1
-(``make handoff RUN=release-1.1``), the clean rebuild of commit 160576c
-whose databases equal those of runs lane-route-4 and top-route-13 by
-checksum, and whose views equal that run's hand-off but for the dates in
-the GDS and SPEF (``runs/release-1.1.rst``); section 10 lists what stays
-open.
+Both levels end with ``SIGNOFF PASS`` of the project's sign-off command,
+with ``--release``, in run release-1.2 (release 1.2, commit cda8b89), whose
+flat timing, flat clocks, Gray-crossing report and target scripts pass on
+the same databases. The hand-off of this revision is built from that run's
+build folder (``make handoff RUN=release-1.2 LANE_COMMIT=cda8b89
+TOP_COMMIT=cda8b89``, on commit ab3112b, which changes documents only), and
+every figure here comes from run release-1.2 unless it names another run.
+Section 10 lists what stays open.
 
 1 Hand-off views
 ================
@@ -88,8 +84,7 @@ shows each failing on a bad input of the lane.
 Every port lies on one edge of its level, on the layer given in its pin
 order file. The order counts from the west end of the north and south edges
 and from the south end of the west edge. The top's ports are grouped as
-follows (run top-route-9; the pins are fixed by the floorplan from run
-top-route-2 on).
+follows (run release-1.2; the floorplan fixes the pins).
 
 =================================================  ======  =====  ================
 Ports                                              Edge    Layer  Position (um)
@@ -125,14 +120,14 @@ following table with the figures of their trees.
 ===========  ============  ========  ============  ==========================================
 Clock        Port          Period    Source        Tree (SS, insertion and skew)
 ===========  ============  ========  ============  ==========================================
-lane clock   lane_rclk[n]  999.7 ps  PHY           252.3 ps and 10.9 ps from the partition pin
-                                                   (lane-route-4), 254.6 ps and 10.9 ps flat
-                                                   (top-route-9), limits 350 ps and 80 ps
-core clock   core_clk      888.9 ps  die clock     466.8 ps and 54.4 ps flat over both levels
-                                     generator     at SS, 293.7 ps and 55.1 ps at FF (top-route-13),
-                                                   limits 600 ps and 100 ps
-APB clock    apb_clk       10 ns     control       359.7 ps latest and 99.1 ps of skew on the top's
-                                     fabric        registers at SS (top-route-9), no limit
+lane clock   lane_rclk[n]  999.7 ps  PHY           248.4 ps and 13.4 ps from the partition pin,
+                                                   248.6 ps and 13.4 ps flat in the top, limits
+                                                   350 ps and 80 ps
+core clock   core_clk      888.9 ps  die clock     475.9 ps and 66.3 ps flat over both levels
+                                     generator     at SS, 302.5 ps and 65.1 ps at FF, limits
+                                                   600 ps and 100 ps
+APB clock    apb_clk       10 ns     control       305.8 ps latest and 54.8 ps of skew on the top's
+                                     fabric        registers at SS, no limit
 scan clock   scan_clk      10 ns     tester        not measured as a tree: shift mode
                                                    reaches each flip-flop through its
                                                    functional clock's tree
@@ -204,14 +199,14 @@ chains out as chains ``2n`` and ``2n+1`` of the top.
 ===========  =================  =======================================  ========  ============
 Chain        Level              Content                                  Lockup    Length
 ===========  =================  =======================================  ========  ============
-``2n``       partition ``n``    lane-clock flip-flops                    none      1,110
+``2n``       partition ``n``    lane-clock flip-flops                    none      1,111
 ``2n+1``     partition ``n``    core, then APB flip-flops                one       1,930
 16           top                core, then APB flip-flops                one       2,444
 17           top                core, then APB flip-flops                one       2,446
 ===========  =================  =======================================  ========  ============
 
 The lengths are those that ``make scan-shift`` traced and flushed on the
-final netlists of runs lane-route-4 and top-route-9. The lockup latch is a
+final netlists. The lockup latch is a
 negative-level latch (``DLLx1``)
 clocked on the core side, because the core flip-flops see ``scan_clk`` after
 the whole core tree and the APB flip-flops before it. Each chain shifts on the rising
@@ -220,8 +215,8 @@ between 0 and 4 ns after the clock edge and its outputs as sampled 4 ns
 before the next edge, counted from the mean clock arrival at the registers.
 Each partition chain's ``scan_out`` keeps its hold check from the partition
 pin that launches it. Chain ``2n+1`` starts at a core flip-flop of
-partition ``n``, which takes ``scan_clk`` up to 66 ps after the mean
-arrival at FF; the top delays each of these eight ``scan_in`` nets by at
+partition ``n``, which takes ``scan_clk`` late against the mean arrival;
+the top delays each of these eight ``scan_in`` nets by at
 least 30 ps at FF with buffers at the partition pin, so the tester's 0 ps
 hold window holds there (specification, section 6.2). The partition's
 Liberty view has no arc at its ``scan_in`` pins, so only flat timing checks
@@ -239,16 +234,15 @@ as given in the following table.
 ==============  ===========  =====================================
 Level           Share        Measured
 ==============  ===========  =====================================
-partition       0.5 %        0.33 % VDD, 0.34 % VSS (lane-route-4)
-top             2.0 %        VDD 1.31 %, VSS 1.29 % (top-route-13)
-total           2.5 %        VDD 1.64 %, VSS 1.62 % (top-route-13)
+partition       0.5 %        VDD 0.29 %, VSS 0.34 %
+top             2.0 %        VDD 1.31 %, VSS 1.28 %
+total           2.5 %        VDD 1.60 %, VSS 1.62 %
 ==============  ===========  =====================================
 
 The drops add, so a partition's own drop comes on top of the top's at its
 supply pins. Each SRAM is taken to draw 3 mW more than its Liberty view
 gives, about 10.3 mW in all, which sign-off adds to each SRAM's own
-Liberty power; the top drew 182.47 mW in sign-off's power group
-(top-route-13). An SRAM that draws more needs the grid
+Liberty power; the top drew 181.51 mW in sign-off's power group. An SRAM that draws more needs the grid
 checked again.
 
 8 Routing over the block
@@ -258,7 +252,7 @@ The block routes on M1 to M7, and M8 and M9 carry its power. A third of the
 M7 tracks is kept free for the chip's cross-die fabric, in 55 vertical
 stripes of 50 tracks (3.2 um) every 150 tracks (9.6 um) over the whole
 height of the outline. The stripes hold 33.7 % of the tracks with no wire
-inside them (top-route-13, ``make targets``). The integrator may route the
+inside them (``make targets``). The integrator may route the
 fabric in these
 stripes on M7 and nowhere else over the block. The abstract blocks the
 whole outline on M1 to M6, M8 and M9 and blocks M7 outside the stripes,
@@ -300,8 +294,7 @@ their delay arcs. Each output arc holds the delay of the latest path, so
 the model gives no earliest arrival, and hold at the registers that take
 the block's outputs would read optimistic. The model check's report
 (``build/handoff/checks/model.iller_gpd.txt``) gives the largest difference
-(13.8 ps over 3,560 port figures in run top-route-13, within the check's 20
-ps).
+(13.6 ps over 3,560 port figures, within the check's 20 ps).
 Hold at the block's outputs and sign-off of the whole chip must therefore
 use the netlists and parasitics, as the project's flat timing does.
 
@@ -314,70 +307,23 @@ The following items are open in this revision.
   (specification, section 6.5). The block restarts at sequence 0 with full
   credits assumed, and rejoining running peers needs a restart of the link
   layer and of the peers.
-- The wires from the top's drivers to the partitions' input pins were not
-  held to a slew limit in run top-route-9, since the partition's views gave
-  those pins none. The top's own extraction of run top-route-9 has 39
-  loaded partition inputs over 320 ps at SS (610 ps at
-  ``u_lane7/scan_in[0]``, 1,299 ps on the static ``scan_mode`` pin), and
-  flat timing on parasitics stitched across the partition pins fails the
-  slew limit at 74 pins at SS and 49 at FF. The views now carry the limits.
-  Run top-route-10, the top on those views, meets them (worst loaded
-  partition input 248.4 ps against 250 ps; no flat slew miss at SS or FF),
-  but is not signed off: its final ECO routed the whole design again, clock
-  nets included, and sign-off fails port skew (48.7 ps against 44.4 ps)
-  and shift-mode output hold at FF (-1.5 ps at ``scan_out[2]``), and flat
-  func setup at SS misses by 17.9 ps on the ``scan_in`` paths of the next
-  item (``runs/top-route-10.rst``). ``make handoff RUN=top-route-10``
-  builds its views; this document's figures stay those of run top-route-9.
-  Run top-route-12 closes port skew (latest core flip-flop 33.4 ps after
-  the mean at SS, against 44.4 ps) by a faster flavour for nine clock
-  buffers in the last ECO (``runs/top-route-12.rst``), and run
-  top-route-13 the shift-mode output hold at ``scan_out[2]`` (+8.9 ps at
-  FF) by a slower flavour for five buffers of the ``scan_out`` paths; it
-  is signed off (``runs/top-route-13.rst``). This item is closed.
-- Release 1.0 (``make signoff`` from a clean checkout of commit 495ade3,
-  and ``signoff run --release``) rebuilt both levels bit for bit as runs
-  lane-route-4 and top-route-9 (the top's final database and netlist) and
-  signed off both; its scripts ran in a second session on the same
-  databases (``runs/release-1.0.rst``).
-- Release 1.1 (``make signoff SIGNOFF_FLAGS=--release`` from a clean
-  clone of commit 160576c) rebuilt both levels as runs lane-route-4 and
-  top-route-13 (final databases, netlists and timing views equal by
-  checksum; GDS and SPEF differ in their dates),
-  and signed off both; the run went in two parts, its scripts in the
-  second (``runs/release-1.1.rst``).
 - The lane's Liberty files hold its functional timing only, so its scan
   ports carry no arcs, and the top's own timing and sign-off end
   unconstrained at the partition's ``scan_in`` pins. Flat timing and the
-  top's model cover the partition chains in ``shift``; the top's delay on
-  the chain-1 inputs (section 6) was sized from flat timing. In ``func``
-  the top's SDC times ``scan_in`` while the partition's holds it at 0, and
-  flat timing of run top-route-10 misses setup at SS by 17.9 ps from
-  ``scan_in[14]`` to the first chain-0 flip-flop of ``u_lane7``. From
-  commit 6b2c425 the top's func SDC cuts those paths with a false path
-  (specification, section 6.2), and run top-route-13, built with it,
-  passes flat timing in both modes. This item is closed.
+  top's model cover the partition chains in ``shift``, and the top's func
+  constraints cut the paths from ``scan_in`` with a false path, proved by
+  ``make scan-d-proof`` (specification, section 6.2).
 - The TT models are written like the others but are not compared with flat
   timing.
-- The partitions leave ``reg_wdata[31:3]`` unread, and 29 of the top's
-  BUFx5 cells that drive those pins stay over the 320 ps slew limit on the
-  flow's extraction of run top-route-13 (430 ps to 1,439 ps at SS, after
-  the last ECO). The pins have no load inside the partition and no limit
-  in its view, so sign-off's electrical group passes. They are left in
-  this revision, because a change would alter the signed-off layout.
-- The top's two routing ECO stages route the nets that they change in a
-  session of their own and keep every other wire (commit 2c6dca0). A route
-  there that stops on a pin without access point (DRT-1231), as the final
-  ECO's route in the stage's own session did in every top run from run
-  top-route-10 to run top-route-14, is followed by a route of the whole
-  design from its guides in one more session. The layout of this document
-  (release 1.1) was built before that change. In run release-1.2 the
-  final ECO's route stopped so on a kept wire that ended on its pin at a
-  gcell line; from commit 2ce77c0 the final ECO also routes again every net
-  with such a wire (288 on that layout), and its route then ended with 0
-  violations (``runs/release-1.2.rst``, section 2.1).
-- The margins are small. The top's setup slack is +17.5 ps at SS and its
-  hold slack +6.6 ps at FF at sign-off, and flat timing over both levels
-  reads +8.0 ps of func setup at SS and +6.6 ps of hold at FF (run
-  top-route-13). The partition has +13.6 ps and +7.6 ps (run
-  lane-route-4).
+- The partitions leave ``reg_wdata[31:3]`` unread, and the top's 29 cells
+  that drive those pins stay over the 320 ps slew limit on the final
+  extraction (413.5 to 1,517.2 ps at SS). The pins have no load inside the
+  partition and no limit in its view, so sign-off's electrical group
+  passes.
+- ``scan_out[0]`` has +8.7 ps of hold at FF in ``shift`` at sign-off, short
+  of the last ECO's own 14 ps target, which stops there to keep 5 ps of
+  the port's functional setup (+6.9 ps at SS).
+- The margins are small. The top's setup slack is +6.9 ps at SS at
+  ``scan_out[0]`` and +13.5 ps inside, and its hold slack +7.4 ps at FF,
+  at sign-off; flat timing over both levels reads +13.5 ps of func setup
+  at SS and +7.4 ps of hold at FF. The partition has +15.1 ps and +8.6 ps.

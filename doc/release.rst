@@ -18,12 +18,116 @@ given in the following table.
 =======  ========  ====================  ============================================
 Release  Commit    Run                   State
 =======  ========  ====================  ============================================
-1.0      495ade3   ``release-1.0``       Signed off, with one open item (section 3)
-1.1      160576c   ``release-1.1``       Signed off, with the open items of section 2.2;
-                                         its RTL has five defects (section 2.3)
+1.0      495ade3   ``release-1.0``       Signed off, with one open item (section 4)
+1.1      160576c   ``release-1.1``       Signed off, with the open items of section 3.2;
+                                         its RTL has five defects (section 3.3)
+1.2      cda8b89   ``release-1.2``       Signed off, with the open items of section
+                                         2.2; the five defects mended
 =======  ========  ====================  ============================================
 
-2 Release 1.1
+2 Release 1.2
+=============
+
+Release 1.2 is commit cda8b89, run release-1.2: ``make signoff
+SIGNOFF_FLAGS=--release`` in a clean clone from an empty build folder, on
+2026-12-28 from 05:33 UTC. It is the first release of the RTL that mends
+the five defects of release 1.1 (section 3.3). The run went in three
+parts in the same folder, on commits 0cd2917, bbd3735 and cda8b89, each
+started again to take a mend of the ECO scripts; the flow's stages were
+kept by their content hashes, and every stage's inputs at its part equal
+those at cda8b89 (the partition's flow, built in the first part, has no
+input that changed after 0cd2917). ``make signoff`` ran each of its steps
+again on cda8b89 and ended at 09:20 UTC with ``signoff: 18 passed, 0
+failed``. Its record is ``runs/release-1.2.rst``, section 1. The hand-off
+views and the Gray-crossing record were made from the same build folder
+on commit ab3112b, which changes documents only. Its results are given in
+the following table.
+
+=====================================  ============================================
+Part                                   State
+=====================================  ============================================
+Partition flow from a clean checkout   PASS in 19.5 minutes (part 1)
+Partition, ``--release``               ``SIGNOFF PASS iller_lane: 28 passed``, lock
+                                       compared; setup +15.1 ps, hold +8.6 ps,
+                                       8.21 mW
+Top flow from a clean checkout         PASS, in three parts (about 2 h 15 min)
+Top, ``--release``                     ``SIGNOFF PASS iller_gpd: 30 passed``, lock,
+                                       levels and record compared; setup +6.9 ps
+                                       (``scan_out[0]``, output) and +13.5 ps
+                                       inside, hold +7.4 ps, 181.51 mW
+Project scripts and self-tests         PASS, 14 of 14 (flat func setup +13.5 ps,
+                                       hold +7.4 ps)
+``make handoff``                       PASS (run on commit ab3112b); each manifest
+                                       names run release-1.2 and commit cda8b89
+                                       for the flow's files; the top's model
+                                       within 13.6 ps of flat timing on 3,560
+                                       port figures, the lane's within 5.8 ps;
+                                       ``make handoff-selftest`` fails each
+                                       check on its bad input
+``make gray-crossings-record``         PASS; ``runs/gray_crossings.txt``, 50
+                                       crossings, worst 152.8 ps and 61.8 ps at
+                                       SS
+=====================================  ============================================
+
+The record check compared the top's figures with those that run
+top-route-14 recorded in ``runs/signoff.csv``, and each was within its
+tolerance (setup 6.9 ps against 17.2 ps, within 17.8 ps); the file was
+not written again.
+
+2.1 Changes since release 1.1
+-----------------------------
+
+- The RTL mends of section 3.3 (commits f4cb1d3, 60ae0dc and f138ead;
+  specification, section 10), with a testbench check for each defect
+  (``doc/testbench.rst``).
+- The partition's flow repairs slew and capacitance at global route to
+  85 % of their limits (commit abb0d39), and its sign-off port bars hold
+  the split of specification 8.5 again (commit bf95167).
+- The top's two routing ECO stages route the nets that they change in a
+  session of their own and keep every other wire (commits 1536428 to
+  2c6dca0). The final ECO also routes every net whose kept wire ends on a
+  pin of its own at a gcell line, where the detailed router stops with
+  DRT-1231 (commit 2ce77c0), takes each buffer that drives a partition
+  input alone up in size until the pin is under 90 % of the view's 250
+  ps (commit 0a12ccd), and puts the ``lane_rst_n`` delay ahead of the
+  cell that drives each partition pin (commit bbd3735).
+- The last ECO swaps the APB clock branch to the partitions to the faster
+  flavour, for hold into the partitions that only flat timing sees
+  (commit 4fca585), and the cells of paths under 5 ps of setup on the
+  routed extraction to the next faster flavour (commits bbd3735 and
+  cda8b89); its shift-mode hold swaps at output ports leave at least 5 ps
+  of the port's functional setup (commit e263640).
+- The top's flow runs on 14 threads (commit 1ec6626), and ``make
+  signoff`` starts the top's sign-off only once the partition's has
+  ended (commit e5a86c4), with the simulations, the scan D proof and the
+  self-tests beside it (commit 04abbc9).
+- The bench reads a disabled lane's status 200 ns after the disable, and
+  CI's step ``bench_faults`` requires the bench to fail on each one-line
+  RTL fault in ``tests/cases/bench_*.sed`` (commit f41d545).
+
+2.2 Open items
+--------------
+
+- ``scan_out[0]`` has +8.7 ps of shift hold at FF at sign-off (+8.5 ps
+  on the flow's extraction), short of the last ECO's own 14 ps target;
+  the ECO stops there to keep 5 ps of the port's functional setup.
+- The margins are small: the top's setup +6.9 ps at an output and +13.5
+  ps inside, hold +7.4 ps at the top and in flat timing; the partition
+  +15.1 ps and +8.6 ps.
+- The last ECO's setup swaps judge hold in the functional mode only;
+  sign-off and flat timing judge shift-mode hold, and both pass.
+- A core reset of one die alone while its peers run is not covered
+  (specification, section 6.5).
+- The partitions leave ``reg_wdata[31:3]`` unread, and the top's 29
+  drivers of those pins stay over 320 ps (413.5 to 1,517.2 ps at SS), with
+  no load and no limit.
+- ``make signoff`` takes about 3 h 30 min on the release's machine and
+  ran in three parts.
+- Four mutants survive the testbench (top 13 and 18, lane 8 and 103),
+  listed with their reasons in ``doc/testbench.rst``.
+- The hand-off's TT models are not compared with flat timing.
+
+3 Release 1.1
 =============
 
 Release 1.1 is commit 160576c. It rebuilds the design that runs lane-route-4
@@ -56,7 +160,7 @@ Project scripts and self-tests         PASS, 14 of 14, with the figures of run
                                        13.8 ps of flat timing on 3,560 port figures
 =====================================  ============================================
 
-2.1 Changes since release 1.0
+3.1 Changes since release 1.0
 -----------------------------
 
 - The partition's timing views give each loaded input pin a 250 ps
@@ -84,7 +188,7 @@ Project scripts and self-tests         PASS, 14 of 14, with the figures of run
 - ``make signoff`` keeps the steps that passed when it is started again in
   the same folder on the same commit.
 
-2.2 Open items
+3.2 Open items
 --------------
 
 - A core reset of one die alone while its peers run is not covered
@@ -102,24 +206,12 @@ Project scripts and self-tests         PASS, 14 of 14, with the figures of run
 - Four mutants survive the testbench (two of each level), listed with
   their reasons in ``doc/testbench.rst``.
 
-2.3 Defects found after the release
+3.3 Defects found after the release
 -----------------------------------
 
 Release 1.1 was signed off on RTL with the following five defects. They are
 mended at commits f4cb1d3, 60ae0dc and f138ead (specification, section
-10). The partition's RTL is that of run lane-route-5. The top was laid out
-and signed off in development on the first four mends (run top-route-14).
-Run release-1.2, ``make signoff SIGNOFF_FLAGS=--release`` on a clean
-clone, is the release of the mended RTL. Its first two tries ended with
-their session before the top's flow had ended, and its third ran every step
-on commit 2ce77c0 and again from the final ECO on commit 0a12ccd, where the
-top's sign-off failed on setup and on the slew of partition pins. Its
-fourth try, from an empty folder, ended with both levels' release sign-off
-passing (``SIGNOFF PASS iller_lane: 28 passed``, ``SIGNOFF PASS iller_gpd:
-30 passed``) and every project script passing (``signoff: 18 passed, 0
-failed``) on commit cda8b89. Its hand-off views and its Gray-crossing
-record have not been made, and this document does not yet describe it.
-Its record, ``runs/release-1.2.rst``, gives the steps, stages and causes.
+10), and release 1.2 (section 2) is the release of the mended RTL.
 
 - A lane reset, a disable or a loss of block lock left the lane's words in
   its deskew buffer. A marker among them aligned the link on a stale word,
@@ -138,7 +230,7 @@ Its record, ``runs/release-1.2.rst``, gives the steps, stages and causes.
   sync in that flit was never judged: the batch was entered as lost and
   replayed as all ones, or the sync's flits-sent count was not used.
 
-3 Release 1.0
+4 Release 1.0
 =============
 
 Release 1.0 is commit 495ade3 (flow commit a348562), the commit at which

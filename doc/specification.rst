@@ -626,18 +626,14 @@ In shift mode the partition's lane reset synchronizer is clocked by
 release of the reset is timed flat as a removal check at the synchronizer's
 two stages. The partition's own constraints take that check out (its two
 stages settle the release) and its timing view has no arc for it, so only
-flat timing sees it: run top-route-5 missed it at the eighth partition by
-37.2 ps at SS. The top's final ECO stage therefore gives each of the eight
-``lane_rst_n`` nets the same delay, at least five BUFx2 and at least 55 ps
-at FF, which the functional bound of 999.7 ps on the port easily allows.
-Run top-route-7 gave each three, and its eighth partition passed flat by
-only 0.2 ps at FF. The partition pin lies on the partition's north edge,
-where no row stands between it and the die's edge, so the cell that drives
-it sits south of the partition and its wire runs around it: the delay
-buffers stand beside that cell and feed its input, so the cell that the
-flow sized for the wire keeps driving it. Run release-1.2 put them between
-that cell and the pin, and the last BUFx2 then drove the wire: 302.1 and
-305.3 ps at two pins on the routed extraction, against the partition
+flat timing sees it. The top's final ECO stage therefore gives each of the
+eight ``lane_rst_n`` nets the same delay, at least five BUFx2 and at least
+55 ps at FF, which the functional bound of 999.7 ps on the port easily
+allows. The partition pin lies on the partition's north edge, where no row
+stands between it and the die's edge, so the cell that drives it sits
+south of the partition and its wire runs around it. The delay buffers
+stand beside that cell and feed its input, so that the cell that the flow
+sized for the wire keeps driving it and the pin stays under the partition
 view's 250 ps.
 
 The minimum length of each reset is given in the following table. Each
@@ -842,38 +838,34 @@ extraction and again routes only the nets that it changed; and a last stage (``5
 cells to another flavour of the same cell on the final ECO's extraction.
 The final ECO also takes each buffer that drives a partition input alone
 one size up at a time until the pin's transition is under 90 % of the
-partition view's 250 ps (run release-1.2: 274.6 ps at
-``u_lane2/lane_rxd[16]`` after the ECO stage), and it routes again, with
-the nets that it changed, every net whose kept wire overlaps a pin of its
-own net at a gcell line, since the detailed router stops on such a pin
-when a worker's box edge falls on that line (DRT-1231, run release-1.2). The
-three flavours of an ASAP7 cell have the same outline and pins, so that
-stage moves no cell and no wire. In a session with the functional
-constraints it swaps each driver whose extracted slew lies within 16 ps of
-the 320 ps limit to the SLVT flavour, added when the final ECO's detailed
-route moved two wires that the stage had not changed beside the partition
-pins where it had placed buffers, and left them at 334.1 and 320.5 ps (run
-top-route-8); before that, the leaf and then the branch buffer of each core
-flip-flop more than 30 ps after the mean clock arrival at SS go to a faster
-flavour (run top-route-12, for port skew). In a second session with the
-shift constraints, each output port whose hold slack at FF lies under 14 ps
-has the buffers that carry its path alone swapped to a slower flavour
-until it reaches 14 ps, each step taking the swap that gains the most hold
-at FF for each picosecond of delay at SS, and no further than leaves 5 ps
-of the port's functional setup slack at SS: the same buffers carry the
-port's functional path, and in run release-1.2 twelve swaps took
-``scan_out[0]`` from +125.8 to -18.9 ps of functional setup. The flow's extraction read
-5.8 ps more hold slack at ``scan_out[2]`` than sign-off's did in run
-top-route-12, where sign-off found that port 1.5 ps short. After its slew
-swaps, the stage's functional session also takes each endpoint under 5 ps of setup slack
+partition view's 250 ps, and it routes again, with the nets that it
+changed, every net whose kept wire overlaps a pin of its own net at a
+gcell line, since the detailed router stops on such a pin when a worker's
+box edge falls on that line (DRT-1231). The three flavours of an ASAP7
+cell have the same outline and pins, so the last stage moves no cell and
+no wire. In a session with the functional constraints it first takes the
+leaf and then the branch buffer of each core flip-flop more than 30 ps
+after the mean clock arrival at SS to a faster flavour, for port skew;
+takes each buffer of the APB tree that drives the partitions' ``apb_clk``
+pins alone to the faster flavour, for hold from the top's APB registers
+into the partitions, which the partition's timing view hides from the
+top's flow; and swaps each driver whose extracted slew lies within 16 ps of the 320 ps
+limit to the SLVT flavour, since the final ECO's route can move wires that
+it did not change. It then takes each endpoint under 5 ps of setup slack
 at SS, tries each combinational cell of its worst path in the next faster
-flavour, keeps the swap that gains the endpoint the most, and repeats until
-the endpoint reaches 5 ps or no swap gains; a swap that leaves the worst
-functional hold at FF through the cell under 10 ps, and lower than before,
-is undone. The final ECO's repair reads the nets that it changes from the
-placement, and their route can read worse: in run release-1.2 a slew
-buffer that it put into ``u_local_writer`` paths read +16.15 ps there and
--3.94 ps at SS at the final stage.
+flavour, keeps the swap that gains the endpoint the most, and repeats
+until the endpoint reaches 5 ps or no swap gains; a swap that leaves the
+worst functional hold at FF through the cell under 10 ps, and lower than
+before, is undone. These setup swaps exist because the final ECO's repair
+reads the nets that it changes from the placement, and their route can
+read worse. In a second session with the shift constraints, each output
+port whose hold slack at FF lies under 14 ps has the buffers that carry
+its path alone swapped to a slower flavour until it reaches 14 ps, each
+step taking the swap that gains the most hold at FF for each picosecond of
+delay at SS, and no further than leaves 5 ps of the port's functional
+setup slack at SS, since the same buffers carry the port's functional
+path. The target of 14 ps leaves room for the flow's extraction reading
+more hold slack at an output than sign-off's.
 
 The SRAM row draws over half of the top's power. Over it the top's grid has
 M7 straps in every free stretch between the fabric stripes, 9.6 um apart,

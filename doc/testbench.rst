@@ -148,17 +148,13 @@ prbs            0 wherever the lanes are checked, since no other run sets PRBS
                 mode
 ==============  ==============================================================
 
-The 200 ns read of ``apb_reset`` answers a one-line fault outside the draws:
-``lane_prbs.sv`` with its datapath reset setting ``prbs_lock`` to 1 passed
-every run before it, and now fails ``apb_reset`` (lane 0 reads ``LANE_STATUS``
-``00000008``). CI's step ``bench_faults`` keeps such faults as
-``tests/cases/bench_*.sed`` and passes only where the bench fails on each,
-made in a copy of the sources (``make bench-faults``).
+CI's step ``bench_faults`` (``make bench-faults``) applies each one-line
+RTL fault in ``tests/cases/bench_*.sed`` to a copy of the sources, and
+passes only where the design check passes and the bench fails on it.
 
 With these checks the lane catches 29 of 30 mutants and 19 of 20 in
-control logic (sign-off's function checks on commit 007043f), and the top
-28 of 30 and 20 of 20 (on the same tree without the check of the PRBS
-counters in every run). The four survivors are given in the following
+control logic, and the top 28 of 30 and 20 of 20 (sign-off's function
+checks in run release-1.2, commit cda8b89). The four survivors are given in the following
 table with the reason why no check catches them. Mutant 13 is equivalent at
 the ports by proof and mutant 103 by the pipeline of the register bus. For
 mutants 8 and 18 no port difference was found, by reasoning and by probe

@@ -15,8 +15,9 @@ first try's folder was used in the second. The third try used the second
 try's folder, which had survived on the same machine, and kept its stages
 by their content hashes. The fourth try ran on a new machine from an empty
 folder and ended with both levels signed off and every project script
-passing on commit cda8b89 (section 1). ``make handoff`` and ``make
-gray-crossings-record`` have not been run on it.
+passing on commit cda8b89 (section 1). Its hand-off views and its
+Gray-crossing record were made from the same folder in a later session
+(section 1.4).
 
 1 Fourth try
 ============
@@ -115,6 +116,33 @@ Gray report (every crossing within 450 ps and 100 ps at both corners) and
 the targets (top SLVT 2.3 %, IR 1.60 % and 1.62 % in all).
 
 ``runs/release-1.2.png`` is this try's final database of the top.
+
+1.4 Hand-off, Gray record and a slew probe
+------------------------------------------
+
+In a later session on the same machine, on 2026-12-28 from 15:00 UTC, the
+fourth try's folder was still there, and two clean clones of commit
+ab3112b (which changes documents only after cda8b89) had ``build`` linked
+to it. Both commands build no flow stage.
+
+- ``make handoff RUN=release-1.2 LANE_COMMIT=cda8b89 TOP_COMMIT=cda8b89``
+  ran from 15:00:27 to 15:20:36 and passed every check: each level's views
+  read and agree with its pin order (162 lane ports, 930 top ports), each
+  pin order agrees with its database, and the models agree with flat
+  timing within 20 ps (lane: 624 port figures, largest difference 5.8 ps;
+  top: 3,560, largest 13.6 ps). ``make handoff-selftest`` then saw each
+  check fail on its bad input. The check summary and the two manifests
+  are in ``runs/release-1.2-handoff.txt``.
+- ``make gray-crossings-record RUN=release-1.2`` ran from 15:00:27 to
+  15:12:50 and wrote ``runs/gray_crossings.txt`` from sign-off's netlists
+  and parasitics of both levels: 50 crossings, all within 450 ps and 100
+  ps; the worst are 152.8 ps of delay and 61.8 ps of skew at SS and 80.1
+  ps and 34.8 ps at FF, all on the partition's PRBS error counter.
+- A probe, not a committed check: OpenROAD on the top's ``6_final.odb``
+  with its ``6_final.spef`` at both corners read the transition at every
+  input pin of the eight partitions but the unread ``reg_wdata[31:3]``
+  (432 pins). The worst is 223.9 ps at ``u_lane6/lane_rxd[10]``, against
+  the partition view's 250 ps.
 
 2 Third try
 ===========
@@ -487,9 +515,6 @@ their machine.
 5 Not run and open
 ==================
 
-- ``make handoff`` and ``make gray-crossings-record`` were not run on the
-  fourth try's layout, and no release entry was written for it
-  (``doc/release.rst`` still describes release 1.1).
 - ``scan_out[0]`` reaches +8.5 ps of shift hold at FF on the flow's
   extraction (+8.7 ps at sign-off), against the last ECO's target of 14
   ps, which allows for sign-off's extraction reading up to 5.8 ps less

@@ -80,6 +80,7 @@ extraction. Run release-1.2, the release of the RTL that mends the
 five defects, has rebuilt and signed off the partition with run
 lane-route-5's figures in each of its four tries; its row gives the final
 stage's own extraction of the top in the fourth try (commit cda8b89),
-where both levels' release sign-off and the project's scripts passed
-(``runs/release-1.2.rst``, section 1). The lane's figures after routing come
+where both levels' release sign-off and the project's scripts passed;
+its hand-off views and Gray-crossing record were made from the same
+folder (``runs/release-1.2.rst``, sections 1 and 1.4). The lane's figures after routing come
 from sign-off's own extraction (run lane-route-1).
