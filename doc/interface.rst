@@ -285,11 +285,13 @@ cycle ``c+2``. A pop of an empty buffer delivers nothing. ``dsk_count`` may grow
 by words pushed from the elastic buffer at any time.
 
 While ``dsk_align`` is high, the lane drops its head word in every cycle in
-which the head is not a marker entry, and also a marker head in a cycle with
-``dsk_pop`` high. Dropped words do not appear on ``dsk_data``. ``dsk_aligned``
-is high in cycle ``c+2`` when in cycle ``c+1`` the lane was aligning with a marker
-at its head that it did not drop. When ``dsk_align`` falls, ordinary pops
-resume, and the first word popped is that marker.
+which the head is not a marker entry. ``dsk_pop`` presented with ``dsk_align``
+high in cycle ``c`` empties the buffer instead, and ``dsk_count`` reads 0 from
+cycle ``c+2``. A word arriving in cycle ``c+1`` is dropped with the rest, and
+later words are taken as usual. Dropped words do not appear on ``dsk_data``.
+``dsk_aligned`` is high in cycle ``c+2`` when in cycle ``c+1`` the lane was
+aligning with a marker at its head and had no pop. When ``dsk_align`` falls,
+ordinary pops resume, and the first word popped is that marker.
 
 A word that reaches a full deskew buffer is dropped and sets the sticky
 overflow bit of ``LANE_STATUS``.

@@ -140,7 +140,8 @@ wires get most of the period. An entry that reaches a full buffer is dropped
 and sets the sticky overflow bit of ``LANE_STATUS``. While the lane's
 ``dsk_locked`` is low the buffer is emptied (entries and ``dsk_count``) and
 takes no entry, so after a lane reset, a disable or a loss of block lock it
-delivers only words that arrived after the lane locked again.
+delivers only words that arrived after the lane locked again. The buffer is
+also emptied by the top's search restart (section 3.2).
 
 ``DESKEW_DEPTH`` is the sizing parameter of the lane. The accepted range is 24
 to 48 (section 8.3), and the value is chosen at the first synthesis to bring
@@ -211,18 +212,19 @@ is at its head and then reports ``dsk_aligned``. When all eight report, the
 control lowers ``dsk_align`` and resumes pops, and the first set popped is the
 set of markers. If some lane has reported and not all eight have done so
 within ``ALIGN_TIMEOUT`` core cycles, the control pulses ``dsk_pop`` for one
-cycle while ``dsk_align`` is high, so every lane with a marker at its head
-drops it, and the search starts again.
+cycle while ``dsk_align`` is high. This restart empties the deskew buffer of
+every lane, entries and ``dsk_count``, and the search starts again. The
+words dropped all precede the next marker set, so every lane starts the new
+search with none of the words that it took behind a marker while the search
+waited, and the next marker set reaches the heads with the lanes' own skew.
 
 ``ALIGN_TIMEOUT`` is ``DESKEW_DEPTH`` + 8 core cycles, 56 at the chosen
 depth of 48. It must outlast the tolerated skew plus the pop round trip. A
 late lane's marker arrives at most 42 cycles after the first at the
 tolerated skew of 36 words and 0.862 words per cycle, and the round trip
-adds about four. It must also end before the lanes that hold a marker fill
-their buffers, or the backlog left by a restart overflows at the closest
-marker spacing and alignment never settles. Lanes that hold a marker while
-a search times out may still overflow, which sets their sticky overflow bit
-but loses nothing that the next search needs.
+adds about four. A lane that holds a marker fills its buffer in about 55
+cycles, so it may overflow before the timeout ends. That sets its sticky
+overflow bit and drops only words that the restart empties anyway.
 
 Every popped set is checked. The marker flags of all eight entries must be
 equal. A marker set must have type 0x4B in bits 7:0 of every word, lane number

@@ -2,6 +2,13 @@
 // lane_deskew.sv  Deskew buffer popped by the top
 // ===========================================================================
 
+// The top pops the head through dsk_pop and searches for a marker through
+// dsk_align. While aligning, a head that is not a marker is dropped. A pop
+// with dsk_align high is the top's search restart: it empties the buffer
+// and dsk_count, so that no word taken behind a marker held through the
+// timeout is left ahead of the next marker. The buffer is also emptied
+// while the lane is not locked and during a core reset.
+
 module lane_deskew #(
   parameter int DEPTH = 32
 ) (
@@ -33,6 +40,7 @@ module lane_deskew #(
   logic             head_delivered;
   logic             full;
   logic             push_accepted;
+  logic             restart_request;
   logic             clear;
 
   // -------------------------------------------------------------------------
@@ -55,11 +63,13 @@ module lane_deskew #(
 
   // The buffer is emptied while the lane is not locked, so that no word from
   // before a lane reset, a disable or a loss of block lock is delivered
-  // after the lane locks again.
-  assign clear = !core_rst_n | !dsk_locked;
+  // after the lane locks again, and on a search restart, a pop while
+  // aligning, so that the next search sees no word from before it.
+  assign restart_request = pop_request & align_request;
+  assign clear           = !core_rst_n | !dsk_locked | restart_request;
 
-  // While aligning, a head that is not a marker is dropped, and a marker
-  // head is dropped only on a pop.
+  // While aligning, a head that is not a marker is dropped. A marker head
+  // is dropped only on a pop, which while aligning also empties the buffer.
   assign head_valid     = occupied[0] & dsk_locked;
   assign head_marker    = entry[0][32];
   assign head_leaves    = head_valid & (pop_request | (align_request & !head_marker));
@@ -134,7 +144,8 @@ module lane_deskew #(
         dsk_marker <= entry[0][32];
       end
       dsk_valid   <= head_delivered;
-      dsk_count   <= dsk_locked ? dsk_count + 6'(push_accepted) - 6'(head_leaves) : 6'd0;
+      dsk_count   <= (dsk_locked & !restart_request) ? dsk_count + 6'(push_accepted) - 6'(head_leaves)
+                                                     : 6'd0;
       dsk_aligned <= align_request & head_valid & head_marker & !pop_request;
       overflow    <= overflow | (push_valid & full);
     end

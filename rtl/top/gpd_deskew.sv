@@ -3,9 +3,10 @@
 // ===========================================================================
 
 // The restart timeout must outlast the tolerated skew plus the pop round
-// trip, yet end before the lanes waiting on a marker fill their deskew
-// buffers, or the backlog left by a restart overflows at the closest marker
-// spacing and alignment never settles. DESKEW_DEPTH + 8 cycles meets both.
+// trip; DESKEW_DEPTH + 8 cycles does. The restart pulse, a pop while
+// aligning, empties every lane's deskew buffer, so lanes that held a marker
+// through the timeout, and may have filled meanwhile, start the next search
+// with no word from before it.
 module gpd_deskew #(
   parameter int ALIGN_TIMEOUT = 56
 ) (
