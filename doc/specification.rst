@@ -1069,4 +1069,9 @@ f138ead  ``gpd_link_writer`` frames the flit of a      That flit was taken as th
          wrong-check-code header's stage cycle as a    header's payload or trailer, so a
          new flit, and a header framed there takes     header or credit sync right behind
          the writer back to ``BATCH``.                 it was never judged
+0b7166a  ``lane_deskew`` empties its entries and       After a search timed out, a lane
+         ``dsk_count`` on the search restart, a pop    leading by 10 words or more came up
+         while aligning (it dropped only a marker      one word out of step, so batches
+         at the head).                                 were lost and a second link loss
+                                                       followed
 =======  ============================================  ======================================

@@ -94,7 +94,16 @@ lane_reset      3      Lane reset from the PHY and by request, and a lane
                        disabled by writes that start 20 and 8 ns before the
                        next marker leaves it. Each trial raises
                        ``LINK_LOSSES`` by exactly 1, and the batches sent once
-                       the link is up are replayed complete.
+                       the link is up are replayed complete. Last, with
+                       markers every 64 blocks and lanes 1 and 2 ahead of
+                       the other six by 14 and then 30 words, lane 7 gets
+                       bad sync headers on three data blocks in a row, three
+                       more, and then one, while credit sync flits keep data
+                       on every lane and local batches are sent. Each error
+                       raises ``LINK_LOSSES`` by exactly 1 and
+                       ``BAD_BLOCKS`` of lane 7 by the headers sent, lane 7
+                       keeps block lock, and the peer batches sent once the
+                       link is up are replayed complete.
 prbs            0      PRBS31 on every lane, bit error counts, lock rules; on
                        the second partition in PRBS mode, 20 lane reset
                        requests written while its lane clock is stopped and

@@ -498,6 +498,7 @@ def write_case(folder, name, segments):
 
 FULL = 65536
 MARKER_TRIALS = 5
+ERROR_TRIALS = 3
 
 
 def small(sequence, spread=7):
@@ -591,6 +592,18 @@ def cases():
     later = [48 * 256 + small(sequence, 16) for sequence in range(4 * MARKER_TRIALS)]
     gates = {sequence: sequence // 4 + 1 for sequence in range(4 * MARKER_TRIALS) if sequence % 4 != 3}
     found["lane_reset"] = [Segment(3, sizes, faults=faults), Segment(3, later, link_gate=gates)]
+
+    # Bad sync headers on a late lane while two lanes lead, one segment for
+    # each lead. In each trial the local batches wait behind an odd gate,
+    # which opens with the error, and the peer batches behind the even gate
+    # after it, which opens once the link is up again.
+    for offset in (0, 100):
+        count = 8 * ERROR_TRIALS
+        sizes = [(((sequence + offset) * 2654435761) >> 9) % 4001 for sequence in range(count)]
+        sizes[7] = 0
+        link_gates = {sequence: 2 * (sequence // 8) + 2 for sequence in range(count) if sequence % 4 != 3}
+        local_gates = {sequence: 2 * (sequence // 8) + 1 for sequence in range(count) if sequence % 4 == 3}
+        found["lane_reset"].append(Segment(3, sizes, link_gate=link_gates, local_gate=local_gates))
 
     # PRBS mode between two bursts of traffic
     sizes = [small(sequence, 4) for sequence in range(16)]

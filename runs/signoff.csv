@@ -26,6 +26,6 @@ iller_lane,max_delays_ns,1
 iller_lane,period_ns,0.8889
 iller_lane,power_mw,8.26229
 iller_lane,setup_slack_ns,0.015148
-iller_lane,synth_cells,13509
+iller_lane,synth_cells,14016
 iller_lane,timed_endpoints,9265
 iller_lane,wire_length_um,60368.1

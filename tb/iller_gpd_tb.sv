@@ -12,6 +12,7 @@ module iller_gpd_tb;
   localparam int RECORDS        = 4096;
   localparam int RING           = 512;
   localparam int MARKER_PERIOD  = 128;
+  localparam int CLOSE_MARKERS  = 64;
   localparam int NEVER          = 32'h7FFF_FFFF;
   localparam int TRAILERS       = 256;
   localparam int SEQUENCES      = 1024;
@@ -323,6 +324,18 @@ module iller_gpd_tb;
     return (primitives + 255) / 256;
   endfunction
 
+  // Credit sync flit with its check code, CRC-16 0x8408 over bits 79:0
+  function automatic logic [255:0] sync_flit(input int source, input int sent);
+    logic [79:0] fields;
+    logic [15:0] check;
+    fields = {16'(sent), 48'd0, 6'd0, 2'(source), 8'hC5};
+    check  = 16'hFFFF;
+    for (int index = 0; index < 80; index++) begin
+      check = (check[0] ^ fields[index]) ? (check >> 1) ^ 16'h8408 : check >> 1;
+    end
+    return {160'd0, check, fields};
+  endfunction
+
   // ===========================================================================
   // Record fields
   // ===========================================================================
@@ -474,6 +487,8 @@ module iller_gpd_tb;
   // idle block whenever they run ahead, which is the clock compensation.
   logic         link_go;
   logic         link_filler;
+  logic [255:0] filler_flit;
+  int           marker_period;
   logic         link_segment_done;
   int           busy_slots;
   int           data_slots;
@@ -663,9 +678,9 @@ module iller_gpd_tb;
     logic [255:0] first;
     logic [255:0] second;
     index = slot % RING;
-    if (slot % MARKER_PERIOD == 0) begin
+    if (slot % marker_period == 0) begin
       slot_kind[index]   = SLOT_MARKER;
-      slot_marker[index] = 16'(slot / MARKER_PERIOD);
+      slot_marker[index] = 16'(slot / marker_period);
     end else if (link_go && !link_segment_done && (link_unit_left > 0 || start_link_unit())) begin
       first  = next_link_flit();
       note_link_flit(slot);
@@ -676,8 +691,8 @@ module iller_gpd_tb;
       slot_second[index] = second;
     end else if (link_filler) begin
       slot_kind[index]   = SLOT_DATA;
-      slot_first[index]  = '0;
-      slot_second[index] = '0;
+      slot_first[index]  = filler_flit;
+      slot_second[index] = filler_flit;
     end else begin
       slot_kind[index] = SLOT_IDLE;
     end
@@ -687,6 +702,8 @@ module iller_gpd_tb;
     realtime start_ns;
     link_go            = 1'b0;
     link_filler        = 1'b0;
+    filler_flit        = '0;
+    marker_period      = MARKER_PERIOD;
     link_segment_done  = 1'b0;
     link_pointer       = 0;
     link_unit_left     = 0;
@@ -2689,6 +2706,121 @@ module iller_gpd_tb;
     finish_segment(20000.0);
   endtask
 
+  // Lanes 1 and 2 lead the other six, and markers come every 64 blocks,
+  // the closest spacing allowed. In each trial lane 7 gets bad sync
+  // headers on one or three data blocks in a row and keeps block lock, so
+  // its next marker fails the set check and the search times out before
+  // it restarts. The link must come back in step with a single loss. The
+  // trial's local batches are sent through the error, and its peer
+  // batches wait behind the next gate until the link is up.
+  localparam int ERROR_TRIALS = 3;
+
+  // Payload flits that a peer has sent in the segment so far
+  function automatic int flits_sent(input int peer);
+    int sent;
+    sent = 0;
+    for (int index = 0; index < unit_next[peer]; index++) begin
+      sent += record_field(link_records[unit_pointer[peer][index]], 263, 9);
+    end
+    return sent;
+  endfunction
+
+  task automatic late_lane_error_trial(input int trial, input int lead, input int bad_blocks);
+    logic [31:0] value;
+    int          losses;
+    int          bad_counted;
+    int          bad_sent;
+    int          slot;
+    int          peer;
+    real         spacing_ns;
+    realtime     deadline;
+    spacing_ns = marker_period * 2.0625 * pacer_ns;
+    reg_read(REG_LINK_LOSSES, value);
+    losses = int'(value[15:0]);
+    lane_read(7, LANE_BAD_BLOCKS, value);
+    bad_counted = int'(value[15:0]);
+    bad_sent    = bad_headers_sent[7];
+
+    // Credit sync flits of one peer keep data blocks on every lane. They
+    // carry the peer's count of flits sent, so the writer takes them
+    // without a header error or a flit credit, wherever lane 7 cuts them.
+    peer        = (die + 1) % 4;
+    filler_flit = sync_flit(peer, flits_sent(peer));
+    link_filler = 1'b1;
+    gate_open[2 * trial + 1] = 1'b1;
+
+    // Bad sync headers about 48 blocks ahead of a marker
+    slot = released_slots + 4;
+    while (slot % marker_period != marker_period / 4) begin
+      slot++;
+    end
+    corrupt_until[7] = slot + bad_blocks;
+    corrupt_from[7]  = slot;
+
+    // One loss, then the link up again
+    deadline = $realtime + 3 * spacing_ns;
+    forever begin
+      reg_read(REG_LINK_LOSSES, value);
+      if (int'(value[15:0]) != losses) begin
+        break;
+      end
+      if ($realtime > deadline) begin
+        fail($sformatf("no link loss after %0d bad sync headers on lane 7 in trial %0d", bad_blocks, trial));
+      end
+      wait_ns(20.0);
+    end
+    poll_status(0, 1'b1, 6 * spacing_ns, $sformatf("link not realigned after trial %0d", trial));
+    link_filler = 1'b0;
+
+    // Batches after the realignment, and a single loss
+    gate_open[2 * trial + 2] = 1'b1;
+    wait_ns(3 * spacing_ns);
+    reg_read(REG_LINK_LOSSES, value);
+    losses = (int'(value[15:0]) - losses) & 32'hFFFF;
+    if (losses != 1) begin
+      fail($sformatf("LINK_LOSSES rose by %0d after %0d bad sync headers on lane 7 with lanes 1 and 2 %0d words ahead, expected 1",
+                     losses, bad_blocks, lead));
+    end
+    poll_status(0, 1'b1, 100.0, $sformatf("link lost again after trial %0d", trial));
+
+    // Lane 7 counted the bad headers and kept block lock
+    lane_read(7, LANE_BAD_BLOCKS, value);
+    if (int'(value[15:0]) - bad_counted != bad_headers_sent[7] - bad_sent) begin
+      fail($sformatf("BAD_BLOCKS of lane 7 rose by %0d for %0d bad sync headers", int'(value[15:0]) - bad_counted,
+                     bad_headers_sent[7] - bad_sent));
+    end
+    lane_read(7, LANE_STATUS, value);
+    if (value[0] !== 1'b1) begin
+      fail($sformatf("lane 7 LANE_STATUS %h after %0d bad sync headers", value, bad_blocks));
+    end
+    wait_batches(8 * (trial + 1), 5000.0);
+  endtask
+
+  // Three trials at each lead, from a core reset
+  task automatic check_late_lane_errors();
+    int leads [2] = '{14, 30};
+    marker_period = CLOSE_MARKERS;
+    lane_ppm[1]   = 300;
+    lane_ppm[2]   = 300;
+    foreach (leads[index]) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        lane_skew[lane] = (lane == 1 || lane == 2) ? 0 : leads[index];
+      end
+      for (int gate = 0; gate < 16; gate++) begin
+        gate_open[gate] = 1'b0;
+      end
+      core_reset();
+      configure(32'hF);
+      poll_status(0, 1'b1, 10000.0, $sformatf("link never aligned with lanes 1 and 2 %0d words ahead", leads[index]));
+      begin_segment();
+      for (int trial = 0; trial < ERROR_TRIALS; trial++) begin
+        late_lane_error_trial(trial, leads[index], (trial == ERROR_TRIALS - 1) ? 1 : 3);
+      end
+      extra_link_losses = ERROR_TRIALS;
+      finish_segment(20000.0);
+    end
+  endtask
+
   task automatic run_lane_reset();
     logic [31:0] value;
     logic        error;
@@ -2739,6 +2871,7 @@ module iller_gpd_tb;
     check_lanes(1'b0);
     check_request_realignment();
     check_marker_resets();
+    check_late_lane_errors();
   endtask
 
   // A disabled lane's clock is gated, so bit errors still waiting to be
