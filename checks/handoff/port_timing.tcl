@@ -159,8 +159,9 @@ proc port_figure {port kind side} {
     }
     set arrival [expr {$side eq "max" ? $arrival + $slack : $arrival - $slack}]
 
-    # OpenSTA gives an input that reaches no check a required time of 0
-    if {abs($arrival) < 0.05} {
+    # OpenSTA gives an input that reaches no check a required time of 0,
+    # which reads back well within 0.005 ps of 0 after rounding
+    if {abs($arrival) < 0.005} {
       return -
     }
   }
