@@ -15,12 +15,13 @@ interface, and the units and budgets in the Iller-GPD specification. Neither
 is repeated here.
 
 Both levels end with ``SIGNOFF PASS`` of the project's sign-off command,
-with ``--release``, in run release-1.2 (release 1.2, commit cda8b89), whose
+with ``--release``, in run release-1.3 (release 1.3, commit f881589), whose
 flat timing, flat clocks, Gray-crossing report and target scripts pass on
 the same databases. The hand-off of this revision is built from that run's
-build folder (``make handoff RUN=release-1.2 LANE_COMMIT=cda8b89
-TOP_COMMIT=cda8b89``, on commit ab3112b, which changes documents only), and
-every figure here comes from run release-1.2 unless it names another run.
+build folder (``make handoff RUN=release-1.3 LANE_COMMIT=f881589
+TOP_COMMIT=f881589``, on commit 6fb34ae, whose only change to the project's
+scripts after f881589 is the model check's), and every figure here comes
+from run release-1.3 unless it names another run.
 Section 10 lists what stays open.
 
 1 Hand-off views
@@ -84,7 +85,7 @@ shows each failing on a bad input of the lane.
 Every port lies on one edge of its level, on the layer given in its pin
 order file. The order counts from the west end of the north and south edges
 and from the south end of the west edge. The top's ports are grouped as
-follows (run release-1.2; the floorplan fixes the pins).
+follows (run release-1.3; the floorplan fixes the pins).
 
 =================================================  ======  =====  ================
 Ports                                              Edge    Layer  Position (um)
@@ -120,13 +121,13 @@ following table with the figures of their trees.
 ===========  ============  ========  ============  ==========================================
 Clock        Port          Period    Source        Tree (SS, insertion and skew)
 ===========  ============  ========  ============  ==========================================
-lane clock   lane_rclk[n]  999.7 ps  PHY           248.4 ps and 13.4 ps from the partition pin,
-                                                   248.6 ps and 13.4 ps flat in the top, limits
+lane clock   lane_rclk[n]  999.7 ps  PHY           253.6 ps and 19.3 ps from the partition pin,
+                                                   253.7 ps and 19.3 ps flat in the top, limits
                                                    350 ps and 80 ps
-core clock   core_clk      888.9 ps  die clock     475.9 ps and 66.3 ps flat over both levels
-                                     generator     at SS, 302.5 ps and 65.1 ps at FF, limits
+core clock   core_clk      888.9 ps  die clock     446.5 ps and 69.7 ps flat over both levels
+                                     generator     at SS, 285.6 ps and 64.6 ps at FF, limits
                                                    600 ps and 100 ps
-APB clock    apb_clk       10 ns     control       305.8 ps latest and 54.8 ps of skew on the top's
+APB clock    apb_clk       10 ns     control       298.0 ps latest and 58.1 ps of skew on the top's
                                      fabric        registers at SS, no limit
 scan clock   scan_clk      10 ns     tester        not measured as a tree: shift mode
                                                    reaches each flip-flop through its
@@ -234,15 +235,15 @@ as given in the following table.
 ==============  ===========  =====================================
 Level           Share        Measured
 ==============  ===========  =====================================
-partition       0.5 %        VDD 0.29 %, VSS 0.34 %
+partition       0.5 %        VDD 0.33 %, VSS 0.37 %
 top             2.0 %        VDD 1.31 %, VSS 1.28 %
-total           2.5 %        VDD 1.60 %, VSS 1.62 %
+total           2.5 %        VDD 1.64 %, VSS 1.64 %
 ==============  ===========  =====================================
 
 The drops add, so a partition's own drop comes on top of the top's at its
 supply pins. Each SRAM is taken to draw 3 mW more than its Liberty view
 gives, about 10.3 mW in all, which sign-off adds to each SRAM's own
-Liberty power; the top drew 181.51 mW in sign-off's power group. An SRAM that draws more needs the grid
+Liberty power; the top drew 180.95 mW in sign-off's power group. An SRAM that draws more needs the grid
 checked again.
 
 8 Routing over the block
@@ -294,7 +295,7 @@ their delay arcs. Each output arc holds the delay of the latest path, so
 the model gives no earliest arrival, and hold at the registers that take
 the block's outputs would read optimistic. The model check's report
 (``build/handoff/checks/model.iller_gpd.txt``) gives the largest difference
-(13.6 ps over 3,560 port figures, within the check's 20 ps).
+(14.0 ps over 3,560 port figures, within the check's 20 ps).
 Hold at the block's outputs and sign-off of the whole chip must therefore
 use the netlists and parasitics, as the project's flat timing does.
 
@@ -316,14 +317,14 @@ The following items are open in this revision.
 - The TT models are written like the others but are not compared with flat
   timing.
 - The partitions leave ``reg_wdata[31:3]`` unread, and the top's 29 cells
-  that drive those pins stay over the 320 ps slew limit on the final
-  extraction (413.5 to 1,517.2 ps at SS). The pins have no load inside the
+  that drive those pins stay over the 320 ps slew limit (471.8 to
+  1,463.5 ps at SS on the last ECO's extraction). The pins have no load inside the
   partition and no limit in its view, so sign-off's electrical group
   passes.
-- ``scan_out[0]`` has +8.7 ps of hold at FF in ``shift`` at sign-off, short
-  of the last ECO's own 14 ps target, which stops there to keep 5 ps of
-  the port's functional setup (+6.9 ps at SS).
-- The margins are small. The top's setup slack is +6.9 ps at SS at
-  ``scan_out[0]`` and +13.5 ps inside, and its hold slack +7.4 ps at FF,
-  at sign-off; flat timing over both levels reads +13.5 ps of func setup
-  at SS and +7.4 ps of hold at FF. The partition has +15.1 ps and +8.6 ps.
+- ``scan_out[0]`` has +7.0 ps of hold at FF in ``shift`` at sign-off,
+  against 14.6 ps on the flow's extraction after the last ECO, whose
+  target is 14 ps.
+- The margins are small. The top's setup slack is +24.8 ps at SS and its
+  hold slack +9.4 ps at FF inside, at sign-off. Flat timing over both
+  levels reads +5.3 ps of func setup at SS, at the input ``rep_ready``,
+  and +8.3 ps of hold at FF. The partition has +10.7 ps and +6.5 ps.

@@ -18,20 +18,109 @@ given in the following table.
 =======  ========  ====================  ============================================
 Release  Commit    Run                   State
 =======  ========  ====================  ============================================
-1.0      495ade3   ``release-1.0``       Signed off, with one open item (section 4)
-1.1      160576c   ``release-1.1``       Signed off, with the open items of section 3.2;
-                                         its RTL has five defects (section 3.3)
+1.0      495ade3   ``release-1.0``       Signed off, with one open item (section 5)
+1.1      160576c   ``release-1.1``       Signed off, with the open items of section 4.2;
+                                         its RTL has five defects (section 4.3)
 1.2      cda8b89   ``release-1.2``       Signed off, with the open items of section
-                                         2.2; the five defects mended
+                                         3.2; the five defects mended; its RTL
+                                         has the deskew defect of section 3.3
+1.3      f881589   ``release-1.3``       Signed off, with the open items of section
+                                         2.2; the deskew defect mended
 =======  ========  ====================  ============================================
 
-2 Release 1.2
+2 Release 1.3
+=============
+
+Release 1.3 is commit f881589, run release-1.3. Its RTL is that of commit
+0b7166a, in which the search restart empties every lane's deskew buffer
+(section 3.3), and f881589 adds the testbench's check of it. The flow's
+stages of both levels were built by ``make lane`` and ``make top`` on
+2026-12-28 from 22:30 UTC in an empty build folder, from the content of
+0b7166a. ``make signoff SIGNOFF_FLAGS=--release`` then ran in a clean
+clone of f881589 with ``build`` linked to that folder, from 00:21 to 01:15
+UTC on 2026-12-29. It found no stage whose inputs had changed, ran every
+sign-off and script step, and ended with ``signoff: 18 passed, 0
+failed``. Its record is ``runs/release-1.3.rst``. Its results are given in
+the following table.
+
+=====================================  ============================================
+Part                                   State
+=====================================  ============================================
+Partition flow from an empty folder    PASS in 16.5 minutes (``make lane``)
+Partition, ``--release``               ``SIGNOFF PASS iller_lane: 28 passed``, lock
+                                       compared; setup +10.7 ps, hold +6.5 ps,
+                                       8.14 mW
+Top flow                               PASS in 88 minutes (``make top``)
+Top, ``--release``                     ``SIGNOFF PASS iller_gpd: 30 passed``, lock,
+                                       levels and record compared; setup +24.8 ps,
+                                       hold +9.4 ps inside and +7.0 ps at the output
+                                       ``scan_out[0]`` in shift mode, 180.95 mW
+Project scripts and self-tests         PASS, 14 of 14 (flat func setup +5.3 ps,
+                                       hold +8.3 ps)
+``make handoff``                       PASS (run on commit 6fb34ae); each manifest
+                                       names run release-1.3 and commit f881589
+                                       for the flow's files; the top's model
+                                       within 14.0 ps of flat timing on 3,560
+                                       port figures, the lane's within 5.6 ps;
+                                       ``make handoff-selftest`` fails each
+                                       check on its bad input
+``make gray-crossings-record``         PASS; ``runs/gray_crossings.txt``, 50
+                                       crossings, worst 157.0 ps and 57.2 ps at
+                                       SS
+=====================================  ============================================
+
+The partition's recorded synthesis count was renewed in
+``runs/signoff.csv`` for the mend (13,509 to 14,016 cells). The record
+check compared every other figure of both levels with the earlier
+recorded ones, and each was within its tolerance.
+
+2.1 Changes since release 1.2
+-----------------------------
+
+- ``lane_deskew`` empties its entries and ``dsk_count`` on the search
+  restart (commit 0b7166a; specification, sections 2.4, 3.2 and 10;
+  interface, section 4.1).
+- The testbench's run ``lane_reset`` ends with late-lane sync header
+  errors while lanes 1 and 2 lead by 14 and 30 words, and CI's
+  ``bench_faults`` step holds a fault that takes the mend out again
+  (commit f881589).
+- The hand-off's model check takes an input required time for OpenSTA's
+  value at an input that reaches no check only within 0.005 ps of 0, not
+  0.05 ps (commit 6fb34ae). Before, it failed the partition's
+  ``lane_rxd[7]``, whose hold required time at FF is -0.013 ps in flat
+  timing and 0.3 ps in the model, as timed on one side only.
+- No flow script, constraint or limit changed. Every ECO script under
+  ``flow/iller_gpd/`` runs in this layout's flow.
+
+2.2 Open items
+--------------
+
+- ``scan_out[0]`` has +7.0 ps of shift hold at FF at sign-off, against
+  14.6 ps on the flow's extraction after the last ECO, whose target is
+  14 ps.
+- The margins are small: the partition's setup +10.7 ps and hold +6.5
+  ps (the capture of ``dsk_pop``), the top's hold +9.4 ps, and flat func
+  setup +5.3 ps at the input ``rep_ready``.
+- The last ECO's setup swaps judge hold in the functional mode only;
+  sign-off and flat timing judge shift-mode hold, and both pass.
+- A core reset of one die alone while its peers run is not covered
+  (specification, section 6.5).
+- The partitions leave ``reg_wdata[31:3]`` unread, and the top's 29
+  drivers of those pins stay over 320 ps, with no load and no limit.
+- The new bench trials hold the peer batches until the link is up
+  again, and a bad sync header on a late lane's marker block is not
+  driven.
+- Four mutants survive the testbench (top 13 and 18, lane 8 and 105),
+  listed with their reasons in ``doc/testbench.rst``.
+- The hand-off's TT models are not compared with flat timing.
+
+3 Release 1.2
 =============
 
 Release 1.2 is commit cda8b89, run release-1.2: ``make signoff
 SIGNOFF_FLAGS=--release`` in a clean clone from an empty build folder, on
 2026-12-28 from 05:33 UTC. It is the first release of the RTL that mends
-the five defects of release 1.1 (section 3.3). The run went in three
+the five defects of release 1.1 (section 4.3). The run went in three
 parts in the same folder, on commits 0cd2917, bbd3735 and cda8b89, each
 started again to take a mend of the ECO scripts; the flow's stages were
 kept by their content hashes, and every stage's inputs at its part equal
@@ -74,10 +163,10 @@ top-route-14 recorded in ``runs/signoff.csv``, and each was within its
 tolerance (setup 6.9 ps against 17.2 ps, within 17.8 ps); the file was
 not written again.
 
-2.1 Changes since release 1.1
+3.1 Changes since release 1.1
 -----------------------------
 
-- The RTL mends of section 3.3 (commits f4cb1d3, 60ae0dc and f138ead;
+- The RTL mends of section 4.3 (commits f4cb1d3, 60ae0dc and f138ead;
   specification, section 10), with a testbench check for each defect
   (``doc/testbench.rst``).
 - The partition's flow repairs slew and capacitance at global route to
@@ -105,7 +194,7 @@ not written again.
   CI's step ``bench_faults`` requires the bench to fail on each one-line
   RTL fault in ``tests/cases/bench_*.sed`` (commit f41d545).
 
-2.2 Open items
+3.2 Open items
 --------------
 
 - ``scan_out[0]`` has +8.7 ps of shift hold at FF at sign-off (+8.5 ps
@@ -127,7 +216,22 @@ not written again.
   listed with their reasons in ``doc/testbench.rst``.
 - The hand-off's TT models are not compared with flat timing.
 
-3 Release 1.1
+3.3 Defects found after the release
+-----------------------------------
+
+Release 1.2 was signed off on RTL with the following defect, which commit
+0b7166a mends (specification, section 10). Release 1.3 (section 2) is the
+release of the mended RTL.
+
+- A lane that held a marker at its head through the alignment timeout
+  kept the words that it took behind the marker, since the restart dropped
+  only the marker. Its next marker then reached the head late, and a lane
+  leading by 10 words or more overflowed while alignment waited. The link
+  came up one word out of step, batches were lost, and a second link loss
+  followed. It was seen after bad sync headers on a late lane's data or
+  marker blocks, and every restart of the search could cause it.
+
+4 Release 1.1
 =============
 
 Release 1.1 is commit 160576c. It rebuilds the design that runs lane-route-4
@@ -160,7 +264,7 @@ Project scripts and self-tests         PASS, 14 of 14, with the figures of run
                                        13.8 ps of flat timing on 3,560 port figures
 =====================================  ============================================
 
-3.1 Changes since release 1.0
+4.1 Changes since release 1.0
 -----------------------------
 
 - The partition's timing views give each loaded input pin a 250 ps
@@ -188,7 +292,7 @@ Project scripts and self-tests         PASS, 14 of 14, with the figures of run
 - ``make signoff`` keeps the steps that passed when it is started again in
   the same folder on the same commit.
 
-3.2 Open items
+4.2 Open items
 --------------
 
 - A core reset of one die alone while its peers run is not covered
@@ -206,12 +310,12 @@ Project scripts and self-tests         PASS, 14 of 14, with the figures of run
 - Four mutants survive the testbench (two of each level), listed with
   their reasons in ``doc/testbench.rst``.
 
-3.3 Defects found after the release
+4.3 Defects found after the release
 -----------------------------------
 
 Release 1.1 was signed off on RTL with the following five defects. They are
 mended at commits f4cb1d3, 60ae0dc and f138ead (specification, section
-10), and release 1.2 (section 2) is the release of the mended RTL.
+10), and release 1.2 (section 3) is the release of the mended RTL.
 
 - A lane reset, a disable or a loss of block lock left the lane's words in
   its deskew buffer. A marker among them aligned the link on a stale word,
@@ -230,7 +334,7 @@ mended at commits f4cb1d3, 60ae0dc and f138ead (specification, section
   sync in that flit was never judged: the batch was entered as lost and
   replayed as all ones, or the sync's flits-sent count was not used.
 
-4 Release 1.0
+5 Release 1.0
 =============
 
 Release 1.0 is commit 495ade3 (flow commit a348562), the commit at which

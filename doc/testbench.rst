@@ -163,9 +163,9 @@ passes only where the design check passes and the bench fails on it.
 
 With these checks the lane catches 29 of 30 mutants and 19 of 20 in
 control logic, and the top 28 of 30 and 20 of 20 (sign-off's function
-checks in run release-1.2, commit cda8b89). The four survivors are given in the following
+checks in run release-1.3, commit f881589). The four survivors are given in the following
 table with the reason why no check catches them. Mutant 13 is equivalent at
-the ports by proof and mutant 103 by the pipeline of the register bus. For
+the ports by proof and mutant 105 by the pipeline of the register bus. For
 mutants 8 and 18 no port difference was found, by reasoning and by probe
 runs, but none was proved absent.
 
@@ -182,7 +182,7 @@ lane   8      The core half's copy of the lane    With the lane clock running, t
                                                   and the lane half's reset stops
                                                   the core half again when the
                                                   clock returns.
-lane   103    The pin's ``apb_rst_n`` no longer   A request captured while
+lane   105    The pin's ``apb_rst_n`` no longer   A request captured while
               clears the captured register        ``apb_rst_n`` is low reaches the
               request                             registers behind it in the next
                                                   cycle, which the registered

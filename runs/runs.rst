@@ -40,6 +40,7 @@ release-1.1        both      GDS          +17.53     0         +6.62      0     
 lane-route-5       lane      GDS          +15.1      0         +8.6       0         0            2,253 um2
 top-route-14       top       GDS          +17.19     0         +7.14      0         0            47,252 um2
 release-1.2        both      GDS          +6.92      0         +7.42      0         0            47,240 um2
+release-1.3        both      GDS          +24.83     0         +9.39      0         0            47,217 um2
 =================  ========  ===========  =========  ========  =========  ========  ===========  ===========
 
 The cell area of the top includes its partitions and SRAMs. The figures of
@@ -82,5 +83,10 @@ lane-route-5's figures in each of its four tries; its row gives the final
 stage's own extraction of the top in the fourth try (commit cda8b89),
 where both levels' release sign-off and the project's scripts passed;
 its hand-off views and Gray-crossing record were made from the same
-folder (``runs/release-1.2.rst``, sections 1 and 1.4). The lane's figures after routing come
-from sign-off's own extraction (run lane-route-1).
+folder (``runs/release-1.2.rst``, sections 1 and 1.4). Run release-1.3
+rebuilt both levels on the RTL whose search restart empties the deskew
+buffers (commit 0b7166a) and signed them off on commit f881589; its row
+gives the top's final stage's own extraction, and the partition read
++10.7 ps and +6.5 ps in its sign-off (``runs/release-1.3.rst``). The
+lane's figures after routing come from sign-off's own extraction (run
+lane-route-1).

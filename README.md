@@ -9,66 +9,70 @@ the batches of all four dies in sequence order, 256 primitives per core cycle.
 It is built in ASAP7 at a 1.125 GHz core clock as a lane partition
 (`iller_lane`, placed eight times) and a top level (`iller_gpd`).
 
-![Top level after routing](runs/release-1.2.png)
+![Top level after routing](runs/release-1.3.png)
 
-The picture shows the routed top level of run `release-1.2` (fourth try):
-the eight partitions along the north edge, the sixteen SRAMs in facing
-pairs along the south, the top's logic between them coloured by unit, and
-the M7 stripes reserved for the cross-die fabric.
+The picture shows the routed top level of run `release-1.3`: the eight
+partitions along the north edge, the sixteen SRAMs in facing pairs along
+the south, the top's logic between them coloured by unit, and the M7
+stripes reserved for the cross-die fabric.
 
 ## Status
 
-Release 1.2 is signed off (`doc/release.rst`, section 2). It is run
-release-1.2, `make signoff SIGNOFF_FLAGS=--release` from an empty build
-folder, which ended on commit cda8b89 with `SIGNOFF PASS iller_lane: 28
-passed`, `SIGNOFF PASS iller_gpd: 30 passed` (lock, levels and record compared)
-and `signoff: 18 passed, 0 failed` (`runs/release-1.2.rst`, section 1).
-Its RTL mends the five defects of release 1.1 (specification, section 10).
-Its hand-off views (`make handoff RUN=release-1.2`, every check passing;
-`doc/handoff.rst`) and its Gray-crossing record (`runs/gray_crossings.txt`,
-`make gray-crossings-record RUN=release-1.2`) were made from that run's
-build folder on commit ab3112b, which differs from cda8b89 in documents
-only. Every target of the requirements is met there (table below).
-`signoff/pending` is empty.
+Release 1.3 is signed off (`doc/release.rst`, section 2). It is run
+release-1.3: both levels built from an empty build folder by `make lane`
+and `make top` on the RTL of commit 0b7166a, then `make signoff
+SIGNOFF_FLAGS=--release` in a clean clone of commit f881589, which kept
+every flow stage by its content hash and ended with `SIGNOFF PASS
+iller_lane: 28 passed`, `SIGNOFF PASS iller_gpd: 30 passed` (lock, levels
+and record compared) and `signoff: 18 passed, 0 failed`
+(`runs/release-1.3.rst`). Its RTL mends release 1.2's deskew defect: the
+alignment search's restart now empties every lane's deskew buffer
+(specification, sections 3.2 and 10). Its Gray-crossing record
+(`runs/gray_crossings.txt`, `make gray-crossings-record RUN=release-1.3`)
+was made from the same build folder on f881589, and its hand-off views
+(`make handoff RUN=release-1.3`; `doc/handoff.rst`) on commit 6fb34ae,
+which after f881589 mends the hand-off's model check. Every target of the
+requirements is met there (table below). `signoff/pending` is empty.
 
-The figures of this page come from run release-1.2 on commit cda8b89:
+The figures of this page come from run release-1.3 on commit f881589:
 
-- The partition: setup +15.1 ps at SS, hold +8.6 ps at FF, 8.21 mW.
-- The top: setup +6.9 ps at SS at the output `scan_out[0]` in func mode
-  and +13.5 ps inside (`u_local_writer`), hold +7.4 ps at FF in both
-  modes, shift output hold +8.7 ps at `scan_out[0]`, port skew 20.0 ps
-  against 44.4 ps, worst slew 299 ps against 320 ps, 181.51 mW; DRC, LVS,
-  IR, routing, electrical and the function checks pass.
+- The partition: setup +10.7 ps at SS, hold +6.5 ps at FF, 8.14 mW.
+- The top: setup +24.8 ps at SS in func mode (output ports +29.7 ps),
+  hold +9.4 ps at FF in both modes, shift output hold +7.0 ps at
+  `scan_out[0]`, port skew 26.4 ps against 44.4 ps, worst slew 272 ps
+  against 320 ps, 180.95 mW; DRC, LVS, IR, routing, electrical and the
+  function checks pass.
 - The project's scripts: flat timing passes in both modes at SS and FF
-  (func setup +13.5 ps, hold +7.4 ps; shift hold +7.4 ps), flat clocks
-  (`core_clk` 475.9 ps and 66.3 ps at SS, 302.5 ps and 65.1 ps at FF), the
-  Gray report (50 crossings), the four-state and scan shift
-  simulations, the scan D proof, the targets (top SLVT 2.3 %, IR 1.60 %
-  and 1.62 % in all) and the self-tests of each.
+  (func setup +5.3 ps, hold +8.3 ps; shift hold +8.3 ps), flat clocks
+  (`core_clk` 446.5 ps and 69.7 ps at SS, 285.6 ps and 64.6 ps at FF), the
+  Gray report (50 crossings), the four-state and scan shift simulations,
+  the scan D proof, the targets (top SLVT 2.5 %, IR 1.64 % and 1.64 % in
+  all) and the self-tests of each.
 
 Open items, each with its figure:
 
-- `scan_out[0]` has +8.7 ps of shift hold at FF at sign-off (+8.5 ps on
-  the flow's extraction), short of the last ECO's own target of 14 ps,
-  which allows for sign-off's extraction reading less hold at an output
-  than the flow's. The ECO stops there to keep 5 ps of the same port's
-  functional setup (+6.9 ps at sign-off).
-- The margins are small: the top's setup +6.9 ps at an output and +13.5
-  ps inside, hold +7.4 ps at the top and in flat timing; the partition
-  +15.1 ps and +8.6 ps.
+- `scan_out[0]` has +7.0 ps of shift hold at FF at sign-off, against
+  14.6 ps on the flow's extraction after the last ECO, whose own target
+  of 14 ps allows for sign-off's extraction reading less hold at an
+  output than the flow's. Here sign-off reads 7.6 ps less.
+- The margins are small: the partition's setup +10.7 ps and hold +6.5 ps
+  (the capture of `dsk_pop`), the top's hold +9.4 ps, and flat func setup
+  +5.3 ps at the input `rep_ready`.
 - The last ECO's setup swaps judge hold in the functional mode only;
   shift-mode hold is left to sign-off and flat timing (both pass).
 - A core reset of one die alone while the peers run is not covered
   (case 6 of the second plan review; specification, section 6.5).
 - The partitions leave `reg_wdata[31:3]` unread, and the top's 29
-  drivers of those pins stay over 320 ps of transition (413.5 to 1,517.2
-  ps at SS on the final extraction), with no load and no limit.
-- Four mutants survive the testbench (top 13 and 18, lane 8 and 103),
+  drivers of those pins stay over 320 ps of transition (471.8 to 1,463.5
+  ps at SS on the last ECO's extraction), with no load and no limit.
+- The testbench's trials of the deskew mend hold the peer batches until
+  the link is up again, and a bad sync header on a late lane's marker
+  block is not driven (`doc/testbench.rst`, run `lane_reset`).
+- Four mutants survive the testbench (top 13 and 18, lane 8 and 105),
   with their reasons in `doc/testbench.rst`.
-- `make signoff` takes about 3 h 30 min on the machine of run
-  release-1.2's fourth try and about 5 h 20 min on the earlier ones, most
-  of a working session; it runs in parts (`runs/release-1.2.rst`,
-  section 6).
+- Run release-1.3's flow stages were built before its release commit
+  existed and kept by their content hashes; no run of `make signoff` from
+  an empty folder on f881589 itself was made.
 - The TT models of the hand-off are written but not compared with flat
   timing.
 
@@ -76,26 +80,26 @@ Every ECO script under `flow/iller_gpd/` runs in the flow of this layout;
 none is kept outside the build.
 
 The following table gives each target of the requirements against the
-figure measured in run release-1.2 (commit cda8b89), with the check that
+figure measured in run release-1.3 (commit f881589), with the check that
 measured it.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
-| Setup at SS, 5 % OCV, 3 % uncertainty | slack >= 0 | lane +15.1 ps; top +6.9 ps at `scan_out[0]` (func, output) and +13.5 ps inside, both modes; flat +13.5 ps over both levels (func, SS) | sign-off, flat timing |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | lane +8.6 ps (shift +8.6 ps); top +7.4 ps in both modes, shift output hold +8.7 ps at `scan_out[0]`; flat +7.4 ps func and shift | sign-off, flat timing |
-| Port registers within 5 % of the mean clock arrival | 44.4 ps | lane met (core 2.3 ps, lane 4.7 ps at SS); top 20.0 ps at SS, 17.1 ps at TT, 15.5 ps at FF, 0 of 1,061 port registers over | sign-off |
-| Lane clock insertion and skew | 350 ps, 80 ps | 248.4 ps, 13.4 ps (SS, from the partition pin); 248.6 ps, 13.4 ps flat in the top | flat clocks |
-| Core clock insertion and skew, all levels | 600 ps, 100 ps | 475.9 ps, 66.3 ps (SS, flat over both levels, stitched parasitics); 302.5 ps, 65.1 ps (FF) | flat clocks |
-| Gray crossings, delay and skew at SS and FF | 450 ps, 100 ps | worst of both levels 152.8 ps and 61.8 ps at SS, 80.1 ps and 34.8 ps at FF; 50 crossings, all pass | Gray report (`runs/gray_crossings.txt`) |
-| Slew | 0.32 ns | lane worst 235.6 ps; top worst 299 ps, 0 pins over at SS, TT and FF; flat timing on stitched parasitics finds no pin over the limit at SS or FF; worst loaded partition input 223.9 ps at `u_lane6/lane_rxd[10]` (SS, final extraction; a probe, section 1.4 of `runs/release-1.2.rst`) against its view's 250 ps | sign-off, flat timing, probe |
+| Setup at SS, 5 % OCV, 3 % uncertainty | slack >= 0 | lane +10.7 ps; top +24.8 ps (func), output ports +29.7 ps; flat +5.3 ps over both levels (func, SS, input `rep_ready`) | sign-off, flat timing |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | lane +6.5 ps (shift +8.3 ps); top +9.4 ps in both modes, shift output hold +7.0 ps at `scan_out[0]`; flat +8.3 ps func and shift | sign-off, flat timing |
+| Port registers within 5 % of the mean clock arrival | 44.4 ps | lane met (core 4.8 ps, lane 6.7 ps at SS); top 26.4 ps at SS, 21.3 ps at TT, 18.7 ps at FF, 0 of 1,061 port registers over | sign-off |
+| Lane clock insertion and skew | 350 ps, 80 ps | 253.6 ps, 19.3 ps (SS, from the partition pin); 253.7 ps, 19.3 ps flat in the top | flat clocks |
+| Core clock insertion and skew, all levels | 600 ps, 100 ps | 446.5 ps, 69.7 ps (SS, flat over both levels, stitched parasitics); 285.6 ps, 64.6 ps (FF) | flat clocks |
+| Gray crossings, delay and skew at SS and FF | 450 ps, 100 ps | worst of both levels 157.0 ps and 57.2 ps at SS, 82.0 ps and 33.8 ps at FF; 50 crossings, all pass | Gray report (`runs/gray_crossings.txt`) |
+| Slew | 0.32 ns | lane worst 220.6 ps; top worst 272 ps, 0 pins over at SS, TT and FF; worst loaded partition input 239.4 ps at `u_lane7/lane_rxd[11]` (SS) against its view's 250 ps; flat timing on stitched parasitics finds no pin over the limit at SS or FF | sign-off, flat timing |
 | Lane inputs, valid 350 ps, held 40 ps | slack >= 0 | met in the lane's sign-off timing | sign-off |
 | Partition port share (specification 8.5) | 150 ps, 2.0 ns | constrained exactly, and sign-off's port bars (`signoff/iller_lane.toml`) hold the same split (712.2 ps, 7.7 ns of external delay); met | sign-off |
-| SLVT share | 28 % of cells | lane 1.8 %, top 2.3 % | targets |
+| SLVT share | 28 % of cells | lane 2.2 %, top 2.5 % | targets |
 | Outline (goal on die area) | lane 3,850 um2, top 92,300 um2 | lane 3,844 um2, top 92,278 um2 | sign-off |
-| Starting utilization | lane 58 %, top 52 % | lane 57.4 %, top 51.8 % (final 62.9 % and 52.7 %) | targets |
+| Starting utilization | lane 58 %, top 52 % | lane 58.2 %, top 51.8 % (final 63.7 % and 52.7 %) | targets |
 | Channels between partitions | 10 um | 9.61 um | targets |
 | M7 reserved for the fabric | a third of the tracks | 33.7 % in 55 stripes | targets |
-| Static IR drop, shares of 2.5 % | lane 0.5 %, top 2.0 % | lane 0.29 % VDD / 0.34 % VSS; top 1.31 % VDD, 1.28 % VSS; total 1.60 % / 1.62 % | targets |
+| Static IR drop, shares of 2.5 % | lane 0.5 %, top 2.0 % | lane 0.33 % VDD / 0.37 % VSS; top 1.31 % VDD, 1.28 % VSS; total 1.64 % / 1.64 % | targets |
 | Replay latency | 11 cycles | 8 cycles | sign-off bench, workload |
 | Replay gap cycles | 0 | 0 | sign-off bench, workload |
 | Coverage, lines and branches | 90 % | top 99.7 %, 98.6 %; lane 100 %, 99.1 % | sign-off coverage |
@@ -103,7 +107,7 @@ measured it.
 | Scan shift through every chain | all chains | 2 lane chains (1,111 and 1,930 flip-flops), 18 top chains (up to 2,446) | scan shift simulation |
 | Scan D inputs unused in shift mode, SI in func mode | proof | next state ignores D at SE = 1 and SI at SE = 0 on every scan master; SE = 1 in shift and 0 in func on 3,041 lane and 29,218 flat top flip-flops; each `scan_in` reaches only SI pins | scan D proof |
 | Control outputs known after each reset | all | all, both levels | four-state simulation |
-| Lane size | about 20,000 cells | 13,509 at depth 48, the largest accepted | sign-off (synthesis) |
+| Lane size | about 20,000 cells | 14,016 at depth 48, the largest accepted | sign-off (synthesis) |
 | Top size of its own | about 16,000 cells | 30,721 | sign-off (synthesis) |
 
 The IR check of `signoff` adds the specification's 3 mW to each SRAM's
@@ -168,13 +172,13 @@ N failed`.
 | `make ci` | the checks above |
 | `make model` | the protocol models (outside CI) |
 
-Each script has a `-selftest` target that must fail on a bad input. `make
-signoff` took about 3 h 30 min in run release-1.2 on a machine of 15
-cores (`runs/release-1.2.rst`, section 6): the partition 19.5 minutes to
-GDS, the top's flow 50 minutes to the end of its detailed route, 28 for
-the ECO stage and 38 for the final ECO, the top's sign-off 39 and the
-scripts after it 17. It therefore runs in parts when a session is
-shorter. Started again in the same folder on the same commit, it keeps the
+Each script has a `-selftest` target that must fail on a bad input. The
+steps of `make signoff` took about 2 h 25 min in all in run release-1.3
+on a machine of 15 cores (`runs/release-1.3.rst`, section 1): the
+partition 16.5 minutes to GDS, the top's flow 88 minutes, the top's
+sign-off 26 and the scripts after it 12, with the partition's sign-off
+beside the top's flow. On slower machines it has taken up to 5 h 20 min
+(`runs/release-1.2.rst`, section 6), so it may run in parts. Started again in the same folder on the same commit, it keeps the
 steps that passed and the flow stages whose inputs are unchanged, and
 `build/full/times.txt` gives each part's and each step's start and end.
 For a release, run `make signoff
